@@ -124,6 +124,11 @@ The front end must follow these rules.
   the clipper's last piece or marker has been accepted), the vertex port
   carries only the clipper's vertices, and they use the state that was in
   force for the clipped triangle.
+* A vertex that the front end was already presenting when ``clip_valid``
+  rose cannot be withdrawn. If it waits behind a vertex-state write, the
+  block accepts it first and parks it. The clipper's vertices then pass it,
+  and the parked vertex enters the vertex stage with the new state once the
+  clip has ended and the write has been applied.
 
 Denormal inputs are read as zero. Infinities and NaNs must not be sent.
 
@@ -186,8 +191,12 @@ Addr   Name            State     Field
 =====  ==============  ========  ===============================================
 
 Triangles and pieces outside a pass (before the first ``PASS_START``, or
-after ``PASS_END`` and before the next ``PASS_START``) are counted nowhere
-and leave no trace in memory, but their cache reads still happen. A
+after ``PASS_END`` and before the next ``PASS_START``) are read and
+classified as usual, and a clipped one still goes to the clipper, but they
+are counted nowhere and leave no trace in memory. ``PRIM_BASE``,
+``LIST_BASE``, ``TAIL_BASE`` and ``DONE_ADDR`` must be written outside a
+pass. ``GRID``, ``CULL`` and ``LIST_LINKS`` take effect at their place in the
+packet order. A
 ``PASS_START`` inside a pass is ignored, and so is a ``PASS_END`` outside
 one.
 
@@ -348,7 +357,11 @@ Bits       Field
 The indices follow the triangle's own vertex order, before any exchange for
 the edges. Blocks are filled in triangle order. For each binned triangle, a
 vertex already written into the open block since its slot last received a new
-vertex is reused; every other vertex is appended as a new record, v0 first.
+vertex is reused. Every other vertex is appended as a new record, v0 first.
+Only records of the open block are reused, so a vertex in a closed block or
+from an earlier pass is written again. A block opens with its first record,
+so a pass that bins nothing writes no primitive block. A binned triangle
+whose box holds no passing tile still gets its pointer and records.
 When the new records do not fit in the 128 of the block, the block is closed
 and all three vertices go into a new block. Each triangle that reaches the
 block writer, binned or not, first ends the reuse of any slot whose new vertex
@@ -400,13 +413,16 @@ Bits       Field   Meaning
 =========  ======  ========================================================
 [15:0]     block   index of the tile's last list block
 [18:16]    fill    words used in that block (pointers and empty markers)
-[31:19]    count   pointers in the tile's list, saturating at 8,191
+[31:19]    count   pointers written to the tile's list, saturating at
+                   8,191 (appends dropped after a link overflow are not
+                   counted)
 [32]       valid   the tile received an append in this pass
 [63:33]    zero
 =========  ======  ========================================================
 
-A tile with no append in the pass has an all-zero entry. A tile whose list
-ended in a link-overflow holds fill 7.
+A tile with no append in the pass has an all-zero entry. A tile whose last
+block filled holds the newly allocated, empty block with fill 0. A tile whose
+list ended in a link overflow holds fill 7.
 
 Completion record
 -----------------
@@ -421,11 +437,13 @@ Word  Content
 ====  ======================================================================
 0     flags: primitive overflow [0], list overflow [1], SLVERR seen [2],
       DECERR seen [3]
-1     triangles and pieces received in the pass
+1     triangles and pieces processed in the pass, whatever their
+      outcome (markers are not counted)
 2     triangles binned (given a pointer)
 3     primitive blocks written
 4     link blocks allocated, all banks
-5     pieces dropped because a vertex was in clip layout
+5     pieces not trivially rejected but dropped because a vertex was in
+      clip layout
 6     pass number, counted from 0 after reset
 7     zero
 ====  ======================================================================

@@ -49,7 +49,10 @@ Vertex stage to cache
 
 ``tiler_vertex`` owns the vertex port and the vertex-state registers. It
 accepts a vertex at most every second cycle and never stalls after
-acceptance.
+acceptance. When ``clip_active`` rises while ``hold`` is high and a vertex is
+being presented, that vertex is accepted into a park register (it counts as
+accepted), the clipper's vertices are accepted past it with ``hold`` ignored,
+and it enters the pipeline once ``clip_active`` and ``hold`` are both low.
 
 =====================  ====  =====  =============================================
 Signal                 Dir   Width  Meaning
@@ -61,8 +64,10 @@ Signal                 Dir   Width  Meaning
 ``write_entry``        out   128    cache entry (screen or clip layout)
 ``write_clip``         out   1      1: clip layout
 ``write_outcode``      out   6
-``empty``              out   1      no accepted vertex is still unwritten
+``empty``              out   1      no accepted vertex is still unwritten,
+                                    apart from a parked one
 ``hold``               in    1      from setup: keep ``vtx_ready`` low
+``clip_active``        in    1      from setup: a triangle is with the clipper
 ``state_valid``        in    1      from config: apply a vertex-state write
 ``state_address``      in    3      0 to 5, as the register map
 ``state_value``        in    32

@@ -1,0 +1,162 @@
+Tile binner specification
+=========================
+
+The tile binner is the unit of the GPU that sits between the vertex shader
+output and the L2. It transforms clip-space vertices into a snapped
+screen-space vertex cache, sets up each triangle, tests it against 32x32-pixel
+tiles on a grid of up to 64x64 tiles, and writes for every tile a linked list
+of 32-bit primitive pointers. The pointers address packed vertex data in 2 KB
+primitive blocks that the unit also writes. The pixel pass later walks these
+lists tile by tile, as described in "PowerVR Tile-based rendering", section
+"Tiling".
+
+You connect it on three sides: the front end and shader cluster on the west,
+the L2 on the east through one AXI4 write port, and the chip test controller
+on the south. Everything you can see at the ports and in memory is specified
+in :doc:`interface`, and the units behind it in :doc:`units`.
+
+.. toctree::
+   :maxdepth: 1
+
+   interface
+   units
+   design_review
+
+Throughput
+----------
+
+============================================  =====================================
+Traffic                                       Rate
+============================================  =====================================
+Vertices                                      one every two clocks
+Triangles whose box stays in one 2x2 group    one per clock
+Large triangles over open tiles               four tiles per clock
+Large triangles over fresh tiles              about one tile per clock (bound by
+                                              the write channel, see below)
+============================================  =====================================
+
+The vertex stage shares its multipliers over two cycles, so it takes one
+vertex every two clocks. A mesh has about two triangles per vertex, so both
+rates are reached together. The primitive block writer stores 12-byte records
+at one 64-bit word per clock, so a vertex needs 1.5 words and the vertex rate
+uses three quarters of the staging port. The rest covers the vertices that are
+written again when a block closes.
+
+Four lanes test one aligned 2x2 tile group per clock, and each lane feeds its
+own list bank, so a triangle whose box lies in one group is binned in one
+clock, and a large one at four tiles per clock while its tiles are open in the
+write-combining stores. A tile that is not open costs the eviction of another
+tile (one beat for its partial block and a tail-table write) and a tail-table
+read. Over fresh tiles the single write channel and the two tail macros bound
+the rate near one tile per clock, which no requirement binds and the workload
+run reports.
+
+Memories
+--------
+
+=====  ===========================  ==================  =====  ==============  ==============
+Group  Role                         Macro               Count  Size (um)       Ports used
+=====  ===========================  ==================  =====  ==============  ==============
+0      vertex cache, 3 copies x 2   fakeregfile_128x64  6      8.36 x 33.6     1R1W
+1      write-combining data         fakeregfile_128x64  4      8.36 x 33.6     1R1W, mask
+2      write-combining tags         fakeregfile_32x46   4      6.08 x 16.8     1R1W
+3      tail table                   fakeram7_2048x39    2      20.33 x 166.6   single port
+4      primitive staging            fakeram_256x64      2      16.72 x 42.0    single port
+=====  ===========================  ==================  =====  ==============  ==============
+
+The 18 macros take 11,396 um2. The kit's views are typical only, with about
+218 ps clock to output and 50 ps setup and hold, so every macro timing figure
+is an estimate and sign-off derates the macros by 10%. Every macro output is
+registered before any logic, and every macro input comes from a register at
+the macro, to keep 30 ps of setup slack on every macro path for a production
+SRAM that may be slower.
+
+The vertex cache is triplicated so that setup reads a triangle's three
+vertices in one clock. The tail table is split by the low bit of the tile's x
+coordinate, so the banks of even and odd columns use different macros.
+
+Clocking and reset
+------------------
+
+``clk`` runs at 1.0667 GHz (0.9375 ns), the LPDDR5X-8533 data rate divided by
+eight. Setup is met at the SS corner (0.63 V, 100 C) with 28 ps of
+uncertainty and 5% on-chip variation. Hold carries 8 ps at SS and FF.
+
+One ``clk`` tree runs through a clock gate for each unit, lane and bank. Each
+gate (``tiler_clock_gate``) is an integrated clock gate whose test enable is
+``scan_en``, so every flip-flop shifts in scan. The SRAM clock pins are
+balanced with the register tree rather than on a separate tree. The tree
+trunk is routed on M5 to M7 with a double-width rule.
+
+``test_clk`` (50 MHz) clocks the few registers that talk to the chip test
+controller. It is asynchronous to ``clk``. Start and select cross into
+``clk``, and done and pass cross back, each bit through its own two-flop
+synchroniser (``tiler_sync``). In scan (``test_mode`` high), a clock mux
+(``tiler_clock_mux``) runs the test-domain registers on ``clk`` and the reset
+synchronisers are bypassed.
+
+Flip-flops use a synchronous reset from the synchronised reset, because the
+kit's scan flip-flops have no asynchronous reset.
+
+Floorplan
+---------
+
+The block is a portrait rectangle, 3 tall by 2 wide, because the tail macros
+are 166.6 um tall with their pins on M4 along one long edge and cannot be
+turned. At the planned 56% utilization the core is about 34,600 um2 (cells
+about 8,000 um2 after the clock tree and repair, plus the macros), which
+gives about 152 x 228 um. The outline is fixed at RTL freeze from the
+measured cell area.
+
+==============  ==========================================================
+Region          Contents
+==============  ==========================================================
+West edge       ``vtx_*``, ``prim_*`` and ``clip_*`` pins on M4 and M6,
+                grouped by interface. The vertex stage lies along the edge,
+                and the vertex cache columns beside it face east toward
+                setup.
+Centre          Setup, then the walker and lanes, with lane i toward bank i.
+North edge      The four banks, each tag macro stacked below its data macro
+                with the pins toward the bank logic, and the staging pair
+                beside the AXI corner.
+North-east      The AXI master, with ``axi_*`` pins in the northern 55 um of
+                the east edge on M4 and M6.
+East edge       The tail pair face to face (east one R0, west one MY) in the
+                southern 170 um, with the tail-table registers in a channel
+                of about 8 um between them.
+South edge      Clock, reset, scan and BIST pins on M5 and M7, with the BIST
+                controller and the test domain near them.
+==============  ==========================================================
+
+Macros keep a 2 um halo, sit on the manufacturing grid, and lie flush with the
+core edge where the rows beside them would be too short for taps. They block
+M1 to M4 only, so M5 to M7 route over them.
+
+Power
+-----
+
+The grid has M1 rails, M5 and M6 straps with M5 over every macro to reach its
+M4 pins, M7, and a dense M8 and M9 mesh. The block's power pins are the M9
+straps, and they are the feed points for the static IR-drop analysis. Signal
+and clock nets stay on M1 to M7. The drop limit is 3% per rail, with 3 mW for
+each 2048x39 macro and 2 mW for each other macro at one access per clock.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop, stitched after global placement into 16
+chains that are balanced within 10 flip-flops. The scan chain description is
+delivered with the block.
+
+Memory BIST runs March C- on every selected macro group at once, at speed on
+``clk``. The 2048x39 macros set the time at 20,480 cycles, under the
+25,000-cycle limit. Each SRAM wrapper holds its macro, the BIST input mux and
+a local data generator and comparator, so only the address, the operation and
+one fail bit per macro cross the block.
+
+Sizing
+------
+
+``LANES`` is 4, the only value that meets both the triangle rate and the
+macro count: two lanes halve the rate and eight add eight macros. The block is
+about 50,000 cells at this size, and the first synthesis measures the count.

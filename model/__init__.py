@@ -1,0 +1,1 @@
+# Tile binner reference model

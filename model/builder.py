@@ -1,0 +1,197 @@
+# Stimulus builder
+
+import struct
+
+from . import caseio, clipper, vertex
+from .tiler_model import (TilerModel, StimulusError, REGISTERS, SLOTS,
+                          TRIANGLE, PIECE, LAST_PIECE, MARKER,
+                          triangle_packet, config_packet)
+
+ADDRESS = {name: address for address, name in REGISTERS.items()}
+SUBPIXEL_BIAS = 128
+LINKS_MAX = 15360
+
+
+def fixed(value):
+    return int(round(value * 65536)) & 0xFFFFFFFF
+
+
+def single(value):
+    return struct.unpack("<f", struct.pack("<f", value))[0]
+
+
+class Vertex:
+    def __init__(self, slot, data):
+        self.slot = slot
+        self.data = data
+
+
+class Builder:
+    def __init__(self, name):
+        self.name = name
+        self.model = TilerModel()
+        self.items = []
+        self.owner = [None] * SLOTS
+        self.last_use = [-1] * SLOTS
+        self.tick = 0
+        self.view = None
+        self.phase_mark = None
+        self.reserved = set()
+
+    # Slots
+
+    def touch(self, slot):
+        self.tick += 1
+        self.last_use[slot] = self.tick
+
+    # Recycle the least recently named slot, so that the four-cycle spacing
+    # after its last packet costs nothing at full rate
+    def allocate(self, exclude=()):
+        return min((slot for slot in range(SLOTS)
+                    if slot not in exclude and slot not in self.reserved),
+                   key=lambda slot: self.last_use[slot])
+
+    def reserve(self, handles):
+        self.reserved.update(handle.slot for handle in handles)
+
+    # Items
+
+    def vertex(self, x, y, z, w, slot=None, exclude=(), item=caseio.VERTEX):
+        data = vertex.vertex_data(x, y, z, w)
+        return self.vertex_bits(data, slot, exclude, item)
+
+    def vertex_bits(self, data, slot=None, exclude=(), item=caseio.VERTEX):
+        if slot is None:
+            slot = self.allocate(exclude)
+        handle = Vertex(slot, data)
+        self.owner[slot] = handle
+        self.touch(slot)
+        self.items.append((item, slot, data))
+        self.model.vertex(slot, data)
+        return handle
+
+    def packet(self, data, item=caseio.PACKET):
+        self.items.append((item, 0, data))
+        return self.model.packet(data)
+
+    def triangle(self, first, second, third, kind=TRIANGLE, item=caseio.PACKET):
+        handles = (first, second, third)
+        for handle in handles:
+            if self.owner[handle.slot] is not handle:
+                raise StimulusError("slot %d no longer holds the vertex" % handle.slot)
+            self.touch(handle.slot)
+
+        # Follow a clipped triangle with its beats and the clipper's answer
+        slots = [handle.slot for handle in handles]
+        beats = self.packet(triangle_packet(kind, slots), item)
+        if beats:
+            for entry, layout, last in beats:
+                self.items.append((caseio.CLIP_BEAT, layout | last << 1, entry))
+            self.respond(handles)
+        return beats
+
+    def respond(self, handles):
+        polygon = clipper.clip_near([vertex.split(handle.data) for handle in handles])
+        if not polygon:
+            self.packet(MARKER << 61, caseio.CLIP_PACKET)
+            return
+
+        # Write the new vertices into free slots
+        exclude = {handle.slot for handle in handles}
+        points = []
+        for origin, value in polygon:
+            if origin == "old":
+                points.append(handles[value])
+                continue
+            data = sum(bits << (32 * lane) for lane, bits in enumerate(value))
+            point = self.vertex_bits(data, exclude=exclude, item=caseio.CLIP_VERTEX)
+            exclude.add(point.slot)
+            points.append(point)
+
+        # Send the fan as pieces
+        pieces = clipper.fan(points)
+        for index, piece in enumerate(pieces):
+            kind = LAST_PIECE if index == len(pieces) - 1 else PIECE
+            self.triangle(*piece, kind=kind, item=caseio.CLIP_PACKET)
+
+    def config(self, name, value):
+        self.packet(config_packet(ADDRESS[name], value))
+
+    def raw_config(self, address, value):
+        self.packet(config_packet(address, value))
+
+    def idle(self, cycles):
+        self.items.append((caseio.IDLE, 0, cycles))
+
+    # Figure phases
+
+    def phase(self, number):
+        self.items.append((caseio.PHASE, number, 0))
+        if number in (3, 5):
+            self.phase_mark = (len(self.items) - 1, len(self.model.statistics.binned))
+        elif number in (4, 6):
+            position, first = self.phase_mark
+            groups = self.model.statistics.binned[first + 1:]
+            kind, aux, payload = self.items[position]
+            self.items[position] = (kind, aux, 4 * sum(groups))
+            self.phase_mark = None
+
+    # Viewport and passes
+
+    def viewport(self, scale_x, offset_x, scale_y, offset_y, scale_z=1.0, offset_z=0.0):
+        # Add half a subpixel to the offsets, so that the slight underestimate
+        # of the reciprocal rounds to the exact subpixel
+        values = {
+            "SCALE_X": fixed(scale_x), "SCALE_Y": fixed(scale_y),
+            "SCALE_Z": fixed(scale_z),
+            "OFFSET_X": (fixed(offset_x) + SUBPIXEL_BIAS) & 0xFFFFFFFF,
+            "OFFSET_Y": (fixed(offset_y) + SUBPIXEL_BIAS) & 0xFFFFFFFF,
+            "OFFSET_Z": fixed(offset_z),
+        }
+
+        # Write only the registers that change
+        for name, value in values.items():
+            if self.view is None or self.model.registers[name] != value:
+                self.config(name, value)
+        self.view = (scale_x, offset_x, scale_y, offset_y, scale_z, offset_z)
+
+    def point(self, px, py, depth=0.5, w=1.0):
+        scale_x, offset_x, scale_y, offset_y, scale_z, offset_z = self.view
+        return (single((px - offset_x) / scale_x * w),
+                single((py - offset_y) / scale_y * w),
+                single((depth - offset_z) / scale_z * w),
+                single(w))
+
+    def screen_vertex(self, px, py, depth=0.5, w=1.0, slot=None):
+        return self.vertex(*self.point(px, py, depth, w), slot=slot)
+
+    def screen_triangle(self, corners, depth=0.5, w=1.0):
+        handles = [self.screen_vertex(px, py, depth, w) for px, py in corners]
+        self.triangle(*handles)
+        return handles
+
+    def start_pass(self, bases, grid=(64, 64), cull=0, links=LINKS_MAX):
+        self.config("GRID", (grid[0] - 1) | (grid[1] - 1) << 8)
+        self.config("CULL", cull)
+        for name, value in zip(("PRIM_BASE", "LIST_BASE", "TAIL_BASE", "DONE_ADDR"), bases):
+            self.config(name, value >> 8)
+        self.config("LIST_LINKS", links)
+        self.config("PASS_START", 0)
+
+    def end_pass(self):
+        self.config("PASS_END", 0)
+
+    # Output
+
+    def write(self, folder, notes):
+        if self.model.clipping or self.model.current is not None:
+            raise StimulusError("case %s ends inside a pass or a clip episode" % self.name)
+        beats = self.model.memory.beats()
+        items, lines = caseio.write_case(folder, self.items, beats,
+                                         self.model.passes, notes)
+        return items, lines, len(beats)
+
+
+def bases(region, number=0, top=0x08_0000_0000):
+    offset = top + region * 0x1000_0000 + number * 0x0100_0000
+    return (offset, offset + 0x0040_0000, offset + 0x0060_0000, offset + 0x0070_0000)

@@ -1,0 +1,561 @@
+# Test case generator
+
+import argparse
+import os
+import random
+import sys
+import time
+
+from .builder import Builder, bases
+from .tiler_model import StimulusError
+
+TILE = 32
+CULL_BACK, CULL_FRONT, CULL_NEGATIVE = 1, 2, 4
+NEAR_PLANE = 0.5
+FAR_PLANE = 64.0
+PRIM_TRIANGLES_FOR_OVERFLOW = 2048 * 42 + 1
+
+
+def require(condition, text):
+    if not condition:
+        raise StimulusError("case premise failed: " + text)
+
+
+def tile_number(tx, ty):
+    return 64 * ty + tx
+
+
+def standard_view(builder):
+    builder.viewport(1024.0, 1024.0, -1024.0, 1024.0)
+
+
+def perspective_weight(row):
+    return (1 + (7 * row % 32) / 32) * 2.0 ** (row % 3 - 1)
+
+
+# Geometry
+
+def mesh(builder, columns, rows, origin, step, weight=None):
+    weight = weight or (lambda row: 1.0)
+
+    def place(row, column):
+        return builder.screen_vertex(origin[0] + step * column, origin[1] + step * row,
+                                     (row + 8) / 64, weight(row))
+
+    # Send each vertex row with the quads that it completes
+    above = [place(0, column) for column in range(columns + 1)]
+    for row in range(1, rows + 1):
+        below = [place(row, 0)]
+        for column in range(columns):
+            below.append(place(row, column + 1))
+            builder.triangle(above[column], above[column + 1], below[column + 1])
+            builder.triangle(above[column], below[column + 1], below[column])
+        above = below
+
+
+def random_triangles(builder, source, count, area, size, weights=(1.0,)):
+    left, top, right, bottom = area
+    scale_z, offset_z = builder.view[4:]
+    for index in range(count):
+        cx = source.uniform(left, right)
+        cy = source.uniform(top, bottom)
+        corners = [(cx + source.uniform(-size, size), cy + source.uniform(-size, size))
+                   for corner in range(3)]
+        depth = offset_z + scale_z * source.uniform(0.05, 0.95)
+        builder.screen_triangle(corners, depth=depth, w=source.choice(weights))
+
+
+def region_pair(builder, x0, y0, span, flip, depth=0.5, reverse=False):
+    size = span * TILE
+    corners = [(x0, y0), (x0 + size, y0), (x0 + size, y0 + size), (x0, y0 + size)]
+    a, b, c, d = [builder.screen_vertex(px, py, depth) for px, py in corners]
+    for first, second, third in ([(a, b, d), (b, c, d)] if flip else [(a, b, c), (a, c, d)]):
+        if reverse:
+            builder.triangle(first, third, second)
+        else:
+            builder.triangle(first, second, third)
+
+
+def tile_pool(builder, tx, ty, count=5, depth=0.5):
+    offsets = [(-12, -13), (11, -12), (13, 8), (0, 13), (-13, 6)][:count]
+    return [builder.screen_vertex(TILE * tx + TILE / 2 + dx, TILE * ty + TILE / 2 + dy, depth)
+            for dx, dy in offsets]
+
+
+def eye_vertex(builder, x, y, distance):
+    depth = (distance - NEAR_PLANE) * FAR_PLANE / (FAR_PLANE - NEAR_PLANE)
+    return builder.vertex(x, y, depth, distance)
+
+
+# Cases
+
+def case_workload():
+    builder = Builder("workload")
+    standard_view(builder)
+    builder.start_pass(bases(0), cull=CULL_BACK)
+
+    # Run the sustained mesh
+    builder.phase(1)
+    mesh(builder, 16, 24, (64, 64), 16, weight=perspective_weight)
+    builder.phase(2)
+    groups = builder.model.statistics.binned
+    require(len(groups) == 768 and max(groups) == 1, "mesh triangles in one tile group")
+
+    # Cover one open set of 32 tiles per bank
+    source = random.Random(1)
+    builder.config("GRID", 7 | 15 << 8)
+    builder.phase(3)
+    for index in range(10):
+        jitter = [source.randint(-40, 40) for _ in range(6)]
+        builder.screen_triangle([(-64 + jitter[0], -64 + jitter[1]),
+                                 (1112 + jitter[2], -64 + jitter[3]),
+                                 (-64 + jitter[4], 1624 + jitter[5])],
+                                depth=0.25 + index / 64)
+    builder.phase(4)
+
+    # Cover fresh tiles
+    builder.config("GRID", 63 | 63 << 8)
+    builder.phase(5)
+    for index in range(8):
+        x0 = 8 * TILE * index
+        y0 = 8 * TILE * (3 + index % 2)
+        builder.screen_triangle([(x0, y0), (x0 + 8 * TILE, y0), (x0, y0 + 8 * TILE)],
+                                depth=0.75)
+    builder.phase(6)
+
+    builder.end_pass()
+    require(builder.model.completions[0][3] >= 3, "at least three primitive blocks")
+    return builder, [
+        "Mesh of 16x24 quads (phases 1 and 2), ten large triangles over the",
+        "same 8x16 tiles (phases 3 and 4), eight over fresh tiles (phases 5 and 6).",
+    ]
+
+
+def case_large():
+    builder = Builder("large")
+    standard_view(builder)
+    builder.start_pass(bases(1), grid=(40, 48))
+
+    # Repeat triangles over one open region
+    for index in range(6):
+        region_pair(builder, 0, 0, 8, flip=index % 2, reverse=index % 3 == 2,
+                    depth=0.1 + index / 16)
+
+    # Alternate regions that share write-combining indices in every bank
+    for index, (x0, y0) in enumerate([(0, 16), (0, 0), (8, 0), (0, 0), (0, 16),
+                                      (8, 0), (0, 0), (8, 16), (0, 16)]):
+        region_pair(builder, TILE * x0, TILE * y0, 8, flip=index % 2)
+
+    # Add random large triangles, some partly off the grid
+    source = random.Random(2)
+    random_triangles(builder, source, 12, (-100, -100, 1380, 1640), 400,
+                     weights=(1.0, 0.625, 3.5, 0.09375))
+
+    # Add thin slivers
+    builder.screen_triangle([(10, 900), (1270, 905), (1270, 907)])
+    builder.screen_triangle([(700, 3), (703, 1530), (705, 1530)])
+
+    # Bin a triangle whose box is in the grid but which touches no tile
+    builder.screen_triangle([(-200, 20), (20, -200), (-200, -200)])
+
+    # Run edges through tile corners
+    builder.screen_triangle([(64, 64), (128, 64), (64, 128)])
+    builder.screen_triangle([(320, 320), (320, 448), (448, 320)])
+
+    builder.end_pass()
+    return builder, [
+        "Large triangles over open tiles, regions sharing write-combining",
+        "indices (evict and reopen), list blocks filling, link allocation,",
+        "random large triangles of both windings, slivers, corner touches.",
+    ]
+
+
+def case_config():
+    builder = Builder("config")
+    source = random.Random(3)
+    everywhere = (0, 0, 2048, 2048)
+    standard_view(builder)
+    builder.start_pass(bases(2), cull=CULL_BACK)
+    random_triangles(builder, source, 20, everywhere, 120, weights=(1.0, 2.0))
+
+    # Change the viewport with vertices right behind it
+    builder.viewport(512.0, 600.0, -512.0, 700.0, 0.5, 0.25)
+    random_triangles(builder, source, 20, (100, 200, 1100, 1200), 100, weights=(1.5, 0.5))
+    builder.viewport(-700.0, 1000.0, 900.0, 900.0)
+    random_triangles(builder, source, 12, (300, 0, 1700, 1800), 100)
+    standard_view(builder)
+
+    # Step through the cull modes
+    for cull in (CULL_FRONT, 0, CULL_BACK | CULL_FRONT, CULL_NEGATIVE | CULL_BACK,
+                 CULL_NEGATIVE | CULL_FRONT, CULL_NEGATIVE, CULL_BACK):
+        builder.config("CULL", cull)
+        random_triangles(builder, source, 8, everywhere, 150)
+
+    # Step through grid sizes
+    builder.config("CULL", 0)
+    for width, height in ((5, 3), (13, 9), (1, 1), (64, 7), (2, 64), (64, 64)):
+        builder.config("GRID", (width - 1) | (height - 1) << 8)
+        random_triangles(builder, source, 8, (0, 0, 2 * TILE * width, 2 * TILE * height), 160)
+
+    # Write unlisted register addresses
+    builder.raw_config(0x06, 0x00010000)
+    builder.raw_config(0x1F, 0xFFFFFFFF)
+    builder.raw_config(0xFF, 0x12345678)
+
+    # Clamp positions and depths
+    builder.config("GRID", 11 | 11 << 8)
+    builder.viewport(8192.0, 1024.0, -8192.0, 1024.0, 2.0, -0.5)
+    builder.screen_triangle([(-40000, 100), (50000, 300), (1000, 1500)], depth=-0.4)
+    builder.screen_triangle([(100, -45000), (250, 41000), (350, 200)], depth=1.4, w=2.0)
+    builder.screen_triangle([(300, 200), (500, 220), (350, 400)], depth=0.5)
+
+    # Send denormal inputs
+    builder.config("GRID", 63 | 63 << 8)
+    standard_view(builder)
+    corners = [
+        (0x00000001, 0x3D000000, 0x00400000, 0x3F800000),
+        (0x3D800000, 0x807FFFFF, 0x3F000000, 0x3F800000),
+        (0x80000000, 0xBD800000, 0x00000000, 0x3F800000),
+    ]
+    handles = [builder.vertex_bits(sum(bits << (32 * lane) for lane, bits in enumerate(lanes)))
+               for lanes in corners]
+    builder.triangle(*handles)
+    builder.triangle(handles[0], handles[2], handles[1])
+
+    builder.end_pass()
+    return builder, [
+        "Viewport changes with vertices right behind them, every cull mode,",
+        "grid size changes, unlisted registers, position and depth clamps,",
+        "denormal inputs, front end at full rate.",
+    ]
+
+
+def case_clip():
+    builder = Builder("clip")
+    standard_view(builder)
+    builder.start_pass(bases(3), grid=(48, 48))
+
+    def eye(x, y, distance):
+        return eye_vertex(builder, 0.1 * x, 0.1 * y, distance)
+
+    # Load the vertices of the packets behind the clipped triangles
+    early = [eye(x, y, 2.0) for x, y in
+             ((-0.9, -0.7), (0.9, -0.6), (0.1, 0.9), (-0.6, 0.6), (0.7, 0.8))]
+    builder.triangle(early[0], early[1], early[3])
+
+    # Clip one vertex, with packets presented behind it on the same tiles
+    builder.triangle(eye(-0.5, -0.3, 2.0), eye(0.6, -0.2, 3.0), eye(0.0, 0.5, 0.2))
+    builder.triangle(early[0], early[1], early[2])
+    builder.triangle(early[1], early[4], early[2])
+    builder.triangle(early[0], early[2], early[3])
+
+    # Clip two vertices, one of them behind the eye
+    builder.triangle(eye(-0.4, 0.1, 1.5), eye(0.3, -0.5, -1.0), eye(0.5, 0.4, 0.3))
+
+    # Change the viewport right after a clip
+    builder.triangle(eye(0.2, 0.2, 0.1), eye(0.8, 0.1, 2.5), eye(0.4, 0.9, 1.2))
+    builder.viewport(900.0, 1100.0, -900.0, 1000.0)
+    builder.triangle(eye(-0.3, -0.3, 1.5), eye(0.5, -0.2, 1.5), eye(0.1, 0.6, 1.5))
+    standard_view(builder)
+
+    # Leave nothing, with one vertex on the plane and two behind it
+    builder.triangle(eye(0.1, 0.1, NEAR_PLANE), eye(0.5, 0.0, 0.25), eye(0.0, 0.5, 0.3))
+
+    # Keep pieces in clip layout with a vertex outside the guard band
+    builder.triangle(eye(-2.0, 0.0, 0.3), eye(300.0, 5.0, 2.0), eye(-5.0, 8.0, 1.0))
+    builder.triangle(eye(-0.5, -0.5, 1.0), eye(95.0, 0.0, 1.0), eye(-0.5, 0.5, 1.0))
+
+    # Cull the pieces, then a culled and a rejected packet behind them
+    builder.config("CULL", CULL_BACK)
+    builder.triangle(eye(-0.6, 0.2, 0.15), eye(0.4, -0.7, 4.0), eye(0.6, 0.6, 2.0))
+    builder.triangle(early[0], early[3], early[1])
+    builder.triangle(early[0], early[1], early[3])
+    builder.triangle(eye(0.0, 0.0, 70.0), eye(1.0, 0.0, 80.0), eye(0.0, 1.0, 90.0))
+    builder.config("CULL", 0)
+
+    # End the pass right after a clip on the same tiles
+    builder.triangle(early[0], early[1], early[4])
+    builder.triangle(eye(-0.7, -0.5, 0.05), eye(0.9, -0.4, 2.2), eye(0.2, 0.8, 1.7))
+    builder.end_pass()
+
+    require(builder.model.statistics.markers == 1, "one marker")
+    require(builder.model.completions[0][5] >= 2, "pieces dropped for clip layout")
+    return builder, [
+        "Clipped triangles: pieces on shared tiles with packets presented",
+        "behind them, a viewport change after a clip, a marker, pieces dropped",
+        "for clip layout, pass end right after a clip.",
+    ]
+
+
+def case_hazards():
+    builder = Builder("hazards")
+    builder.model.log = []
+    standard_view(builder)
+    builder.start_pass(bases(4), grid=(16, 16), cull=CULL_BACK)
+
+    # Load every pool ahead of the packets, so that they run back to back
+    tile_a = tile_pool(builder, 0, 0)
+    tile_u = tile_pool(builder, 2, 0, 3)
+    tile_v = tile_pool(builder, 1, 0, 3)
+    tile_w = tile_pool(builder, 0, 1, 3)
+    tile_x = tile_pool(builder, 3, 3, 3)
+    tile_shared = tile_pool(builder, 8, 0, 4)
+    tile_fresh = tile_pool(builder, 4, 6, 4)
+    tile_p = tile_pool(builder, 10, 2, 4)
+    strip = [builder.screen_vertex(px, py) for px, py in
+             ((322, 66), (410, 70), (326, 92), (414, 94))]
+    builder.idle(8)
+
+    def pool(handles, first, second, third):
+        builder.triangle(handles[first], handles[second], handles[third])
+
+    # Append to one tile 1 to 4 cycles apart
+    pool(tile_a, 0, 1, 2)
+    pool(tile_a, 0, 2, 3)
+    pool(tile_u, 0, 1, 2)
+    pool(tile_a, 0, 3, 4)
+    pool(tile_v, 0, 1, 2)
+    pool(tile_w, 0, 1, 2)
+    pool(tile_a, 1, 2, 3)
+    pool(tile_v, 0, 1, 2)
+    pool(tile_w, 0, 1, 2)
+    pool(tile_x, 0, 1, 2)
+    pool(tile_a, 1, 3, 4)
+
+    # Cull a triangle between two appends to one tile
+    pool(tile_a, 2, 3, 4)
+    pool(tile_a, 4, 3, 2)
+    pool(tile_a, 0, 1, 4)
+
+    # Evict and reopen with a tile sharing the index
+    pool(tile_shared, 0, 1, 2)
+    pool(tile_a, 0, 1, 3)
+    pool(tile_shared, 1, 2, 3)
+    pool(tile_shared, 0, 2, 3)
+    pool(tile_a, 0, 2, 4)
+    pool(tile_u, 0, 1, 2)
+    pool(tile_shared, 0, 1, 3)
+
+    # Miss twice on a fresh tile
+    pool(tile_fresh, 0, 1, 2)
+    pool(tile_fresh, 0, 2, 3)
+
+    # Fill two tiles of bank 0 back to back, twice
+    pool(tile_p, 0, 1, 2)
+    for index in range(13):
+        if index % 2:
+            builder.triangle(strip[1], strip[3], strip[2])
+        else:
+            builder.triangle(strip[0], strip[1], strip[2])
+
+    # Recycle a slot while its last reader waits behind a full-grid triangle
+    builder.screen_triangle([(-600, -600), (2000, -600), (-600, 2000)], depth=0.9)
+    pool(tile_a, 0, 1, 2)
+    recycled = builder.screen_vertex(20, 24, 0.3, slot=tile_a[0].slot)
+    builder.triangle(recycled, tile_a[1], tile_a[2])
+    builder.triangle(recycled, tile_a[2], tile_a[3])
+
+    # Recycle it again with a culled first reader
+    again = builder.screen_vertex(6, 26, 0.35, slot=recycled.slot)
+    builder.triangle(again, tile_a[2], tile_a[1])
+    builder.triangle(again, tile_a[1], tile_a[2])
+
+    builder.end_pass()
+
+    indices = [entry[4] & 0x7F for entry in builder.model.log[-5:] if entry[4] is not None]
+    require(indices[0] != indices[1] == indices[2] != indices[3],
+            "recycled slots take new records")
+    tiles = builder.model.pass_tiles[0]
+    require(tiles[tile_number(12, 2)][0] == tiles[tile_number(10, 2)][0] + 4,
+            "two tiles of bank 0 filling back to back")
+    return builder, [
+        "List writer hazards: appends to one tile 1 to 4 cycles apart, T-U-T and",
+        "T-culled-T in one bank, evict and reopen, double miss, two tiles of one",
+        "bank filling back to back, slots recycled behind a full-grid triangle.",
+    ]
+
+
+def case_overflow():
+    builder = Builder("overflow")
+    standard_view(builder)
+
+    # Run out of links in banks 0 and 1, with three links per bank
+    builder.start_pass(bases(5, 0), grid=(4, 2), links=3)
+    for index in range(13):
+        builder.screen_triangle([(-300 - index, -200), (700, -180 + index), (-250, 600)],
+                                depth=0.2 + index / 64)
+    for index in range(7):
+        builder.screen_triangle([(-300, 2), (700, 4 + index), (-250, 30)])
+
+    # Fill a head block after the links ran out
+    builder.config("GRID", 7 | 7 << 8)
+    for index in range(12):
+        builder.screen_triangle([(130 + index, 4), (158, 10), (136, 28 - index)])
+    for index in range(3):
+        builder.screen_triangle([(164 + index, 36), (190, 42), (170, 60 - index)])
+    builder.end_pass()
+
+    # Bin with no link blocks at all
+    builder.start_pass(bases(5, 1), links=0)
+    pool = tile_pool(builder, 0, 4)
+    other = tile_pool(builder, 1, 0)
+    for first, second, third in ((0, 1, 2), (0, 2, 3), (0, 3, 4), (1, 2, 3)):
+        builder.triangle(pool[first], pool[second], pool[third])
+    for index in range(9):
+        builder.triangle(other[index % 3], other[index % 3 + 1], other[4])
+    builder.end_pass()
+
+    # Saturate the pointer count of one long list
+    builder.start_pass(bases(5, 2))
+    pool = tile_pool(builder, 6, 5)
+    triples = [(a, b, c) for a in range(5) for b in range(a + 1, 5) for c in range(b + 1, 5)]
+    for index in range(8200):
+        first, second, third = triples[index % len(triples)]
+        builder.triangle(pool[first], pool[second], pool[third])
+    builder.end_pass()
+
+    flags = [words[0] for words in builder.model.completions]
+    require(flags == [2, 2, 0], "list overflow in passes 0 and 1")
+    require(builder.model.pass_tiles[2][tile_number(6, 5)][2] == 8191, "count saturated")
+    return builder, [
+        "List link overflow (LIST_LINKS 3, then 0) and a pointer count",
+        "saturating at 8,191 (8,200 appends to one tile). Primitive block",
+        "overflow is not covered: it needs at least %d binned triangles."
+        % PRIM_TRIANGLES_FOR_OVERFLOW,
+    ]
+
+
+def case_passes():
+    builder = Builder("passes")
+    source = random.Random(7)
+    standard_view(builder)
+
+    # Send packets before the first pass
+    builder.config("GRID", 63 | 63 << 8)
+    kept = tile_pool(builder, 5, 3)
+    builder.reserve(kept)
+    builder.triangle(kept[0], kept[1], kept[2])
+    builder.end_pass()
+
+    # Use the shared tile in pass 0
+    builder.start_pass(bases(6, 0), cull=CULL_BACK)
+    builder.triangle(kept[0], kept[1], kept[2])
+    random_triangles(builder, source, 30, (0, 0, 1024, 1024), 80)
+    builder.config("PASS_START", 0)
+    builder.triangle(kept[0], kept[2], kept[3])
+    builder.end_pass()
+
+    # Send packets and reserved kinds between passes
+    builder.triangle(kept[1], kept[2], kept[3])
+    for kind in (5, 6, 7):
+        builder.packet(kind << 61)
+    builder.end_pass()
+
+    # Keep pass 1 away from the shared tile
+    builder.start_pass(bases(6, 1), grid=(32, 32))
+    random_triangles(builder, source, 30, (512, 512, 1024, 1024), 80)
+    builder.end_pass()
+
+    # Use the shared tile again in pass 2, at high addresses
+    builder.start_pass(bases(0, 0, top=0xF0_0000_0000), cull=CULL_BACK)
+    builder.triangle(kept[0], kept[1], kept[2])
+    builder.triangle(kept[0], kept[3], kept[4])
+    random_triangles(builder, source, 20, (0, 0, 1024, 1024), 80)
+    builder.triangle(kept[0], kept[2], kept[3])
+    builder.end_pass()
+
+    shared = tile_number(5, 3)
+    require([shared in tiles for tiles in builder.model.pass_tiles] == [True, False, True],
+            "tile (5, 3) used in passes 0 and 2 only")
+    return builder, [
+        "Three passes with their own base addresses, a tile used in passes 0 and 2,",
+        "packets outside a pass, PASS_START inside and PASS_END outside a pass,",
+        "reserved packet kinds, cached vertices reused across passes.",
+    ]
+
+
+def case_backpressure():
+    builder = Builder("backpressure")
+    source = random.Random(8)
+    standard_view(builder)
+    builder.start_pass(bases(7), grid=(32, 32), cull=CULL_BACK)
+    mesh(builder, 12, 12, (40, 40), 40)
+    random_triangles(builder, source, 150, (0, 0, 1024, 1024), 150, weights=(1.0, 1.25))
+    for index in range(4):
+        region_pair(builder, 512, 512, 8, flip=index % 2)
+    builder.end_pass()
+    return builder, [
+        "Ordinary traffic with many list, primitive block and tail writes,",
+        "for write-channel back-pressure, latency and error responses.",
+    ]
+
+
+def case_reset():
+    builder = Builder("reset")
+    source = random.Random(9)
+    standard_view(builder)
+    builder.start_pass(bases(8), cull=CULL_BACK)
+    mesh(builder, 10, 10, (200, 300), 24, weight=perspective_weight)
+    random_triangles(builder, source, 60, (0, 0, 2048, 2048), 120, weights=(1.0, 0.5))
+    region_pair(builder, 1024, 256, 8, flip=0)
+    builder.end_pass()
+    return builder, [
+        "Ordinary pass, replayed from its start after a reset in mid-traffic.",
+    ]
+
+
+def case_bist():
+    builder = Builder("bist")
+    source = random.Random(10)
+    standard_view(builder)
+    builder.start_pass(bases(9))
+    random_triangles(builder, source, 24, (0, 0, 2048, 2048), 100)
+    builder.end_pass()
+    return builder, [
+        "Short ordinary pass, run after memory BIST.",
+    ]
+
+
+CASES = {
+    "workload": case_workload,
+    "large": case_large,
+    "config": case_config,
+    "clip": case_clip,
+    "hazards": case_hazards,
+    "overflow": case_overflow,
+    "passes": case_passes,
+    "backpressure": case_backpressure,
+    "reset": case_reset,
+    "bist": case_bist,
+}
+
+
+def summary(builder):
+    statistics = builder.model.statistics
+    return ("triangles %d, binned %d, groups %d, appends %d, misses %d, clipped %d"
+            % (statistics.triangles, len(statistics.binned), sum(statistics.binned),
+               statistics.appends, statistics.misses, statistics.clipped))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("names", nargs="*")
+    arguments = parser.parse_args()
+
+    names = arguments.names or list(CASES)
+    unknown = [name for name in names if name not in CASES]
+    if unknown:
+        sys.exit("unknown case %s" % " ".join(unknown))
+
+    for name in names:
+        start = time.time()
+        builder, notes = CASES[name]()
+        items, lines, beats = builder.write(os.path.join(arguments.out, name), notes)
+        print("%-12s items %5d  image lines %5d  passes %d  %.1f s"
+              % (name, items, lines, builder.model.passes, time.time() - start))
+        print("             %s" % summary(builder))
+
+
+if __name__ == "__main__":
+    main()
