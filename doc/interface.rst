@@ -39,11 +39,13 @@ A reset of one domain alone does the following.
   tail macros are swept to empty (2,048 cycles) before ``prim_ready`` and
   ``vtx_ready`` rise. A BIST run in progress is abandoned, and its done and
   pass bits are cleared in the ``clk`` domain, so the test domain sees done
-  fall after its synchronisers. ``test_clk`` registers are untouched.
-* ``test_rst_n`` alone: ``bist_done`` and ``bist_pass`` go low and the start
-  and select synchronisers are cleared. A BIST run already started in the
-  ``clk`` domain runs to its end, and its result is not shown until the next
-  start. The datapath is untouched.
+  fall after its synchronisers. If ``bist_start`` is still high when the
+  reset ends, its synchronised rising edge starts a new run. ``test_clk`` registers are untouched.
+* ``test_rst_n`` alone: ``bist_done`` and ``bist_pass`` go low while it is
+  asserted. The synchronisers into ``clk`` and the BIST run itself belong to
+  the ``clk`` domain and are untouched, so the done and pass bits held there
+  reappear three ``test_clk`` cycles after the reset ends. The datapath is
+  untouched.
 
 No ready or valid output is asserted while its domain is in reset, so no port
 accepts a transfer while the logic behind it is in reset. After ``rst_n``
