@@ -1,0 +1,654 @@
+// Tile binner testbench
+
+module tiler_tb;
+  import tiler_tb_pkg::*;
+
+  localparam longint SWEEP_CYCLES = 2048;
+  localparam longint SWEEP_SLACK = 48;
+  localparam longint STALL_CYCLES = 40000;
+  localparam longint BIST_LIMIT = 60000;
+  localparam logic [4:0] BIST_ALL = 5'b11111;
+
+  real clk_period = 0.9375;
+  real test_period = 20.0;
+
+  logic clk = 1'b0;
+  logic test_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic test_rst_n = 1'b0;
+
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+  logic         bist_start = 1'b0;
+  logic [4:0]   bist_select = '0;
+  logic         request_start = 1'b0;
+  logic [4:0]   request_select = '0;
+  logic [4:0]   bist_done;
+  logic [4:0]   bist_pass;
+
+  logic         vtx_valid;
+  logic         vtx_ready;
+  logic [127:0] vtx_data;
+  logic [6:0]   vtx_slot;
+  logic         prim_valid;
+  logic         prim_ready;
+  logic [63:0]  prim_data;
+  logic         clip_valid;
+  logic         clip_ready;
+  logic [127:0] clip_data;
+  logic         clip_format;
+  logic         clip_last;
+
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [39:0]  axi_awaddr;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [255:0] axi_wdata;
+  logic [31:0]  axi_wstrb;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [1:0]   axi_bresp;
+
+  // Count edges, mirror reset synchronisers
+  longint cycle = 0;
+  longint test_cycle = 0;
+  logic   rst_meta = 1'b0;
+  logic   rst_sync = 1'b0;
+  logic   test_meta = 1'b0;
+  logic   test_sync = 1'b0;
+
+  logic   frontend_go = 1'b0;
+  logic   frontend_probe = 1'b0;
+  logic   frontend_finished;
+  int     frontend_accepted;
+  int     completions;
+  logic   memory_idle;
+
+  string  test_name;
+  string  step = "loading the case";
+  longint cycle_limit = 0;
+
+  tiler dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_clk    (test_clk),
+    .test_rst_n  (test_rst_n),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .bist_start  (bist_start),
+    .bist_select (bist_select),
+    .bist_done   (bist_done),
+    .bist_pass   (bist_pass),
+    .vtx_valid   (vtx_valid),
+    .vtx_ready   (vtx_ready),
+    .vtx_data    (vtx_data),
+    .vtx_slot    (vtx_slot),
+    .prim_valid  (prim_valid),
+    .prim_ready  (prim_ready),
+    .prim_data   (prim_data),
+    .clip_valid  (clip_valid),
+    .clip_ready  (clip_ready),
+    .clip_data   (clip_data),
+    .clip_format (clip_format),
+    .clip_last   (clip_last),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_awaddr  (axi_awaddr),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_bresp   (axi_bresp)
+  );
+
+  tiler_tb_frontend u_frontend (
+    .clk         (clk),
+    .cycle       (cycle),
+    .reset       (!rst_meta),
+    .go          (frontend_go),
+    .probe       (frontend_probe),
+    .vtx_valid   (vtx_valid),
+    .vtx_ready   (vtx_ready),
+    .vtx_data    (vtx_data),
+    .vtx_slot    (vtx_slot),
+    .prim_valid  (prim_valid),
+    .prim_ready  (prim_ready),
+    .prim_data   (prim_data),
+    .clip_valid  (clip_valid),
+    .clip_ready  (clip_ready),
+    .clip_data   (clip_data),
+    .clip_format (clip_format),
+    .clip_last   (clip_last),
+    .finished    (frontend_finished),
+    .accepted    (frontend_accepted)
+  );
+
+  tiler_tb_l2 u_l2 (
+    .clk           (clk),
+    .cycle         (cycle),
+    .reset         (!rst_meta),
+    .sampled_reset (!rst_sync),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_awaddr    (axi_awaddr),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_bresp     (axi_bresp),
+    .completions   (completions),
+    .idle          (memory_idle)
+  );
+
+  // Generate the clocks
+  /* verilator lint_off ZERODLY */
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever begin
+      #(clk_period / 2.0) clk = 1'b1;
+      #(clk_period / 2.0) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #3.7;
+    forever begin
+      test_clk = 1'b1;
+      #(test_period / 2.0) test_clk = 1'b0;
+      #(test_period / 2.0);
+    end
+  end
+  /* verilator lint_on ZERODLY */
+
+  // Mirror the reset synchronisers
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    rst_meta <= rst_n;
+    rst_sync <= rst_meta;
+  end
+
+  always @(posedge test_clk) begin
+    test_cycle <= test_cycle + 1;
+    test_meta <= test_rst_n;
+    test_sync <= test_meta;
+  end
+
+  // Drive BIST start and select
+  always @(posedge test_clk) begin
+    bist_start <= request_start;
+    bist_select <= request_select;
+  end
+
+  // Set the test profile
+  function automatic void set_profile(string name);
+    aw_gap = 0;
+    w_gap = 0;
+    b_latency_min = 20;
+    b_latency_max = 20;
+    b_hold_period = 0;
+    b_hold_length = 0;
+    clip_gap = 0;
+    idle_noise = 1;
+    slverr_write = -1;
+    decerr_write = -1;
+    completion_error = 0;
+    require_full = 0;
+    case (name)
+      "workload": idle_noise = 0;
+      "large": ;
+      "config": begin
+        aw_gap = 10;
+        w_gap = 10;
+        b_latency_min = 4;
+        b_latency_max = 40;
+      end
+      "clip": begin
+        clip_gap = 30;
+        b_latency_min = 8;
+        b_latency_max = 24;
+      end
+      "hazards": begin
+        aw_gap = 5;
+        w_gap = 5;
+        b_latency_min = 2;
+        b_latency_max = 30;
+      end
+      "overflow": begin
+        b_latency_min = 10;
+        b_latency_max = 40;
+      end
+      "passes": begin
+        aw_gap = 10;
+        w_gap = 20;
+        b_latency_min = 1;
+        b_latency_max = 40;
+        completion_error = 1;
+      end
+      "backpressure": begin
+        aw_gap = 25;
+        w_gap = 25;
+        b_latency_min = 65;
+        b_latency_max = 85;
+        b_hold_period = 700;
+        b_hold_length = 150;
+        require_full = 1;
+      end
+      "reset_clk", "reset_test", "bist": begin
+        b_latency_min = 8;
+        b_latency_max = 40;
+      end
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endfunction
+
+  // Watch the clk domain
+  typedef enum int {READY_HELD, READY_FREE, READY_BIST} ready_state_e;
+  ready_state_e ready_state = READY_HELD;
+  longint reset_end = -1;
+  longint ready_earliest = -1;
+  longint ready_latest = -1;
+  bit     rise_with_both = 0;
+  bit     presented_from_start = 0;
+  longint last_progress = 0;
+  longint last_vertex = -1;
+  longint writes_seen = 0;
+
+  // Time BIST at the pins
+  longint bist_begin = -1;
+  longint bist_end = -1;
+  longint group_done[5];
+  logic   start_seen = 1'b0;
+  logic [4:0] done_last = '0;
+
+  bit was_in_reset = 1'b0;
+
+  always @(posedge clk) begin
+    bit in_reset;
+    longint origin;
+    string cause;
+    in_reset = cycle >= 2 && !rst_sync;
+
+    // Check outputs in reset; allow one cycle at each end for registered outputs
+    if (in_reset) begin
+      if (was_in_reset && (vtx_ready || prim_ready || clip_valid || axi_awvalid || axi_wvalid || axi_bready))
+        fail($sformatf("cycle %0d: in reset, vtx_ready %b prim_ready %b clip_valid %b awvalid %b wvalid %b bready %b",
+                       cycle, vtx_ready, prim_ready, clip_valid, axi_awvalid, axi_wvalid, axi_bready));
+      ready_state <= READY_HELD;
+      reset_end <= -1;
+      ready_earliest <= -1;
+      ready_latest <= -1;
+    end else if (cycle >= 2) begin
+      if (!axi_bready && !was_in_reset)
+        fail($sformatf("cycle %0d: bready low outside reset", cycle));
+
+      // Open the sweep window
+      if (reset_end < 0 && ready_state == READY_HELD) begin
+        reset_end <= cycle - 1;
+        ready_earliest <= cycle - 1 + SWEEP_CYCLES;
+        ready_latest <= cycle - 1 + SWEEP_CYCLES + SWEEP_SLACK;
+        presented_from_start <= vtx_valid && prim_valid;
+      end
+
+      // Check the readies rise
+      origin = ready_state == READY_BIST ? bist_end : reset_end;
+      cause = ready_state == READY_BIST ? "BIST" : "reset";
+      if (ready_state != READY_FREE && ready_latest >= 0 && cycle - 1 > ready_latest)
+        fail($sformatf("cycle %0d: readies still low %0d cycles after the %0s", cycle, cycle - 1 - origin, cause));
+      if (ready_state != READY_FREE && !(ready_state == READY_BIST && cycle < bist_begin + 16)) begin
+        if (clip_valid || axi_awvalid || axi_wvalid)
+          fail($sformatf("cycle %0d: clip_valid %b awvalid %b wvalid %b while the readies are held",
+                         cycle, clip_valid, axi_awvalid, axi_wvalid));
+        if (vtx_ready || prim_ready) begin
+          if (!(vtx_ready && prim_ready))
+            fail($sformatf("cycle %0d: vtx_ready %b and prim_ready %b did not rise together", cycle, vtx_ready, prim_ready));
+          else if (ready_earliest < 0)
+            fail($sformatf("cycle %0d: readies rose before bist_done", cycle));
+          else if (cycle - 1 < ready_earliest || cycle - 1 > ready_latest)
+            fail($sformatf("cycle %0d: readies rose %0d cycles after the %0s, expected %0d to %0d", cycle,
+                           cycle - 1 - origin, cause, ready_earliest - origin, ready_latest - origin));
+          rise_with_both <= vtx_valid && prim_valid;
+          ready_state <= READY_FREE;
+          $display("[%0d] readies rose %0d cycles after the %0s, packet %0s, vertex %0s", cycle, cycle - 1 - origin, cause,
+                   prim_valid ? "accepted" : "not presented", vtx_valid ? "accepted" : "not presented");
+        end
+      end
+
+      // Time BIST start and done
+      if (bist_start && !start_seen) begin
+        bist_begin <= cycle;
+        bist_end <= -1;
+        foreach (group_done[g]) group_done[g] <= -1;
+        ready_state <= READY_BIST;
+        ready_earliest <= -1;
+        ready_latest <= -1;
+      end
+      if (ready_state == READY_BIST && bist_end < 0) begin
+        for (int g = 0; g < 5; g++)
+          if (bist_done[g] && group_done[g] < 0) group_done[g] <= cycle;
+        if (bist_done == bist_select && bist_select != 0) begin
+          bist_end <= cycle;
+          ready_earliest <= cycle + SWEEP_CYCLES - longint'(5.0 * test_period / clk_period);
+          ready_latest <= cycle + SWEEP_CYCLES + SWEEP_SLACK;
+        end
+      end
+    end
+    start_seen <= bist_start;
+    was_in_reset <= in_reset;
+
+    // Run the watchdog
+    if (vtx_valid && vtx_ready) last_vertex <= cycle;
+    if (axi_awvalid && axi_awready) writes_seen <= writes_seen + 1;
+    if (vtx_valid && vtx_ready || prim_valid && prim_ready || clip_valid && clip_ready ||
+        axi_awvalid && axi_awready || axi_wvalid && axi_wready || axi_bvalid && axi_bready ||
+        bist_done != done_last || in_reset)
+      last_progress <= cycle;
+    if (cycle - last_progress > STALL_CYCLES)
+      fail($sformatf("cycle %0d: no progress for %0d cycles while %s; %s; %0d of %0d completion records",
+                     cycle, STALL_CYCLES, step, u_frontend.describe(), completions, passes));
+    if (cycle_limit > 0 && cycle > cycle_limit)
+      fail($sformatf("cycle %0d: run limit reached while %s; %s; %0d of %0d completion records",
+                     cycle, step, u_frontend.describe(), completions, passes));
+  end
+
+  always @(posedge clk) done_last <= bist_done;
+
+  // Count clk resets
+  int clk_resets = 0;
+  always @(negedge rst_n) clk_resets++;
+
+  // Watch the test domain
+  typedef enum int {BIST_LOW, BIST_RUN, BIST_HELD, BIST_CLEARING} bist_state_e;
+  bist_state_e bist_state = BIST_LOW;
+  logic [4:0] run_select = '0;
+  logic [4:0] done_before = '0;
+  logic [4:0] pass_before = '0;
+  longint clearing_deadline = 0;
+  logic start_before = 1'b0;
+  int held_resets = 0;
+
+  always @(posedge test_clk) begin
+    if (test_cycle >= 2 && !test_sync) begin
+      if (bist_done != 0 || bist_pass != 0)
+        fail($sformatf("test cycle %0d: bist_done %b bist_pass %b in test reset", test_cycle, bist_done, bist_pass));
+      bist_state <= BIST_LOW;
+    end else if (test_cycle >= 2 && test_meta) begin
+      case (bist_state)
+        BIST_LOW:
+          if (bist_done != 0 || bist_pass != 0)
+            fail($sformatf("test cycle %0d: bist_done %b bist_pass %b with no BIST started", test_cycle, bist_done, bist_pass));
+        BIST_RUN: begin
+          if ((bist_done & ~run_select) != 0)
+            fail($sformatf("test cycle %0d: bist_done %b for groups not selected (%b)", test_cycle, bist_done, run_select));
+          if ((done_before & ~bist_done) != 0)
+            fail($sformatf("test cycle %0d: bist_done fell from %b to %b", test_cycle, done_before, bist_done));
+          if (((pass_before ^ bist_pass) & done_before) != 0)
+            fail($sformatf("test cycle %0d: bist_pass changed from %b to %b after done", test_cycle, pass_before, bist_pass));
+          if (bist_done == run_select) begin
+            bist_state <= BIST_HELD;
+            held_resets <= clk_resets;
+          end
+        end
+        BIST_HELD:
+          if (clk_resets != held_resets) begin
+            bist_state <= BIST_CLEARING;
+            clearing_deadline <= test_cycle + 6;
+          end else if (bist_done != done_before || bist_pass != pass_before)
+            fail($sformatf("test cycle %0d: bist_done %b bist_pass %b changed after the run", test_cycle, bist_done, bist_pass));
+        BIST_CLEARING:
+          if (bist_done == 0 && bist_pass == 0) begin
+            $display("[%0d] bist_done and bist_pass cleared by the clk reset", cycle);
+            bist_state <= BIST_LOW;
+          end else if (test_cycle > clearing_deadline)
+            fail($sformatf("test cycle %0d: bist_done %b bist_pass %b still set after the clk reset", test_cycle, bist_done, bist_pass));
+        default: ;
+      endcase
+
+      // Begin a run on start
+      if (bist_start && !start_before) begin
+        bist_state <= BIST_RUN;
+        run_select <= bist_select;
+      end
+    end
+    done_before <= bist_done;
+    pass_before <= bist_pass;
+    start_before <= bist_start;
+  end
+
+  // Sequence the steps
+  task automatic note(string text);
+    step = text;
+    $display("[%0d] %s", cycle, text);
+  endtask
+
+  task automatic release_resets();
+    #120;
+    @(negedge test_clk) test_rst_n = 1'b1;
+    @(negedge clk) rst_n = 1'b1;
+    note("resets released, waiting for the sweep");
+  endtask
+
+  task automatic pulse_clk_reset();
+    @(negedge clk) rst_n = 1'b0;
+    repeat (6) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_readies();
+    wait (ready_state == READY_FREE);
+  endtask
+
+  task automatic wait_traffic();
+    note("running the case");
+    wait (frontend_finished && completions == passes && memory_idle);
+    repeat (64) @(posedge clk);
+    $display("[%0d] case traffic complete: %0d items accepted, %0d passes", cycle, frontend_accepted, completions);
+  endtask
+
+  task automatic check_memory();
+    if (!frontend_finished) fail("the front end did not finish");
+    u_l2.final_check();
+  endtask
+
+  task automatic pass_run();
+    repeat (8) @(posedge clk);
+    if (!failed) begin
+      $display("BENCH PASS");
+      $finish;
+    end
+  endtask
+
+  // Run and check BIST
+  task automatic run_bist(logic [4:0] groups, output longint cycles);
+    note($sformatf("running BIST on groups %b", groups));
+    request_select = groups;
+    request_start = 1'b1;
+    wait (ready_state == READY_BIST);
+    wait (bist_end >= 0 || cycle > bist_begin + BIST_LIMIT);
+    if (bist_end < 0) begin
+      fail($sformatf("BIST on groups %b not done after %0d cycles, bist_done %b", groups, BIST_LIMIT, bist_done));
+      return;
+    end
+    cycles = bist_end - bist_begin;
+    if ((bist_pass & groups) != groups)
+      fail($sformatf("BIST on groups %b: bist_pass %b", groups, bist_pass));
+    for (int g = 0; g < 5; g++)
+      if (groups[g]) begin
+        longint least = longint'(g >= 3 ? 10 : 5) * longint'(group_words(g));
+        $display("[%0d] BIST group %0d done after %0d cycles, pass %b", cycle, g, group_done[g] - bist_begin, bist_pass[g]);
+        if (group_done[g] - bist_begin < least)
+          fail($sformatf("BIST group %0d done after %0d cycles, fewer than the %0d its %0d words need",
+                         g, group_done[g] - bist_begin, least, group_words(g)));
+      end
+    request_start = 1'b0;
+    @(posedge test_clk);
+  endtask
+
+  function automatic int group_words(int g);
+    case (g)
+      0: return 128;
+      1: return 128;
+      2: return 32;
+      3: return 2048;
+      default: return 256;
+    endcase
+  endfunction
+
+  // Measure the workload phases
+  function automatic void phase_span(int phase, bit triangles, output int count, output longint clocks);
+    longint first = -1;
+    longint last = -1;
+    count = 0;
+    for (int i = phase_item[phase] + 1; i < phase_item[phase + 1]; i++) begin
+      bit take = triangles ? item_type(i) == TYPE_PACKET && packet_kind(item_packet(i)) == KIND_TRIANGLE : is_vertex(i);
+      if (!take) continue;
+      if (first < 0 || accepted_at[i] < first) first = accepted_at[i];
+      if (accepted_at[i] > last) last = accepted_at[i];
+      count++;
+    end
+    if (count < 2) fail($sformatf("phase %0d has %0d %s", phase, count, triangles ? "triangles" : "vertices"));
+    count--;
+    clocks = last - first;
+  endfunction
+
+  task automatic print_figures();
+    int vertices, small_triangles, large_triangles, fresh_triangles;
+    longint vertex_clocks, small_clocks, large_clocks, fresh_clocks;
+    for (int p = 1; p <= 6; p++)
+      if (phase_item[p] < 0) fail($sformatf("the case has no phase marker %0d", p));
+    if (failed) return;
+    phase_span(1, 0, vertices, vertex_clocks);
+    phase_span(1, 1, small_triangles, small_clocks);
+    phase_span(3, 1, large_triangles, large_clocks);
+    phase_span(5, 1, fresh_triangles, fresh_clocks);
+    if (failed) return;
+    $display("FIGURE vertices %0d", vertices);
+    $display("FIGURE vertex_clocks %0d", vertex_clocks);
+    $display("FIGURE small_triangles %0d", small_triangles);
+    $display("FIGURE small_triangle_clocks %0d", small_clocks);
+    $display("FIGURE large_tiles %0d", items[phase_item[3]][31:0]);
+    $display("FIGURE large_triangle_clocks %0d", large_clocks);
+    $display("FIGURE fresh_tiles %0d", items[phase_item[5]][31:0]);
+    $display("FIGURE fresh_triangle_clocks %0d", fresh_clocks);
+    $display("vertex rate %0.3f clocks per vertex, small triangle rate %0.3f clocks per triangle",
+             real'(vertex_clocks) / real'(vertices), real'(small_clocks) / real'(small_triangles));
+    $display("tile rate %0.3f tiles per clock over open tiles, %0.3f over fresh tiles",
+             real'(items[phase_item[3]][31:0]) / real'(large_clocks),
+             real'(items[phase_item[5]][31:0]) / real'(fresh_clocks));
+  endtask
+
+  // Run the selected test
+  task automatic run_test();
+    string case_name;
+    string case_dir;
+    longint bist_cycles;
+
+    case_dir = "tests/cases";
+    if (!$value$plusargs("test=%s", test_name)) fail("no +test= given");
+    if (!$value$plusargs("case=%s", case_name)) fail("no +case= given");
+    void'($value$plusargs("case_dir=%s", case_dir));
+    if (!failed) set_profile(test_name);
+    if (!failed) load_case(case_dir, case_name);
+    if (failed) return;
+    cycle_limit = 300000 + 40 * (longint'(end_index) + longint'(beats.size()));
+
+    // Place the error responses
+    if (test_name == "backpressure") begin
+      slverr_write = longint'(beats.size()) / 3;
+      decerr_write = 2 * longint'(beats.size()) / 3;
+    end
+    $display("test %s: clk period %0.4f ns, test_clk period %0.1f ns", test_name, clk_period, test_period);
+
+    case (test_name)
+      "reset_clk": begin
+        frontend_go = 1'b1;
+        release_resets();
+        wait_readies();
+
+        // Reset with traffic in flight
+        note("waiting for writes and vertices in flight together");
+        wait (axi_awvalid && writes_seen >= 4 && last_vertex >= 0 && cycle - last_vertex <= 8 ||
+              frontend_finished && completions == passes);
+        if (frontend_finished && completions == passes) begin
+          fail("the case never had writes and vertices in flight together");
+          return;
+        end
+        note($sformatf("clk reset in mid-traffic after %0d writes and %0d items", writes_seen, frontend_accepted));
+        frontend_probe = 1'b1;
+        pulse_clk_reset();
+        note("clk reset released, replaying the case");
+        wait_readies();
+        if (!presented_from_start || !rise_with_both)
+          fail("the probe packet and vertex were not accepted as the readies rose");
+        wait_traffic();
+        check_memory();
+        pass_run();
+      end
+
+      "reset_test": begin
+        release_resets();
+        wait_readies();
+        run_bist(5'b10101, bist_cycles);
+        wait_readies();
+
+        // Hold the test reset from mid-traffic to the end, since BIST may start only between passes
+        frontend_go = 1'b1;
+        note("running the case");
+        wait (frontend_accepted >= (vertex_count + packet_count) / 2);
+        @(negedge test_clk) test_rst_n = 1'b0;
+        note($sformatf("test reset in mid-traffic after %0d items", frontend_accepted));
+        wait_traffic();
+        check_memory();
+        repeat (4) @(negedge test_clk);
+        test_rst_n = 1'b1;
+
+        // Start BIST right after the reset
+        @(posedge test_clk);
+        #1;
+        run_bist(5'b00110, bist_cycles);
+        wait_readies();
+        pass_run();
+      end
+
+      "bist": begin
+        release_resets();
+        wait_readies();
+        run_bist(BIST_ALL, bist_cycles);
+        $display("FIGURE bist_cycles %0d", bist_cycles);
+        frontend_go = 1'b1;
+        wait_readies();
+        wait_traffic();
+        check_memory();
+
+        // Clear the result by clk reset
+        frontend_go = 1'b0;
+        note("clk reset after the BIST and the pass");
+        pulse_clk_reset();
+        wait_readies();
+        wait (bist_state == BIST_LOW);
+        pass_run();
+      end
+
+      default: begin
+        frontend_go = 1'b1;
+        release_resets();
+        wait_readies();
+        wait_traffic();
+        check_memory();
+        if (test_name == "workload") print_figures();
+        pass_run();
+      end
+    endcase
+  endtask
+
+  initial run_test();
+
+endmodule

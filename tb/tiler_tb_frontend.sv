@@ -1,0 +1,282 @@
+// Front end and clipper replay
+
+module tiler_tb_frontend
+  import tiler_tb_pkg::*;
+(
+  input  logic         clk,
+  input  longint       cycle,
+  input  logic         reset,
+  input  logic         go,
+  input  logic         probe,
+
+  output logic         vtx_valid = 1'b0,
+  input  logic         vtx_ready,
+  output logic [127:0] vtx_data = '0,
+  output logic [6:0]   vtx_slot = '0,
+
+  output logic         prim_valid = 1'b0,
+  input  logic         prim_ready,
+  output logic [63:0]  prim_data = '0,
+
+  input  logic         clip_valid,
+  output logic         clip_ready = 1'b0,
+  input  logic [127:0] clip_data,
+  input  logic         clip_format,
+  input  logic         clip_last,
+
+  output logic         finished = 1'b0,
+  output int           accepted = 0
+);
+
+  int vertex_item = -1;
+  int packet_item = -1;
+  int next_vertex = -1;
+  int next_packet = -1;
+  int first_open = 0;
+  int first_open_vertex = 0;
+  int idle_next = 0;
+  longint idle_release = -1;
+  int marker_next = 1;
+  int accepted_count = 0;
+  bit probe_vertex = 0;
+  bit probe_packet = 0;
+
+  // Probe a reset with an ignored packet and a vertex that the replay overwrites before use
+  localparam logic [63:0] PROBE_PACKET = {3'd5, 61'd0};
+  localparam logic [127:0] PROBE_VERTEX = {32'h3f80_0000, 96'd0};
+
+  // Track accepted clipped triangles
+  int clip_queue[$];
+  bit clip_started = 0;
+  int clip_beats = 0;
+  int clip_vertex = -1;
+  int clip_packet = -1;
+  int clip_left = 0;
+
+  function automatic int next_of_type(int from, int kind, int limit);
+    for (int i = from; i < limit; i++)
+      if (item_type(i) == kind) return i;
+    return -1;
+  endfunction
+
+  function automatic void restart();
+    foreach (accepted_at[i]) accepted_at[i] = -1;
+    vertex_item = -1;
+    packet_item = -1;
+    next_vertex = next_of_type(0, TYPE_VERTEX, end_index);
+    next_packet = next_of_type(0, TYPE_PACKET, end_index);
+    first_open = 0;
+    first_open_vertex = 0;
+    idle_next = 0;
+    idle_release = -1;
+    marker_next = 1;
+    clip_queue.delete();
+    clip_started = 0;
+    clip_beats = 0;
+    clip_vertex = -1;
+    clip_packet = -1;
+    clip_left = 0;
+    accepted_count = 0;
+    probe_vertex = probe;
+    probe_packet = probe;
+  endfunction
+
+  function automatic string describe();
+    string text;
+    text = $sformatf("front end: %0d of %0d items accepted, first open item %0d", accepted_count,
+                     vertex_count + packet_count, first_open);
+    if (vertex_item >= 0) text = {text, $sformatf(", vertex item %0d presented", vertex_item)};
+    else if (next_vertex >= 0) text = {text, $sformatf(", next vertex item %0d", next_vertex)};
+    if (packet_item >= 0) text = {text, $sformatf(", packet item %0d presented", packet_item)};
+    else if (next_packet >= 0) text = {text, $sformatf(", next packet item %0d", next_packet)};
+    if (clip_queue.size() > 0)
+      text = {text, $sformatf(", clipped triangle item %0d has %0d of 3 beats", clip_queue[0], clip_beats)};
+    if (idle_next < idle_items.size() && first_open > idle_items[idle_next])
+      text = {text, $sformatf(", idle item %0d running", idle_items[idle_next])};
+    return text;
+  endfunction
+
+  // Record an accepted item
+  function automatic void accept(int i);
+    accepted_at[i] = cycle;
+    accepted_count++;
+    if (clip_queue.size() > 0 && i > clip_queue[0] && i <= response_end[clip_queue[0]]) begin
+      clip_left--;
+      if (clip_left == 0) begin
+        void'(clip_queue.pop_front());
+        clip_started = 0;
+        clip_beats = 0;
+      end
+    end
+  endfunction
+
+  // Check one clip beat
+  function automatic void take_clip_beat();
+    int line;
+    int head;
+    if (!clip_valid) return;
+    if (clip_queue.size() == 0) begin
+      fail($sformatf("cycle %0d: clip_valid with no clipped triangle accepted", cycle));
+      return;
+    end
+    head = clip_queue[0];
+    clip_started = 1;
+    if (!clip_ready) return;
+
+    if (clip_beats == 3) begin
+      fail($sformatf("cycle %0d: fourth clip beat before triangle item %0d was answered", cycle, head));
+      return;
+    end
+    line = head + 1 + clip_beats;
+    if (clip_data !== items[line][127:0] || clip_format !== item_aux(line)[0] || clip_last !== item_aux(line)[1]) begin
+      fail($sformatf("cycle %0d: clip beat %0d of triangle item %0d is %h format %b last %b, expected %h format %b last %b",
+                     cycle, clip_beats, head, clip_data, clip_format, clip_last,
+                     items[line][127:0], item_aux(line)[0], item_aux(line)[1]));
+      return;
+    end
+    clip_beats++;
+
+    // Start the answer after three beats
+    if (clip_beats == 3) begin
+      clip_vertex = next_of_type(head + 4, TYPE_CLIP_VERTEX, response_end[head] + 1);
+      clip_packet = next_of_type(head + 4, TYPE_CLIP_PACKET, response_end[head] + 1);
+      clip_left = response_end[head] - head - 3;
+    end
+  endfunction
+
+  // Advance pointers and idles
+  function automatic void advance();
+    while (first_open < end_index && (!sendable(first_open) || accepted_at[first_open] >= 0))
+      first_open++;
+    while (first_open_vertex < end_index &&
+           (!is_vertex(first_open_vertex) || accepted_at[first_open_vertex] >= 0))
+      first_open_vertex++;
+
+    while (idle_next < idle_items.size()) begin
+      int k = idle_items[idle_next];
+      if (first_open < k) break;
+      if (idle_release < 0) idle_release = cycle + longint'(items[k][31:0]);
+      if (cycle < idle_release) break;
+      idle_next++;
+      idle_release = -1;
+    end
+
+    while (marker_next <= 6 && (phase_item[marker_next] < 0 || first_open > phase_item[marker_next])) begin
+      if (phase_item[marker_next] >= 0)
+        $display("[%0d] phase marker %0d passed, %0d items accepted", cycle, marker_next, accepted_count);
+      marker_next++;
+    end
+  endfunction
+
+  function automatic bit slot_free(int i);
+    return i < 0 || accepted_at[i] >= 0;
+  endfunction
+
+  // Apply the front-end rules to item i.
+  // A recycled slot's vertex goes out in the fourth cycle after the packet that last named the slot,
+  // and a vertex-state write also waits for every earlier vertex, which would otherwise take the new state.
+  function automatic bit may_present(int i);
+    if (idle_next < idle_items.size() && i > idle_items[idle_next]) return 0;
+
+    if (is_vertex(i)) begin
+      if (!slot_free(first_wait[i]) || !slot_free(third_wait[i])) return 0;
+      if (second_wait[i] >= 0 && (accepted_at[second_wait[i]] < 0 || cycle < accepted_at[second_wait[i]] + 3)) return 0;
+      return 1;
+    end
+
+    if (is_vertex_state(item_packet(i))) return first_open_vertex > i;
+    return slot_free(first_wait[i]) && slot_free(second_wait[i]) && slot_free(third_wait[i]);
+  endfunction
+
+  // Hold new vertices while a clipped triangle is accepted and not answered: a vertex still
+  // waiting when clip_valid rises could not be withdrawn and would block the clipper's vertices.
+  function automatic int vertex_candidate();
+    if (clip_queue.size() > 0) return clip_beats == 3 ? clip_vertex : -1;
+    return next_vertex;
+  endfunction
+
+  function automatic int packet_candidate();
+    if (clip_started) return clip_beats == 3 ? clip_packet : -1;
+    return next_packet;
+  endfunction
+
+  // Check clip beat stability
+  clip_stable: assert property (@(posedge clk) disable iff (reset)
+      clip_valid && !clip_ready |=> clip_valid && $stable(clip_data) && $stable(clip_format) && $stable(clip_last))
+    else fail($sformatf("cycle %0d: clip beat changed or dropped before clip_ready", cycle));
+
+  always @(posedge clk) begin
+    if (reset) begin
+      restart();
+      finished <= 1'b0;
+      accepted <= 0;
+      vtx_valid <= 1'b0;
+      prim_valid <= 1'b0;
+      clip_ready <= 1'b0;
+    end else begin
+      int candidate;
+
+      // Take the cycle's transfers
+      if (probe_vertex && vtx_valid && vtx_ready) begin
+        probe_vertex = 0;
+        $display("[%0d] probe vertex accepted", cycle);
+      end
+      if (probe_packet && prim_valid && prim_ready) begin
+        probe_packet = 0;
+        $display("[%0d] probe packet accepted", cycle);
+      end
+      if (vertex_item >= 0 && vtx_ready) begin
+        accept(vertex_item);
+        vertex_item = -1;
+      end
+      if (packet_item >= 0 && prim_ready) begin
+        accept(packet_item);
+        if (response_end[packet_item] >= 0) clip_queue.push_back(packet_item);
+        packet_item = -1;
+      end
+      take_clip_beat();
+      advance();
+
+      // Present the next vertex
+      candidate = go && vertex_item < 0 && !probe_vertex ? vertex_candidate() : -1;
+      if (candidate >= 0 && may_present(candidate)) begin
+        vertex_item = candidate;
+        if (item_type(candidate) == TYPE_VERTEX)
+          next_vertex = next_of_type(candidate + 1, TYPE_VERTEX, end_index);
+        else
+          clip_vertex = next_of_type(candidate + 1, TYPE_CLIP_VERTEX, response_end[clip_queue[0]] + 1);
+      end
+
+      // Present the next packet
+      candidate = go && packet_item < 0 && !probe_packet ? packet_candidate() : -1;
+      if (candidate >= 0 && may_present(candidate)) begin
+        packet_item = candidate;
+        if (item_type(candidate) == TYPE_PACKET)
+          next_packet = next_of_type(candidate + 1, TYPE_PACKET, end_index);
+        else
+          clip_packet = next_of_type(candidate + 1, TYPE_CLIP_PACKET, response_end[clip_queue[0]] + 1);
+      end
+
+      // Drive the ports
+      vtx_valid <= vertex_item >= 0 || probe_vertex;
+      if (probe_vertex) begin
+        vtx_data <= PROBE_VERTEX;
+        vtx_slot <= next_vertex >= 0 ? item_aux(next_vertex)[6:0] : 7'd0;
+      end else if (vertex_item >= 0) begin
+        vtx_data <= items[vertex_item][127:0];
+        vtx_slot <= item_aux(vertex_item)[6:0];
+      end else if (idle_noise) begin
+        vtx_data <= {$urandom, $urandom, $urandom, $urandom};
+        vtx_slot <= 7'($urandom);
+      end
+      prim_valid <= packet_item >= 0 || probe_packet;
+      if (probe_packet) prim_data <= PROBE_PACKET;
+      else if (packet_item >= 0) prim_data <= item_packet(packet_item);
+      else if (idle_noise) prim_data <= {$urandom, $urandom};
+      clip_ready <= clip_gap == 0 || $urandom_range(99) >= clip_gap;
+      finished <= first_open >= end_index && clip_queue.size() == 0;
+      accepted <= accepted_count;
+    end
+  end
+
+endmodule
