@@ -1,0 +1,231 @@
+// Tail table
+
+module tiler_tailtable (
+    input  logic         clk,
+    input  logic         rst,
+
+    input  logic [3:0]   tail_request,
+    output logic [3:0]   tail_ready,
+    input  logic [3:0]   tail_write,
+    input  logic [39:0]  tail_tile,
+    input  logic [131:0] tail_entry,
+    output logic [3:0]   tail_response,
+    output logic [131:0] tail_read_entry,
+
+    input  logic [31:0]  tail_base,
+    input  logic         drain,
+    output logic         drain_done,
+
+    output logic         write_valid,
+    input  logic         write_ready,
+    output logic [39:0]  write_address,
+    output logic [255:0] write_data,
+    output logic [31:0]  write_strobe,
+
+    input  logic         sweep,
+    output logic         ready,
+
+    input  logic         bist_enable,
+    input  logic [10:0]  bist_address,
+    input  logic         bist_write,
+    input  logic         bist_read,
+    input  logic         bist_data,
+    input  logic         bist_expect,
+    input  logic         bist_clear,
+    output logic [1:0]   bist_fail
+);
+    logic        sweeping;
+    logic [10:0] sweep_address;
+
+    logic        draining;
+    logic [9:0]  drain_beat;
+    logic [1:0]  drain_phase;
+    logic        drain_read;
+    logic        drain_start;
+    logic [2:0]  drain_pending;
+    logic [2:0]  drain_half;
+
+    logic        beat_last;
+    logic [32:0] beat_entry [4];
+    logic        beat_accept;
+
+    logic        busy;
+    logic        ram_enable [2];
+    logic        ram_write_enable [2];
+    logic [10:0] ram_address [2];
+    logic [38:0] ram_write_data [2];
+    logic [38:0] ram_read_data [2];
+
+    // sweep after reset and BIST
+    always_ff @(posedge clk)
+        if (rst || sweep) begin
+            sweeping      <= 1'b1;
+            sweep_address <= '0;
+        end else if (sweeping) begin
+            sweeping      <= sweep_address != 11'd2047;
+            sweep_address <= sweep_address + 11'd1;
+        end
+
+    assign ready = !sweeping;
+    assign busy  = sweeping || draining;
+
+    // Drain four tiles per beat. Both macros step through the same two rows,
+    // reading them and then writing them back as zero. A beat's reads start
+    // only once the previous beat has landed and left the beat register.
+    assign beat_accept = write_valid && write_ready;
+    assign drain_start = draining && drain_phase == 2'd0 && !drain_pending[2] && (!write_valid || beat_accept);
+    assign drain_read  = drain_start || (draining && drain_phase == 2'd1);
+
+    always_ff @(posedge clk)
+        if (rst) begin
+            draining    <= 1'b0;
+            drain_phase <= '0;
+        end else if (drain) begin
+            draining    <= 1'b1;
+            drain_phase <= '0;
+        end else if (drain_start || (draining && drain_phase != 2'd0)) begin
+            draining    <= !(drain_phase == 2'd3 && drain_beat == 10'd1023);
+            drain_phase <= drain_phase + 2'd1;
+        end
+
+    always_ff @(posedge clk)
+        if (drain)
+            drain_beat <= '0;
+        else if (draining && drain_phase == 2'd3)
+            drain_beat <= drain_beat + 10'd1;
+
+    // follow drain reads
+    always_ff @(posedge clk)
+        if (rst)
+            drain_pending <= '0;
+        else
+            drain_pending <= {drain_pending[1:0], drain_read};
+
+    always_ff @(posedge clk)
+        drain_half <= {drain_half[1:0], drain_phase[0]};
+
+    // fill the beat
+    always_ff @(posedge clk)
+        if (drain_pending[2]) begin
+            beat_entry[{drain_half[2], 1'b0}] <= ram_read_data[0][32:0];
+            beat_entry[{drain_half[2], 1'b1}] <= ram_read_data[1][32:0];
+        end
+
+    // offer the beat once both rows land
+    always_ff @(posedge clk)
+        if (rst)
+            write_valid <= 1'b0;
+        else if (drain_pending[2] && drain_half[2])
+            write_valid <= 1'b1;
+        else if (write_ready)
+            write_valid <= 1'b0;
+
+    always_ff @(posedge clk)
+        if (drain_start) begin
+            write_address <= {tail_base + 32'(drain_beat[9:3]), drain_beat[2:0], 5'd0};
+            beat_last     <= drain_beat == 10'd1023;
+        end
+
+    // report the last beat taken
+    always_ff @(posedge clk)
+        if (rst)
+            drain_done <= 1'b0;
+        else
+            drain_done <= beat_accept && beat_last;
+
+    assign write_data = {31'd0, beat_entry[3], 31'd0, beat_entry[2], 31'd0, beat_entry[1], 31'd0, beat_entry[0]};
+
+    assign write_strobe = '1;
+
+    // share each macro by two banks
+    for (genvar column = 0; column < 2; column++) begin : gen_ram
+        localparam int LOWER = column;
+        localparam int UPPER = column + 2;
+
+        logic        turn;
+        logic [1:0]  grant;
+        logic        upper;
+        logic [2:0]  response_pending;
+        logic [2:0]  response_upper;
+
+        // alternate when both ask
+        assign grant[0] = !busy && tail_request[LOWER] && (!tail_request[UPPER] || !turn);
+        assign grant[1] = !busy && tail_request[UPPER] && (!tail_request[LOWER] || turn);
+        assign upper    = grant[1];
+
+        assign tail_ready[LOWER] = grant[0];
+        assign tail_ready[UPPER] = grant[1];
+
+        always_ff @(posedge clk)
+            if (rst)
+                turn <= 1'b0;
+            else if (|grant)
+                turn <= !upper;
+
+        // select the port user
+        logic [9:0]  bank_tile;
+        logic [32:0] bank_entry;
+
+        assign bank_tile  = upper ? tail_tile[10*UPPER +: 10] : tail_tile[10*LOWER +: 10];
+        assign bank_entry = upper ? tail_entry[33*UPPER +: 33] : tail_entry[33*LOWER +: 33];
+
+        assign ram_enable[column]       = sweeping || (draining ? drain_phase != 2'd0 || drain_start : |grant);
+        assign ram_write_enable[column] = sweeping || (draining ? drain_phase[1] : tail_write[upper ? UPPER : LOWER]);
+        assign ram_address[column]      = sweeping ? sweep_address
+                                        : draining ? {drain_beat, drain_phase[0]}
+                                        : {bank_tile[9:5], upper, bank_tile[4:0]};
+        assign ram_write_data[column]   = {6'd0, sweeping || draining ? 33'd0 : bank_entry};
+
+        // route read data back
+        always_ff @(posedge clk)
+            if (rst)
+                response_pending <= '0;
+            else
+                response_pending <= {response_pending[1:0], (|grant) && !ram_write_enable[column]};
+
+        always_ff @(posedge clk)
+            response_upper <= {response_upper[1:0], upper};
+
+        assign tail_response[LOWER] = response_pending[2] && !response_upper[2];
+        assign tail_response[UPPER] = response_pending[2] && response_upper[2];
+
+        assign tail_read_entry[33*LOWER +: 33] = ram_read_data[column][32:0];
+        assign tail_read_entry[33*UPPER +: 33] = ram_read_data[column][32:0];
+    end
+
+    tiler_sram_ram2048x39 u_ram0 (
+        .clk          (clk),
+        .rst          (rst),
+        .enable       (ram_enable[0]),
+        .write_enable (ram_write_enable[0]),
+        .address      (ram_address[0]),
+        .write_data   (ram_write_data[0]),
+        .read_data    (ram_read_data[0]),
+        .bist_enable  (bist_enable),
+        .bist_address (bist_address),
+        .bist_write   (bist_write),
+        .bist_read    (bist_read),
+        .bist_data    (bist_data),
+        .bist_expect  (bist_expect),
+        .bist_clear   (bist_clear),
+        .bist_fail    (bist_fail[0])
+    );
+
+    tiler_sram_ram2048x39 u_ram1 (
+        .clk          (clk),
+        .rst          (rst),
+        .enable       (ram_enable[1]),
+        .write_enable (ram_write_enable[1]),
+        .address      (ram_address[1]),
+        .write_data   (ram_write_data[1]),
+        .read_data    (ram_read_data[1]),
+        .bist_enable  (bist_enable),
+        .bist_address (bist_address),
+        .bist_write   (bist_write),
+        .bist_read    (bist_read),
+        .bist_data    (bist_data),
+        .bist_expect  (bist_expect),
+        .bist_clear   (bist_clear),
+        .bist_fail    (bist_fail[1])
+    );
+endmodule
