@@ -472,12 +472,12 @@ Where requests meet
   triangles in consecutive cycles on one tile take consecutive words.
 * Same slot: a triangle reads the latest vertex accepted before it. A vertex
   accepted in the same cycle as the triangle is not seen by it.
-* Same list block: each word is written once per pass with its final value,
-  except that a block still open when its tile is evicted from the
-  write-combining store can be written again later with the words added since.
-  Every write of a word carries its final value.
+* Same list block: each word is written once per pass with its final value.
+  A block still open when its tile is evicted from the write-combining store
+  is written again later with only the words added since.
 * Same tail entry: the tail array is written only after every list write of
-  the pass has been issued, so it always holds the final last block.
+  the pass has been issued and every bank's tail write-back has reached the
+  tail table, so it always holds the final last block.
 * Same staging buffer: the next block waits for the drain of the buffer it
   reuses.
 * Write channel: the order of writes from different sources is free, and a

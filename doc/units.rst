@@ -174,18 +174,26 @@ append between its tag read and tag write, and takes the youngest match's
 whole entry, so appends to one tile at any spacing take one cycle each.
 
 On a miss (invalid entry, or another tile), the bank stalls until the new
-tile's tail entry has been read from the tail table. A valid victim is
-flushed (its words from ``open`` to ``fill - 1``) and its tail entry written
-back. The new entry opens with the tail entry's block, fill and count, or for
-a tile with no tail entry with block t, fill ``o(t)``, count 0 and open 0.
+tile's tail entry has been read from the tail table. A valid victim with fill
+above ``open`` is flushed (words ``open`` to ``fill - 1``), and its tail entry
+is written back through the same request register as the new tile's read.
+The tail table serves each bank's requests in order. The new entry opens with
+the tail entry's block, fill and count and with ``open`` equal to that fill,
+or for a tile with no tail entry with block t, fill ``o(t)``, count 0 and
+open 0.
 
 When an append makes the fill 7, the bank allocates the next link block,
-flushes the full block (words ``open`` to 6 and the link word 7, with the
-empty markers below ``o(t)`` in a head block) and continues at fill 0 and
-open 0 in the new block. A flush reads the entry's four data rows into the
+flushes the full block (words ``open`` to 6, the link word 7 and, when
+``open`` is 0 in a head block, the empty markers below ``o(t)``, which the
+beat register inserts) and continues at fill 0 and open 0 in the new block.
+On a link overflow the block is flushed without word 7, and the entry keeps
+fill and open at 7, so it drops later appends. A flush reads the entry's four data rows into the
 bank's beat register, which then requests the write channel. Flush reads
 take priority over nothing else (the data macro has its own read port), but
-an append to a row that a pending flush has not yet read stalls.
+an append to a row that a pending flush has not yet read stalls. During a
+stall the tag stages hold their read data, and the forwarding table moves
+only when the pipeline advances. Flush reads never wait for an append or a
+miss, and read the rows in order from the cycle after the flush is queued.
 
 =====================  ====  =====  ===========================================
 Bank to tail table     Dir   Width  Meaning
@@ -200,7 +208,7 @@ Bank to tail table     Dir   Width  Meaning
 
 ``flush_all`` (from config) makes the bank flush and write back every open
 entry and clear its tags. The bank reports ``idle`` when it holds no append,
-no open entry during a flush-all, and no pending beat. It also reports
+no open entry during a flush-all, no pending beat and no pending tail request. It also reports
 ``link_overflow`` and its ``links_used`` count, and clears both on
 ``pass_start``.
 
@@ -232,7 +240,8 @@ Write master
 ``tiler_axi`` serves seven sources round robin. Each source presents
 ``address`` (40), ``data`` (256) and ``strobe`` (32) with valid/ready. The
 master drives AW and W together from one register and counts outstanding
-writes (at most 64). It reports ``outstanding_zero`` and sticky ``slverr`` and
+writes (at most 64). A write counts as outstanding from the cycle in which
+the master takes it from a source until its response returns. It reports ``outstanding_zero`` and sticky ``slverr`` and
 ``decerr`` flags, cleared on ``pass_start``.
 
 Configuration and pass control
@@ -243,7 +252,7 @@ reaches the head of the packet order (``apply_valid``, ``apply_address``,
 ``apply_value``) and waits for ``apply_done``. Vertex-state writes go on to
 ``tiler_vertex`` once it is ``empty``. Binning writes wait until setup, the
 primitive block writer, the walker and every bank are idle. ``PASS_END`` then
-runs: ``flush_all`` to the banks, ``close`` to the primitive block writer,
-``drain`` to the tail table, wait for ``outstanding_zero``, and write the
-completion record. Config drives ``grid_width``, ``grid_height``, ``cull``,
+runs ``flush_all`` to the banks and ``close`` to the primitive block writer,
+then ``drain`` to the tail table once every bank is idle, then waits for
+``outstanding_zero`` and writes the completion record. Config drives ``grid_width``, ``grid_height``, ``cull``,
 the base addresses, ``list_links``, ``pass_active`` and ``pass_start``.

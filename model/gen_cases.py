@@ -53,6 +53,35 @@ def mesh(builder, columns, rows, origin, step, weight=None):
         above = below
 
 
+def batched_mesh(builder, columns, rows, origin, step, batch_rows, weight, depth=8, measured=False):
+
+    def place(row, column):
+        return builder.screen_vertex(origin[0] + step * column, origin[1] + step * row,
+                                     (row + depth) / 64, weight(row))
+
+    # Send each batch of vertex rows, then the quads that they complete. The
+    # idle makes the triangles of a batch wait for all of its vertices, so a
+    # measured batch gives one vertex burst and one triangle burst.
+    above = [place(0, column) for column in range(columns + 1)]
+    for first in range(0, rows, batch_rows):
+        if measured:
+            builder.idle(64)
+            builder.phase(1)
+        grid = [above]
+        builder.reserved = {handle.slot for handle in above}
+        for row in range(first + 1, min(first + batch_rows, rows) + 1):
+            grid.append([place(row, column) for column in range(columns + 1)])
+        builder.reserved = set()
+        builder.idle(1)
+        for upper, lower in zip(grid, grid[1:]):
+            for column in range(columns):
+                builder.triangle(upper[column], upper[column + 1], lower[column + 1])
+                builder.triangle(upper[column], lower[column + 1], lower[column])
+        if measured:
+            builder.phase(2)
+        above = grid[-1]
+
+
 def random_triangles(builder, source, count, area, size, weights=(1.0,)):
     left, top, right, bottom = area
     scale_z, offset_z = builder.view[4:]
@@ -94,18 +123,20 @@ def case_workload():
     standard_view(builder)
     builder.start_pass(bases(0), cull=CULL_BACK)
 
-    # Run the sustained mesh
-    builder.phase(1)
-    mesh(builder, 16, 24, (64, 64), 16, weight=perspective_weight)
-    builder.phase(2)
+    # Run the sustained mesh in batches of six vertex rows
+    batched_mesh(builder, 16, 24, (64, 64), 16, 6, weight=perspective_weight)
+
+    # Measure a decal mesh over six rows of it, whose tiles are open
+    batched_mesh(builder, 16, 6, (64, 256), 16, 6, weight=perspective_weight, depth=4,
+                 measured=True)
     groups = builder.model.statistics.binned
-    require(len(groups) == 768 and max(groups) == 1, "mesh triangles in one tile group")
+    require(len(groups) == 960 and max(groups) == 1, "mesh triangles in one tile group")
 
     # Cover one open set of 32 tiles per bank
     source = random.Random(1)
     builder.config("GRID", 7 | 15 << 8)
     builder.phase(3)
-    for index in range(10):
+    for index in range(40):
         jitter = [source.randint(-40, 40) for _ in range(6)]
         builder.screen_triangle([(-64 + jitter[0], -64 + jitter[1]),
                                  (1112 + jitter[2], -64 + jitter[3]),
@@ -126,8 +157,10 @@ def case_workload():
     builder.end_pass()
     require(builder.model.completions[0][3] >= 3, "at least three primitive blocks")
     return builder, [
-        "Mesh of 16x24 quads (phases 1 and 2), ten large triangles over the",
-        "same 8x16 tiles (phases 3 and 4), eight over fresh tiles (phases 5 and 6).",
+        "Mesh of 16x24 quads in batches of six vertex rows, then a decal mesh",
+        "of 16x6 quads over open tiles (phases 1 and 2), forty large triangles",
+        "over the same 8x16 tiles (phases 3 and 4), eight over fresh tiles",
+        "(phases 5 and 6).",
     ]
 
 

@@ -59,6 +59,7 @@ module tiler_tb;
   logic   rst_sync = 1'b0;
   logic   test_meta = 1'b0;
   logic   test_sync = 1'b0;
+  logic   test_sync_last = 1'b0;
 
   logic   frontend_go = 1'b0;
   logic   frontend_probe = 1'b0;
@@ -180,6 +181,7 @@ module tiler_tb;
     test_cycle <= test_cycle + 1;
     test_meta <= test_rst_n;
     test_sync <= test_meta;
+    test_sync_last <= test_sync;
   end
 
   // Drive BIST start and select
@@ -376,8 +378,9 @@ module tiler_tb;
   int held_resets = 0;
 
   always @(posedge test_clk) begin
+    // Registered outputs clear one cycle after the synchronised reset
     if (test_cycle >= 2 && !test_sync) begin
-      if (bist_done != 0 || bist_pass != 0)
+      if (!test_sync_last && (bist_done != 0 || bist_pass != 0))
         fail($sformatf("test cycle %0d: bist_done %b bist_pass %b in test reset", test_cycle, bist_done, bist_pass));
       bist_state <= BIST_LOW;
     end else if (test_cycle >= 2 && test_meta) begin
