@@ -87,6 +87,8 @@ module tiler #(
     logic [3:0]       fail_wc_tag;
     logic [1:0]       fail_tail;
     logic [1:0]       fail_stage;
+    logic             bist_clock;
+    logic             bist_clock_enable;
 
     tiler_testctl u_testctl (
         .test_clk       (test_clock),
@@ -103,8 +105,15 @@ module tiler #(
         .pass           (bist_group_pass)
     );
 
+    tiler_clock_gate u_cg_bist (
+        .clk         (clk),
+        .enable      (bist_clock_enable),
+        .test_enable (scan_en),
+        .gated_clk   (bist_clock)
+    );
+
     tiler_bist u_bist (
-        .clk          (clk),
+        .clk          (bist_clock),
         .rst          (rst),
         .start        (bist_run_start),
         .select       (bist_run_select),
@@ -122,7 +131,8 @@ module tiler #(
         .fail_wc_data (fail_wc_data),
         .fail_wc_tag  (fail_wc_tag),
         .fail_tail    (fail_tail),
-        .fail_stage   (fail_stage)
+        .fail_stage   (fail_stage),
+        .clock_enable (bist_clock_enable)
     );
 
     // Sweep after BIST and hold the ports until the sweeps end
@@ -199,8 +209,18 @@ module tiler #(
     logic [SOURCES-1:0][255:0]  source_data;
     logic [SOURCES-1:0][31:0]   source_strobe;
 
+    logic config_clock;
+    logic config_clock_enable;
+
+    tiler_clock_gate u_cg_config (
+        .clk         (clk),
+        .enable      (config_clock_enable),
+        .test_enable (scan_en),
+        .gated_clk   (config_clock)
+    );
+
     tiler_config u_config (
-        .clk                (clk),
+        .clk                (config_clock),
         .rst                (rst),
         .apply_valid        (apply_valid),
         .apply_address      (apply_address),
@@ -242,7 +262,8 @@ module tiler #(
         .done_ready         (source_ready[LANES+2]),
         .done_address       (source_address[LANES+2]),
         .done_data          (source_data[LANES+2]),
-        .done_strobe        (source_strobe[LANES+2])
+        .done_strobe        (source_strobe[LANES+2]),
+        .clock_enable       (config_clock_enable)
     );
 
     // Vertex stage and cache
@@ -263,7 +284,13 @@ module tiler #(
     logic [2:0]   read_clip;
     logic [17:0]  read_outcode;
     logic [2:0]   read_fresh;
+    logic         vcache_clock;
+    logic         vcache_clock_enable;
+    logic         vcache_access;
+    logic [2:0]   vcache_history;
 
+    // The vertex stage stays on clk. Its phase bit and its inverted step
+    // stores change in every cycle, so it has no cycle with nothing to clock.
     tiler_vertex u_vertex (
         .clk           (clk),
         .rst           (rst),
@@ -285,8 +312,28 @@ module tiler #(
         .write_outcode (write_outcode)
     );
 
+    // The cache wrappers finish an access or a BIST read up to three cycles
+    // after it is presented, so the clock runs on for three cycles after each.
+    assign vcache_access = write_valid || read_valid || bist_enable[0];
+
+    always_ff @(posedge clk)
+        if (rst)
+            vcache_history <= '0;
+        else
+            vcache_history <= {vcache_history[1:0], vcache_access};
+
+    // run the clock for each accept, write, read and BIST step
+    assign vcache_clock_enable = rst || accept_valid || vcache_access || bist_clear[0] || (|vcache_history);
+
+    tiler_clock_gate u_cg_vcache (
+        .clk         (clk),
+        .enable      (vcache_clock_enable),
+        .test_enable (scan_en),
+        .gated_clk   (vcache_clock)
+    );
+
     tiler_vcache u_vcache (
-        .clk            (clk),
+        .clk            (vcache_clock),
         .rst            (rst),
         .accept_valid   (accept_valid),
         .accept_slot    (accept_slot),
@@ -326,6 +373,8 @@ module tiler #(
     logic [74:0]  triangle_edge_dy;
     logic [3*EDGE_WIDTH-1:0] triangle_edge_origin;
 
+    // Setup stays on clk. Its packet queues, owed counts and registered
+    // prim_ready hold work that none of its ports shows.
     tiler_setup u_setup (
         .clk                  (clk),
         .rst                  (rst),
@@ -384,11 +433,18 @@ module tiler #(
     logic [74:0]             walk_edge_dx;
     logic [74:0]             walk_edge_dy;
     logic [3*EDGE_WIDTH-1:0] walk_edge_origin;
+    logic                    primblock_clock;
+    logic                    primblock_clock_enable;
 
-    tiler_primblock #(
-        .ORIGIN_WIDTH (EDGE_WIDTH)
-    ) u_primblock (
-        .clk               (clk),
+    tiler_clock_gate u_cg_primblock (
+        .clk         (clk),
+        .enable      (primblock_clock_enable),
+        .test_enable (scan_en),
+        .gated_clk   (primblock_clock)
+    );
+
+    tiler_primblock u_primblock (
+        .clk               (primblock_clock),
         .rst               (rst),
         .setup_valid       (triangle_valid),
         .setup_ready       (triangle_ready),
@@ -428,7 +484,8 @@ module tiler #(
         .bist_data         (bist_data[4]),
         .bist_expect       (bist_expect[4]),
         .bist_clear        (bist_clear[4]),
-        .bist_fail         (fail_stage)
+        .bist_fail         (fail_stage),
+        .clock_enable      (primblock_clock_enable)
     );
 
     // Tile walker
@@ -440,11 +497,18 @@ module tiler #(
     logic [LANES-1:0][3*EDGE_WIDTH-1:0] group_edge;
     logic [LANES-1:0][74:0]            group_dx;
     logic [LANES-1:0][74:0]            group_dy;
+    logic                              walker_clock;
+    logic                              walker_clock_enable;
 
-    tiler_walker #(
-        .EDGE_WIDTH (EDGE_WIDTH)
-    ) u_walker (
-        .clk            (clk),
+    tiler_clock_gate u_cg_walker (
+        .clk         (clk),
+        .enable      (walker_clock_enable),
+        .test_enable (scan_en),
+        .gated_clk   (walker_clock)
+    );
+
+    tiler_walker u_walker (
+        .clk            (walker_clock),
         .rst            (rst),
         .triangle_valid (walk_valid),
         .triangle_ready (walk_ready),
@@ -461,7 +525,8 @@ module tiler #(
         .group_edge     (group_edge),
         .group_dx       (group_dx),
         .group_dy       (group_dy),
-        .idle           (walker_idle)
+        .idle           (walker_idle),
+        .clock_enable   (walker_clock_enable)
     );
 
     // Lanes, list banks and the tail table
@@ -478,11 +543,21 @@ module tiler #(
     logic [LANES-1:0][32:0]  tail_read_entry;
 
     for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
+        logic lane_clock;
+        logic lane_clock_enable;
+
+        tiler_clock_gate u_cg (
+            .clk         (clk),
+            .enable      (lane_clock_enable),
+            .test_enable (scan_en),
+            .gated_clk   (lane_clock)
+        );
+
         tiler_lane #(
             .LANE       (lane),
             .EDGE_WIDTH (EDGE_WIDTH)
         ) u_lane (
-            .clk            (clk),
+            .clk            (lane_clock),
             .rst            (rst),
             .group_valid    (group_valid[lane]),
             .group_ready    (group_ready[lane]),
@@ -495,15 +570,26 @@ module tiler #(
             .append_valid   (append_valid[lane]),
             .append_ready   (append_ready[lane]),
             .append_tile    (append_tile[lane]),
-            .append_pointer (append_pointer[lane])
+            .append_pointer (append_pointer[lane]),
+            .clock_enable   (lane_clock_enable)
         );
     end
 
     for (genvar bank = 0; bank < LANES; bank++) begin : gen_bank
+        logic bank_clock;
+        logic bank_clock_enable;
+
+        tiler_clock_gate u_cg (
+            .clk         (clk),
+            .enable      (bank_clock_enable),
+            .test_enable (scan_en),
+            .gated_clk   (bank_clock)
+        );
+
         tiler_listbank #(
             .BANK (bank)
         ) u_bank (
-            .clk               (clk),
+            .clk               (bank_clock),
             .rst               (rst),
             .append_valid      (append_valid[bank]),
             .append_ready      (append_ready[bank]),
@@ -545,12 +631,23 @@ module tiler #(
             .tag_bist_data     (bist_data[2]),
             .tag_bist_expect   (bist_expect[2]),
             .tag_bist_clear    (bist_clear[2]),
-            .tag_bist_fail     (fail_wc_tag[bank])
+            .tag_bist_fail     (fail_wc_tag[bank]),
+            .clock_enable      (bank_clock_enable)
         );
     end
 
+    logic tail_clock;
+    logic tail_clock_enable;
+
+    tiler_clock_gate u_cg_tail (
+        .clk         (clk),
+        .enable      (tail_clock_enable),
+        .test_enable (scan_en),
+        .gated_clk   (tail_clock)
+    );
+
     tiler_tailtable u_tail (
-        .clk             (clk),
+        .clk             (tail_clock),
         .rst             (rst),
         .tail_request    (tail_request),
         .tail_ready      (tail_ready),
@@ -576,12 +673,23 @@ module tiler #(
         .bist_data       (bist_data[3]),
         .bist_expect     (bist_expect[3]),
         .bist_clear      (bist_clear[3]),
-        .bist_fail       (fail_tail)
+        .bist_fail       (fail_tail),
+        .clock_enable    (tail_clock_enable)
     );
 
     // AXI write master
+    logic axi_clock;
+    logic axi_clock_enable;
+
+    tiler_clock_gate u_cg_axi (
+        .clk         (clk),
+        .enable      (axi_clock_enable),
+        .test_enable (scan_en),
+        .gated_clk   (axi_clock)
+    );
+
     tiler_axi u_axi (
-        .clk              (clk),
+        .clk              (axi_clock),
         .rst              (rst),
         .source_valid     (source_valid),
         .source_ready     (source_ready),
@@ -601,6 +709,7 @@ module tiler #(
         .pass_start       (pass_start),
         .outstanding_zero (outstanding_zero),
         .slverr           (slverr),
-        .decerr           (decerr)
+        .decerr           (decerr),
+        .clock_enable     (axi_clock_enable)
     );
 endmodule

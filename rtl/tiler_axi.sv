@@ -24,7 +24,9 @@ module tiler_axi (
     input  logic              pass_start,
     output logic              outstanding_zero,
     output logic              slverr,
-    output logic              decerr
+    output logic              decerr,
+
+    output logic              clock_enable
 );
     localparam int MAX_OUTSTANDING = 64;
 
@@ -124,4 +126,9 @@ module tiler_axi (
             slverr <= slverr || (axi_bresp == 2'd2);
             decerr <= decerr || (axi_bresp == 2'd3);
         end
+
+    // run the clock while a beat is offered or held, a response arrives or
+    // bready is still to rise after reset
+    assign clock_enable = rst || pass_start || (|source_valid) || axi_awvalid || axi_wvalid
+                       || axi_bvalid || !axi_bready;
 endmodule

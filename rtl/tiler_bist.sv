@@ -22,7 +22,9 @@ module tiler_bist (
     input  logic [3:0]       fail_wc_data,
     input  logic [3:0]       fail_wc_tag,
     input  logic [1:0]       fail_tail,
-    input  logic [1:0]       fail_stage
+    input  logic [1:0]       fail_stage,
+
+    output logic             clock_enable
 );
     localparam int ADDRESS_BITS [5] = '{7, 7, 5, 11, 8};
 
@@ -32,6 +34,7 @@ module tiler_bist (
 
     logic [4:0] group_fail;
     logic [4:0] pending;
+    logic [4:0] running;
 
     assign group_fail[0] = |fail_vcache;
     assign group_fail[1] = |fail_wc_data;
@@ -139,5 +142,10 @@ module tiler_bist (
                     pass[group]    <= !group_fail[group];
                 end
             end
+
+        assign running[group] = bist_enable[group] || bist_clear[group] || pending[group] || (|drain);
     end
+
+    // run the clock from the start pulse until every group has reported
+    assign clock_enable = rst || start || (|running);
 endmodule

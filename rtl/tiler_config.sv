@@ -55,7 +55,9 @@ module tiler_config (
     input  logic         done_ready,
     output logic [39:0]  done_address,
     output logic [255:0] done_data,
-    output logic [31:0]  done_strobe
+    output logic [31:0]  done_strobe,
+
+    output logic         clock_enable
 );
     localparam logic [7:0] ADDRESS_GRID       = 8'h10;
     localparam logic [7:0] ADDRESS_CULL       = 8'h11;
@@ -218,4 +220,7 @@ module tiler_config (
                            triangles_binned,
                            received,
                            {28'd0, decerr, slverr, |link_overflow, primblock_overflow}};
+
+    // run the clock while a packet or a pass step is in hand
+    assign clock_enable = rst || apply_valid || state != IDLE;
 endmodule

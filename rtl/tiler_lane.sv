@@ -19,7 +19,9 @@ module tiler_lane #(
     output logic                    append_valid,
     input  logic                    append_ready,
     output logic [9:0]              append_tile,
-    output logic [31:0]             append_pointer
+    output logic [31:0]             append_pointer,
+
+    output logic                    clock_enable
 );
     localparam int COLUMN = LANE % 2;
     localparam int ROW    = LANE / 2;
@@ -80,4 +82,7 @@ module tiler_lane #(
             append_tile    <= group_tile;
             append_pointer <= group_pointer;
         end
+
+    // run the clock while a group is offered or a tile is held
+    assign clock_enable = rst || group_valid || append_valid;
 endmodule

@@ -52,7 +52,9 @@ module tiler_listbank #(
     input  logic         tag_bist_data,
     input  logic         tag_bist_expect,
     input  logic         tag_bist_clear,
-    output logic         tag_bist_fail
+    output logic         tag_bist_fail,
+
+    output logic         clock_enable
 );
     localparam logic [1:0] BANK_BITS = 2'(BANK);
 
@@ -201,6 +203,10 @@ module tiler_listbank #(
     logic [4:0]  flush_index;
     logic        sweeping;
     logic [4:0]  sweep_index;
+
+    // clock request
+    logic        macro_access;
+    logic [2:0]  macro_history;
 
     // accept appends
     assign append_ready = !((queue_tail[3] != queue_head[3]) && (queue_tail[2:0] == queue_head[2:0]));
@@ -686,4 +692,26 @@ module tiler_listbank #(
 
     assign idle = !append_valid && queue_head == queue_tail && !miss_busy && !flushing
                && !flush_valid[0] && slot_busy == 2'b00;
+
+    // The tag and data wrappers finish an access or a BIST read up to three
+    // cycles after it is presented, so the clock runs on for three cycles after each.
+    assign macro_access = tag_read_enable || tag_write_valid || present || data_write_valid
+                       || tag_bist_enable || tag_bist_clear || data_bist_enable || data_bist_clear;
+
+    always_ff @(posedge clk)
+        if (rst)
+            macro_history <= '0;
+        else
+            macro_history <= {macro_history[1:0], macro_access};
+
+    // run the clock while any stage holds work
+    assign clock_enable = rst || sweep || sweeping || pass_start
+                       || flush_all || flush_finished || flush_wait || (|flush_index)
+                       || append_valid || queue_head != queue_tail || queue_issue != queue_tail
+                       || delay1_valid || delay2_valid || update_valid || replay
+                       || tag_write_valid || (|history_valid) || data_write_valid || link_taken
+                       || tail_request || miss_wait || writeback_pending || tail_response
+                       || (|flush_valid) || read_started || (|arrive_valid) || (|slot_busy) || (|slot_done)
+                       || tag_bist_enable || tag_bist_clear || data_bist_enable || data_bist_clear
+                       || (|macro_history);
 endmodule

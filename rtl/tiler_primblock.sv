@@ -48,7 +48,9 @@ module tiler_primblock #(
     input  logic                         bist_data,
     input  logic                         bist_expect,
     input  logic                         bist_clear,
-    output logic [1:0]                   bist_fail
+    output logic [1:0]                   bist_fail,
+
+    output logic                         clock_enable
 );
     localparam logic [1:0] EMPTY = 2'd0;
     localparam logic [1:0] HALF  = 2'd1;
@@ -147,6 +149,10 @@ module tiler_primblock #(
     logic [1:0]                   stage_write_enable;
     logic [1:0][7:0]              stage_address;
     logic [1:0][63:0]             stage_read_data;
+
+    // clock request
+    logic                         stage_access;
+    logic [2:0]                   stage_history;
 
     // decide the committing entry
     assign walk_free = !walk_valid || walk_ready;
@@ -496,4 +502,20 @@ module tiler_primblock #(
         .bist_clear   (bist_clear),
         .bist_fail    (bist_fail[1])
     );
+
+    // The staging wrappers finish an access or a BIST read up to three cycles
+    // after it is presented, so the clock runs on for three cycles after each.
+    assign stage_access = (|stage_enable) || bist_enable || bist_clear;
+
+    always_ff @(posedge clk)
+        if (rst)
+            stage_history <= '0;
+        else
+            stage_history <= {stage_history[1:0], stage_access};
+
+    // run the clock while any stage holds work
+    assign clock_enable = rst || pass_start || close || setup_valid || entry_valid || walk_valid
+                       || head_valid || state == FULL || closing
+                       || draining || reading || (|issue_delay) || write_valid
+                       || bist_enable || bist_clear || (|stage_history);
 endmodule

@@ -32,7 +32,9 @@ module tiler_tailtable (
     input  logic         bist_data,
     input  logic         bist_expect,
     input  logic         bist_clear,
-    output logic [1:0]   bist_fail
+    output logic [1:0]   bist_fail,
+
+    output logic         clock_enable
 );
     logic        sweeping;
     logic [10:0] sweep_address;
@@ -55,6 +57,11 @@ module tiler_tailtable (
     logic [10:0] ram_address [2];
     logic [38:0] ram_write_data [2];
     logic [38:0] ram_read_data [2];
+
+    // clock request
+    logic [1:0]  responding;
+    logic        macro_access;
+    logic [2:0]  macro_history;
 
     // sweep after reset and BIST
     always_ff @(posedge clk)
@@ -186,6 +193,8 @@ module tiler_tailtable (
         always_ff @(posedge clk)
             response_upper <= {response_upper[1:0], upper};
 
+        assign responding[column] = |response_pending;
+
         assign tail_response[LOWER] = response_pending[2] && !response_upper[2];
         assign tail_response[UPPER] = response_pending[2] && response_upper[2];
 
@@ -228,4 +237,19 @@ module tiler_tailtable (
         .bist_clear   (bist_clear),
         .bist_fail    (bist_fail[1])
     );
+
+    // The macro wrappers finish an access or a BIST read up to three cycles
+    // after it is presented, so the clock runs on for three cycles after each.
+    assign macro_access = ram_enable[0] || ram_enable[1] || bist_enable || bist_clear;
+
+    always_ff @(posedge clk)
+        if (rst)
+            macro_history <= '0;
+        else
+            macro_history <= {macro_history[1:0], macro_access};
+
+    // run the clock while a sweep, a drain, a request or a response is in hand
+    assign clock_enable = rst || sweep || sweeping || drain || draining || (|drain_pending)
+                       || write_valid || drain_done || (|tail_request) || (|responding)
+                       || bist_enable || bist_clear || (|macro_history);
 endmodule

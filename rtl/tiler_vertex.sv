@@ -322,7 +322,7 @@ module tiler_vertex (
         .product (divide_product)
     );
 
-    // shift by e_w + 23 - e, zero for a zero input or a shift past 47
+    // finish the shift by e_w + 23 - e, zero for a zero input or a shift past 47
     assign position_w_exponent = phase ? step_data[12][126:119] : step_data[11][126:119];
     assign position_exponent   = phase ? step_data[12][62:55] : step_data[11][30:23];
     assign position_shift      = {1'b0, position_w_exponent} + 9'd3 - {1'b0, position_exponent};
@@ -423,12 +423,13 @@ module tiler_vertex (
     assign y_negative      = step_data[13][63] && y_magnitude != '0;
     assign z_negative      = step_data[13][95] && z_magnitude != '0;
 
-    assign x_above         = x_magnitude > guard_magnitude;
-    assign x_below         = x_magnitude < guard_magnitude;
-    assign y_above         = y_magnitude > guard_magnitude;
-    assign y_below         = y_magnitude < guard_magnitude;
-    assign z_above         = z_magnitude > w_magnitude;
-    assign z_below         = z_magnitude < w_magnitude;
+    // order the magnitudes
+    assign x_above = x_magnitude > guard_magnitude;
+    assign x_below = x_magnitude < guard_magnitude;
+    assign y_above = y_magnitude > guard_magnitude;
+    assign y_below = y_magnitude < guard_magnitude;
+    assign z_above = z_magnitude > w_magnitude;
+    assign z_below = z_magnitude < w_magnitude;
 
     // test x < -8w, 8w < x, the same for y, then z and w
     assign outcode[0] = less(x_negative, !w_negative && !w_zero, x_above, x_below);

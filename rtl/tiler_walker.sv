@@ -23,7 +23,8 @@ module tiler_walker #(
     output logic [299:0]              group_dx,
     output logic [299:0]              group_dy,
 
-    output logic                      idle
+    output logic                      idle,
+    output logic                      clock_enable
 );
     localparam int EW = EDGE_WIDTH;
 
@@ -153,4 +154,7 @@ module tiler_walker #(
     end
 
     assign idle = !walk_valid && !(|group_valid);
+
+    // run the clock while a triangle is offered, walked or held for a lane
+    assign clock_enable = rst || triangle_valid || walk_valid || (|group_valid);
 endmodule
