@@ -1,0 +1,108 @@
+# Tiler build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+# Design
+DESIGN_JSON ?= design.json
+TOP ?= tiler
+design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN_JSON) $(1) 2>/dev/null)
+RTL := $(call design_field,files)
+RTL_INCLUDE := $(call design_field,inc)
+
+# Tools
+THREADS ?= 4
+BUILD ?= build/tiler
+OPENROAD := openroad -no_init -no_splash -exit
+STAGE := python3 flow/stage.py --build $(BUILD)
+export TMPDIR := /tmp
+export TILER_TOP := $(TOP)
+export TILER_BUILD := $(BUILD)
+export TILER_THREADS := $(THREADS)
+export TILER_RTL := $(RTL)
+export TILER_INCLUDE := $(RTL_INCLUDE)
+export TILER_SDC := constraints/flow.sdc
+
+FLOW_COMMON := flow/config.tcl flow/common.tcl $(wildcard constraints/*.sdc)
+
+.PHONY: help
+help:
+	@echo "make synth        synthesis to $(BUILD)/1_synth.v"
+	@echo "make floorplan    outline, macros, pins and taps"
+	@echo "make pdn          power grid"
+	@echo "make scan         scan flop swap"
+	@echo "make gpl          global placement and design repair"
+	@echo "make place        detailed placement and reports, through $(BUILD)/6_placed.odb"
+	@echo "make check-floorplan   floorplan and scan targets on the placed design"
+	@echo "make early        signoff --early on the placed design"
+	@echo "make ci-place     place, check-floorplan and early"
+	@echo "make power-sources   M9 feed points for signoff's [power] table"
+
+# ---------------------------------------------------------------- implementation
+
+.PHONY: synth floorplan pdn scan gpl place
+synth:
+	@test -n "$(RTL)" || { echo "synth: no RTL files in $(DESIGN_JSON)"; exit 1; }
+	$(STAGE) synth --inputs flow/synth.tcl flow/config.tcl $(RTL) \
+	  --outputs $(BUILD)/1_synth.v -- yosys -c flow/synth.tcl
+
+floorplan: synth
+	$(STAGE) floorplan --after synth --inputs flow/floorplan.tcl $(FLOW_COMMON) \
+	  --outputs $(BUILD)/2_floorplan.odb -- $(OPENROAD) flow/floorplan.tcl
+
+pdn: floorplan
+	$(STAGE) pdn --after floorplan --inputs flow/pdn.tcl $(FLOW_COMMON) \
+	  --outputs $(BUILD)/3_pdn.odb -- $(OPENROAD) flow/pdn.tcl
+
+scan: pdn
+	$(STAGE) scan --after pdn --inputs flow/scan_swap.tcl $(FLOW_COMMON) \
+	  --outputs $(BUILD)/4_scan.odb -- $(OPENROAD) flow/scan_swap.tcl
+
+gpl: scan
+	$(STAGE) gpl --after scan --inputs flow/global_place.tcl $(FLOW_COMMON) \
+	  --outputs $(BUILD)/5_gpl.odb -- $(OPENROAD) flow/global_place.tcl
+
+place: gpl
+	$(STAGE) place --after gpl --inputs flow/place.tcl $(FLOW_COMMON) \
+	  --outputs $(BUILD)/6_placed.odb -- $(OPENROAD) flow/place.tcl
+
+# ---------------------------------------------------------------- checks
+
+CHECK_DB ?= $(BUILD)/6_placed.odb
+
+.PHONY: check-floorplan early ci-place power-sources
+check-floorplan:
+	TILER_CHECK_DB=$(CHECK_DB) $(OPENROAD) flow/check_floorplan.tcl
+
+early:
+	signoff run signoff/tiler.toml --early $(CHECK_DB)
+
+power-sources:
+	$(OPENROAD) flow/power_sources.tcl
+
+ci-place: place
+	$(MAKE) check-floorplan
+	$(MAKE) early
+
+# ---------------------------------------------------------------- housekeeping
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(BUILD)
+
+# ---------------------------------------------------------------- verification
+
+include model/cases.mk
+
+.PHONY: bench mutants model ci
+bench:
+	signoff run signoff/tiler.toml --only lock,design,bench -j $(THREADS) --out build/signoff/bench
+
+mutants:
+	signoff run signoff/tiler.toml --only mutants -j $(THREADS) --out build/signoff/mutants
+
+# Murphi models of the write-combining protocol, outside CI
+model:
+	model/murphi/run.sh
+
+ci: bench mutants ci-place

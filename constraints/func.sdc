@@ -1,0 +1,3 @@
+# Tiler functional mode
+set tiler_mode func
+source [file join [file dirname [info script]] tiler.sdc]

@@ -1,0 +1,66 @@
+# Tiler power grid
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $out_dir/2_floorplan.odb
+set block [ord::get_db_block]
+
+# Connect every supply pin
+connect_supplies
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails, straps and the top mesh, with the block's supply pins on M9
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.6
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Space the V6 and V8 cuts out, since pdngen's default arrays break the deck's via spacing there
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Macros take the core's M5 straps onto their M4 supply pins
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_names \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid macros -layers {M4 M5}
+set start [clock seconds]
+pdngen
+puts "pdn: grid built in [expr {[clock seconds] - $start}] s"
+
+# Check every supply pin and both nets
+global_connect
+set floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $floating]} {
+  puts [join [lrange $floating 0 20] "\n"]
+  error "pdn: [llength $floating] supply pins are not connected"
+}
+puts "pdn: supply pins checked at [expr {[clock seconds] - $start}] s"
+
+# check_power_grid stops the stage on a floating shape or an instance that the grid does not reach, macros included
+foreach net {VDD VSS} {
+  set errors $report_dir/pdn_$net.txt
+  file delete $errors
+  check_power_grid -net $net -error_file $errors
+  if {[file exists $errors] && [file size $errors] > 0} {
+    error "pdn: check_power_grid found faults on $net, see $errors"
+  }
+  puts "pdn: $net checked at [expr {[clock seconds] - $start}] s"
+}
+
+puts "pdn: every supply pin connected, grid checked on VDD and VSS"
+
+write_stage $out_dir/3_pdn.odb

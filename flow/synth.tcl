@@ -1,0 +1,80 @@
+# Tiler synthesis
+yosys -import
+source [file join [file dirname [info script]] config.tcl]
+
+set top $::env(TILER_TOP)
+set out_dir $::env(TILER_BUILD)
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+# Read the cell and macro views
+set cell_libs [corner_libs $synth_corner]
+set seq_lib [lsearch -inline $cell_libs *SEQ*]
+foreach lib [concat $cell_libs $macro_libs] {
+  read_liberty -lib $lib
+}
+
+# Read the RTL
+puts "synth: reading [llength $::env(TILER_RTL)] files"
+set include_args [lmap dir $::env(TILER_INCLUDE) {string cat -I $dir}]
+read_slang --top $top --keep-hierarchy -D SYNTHESIS {*}$include_args {*}$::env(TILER_RTL)
+setattr -unset init
+hierarchy -check -top $top
+
+# Count clock gates before the hierarchy goes
+proc count_selected {pattern} {
+  set names [string trim [tee -q -s result.string select -list $pattern]]
+  return [expr {$names eq "" ? 0 : [llength [split $names "\n"]]}]
+}
+set gate_count [count_selected t:tiler_clock_gate*]
+puts "synth: $gate_count instances of tiler_clock_gate"
+
+# Elaborate flat
+synth -top $top -flatten -noabc -run :fine
+synth -top $top -flatten -noabc -run fine:check
+opt -purge
+
+# Keep register names
+splitnets
+yosys rename -wire -move-to-cell t:*DFF*
+
+# Map latches and flops
+techmap -map $platform_dir/yoSys/cells_latch_R.v
+set dont_use_args {}
+foreach cell $dont_use_cells {
+  lappend dont_use_args -dont_use $cell
+}
+dfflibmap -liberty $seq_lib {*}$dont_use_args
+opt
+setundef -zero
+
+# Map logic
+set constraint_file $out_dir/abc.constr
+set handle [open $constraint_file w]
+puts $handle "set_driving_cell $abc_driver"
+puts $handle "set_load $abc_load_ff"
+close $handle
+set lib_args {}
+foreach lib $cell_libs {
+  lappend lib_args -liberty $lib
+}
+abc -script $abc_script {*}$lib_args {*}$dont_use_args -constr $constraint_file -D $synth_period_ps
+
+# Clean up
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+insbuf -buf BUFx2_ASAP7_75t_R A Y
+check -assert -mapped
+
+# Check the clock gates
+set icg_count [count_selected t:$clock_gate_cell]
+puts "synth: $icg_count $clock_gate_cell cells for $gate_count clock gates"
+if {$icg_count != $gate_count} {
+  error "synth: expected exactly one $clock_gate_cell for each tiler_clock_gate, found $icg_count for $gate_count"
+}
+
+# Report
+tee -q -o $report_dir/synth_stat.txt stat {*}$lib_args {*}[concat {*}[lmap lib $macro_libs {list -liberty $lib}]]
+tee -q -o $report_dir/synth_check.txt check
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.v

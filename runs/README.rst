@@ -1,0 +1,30 @@
+Runs
+====
+
+Each row is one run of the flow, and the record named in its first column
+says what it decided. Setup is at the slow corner (SS) and hold at the fast
+corner (FF), both with ideal clocks, placement parasitics, 5% derates and
+10% on the typical-only macro views, so macro paths are estimates. Overflow
+is the global router's total after placement, and DRC counts come only after
+detailed routing. Area is the placed standard-cell area over the core area.
+
+=========================  ===============  =======  ========  ========  =========  ========  ===  ================
+Record                     Design           Reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Area (um2)
+=========================  ===============  =======  ========  ========  =========  ========  ===  ================
+``flow_bringup.rst``       stand-in top     placed   -658      -224      -1.9       0         --   10,970 / 42,350
+``first_full_flow.rst``    RTL, first       placed   -1049.5   -6438     -6.5       0         --   25,012 / 70,697
+                           elaboration
+=========================  ===============  =======  ========  ========  =========  ========  ===  ================
+
+============================  ===============  ==================================================
+Check on the placed database  Stand-in top     RTL, first elaboration
+============================  ===============  ==================================================
+``make check-floorplan``      pass             pass
+``signoff run --early``       SIGNOFF PARTIAL  SIGNOFF FAIL (two exceptions on a crossing that
+                                               the RTL does not have), then SIGNOFF PARTIAL with
+                                               them removed, on the same database
+============================  ===============  ==================================================
+
+Not run yet: clock tree, routing and the full ``signoff run``. The scan
+chains are not stitched, so ``scan_in`` and ``scan_out`` drive and load
+nothing yet.

@@ -1,0 +1,170 @@
+# Tile binner sign-off configuration
+
+include = "signoff/tiler.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/tiler/1_synth.v"
+odb = "build/tiler/final.odb"
+gds = "build/tiler/final.gds"
+
+# Modes, main mode first
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+# Kit macros with the project's own models
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/macros/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["rtl/macros/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained after placement, and functional operation holds scan_en and test_mode low"
+
+# Resets and BIST handshakes
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "test_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronisers so that the tester drives reset directly, and it holds reset steady during shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+reason = "outside reset pin, sampled into clk by the two stages of u_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["test_rst_n"]
+reason = "outside reset pin, sampled into the test clock by the two stages of u_test_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_start", "bist_select"]
+reason = "tester inputs, each bit sampled into clk by its own two-stage synchroniser in u_testctl; select is read four cycles after the start edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.done", "u_bist.pass"]
+reason = "per-group BIST results, each sampled into the test clock by its own two-stage synchroniser in u_testctl; done is held back two cycles so that pass has settled"
+
+# Port budgets that the limits leave open: the edges in shift, and the south edge
+[[timing.port]]
+name = "vtx_*"
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "prim_*"
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "clip_*"
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.469]
+output_ns = [0.0, 0.469]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.46875]
+output_ns = [0.0, 0.46875]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "bist_*"
+modes = ["func", "bist"]
+output_ns = [0.0, 10.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "bist_*"
+modes = ["shift"]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx2_ASAP7_75t_R"
+
+# Supply feed points: M9 straps nearest a 50 um bump grid over the current outline.
+# The outline follows the synthesised area: after it changes, take the lists from make power-sources.
+[power]
+sources.VDD = [
+  ["M9", 28.960, 27.160], ["M9", 72.160, 27.160], ["M9", 126.160, 27.160], ["M9", 180.160, 27.160],
+  ["M9", 28.960, 77.160], ["M9", 72.160, 77.160], ["M9", 126.160, 77.160], ["M9", 180.160, 77.160],
+  ["M9", 28.960, 127.160], ["M9", 72.160, 127.160], ["M9", 126.160, 127.160], ["M9", 180.160, 127.160],
+  ["M9", 28.960, 177.160], ["M9", 72.160, 177.160], ["M9", 126.160, 177.160], ["M9", 180.160, 177.160],
+  ["M9", 28.960, 227.160], ["M9", 72.160, 227.160], ["M9", 126.160, 227.160], ["M9", 180.160, 227.160],
+  ["M9", 28.960, 277.160], ["M9", 72.160, 277.160], ["M9", 126.160, 277.160], ["M9", 180.160, 277.160],
+  ["M9", 28.960, 327.160], ["M9", 72.160, 327.160], ["M9", 126.160, 327.160], ["M9", 180.160, 327.160],
+]
+sources.VSS = [
+  ["M9", 25.760, 27.160], ["M9", 79.760, 27.160], ["M9", 122.960, 27.160], ["M9", 176.960, 27.160],
+  ["M9", 25.760, 77.160], ["M9", 79.760, 77.160], ["M9", 122.960, 77.160], ["M9", 176.960, 77.160],
+  ["M9", 25.760, 127.160], ["M9", 79.760, 127.160], ["M9", 122.960, 127.160], ["M9", 176.960, 127.160],
+  ["M9", 25.760, 177.160], ["M9", 79.760, 177.160], ["M9", 122.960, 177.160], ["M9", 176.960, 177.160],
+  ["M9", 25.760, 227.160], ["M9", 79.760, 227.160], ["M9", 122.960, 227.160], ["M9", 176.960, 227.160],
+  ["M9", 25.760, 277.160], ["M9", 79.760, 277.160], ["M9", 122.960, 277.160], ["M9", 176.960, 277.160],
+  ["M9", 25.760, 327.160], ["M9", 79.760, 327.160], ["M9", 122.960, 327.160], ["M9", 176.960, 327.160],
+]
