@@ -106,3 +106,10 @@ model:
 	model/murphi/run.sh
 
 ci: bench mutants ci-place
+
+# Placement map of the placed database
+PICTURE ?= $(BUILD)/reports/placed.png
+.PHONY: picture
+picture:
+	TILER_PICTURE_DB=$(CHECK_DB) TILER_PICTURE_BOXES=$(BUILD)/reports/boxes.csv $(OPENROAD) flow/picture.tcl
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/reports/boxes.csv $(PICTURE) 300 450

@@ -84,7 +84,12 @@ uncertainty and 5% on-chip variation. Hold carries 8 ps at SS and FF.
 
 One ``clk`` tree runs through a clock gate for each unit, lane and bank. Each
 gate (``tiler_clock_gate``) is an integrated clock gate whose test enable is
-``scan_en``, so every flip-flop shifts in scan. The SRAM clock pins are
+``scan_en``, so every flip-flop shifts in scan. A gate's enable is high
+whenever any register behind it could change at the next edge, and stays
+high for three cycles after an SRAM access so that the wrapper's pipeline
+completes. The vertex stage and setup run on the free clock: the vertex
+stage shares its multipliers on alternate cycles, so some of its registers
+change every cycle, and setup has no cheap exact enable yet. The SRAM clock pins are
 balanced with the register tree rather than on a separate tree. The tree
 trunk is routed on M5 to M7 with a double-width rule.
 
@@ -158,5 +163,16 @@ Sizing
 ------
 
 ``LANES`` is 4, the only value that meets both the triangle rate and the
-macro count: two lanes halve the rate and eight add eight macros. The block is
-about 50,000 cells at this size, and the first synthesis measures the count.
+macro count: two lanes halve the rate and eight add eight macros. The RTL is
+written for four lanes, and the parameter is not yet honoured by the units.
+
+The plan estimated about 50,000 cells. The first synthesis counted 178,311
+cells (165,803 without buffers), with 27,645 flip-flops and 22,155 um2 of
+cell area, so the planned size is corrected rather than the function cut.
+The largest units are setup (about 55,900 cells, of which the post-read queue
+and the math pipeline hold most of its 7,100 flip-flops), the vertex stage
+(25,500), the vertex cache with its flip-flop side table (20,900), the
+primitive block writer with its 128-slot table (21,200) and the four banks
+(27,000). At 56% utilization this gives a core of about 217 x 326 um, not the
+152 x 228 um of the estimate. The count is above the 150,000 that sign-off
+allows for the planned size of 100,000, so it stays open.
