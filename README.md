@@ -5,37 +5,64 @@ and triangles from the front end, bins every visible triangle into 32x32-pixel
 tiles on a grid of up to 64x64, and writes per-tile lists of primitive
 pointers, the packed vertex data they address, a tail array and a completion
 record to the L2 over one AXI4 write port. It is built flat in ASAP7 for
-1.0667 GHz, with 18 SRAM macros, scan and memory BIST.
+1.0667 GHz (0.9375 ns), with 18 SRAM macros, scan and memory BIST.
 
-The specification is [doc/specification.rst](doc/specification.rst), with the
-ports and memory formats in [doc/interface.rst](doc/interface.rst).
+![Placement map of the first placed run](runs/first_full_flow.png)
+
+The picture is the first placement of the RTL (units in colour, macros dark
+grey, cells whose names Yosys did not keep in light grey).
+
+The specification is [doc/specification.rst](doc/specification.rst), with
+every port, packet and memory format in [doc/interface.rst](doc/interface.rst),
+the units in [doc/units.rst](doc/units.rst), the review findings in
+[doc/design_review.rst](doc/design_review.rst) and the protocol models in
+[doc/protocol_models.rst](doc/protocol_models.rst).
 
 ## Status
 
-Not signed off. The RTL, the reference model and the testbench are in place;
-the flow runs through placement. The table below gives each target against
-the latest measured figure and the run that made it.
+Not signed off. The RTL is complete at full size and passes every bench run,
+and the mutation check passes its bars. The flow runs through detailed
+placement; there is no clock tree, routing or GDS yet. The block is far
+larger than planned and misses timing at placement.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 0.9375 ns at SS | not yet measured | |
-| Vertex interval | at most 2.0 clocks | not yet measured | bench `workload` |
-| Small-triangle interval | at most 1.0 clock | not yet measured | bench `workload` |
-| Large triangles, open tiles | at least 4.0 tiles per clock | not yet measured | bench `workload` |
-| BIST, all 18 macros | under 25,000 cycles | not yet measured | bench `bist` |
-| Cells | about 50,000 | not yet measured | first synthesis |
+| Vertex interval | at most 2.0 clocks | 2.000 | bench `workload` |
+| Small-triangle interval | at most 1.0 clock | 1.215, open | bench `workload` |
+| Large triangles, open tiles | at least 4.0 tiles per clock | 5.24 (accept to accept) | bench `workload` |
+| Large triangles, fresh tiles | no limit | 1.03 tiles per clock | bench `workload` |
+| BIST, all 18 macros | under 25,000 cycles | 20,597 | bench `bist` |
+| Cells | 150,000 allowed (planned 100,000) | 178,311, open | first synthesis |
+| Setup at SS, placed | WNS within about -47 ps | -1,050 ps, open | runs/first_full_flow.rst |
+| Hold at FF, placed | 0 | -6.5 ps, open | runs/first_full_flow.rst |
+| Macro path setup slack | at least 30 ps | +385 ps in, +499 ps out (estimate) | runs/first_full_flow.rst |
+| Utilization | 56% | 51.9% placed | runs/first_full_flow.rst |
+| Global-route overflow | 0 | 0 | runs/first_full_flow.rst |
+
+Bench figures come from `signoff run signoff/tiler.toml --only lock,design,bench`
+at commit be59e9a; flow figures from the run recorded in
+`runs/first_full_flow.rst`. Macro figures rest on the typical-only macro views
+and are estimates. Open items are listed in `signoff/pending`.
 
 ## Tools
 
-The project needs the installed `signoff` command (its sign-off), Yosys with
-`read_slang`, OpenROAD, Verilator 5, Python 3 and the ASAP7 platform of
-OpenROAD-flow-scripts at `$FLOW_HOME`. `rumur` (Debian package) runs the
-protocol models outside CI.
+The project needs the installed `signoff` command (its sign-off; only
+SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD, Verilator 5,
+Python 3, KLayout's Python module (`$PYTHON_EXE`) for the placement map, and
+the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`. The Debian
+package `rumur` runs the protocol models, outside CI.
 
-## Test command
+## Use
 
-    make ci
+| Command | What it does |
+|---|---|
+| `make ci` | The test command: bench, mutants, flow through placement, floorplan check, `signoff run --early` |
+| `make bench` | `signoff run signoff/tiler.toml --only lock,design,bench` |
+| `make mutants` | `signoff run signoff/tiler.toml --only mutants` |
+| `make place` | Synthesis, floorplan, power grid, scan flop swap, global and detailed placement |
+| `make check-floorplan`, `make early` | Floorplan and scan targets on the placed database; `signoff run --early` |
+| `make picture` | Placement map of the placed database |
+| `make cases`, `make cases-check` | Regenerate the test cases from the reference model; check the committed ones |
+| `make model` | Murphi models of the write-combining protocol |
 
-This runs `signoff run signoff/tiler.toml --only lock,design,bench`, the flow
-through placement, `signoff run --early` on the placed database and the
-floorplan check.
+`build/` holds every generated file and is not committed.
