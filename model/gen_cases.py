@@ -1,6 +1,7 @@
 # Test case generator
 
 import argparse
+import math
 import os
 import random
 import sys
@@ -8,6 +9,7 @@ import time
 
 from .builder import Builder, bases
 from .tiler_model import StimulusError
+from .vertex import GUARD_BAND
 
 TILE = 32
 CULL_BACK, CULL_FRONT, CULL_NEGATIVE = 1, 2, 4
@@ -92,6 +94,72 @@ def random_triangles(builder, source, count, area, size, weights=(1.0,)):
                    for corner in range(3)]
         depth = offset_z + scale_z * source.uniform(0.05, 0.95)
         builder.screen_triangle(corners, depth=depth, w=source.choice(weights))
+
+
+def guard_band_triangles(builder, source, count, grid):
+    # Each triangle has one long edge through a random point of the grid,
+    # with both ends far out in the guard band. The long edge takes each
+    # place in the vertex order in turn.
+    scale_x, offset_x, scale_y, offset_y = builder.view[:4]
+    centre = (offset_x, offset_y)
+    reach = (0.98 * GUARD_BAND * abs(scale_x), 0.98 * GUARD_BAND * abs(scale_y))
+    builder.config("GRID", (grid[0] - 1) | (grid[1] - 1) << 8)
+
+    def band_point():
+        return tuple(centre[axis] + source.uniform(-reach[axis], reach[axis]) for axis in range(2))
+
+    def room(point, direction):
+        return min((centre[axis] + math.copysign(reach[axis], direction[axis]) - point[axis])
+                   / direction[axis] for axis in range(2) if abs(direction[axis]) > 1e-9)
+
+    for index in range(count):
+        point = (source.uniform(0, TILE * grid[0]), source.uniform(0, TILE * grid[1]))
+        angle = source.uniform(0, 2 * math.pi)
+        ends = []
+        for direction in ((math.cos(angle), math.sin(angle)), (-math.cos(angle), -math.sin(angle))):
+            length = source.uniform(0.5, 1.0) * room(point, direction)
+            ends.append((point[0] + length * direction[0], point[1] + length * direction[1]))
+
+        # rotate so that the long edge starts at vertex index mod 3
+        corners = [band_point()] + ends
+        shift = (1 - index) % 3
+        corners = corners[shift:] + corners[:shift]
+        builder.screen_triangle(corners, depth=source.uniform(0.05, 0.95),
+                                w=source.choice((1.0, 0.375, 6.0)))
+
+
+def random_vertex(builder, source, behind=False):
+    # w over a wide exponent range, x and y mostly inside the guard band
+    w = source.uniform(1.0, 2.0) * 2.0 ** source.randint(-30, 30)
+
+    def lateral():
+        draw = source.random()
+        if draw < 0.1:
+            return 0.0
+        if draw < 0.25:
+            return source.uniform(-1.0, 1.0) * 2.0 ** source.randint(-60, -1) * w
+        if draw < 0.9:
+            return source.uniform(-GUARD_BAND, GUARD_BAND) * w
+        return source.choice((-1.0, 1.0)) * source.uniform(GUARD_BAND * 1.001, 3 * GUARD_BAND) * w
+
+    # depth anywhere in range, or behind the near plane
+    z = source.uniform(0.0, 1.0) * w * 2.0 ** -source.choice((0, 0, 0, source.randint(1, 40)))
+    if behind:
+        if source.random() < 0.5:
+            z = -source.uniform(0.01, 1.0) * w
+        else:
+            w = -w
+    return builder.vertex(lateral(), lateral(), z, w)
+
+
+def random_vertex_triangles(builder, source, count):
+    # One triangle in three has a vertex behind the near plane, so the clip
+    # beats show the stored records of the other two
+    for index in range(count):
+        behind = index % 3 == 2
+        handles = [random_vertex(builder, source, behind and corner == 0) for corner in range(3)]
+        source.shuffle(handles)
+        builder.triangle(*handles)
 
 
 def region_pair(builder, x0, y0, span, flip, depth=0.5, reverse=False):
@@ -195,11 +263,21 @@ def case_large():
     builder.screen_triangle([(64, 64), (128, 64), (64, 128)])
     builder.screen_triangle([(320, 320), (320, 448), (448, 320)])
 
+    # Run long edges across a small grid from vertices far out in the guard
+    # band, so that edge products and edge values reach their upper bits
+    source = random.Random(12)
+    guard_band_triangles(builder, source, 12, (8, 8))
+    builder.viewport(4096.0, 1024.0, -4096.0, 1024.0)
+    guard_band_triangles(builder, source, 12, (64, 2))
+    guard_band_triangles(builder, source, 12, (2, 64))
+    standard_view(builder)
+
     builder.end_pass()
     return builder, [
         "Large triangles over open tiles, regions sharing write-combining",
         "indices (evict and reopen), list blocks filling, link allocation,",
-        "random large triangles of both windings, slivers, corner touches.",
+        "random large triangles of both windings, slivers, corner touches,",
+        "long edges across small grids from far out in the guard band.",
     ]
 
 
@@ -255,11 +333,22 @@ def case_config():
     builder.triangle(*handles)
     builder.triangle(handles[0], handles[2], handles[1])
 
+    # Send random vertices over wide exponent ranges through varied viewports
+    source = random.Random(13)
+    builder.config("GRID", 7 | 7 << 8)
+    for index in range(4):
+        scale_x, scale_y = (source.choice((-1.0, 1.0)) * 2.0 ** source.uniform(7, 14) for _ in range(2))
+        builder.viewport(scale_x, source.uniform(-4096, 4096), scale_y, source.uniform(-4096, 4096),
+                         source.uniform(0.25, 4.0), source.uniform(-0.5, 0.5))
+        random_vertex_triangles(builder, source, 18)
+    standard_view(builder)
+
     builder.end_pass()
     return builder, [
         "Viewport changes with vertices right behind them, every cull mode,",
         "grid size changes, unlisted registers, position and depth clamps,",
-        "denormal inputs, front end at full rate.",
+        "denormal inputs, random vertices over wide exponent ranges, front",
+        "end at full rate.",
     ]
 
 

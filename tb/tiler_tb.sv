@@ -277,7 +277,8 @@ module tiler_tb;
     bit in_reset;
     longint origin;
     string cause;
-    in_reset = cycle >= 2 && !rst_sync;
+    // Test mode bypasses the reset synchroniser
+    in_reset = cycle >= 2 && (test_mode ? !rst_n : !rst_sync);
 
     // Check outputs in reset; allow one cycle at each end for registered outputs
     if (in_reset) begin
@@ -379,7 +380,7 @@ module tiler_tb;
 
   always @(posedge test_clk) begin
     // Registered outputs clear one cycle after the synchronised reset
-    if (test_cycle >= 2 && !test_sync) begin
+    if (test_cycle >= 3 && !test_sync) begin
       if (!test_sync_last && (bist_done != 0 || bist_pass != 0))
         fail($sformatf("test cycle %0d: bist_done %b bist_pass %b in test reset", test_cycle, bist_done, bist_pass));
       bist_state <= BIST_LOW;
@@ -425,6 +426,12 @@ module tiler_tb;
     pass_before <= bist_pass;
     start_before <= bist_start;
   end
+
+  // Test mode runs the test registers on clk, so their outputs change only as clk rises
+  always @(bist_done or bist_pass)
+    if (test_mode && !clk)
+      fail($sformatf("cycle %0d: bist_done %b bist_pass %b changed while clk was low in test mode",
+                     cycle, bist_done, bist_pass));
 
   // Sequence the steps
   task automatic note(string text);
@@ -541,6 +548,13 @@ module tiler_tb;
     $display("FIGURE large_triangle_clocks %0d", large_clocks);
     $display("FIGURE fresh_tiles %0d", items[phase_item[5]][31:0]);
     $display("FIGURE fresh_triangle_clocks %0d", fresh_clocks);
+
+    // Hold the vertex and small-triangle rates of the specification, with
+    // half a clock to spare per triangle
+    if (vertex_clocks > 2 * vertices)
+      fail($sformatf("%0d vertices took %0d clocks, more than two each", vertices, vertex_clocks));
+    if (2 * small_clocks > 3 * small_triangles)
+      fail($sformatf("%0d small triangles took %0d clocks, more than 1.5 each", small_triangles, small_clocks));
     $display("vertex rate %0.3f clocks per vertex, small triangle rate %0.3f clocks per triangle",
              real'(vertex_clocks) / real'(vertices), real'(small_clocks) / real'(small_triangles));
     $display("tile rate %0.3f tiles per clock over open tiles, %0.3f over fresh tiles",
@@ -637,6 +651,20 @@ module tiler_tb;
         pulse_clk_reset();
         wait_readies();
         wait (bist_state == BIST_LOW);
+
+        // Switch to test mode with both resets low, then run BIST on clk
+        note("entering test mode");
+        @(negedge clk);
+        rst_n = 1'b0;
+        test_rst_n = 1'b0;
+        repeat (2) @(negedge test_clk);
+        @(negedge clk) test_mode = 1'b1;
+        repeat (8) @(negedge clk);
+        test_rst_n = 1'b1;
+        rst_n = 1'b1;
+        wait_readies();
+        run_bist(5'b00100, bist_cycles);
+        wait_readies();
         pass_run();
       end
 
