@@ -128,9 +128,10 @@ The front end must follow these rules.
   force for the clipped triangle.
 * A vertex that the front end was already presenting when ``clip_valid``
   rose cannot be withdrawn. If it waits behind a vertex-state write, the
-  block accepts it first and parks it. The clipper's vertices then pass it,
-  and the parked vertex enters the vertex stage with the new state once the
-  clip has ended and the write has been applied.
+  block accepts it during the clip with the old state, which is wrong. This
+  case is open. The testbench's front end presents no new vertex from the
+  acceptance of a triangle that it knows will be clipped until the clipper
+  has answered, so it never meets the case.
 
 Denormal inputs are read as zero. Infinities and NaNs must not be sent.
 

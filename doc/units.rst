@@ -49,10 +49,8 @@ Vertex stage to cache
 
 ``tiler_vertex`` owns the vertex port and the vertex-state registers. It
 accepts a vertex at most every second cycle and never stalls after
-acceptance. When ``clip_active`` rises while ``hold`` is high and a vertex is
-being presented, that vertex is accepted into a park register (it counts as
-accepted), the clipper's vertices are accepted past it with ``hold`` ignored,
-and it enters the pipeline once ``clip_active`` and ``hold`` are both low.
+acceptance. Setup drops ``hold`` while a triangle is with the clipper, so that
+the clipper's vertices enter with the old state.
 
 =====================  ====  =====  =============================================
 Signal                 Dir   Width  Meaning
@@ -64,10 +62,8 @@ Signal                 Dir   Width  Meaning
 ``write_entry``        out   128    cache entry (screen or clip layout)
 ``write_clip``         out   1      1: clip layout
 ``write_outcode``      out   6
-``empty``              out   1      no accepted vertex is still unwritten,
-                                    apart from a parked one
+``empty``              out   1      no accepted vertex is still unwritten
 ``hold``               in    1      from setup: keep ``vtx_ready`` low
-``clip_active``        in    1      from setup: a triangle is with the clipper
 ``state_valid``        in    1      from config: apply a vertex-state write
 ``state_address``      in    3      0 to 5, as the register map
 ``state_value``        in    32
@@ -157,16 +153,16 @@ indexed by ``{gy[2:0], gx[1:0]}``, in a 32x46 tag macro and a 128x64 data
 macro (entry e owns rows ``4 e`` to ``4 e + 3``, two words per row, written
 with a 32-bit word mask).
 
-=============  =====  =================================================
-Tag field      Bits   Meaning
-=============  =====  =================================================
-valid          [0]    entry holds an open tile
-tile           [10:1] bank tile (gy, gx)
-fill           [13:11] words used in the current block
-open           [16:14] fill when the entry was opened
-block          [32:17] current list block index
-count          [45:33] pointers in the tile's list, saturating
-=============  =====  =================================================
+=============  =======  =================================================
+Tag field      Bits     Meaning
+=============  =======  =================================================
+valid          [0]      entry holds an open tile
+tile           [10:1]   bank tile (gy, gx)
+fill           [13:11]  words used in the current block
+open           [16:14]  fill when the entry was opened
+block          [32:17]  current list block index
+count          [45:33]  pointers in the tile's list, saturating
+=============  =======  =================================================
 
 An append reads the tag (three cycles) and writes it and the data word one
 cycle after the tag arrives. Every append compares its entry index with each
