@@ -440,8 +440,13 @@ module tiler_primblock #(
             if (fill == 2'd3) begin
                 write_data    <= {drain_read_data, gather};
                 write_address <= {prim_base, 8'd0} + {18'd0, blocks_written[10:0], beat_index, 5'd0};
-            end else
-                gather[64*fill +: 64] <= drain_read_data;
+            end else begin
+                case (fill)
+                    2'd0:    gather[63:0]    <= drain_read_data;
+                    2'd1:    gather[127:64]  <= drain_read_data;
+                    default: gather[191:128] <= drain_read_data;
+                endcase
+            end
         end
 
     // count drained blocks
