@@ -72,6 +72,7 @@ module tiler_primblock #(
     logic [2:0][ORIGIN_WIDTH-1:0] entry_edge_origin;
     logic [2:0]                   entry_found;
     logic [2:0][6:0]              entry_found_index;
+    logic                         entry_valid_next;
 
     logic                         load;
     logic [127:0]                 lookup_select [3];
@@ -86,7 +87,17 @@ module tiler_primblock #(
     logic [10:0]                  block;
     logic [7:0]                   record_count;
 
-    logic                         walk_free;
+    // triangle held for the walker
+    logic                         spare_valid;
+    logic [31:0]                  spare_pointer;
+    logic [3:0][5:0]              spare_box;
+    logic [2:0][24:0]             spare_edge_dx;
+    logic [2:0][24:0]             spare_edge_dy;
+    logic [2:0][ORIGIN_WIDTH-1:0] spare_edge_origin;
+    logic                         spare_valid_next;
+
+    logic                         hand;
+    logic [31:0]                  pointer;
     logic                         commit;
     logic                         binning;
     logic [1:0]                   new_count;
@@ -97,7 +108,9 @@ module tiler_primblock #(
     logic                         opens;
     logic [2:0]                   append;
     logic [2:0]                   touch;
-    logic [7:0]                   base;
+    logic [2:0]                   new_record;
+    logic [2:0][6:0]              open_index;
+    logic [10:0]                  next_block;
     logic [2:0][6:0]              index;
     logic [7:0]                   next_count;
 
@@ -108,6 +121,7 @@ module tiler_primblock #(
     logic                         queue_write;
     logic                         queue_read;
     logic [1:0]                   queue_count;
+    logic [1:0]                   queue_count_next;
     logic                         push;
 
     // staging writer
@@ -155,8 +169,7 @@ module tiler_primblock #(
     logic [2:0]                   stage_history;
 
     // decide the committing entry
-    assign walk_free = !walk_valid || walk_ready;
-    assign commit    = entry_valid && walk_free && (queue_count != 2'd2);
+    assign commit    = entry_valid && !spare_valid && (queue_count != 2'd2);
 
     assign binning   = entry_bin && pass_active && !overflow;
     assign new_count = 2'(!entry_found[0]) + 2'(!entry_found[1]) + 2'(!entry_found[2]);
@@ -171,19 +184,29 @@ module tiler_primblock #(
     assign touch  = {3{take}} | entry_fresh;
 
     // number the appended records, v0 first
-    assign base = block_change ? 8'd0 : record_count;
+    // The sums for the open block use registers only and are picked once
+    // block_change settles, so that the pointer reaches the walker in time.
+    // A new block numbers the records 0 to 2.
+    assign new_record = {3{binning}} & ~entry_found;
 
     always_comb begin
-        index[0] = append[0] ? base[6:0] : entry_found_index[0];
-        index[1] = append[1] ? base[6:0] + 7'(append[0]) : entry_found_index[1];
-        index[2] = append[2] ? base[6:0] + 7'(append[0]) + 7'(append[1]) : entry_found_index[2];
+        open_index[0] = record_count[6:0];
+        open_index[1] = record_count[6:0] + 7'(new_record[0]);
+        open_index[2] = record_count[6:0] + 7'(new_record[0]) + 7'(new_record[1]);
     end
 
-    assign next_count = base + 8'(append[0]) + 8'(append[1]) + 8'(append[2]);
+    always_comb
+        for (int vertex = 0; vertex < 3; vertex++)
+            if (block_change)
+                index[vertex] = take ? 7'(vertex) : entry_found_index[vertex];
+            else
+                index[vertex] = new_record[vertex] ? open_index[vertex] : entry_found_index[vertex];
+
+    assign next_count = block_change ? 8'd3 : record_count + 8'(new_record[0]) + 8'(new_record[1]) + 8'(new_record[2]);
+    assign next_block = opens ? block + 11'd1 : block;
 
     // look up the presented entry
-    assign setup_ready = !entry_valid || commit;
-    assign load        = setup_valid && setup_ready;
+    assign load = setup_valid && setup_ready;
 
     // The committing entry writes the table at the end of this cycle, too late
     // for this lookup. Take its slots' new state from it directly.
@@ -206,11 +229,21 @@ module tiler_primblock #(
         end
 
     // register the entry
+    assign entry_valid_next = load || (entry_valid && !commit);
+
     always_ff @(posedge clk)
         if (rst)
             entry_valid <= 1'b0;
-        else if (setup_ready)
-            entry_valid <= setup_valid;
+        else
+            entry_valid <= entry_valid_next;
+
+    // Register setup_ready as !entry_valid || commit of the next cycle, so that
+    // nothing from the walker reaches setup. It resets high for the empty entry.
+    always_ff @(posedge clk)
+        if (rst)
+            setup_ready <= 1'b1;
+        else
+            setup_ready <= !entry_valid_next || (!spare_valid_next && queue_count_next != 2'd2);
 
     always_ff @(posedge clk)
         if (load) begin
@@ -255,7 +288,7 @@ module tiler_primblock #(
             triangles_binned <= '0;
         end else if (commit) begin
             if (take) begin
-                block            <= block + 11'(opens);
+                block            <= next_block;
                 record_count     <= next_count;
                 triangles_binned <= triangles_binned + 32'd1;
             end
@@ -263,21 +296,37 @@ module tiler_primblock #(
                 overflow <= 1'b1;
         end
 
-    // hand the triangle to the walker
-    always_ff @(posedge clk)
-        if (rst)
-            walk_valid <= 1'b0;
-        else if (walk_free)
-            walk_valid <= commit && take;
+    // The committing triangle goes straight to the walker, and waits in the
+    // spare registers when the walker does not take it. Commits stop while the
+    // spare is full, so that walk_ready reaches only the spare.
+    assign hand    = commit && take;
+    assign pointer = {next_block, index[2], index[1], index[0]};
+
+    assign spare_valid_next = (spare_valid || hand) && !walk_ready;
 
     always_ff @(posedge clk)
-        if (commit) begin
-            walk_pointer     <= {block + 11'(opens), index[2], index[1], index[0]};
-            walk_box         <= entry_box;
-            walk_edge_dx     <= entry_edge_dx;
-            walk_edge_dy     <= entry_edge_dy;
-            walk_edge_origin <= entry_edge_origin;
+        if (rst)
+            spare_valid <= 1'b0;
+        else
+            spare_valid <= spare_valid_next;
+
+    // fill the spare while it is free
+    always_ff @(posedge clk)
+        if (!spare_valid) begin
+            spare_pointer     <= pointer;
+            spare_box         <= entry_box;
+            spare_edge_dx     <= entry_edge_dx;
+            spare_edge_dy     <= entry_edge_dy;
+            spare_edge_origin <= entry_edge_origin;
         end
+
+    // offer the spare first
+    assign walk_valid       = spare_valid || hand;
+    assign walk_pointer     = spare_valid ? spare_pointer : pointer;
+    assign walk_box         = spare_valid ? spare_box : entry_box;
+    assign walk_edge_dx     = spare_valid ? spare_edge_dx : entry_edge_dx;
+    assign walk_edge_dy     = spare_valid ? spare_edge_dy : entry_edge_dy;
+    assign walk_edge_origin = spare_valid ? spare_edge_origin : entry_edge_origin;
 
     // queue the appended records
     assign push = commit && (|append);
@@ -302,6 +351,8 @@ module tiler_primblock #(
             head_record = head_record | (head_select[vertex] ? queue_record[queue_read][vertex] : 96'd0);
     end
 
+    assign queue_count_next = queue_count + 2'(push) - 2'(pop && head_last);
+
     always_ff @(posedge clk)
         if (rst) begin
             queue_write <= 1'b0;
@@ -316,7 +367,7 @@ module tiler_primblock #(
                 if (head_last)
                     queue_read <= !queue_read;
             end
-            queue_count <= queue_count + 2'(push) - 2'(pop && head_last);
+            queue_count <= queue_count_next;
         end
 
     // Record k sits at byte 12 k, so records pair up into three words. An
@@ -462,7 +513,7 @@ module tiler_primblock #(
             write_strobe[4*group +: 4] = {4{!last_beat || (tail_groups == 3'd0) || (3'(group) < tail_groups)}};
 
     // report idle
-    assign idle = !entry_valid && !walk_valid && !head_valid && !draining;
+    assign idle = !entry_valid && !spare_valid && !head_valid && !draining;
 
     // share each staging macro between the writer and the drain
     always_comb
@@ -519,7 +570,7 @@ module tiler_primblock #(
             stage_history <= {stage_history[1:0], stage_access};
 
     // run the clock while any stage holds work
-    assign clock_enable = rst || pass_start || close || setup_valid || entry_valid || walk_valid
+    assign clock_enable = rst || pass_start || close || setup_valid || entry_valid || spare_valid
                        || head_valid || state == FULL || closing
                        || draining || reading || (|issue_delay) || write_valid
                        || bist_enable || bist_clear || (|stage_history);

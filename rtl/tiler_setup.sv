@@ -70,9 +70,10 @@ module tiler_setup (
     localparam logic [2:0] KIND_MARKER   = 3'd3;
     localparam logic [2:0] KIND_CONFIG   = 3'd4;
 
-    localparam int PREREAD_DEPTH = 3;
-    localparam int POST_DEPTH    = 8;
-    localparam int PIECE_DEPTH   = 2;
+    localparam int PREREAD_DEPTH  = 3;
+    localparam int POST_DEPTH     = 8;
+    localparam int PIECE_DEPTH    = 2;
+    localparam int ADVANCE_COPIES = 7;
 
     localparam int CORNER_ROWS [6] = '{11, 8, 6, 4, 3, 2};
 
@@ -199,7 +200,6 @@ module tiler_setup (
     logic         clip_mode;
     logic         piece_phase;
     logic         phase_next;
-    logic         advance;
     logic         issue_triangle;
     logic         issue_piece;
     logic         issue;
@@ -214,6 +214,12 @@ module tiler_setup (
     logic [287:0] source_record;
     logic         source_reject;
     logic         source_clip;
+
+    // stall copies, 0 for issue and stage 0, 1 to 3 for stages 1 to 3, 4 to 6
+    // for the cross products
+    logic [ADVANCE_COPIES-1:0] advance;
+    logic         advance_next;
+    logic         m3_valid_next;
 
     // admission
     logic [3:0]   post_owed;
@@ -302,10 +308,24 @@ module tiler_setup (
     // stage 4
     logic         area_front;
     logic         area_culled;
+    logic         out_bin;
     logic [74:0]  out_dx;
     logic [74:0]  out_dy;
     logic [146:0] out_origin;
     logic [146:0] origin_out;
+
+    // triangle held for the writer
+    logic         spare_valid;
+    logic         spare_valid_next;
+    logic         slot_spare_valid;
+    logic         spare_bin;
+    logic [2:0]   spare_fresh;
+    logic [20:0]  spare_slot;
+    logic [287:0] spare_record;
+    logic [23:0]  spare_box;
+    logic [74:0]  spare_dx;
+    logic [74:0]  spare_dy;
+    logic [146:0] spare_origin;
 
     // decode the packet being accepted
     assign packet_accept  = prim_valid && prim_ready;
@@ -472,9 +492,8 @@ module tiler_setup (
     assign piece_marker      = piece_head_kind == KIND_MARKER[1:0];
 
     // pick the next packet
-    assign advance        = !triangle_valid || triangle_ready;
-    assign issue_triangle = !clip_mode && post_available && !head_config && advance;
-    assign issue_piece    = piece_turn && !piece_marker && advance;
+    assign issue_triangle = !clip_mode && post_available && !head_config && advance[0];
+    assign issue_piece    = piece_turn && !piece_marker && advance[0];
     assign issue          = issue_triangle || issue_piece;
     assign clip_entry     = issue_triangle && head_clip;
     assign piece_pop      = issue_piece || (piece_turn && piece_marker);
@@ -604,11 +623,11 @@ module tiler_setup (
     always_ff @(posedge clk)
         if (rst)
             m0_valid <= 1'b0;
-        else if (advance)
+        else if (advance[0])
             m0_valid <= issue;
 
     always_ff @(posedge clk)
-        if (advance) begin
+        if (advance[0]) begin
             m0_bin    <= pass_active && !source_reject && !source_clip;
             m0_fresh  <= source_fresh;
             m0_slot   <= source_slot;
@@ -661,11 +680,11 @@ module tiler_setup (
     always_ff @(posedge clk)
         if (rst)
             m1_valid <= 1'b0;
-        else if (advance)
+        else if (advance[1])
             m1_valid <= m0_valid;
 
     always_ff @(posedge clk)
-        if (advance) begin
+        if (advance[1]) begin
             m1_bin    <= m0_bin;
             m1_fresh  <= m0_fresh;
             m1_slot   <= m0_slot;
@@ -683,7 +702,7 @@ module tiler_setup (
         for (genvar e = 0; e < 3; e++) begin : gen_cross
             tiler_setup_cross u_cross (
                 .clk      (clk),
-                .advance  (advance),
+                .advance  (advance[4 + e]),
                 .a_x      (m0_x[24*e +: 24]),
                 .a_digits (m0_digits[36*e +: 36]),
                 .b_x      (m0_x[24*((e+1)%3) +: 24]),
@@ -736,11 +755,11 @@ module tiler_setup (
     always_ff @(posedge clk)
         if (rst)
             m2_valid <= 1'b0;
-        else if (advance)
+        else if (advance[2])
             m2_valid <= m1_valid;
 
     always_ff @(posedge clk)
-        if (advance) begin
+        if (advance[2]) begin
             m2_bin        <= m1_bin && !box_empty;
             m2_fresh      <= m1_fresh;
             m2_slot       <= m1_slot;
@@ -799,11 +818,11 @@ module tiler_setup (
     always_ff @(posedge clk)
         if (rst)
             m3_valid <= 1'b0;
-        else if (advance)
+        else if (advance[3])
             m3_valid <= m2_valid;
 
     always_ff @(posedge clk)
-        if (advance) begin
+        if (advance[3]) begin
             m3_bin      <= m2_bin;
             m3_fresh    <= m2_fresh;
             m3_slot     <= m2_slot;
@@ -819,6 +838,7 @@ module tiler_setup (
     // stage 4, cull on the area
     assign area_front  = m3_negative == cull[2];
     assign area_culled = m3_flat || (area_front ? cull[1] : cull[0]);
+    assign out_bin     = m3_bin && !area_culled;
 
     // stage 4, reverse the edges of a negative triangle
     // Exchanging v1 and v2 turns the edges into v2 v0, v1 v2 and v0 v1 run
@@ -835,23 +855,63 @@ module tiler_setup (
                 out_origin[49*e +: 49] = m3_origin[49*e +: 49];
             end
 
+    // The stall is registered a cycle ahead, in copies that each enable one
+    // group of stages, so that triangle_ready reaches none of them. A triangle
+    // that the writer does not take as it leaves stage 3 waits in the spare
+    // registers, and the stages stall while both hold one.
+    assign spare_valid_next = (spare_valid || m3_valid) && !triangle_ready;
+    assign m3_valid_next    = advance[3] ? m2_valid : m3_valid;
+    assign advance_next     = !(spare_valid_next && m3_valid_next);
+
+    for (genvar copy = 0; copy < ADVANCE_COPIES; copy++) begin : gen_advance
+        (* keep *)
+        always_ff @(posedge clk)
+            if (rst)
+                advance[copy] <= 1'b1;
+            else
+                advance[copy] <= advance_next;
+    end
+
+    // Keep a second copy of spare_valid to select the slots and fresh bits,
+    // which the writer looks up in the same cycle, so that they skip the wide
+    // select tree.
+    (* keep *)
     always_ff @(posedge clk)
         if (rst)
-            triangle_valid <= 1'b0;
-        else if (advance)
-            triangle_valid <= m3_valid;
+            spare_valid <= 1'b0;
+        else
+            spare_valid <= spare_valid_next;
 
+    (* keep *)
     always_ff @(posedge clk)
-        if (advance) begin
-            triangle_bin     <= m3_bin && !area_culled;
-            triangle_fresh   <= m3_fresh;
-            triangle_slot    <= m3_slot;
-            triangle_record  <= m3_record;
-            triangle_box     <= m3_box;
-            triangle_edge_dx <= out_dx;
-            triangle_edge_dy <= out_dy;
-            origin_out       <= out_origin;
+        if (rst)
+            slot_spare_valid <= 1'b0;
+        else
+            slot_spare_valid <= spare_valid_next;
+
+    // fill the spare while it is free
+    always_ff @(posedge clk)
+        if (!spare_valid) begin
+            spare_bin    <= out_bin;
+            spare_fresh  <= m3_fresh;
+            spare_slot   <= m3_slot;
+            spare_record <= m3_record;
+            spare_box    <= m3_box;
+            spare_dx     <= out_dx;
+            spare_dy     <= out_dy;
+            spare_origin <= out_origin;
         end
+
+    // offer the spare first
+    assign triangle_valid   = spare_valid || m3_valid;
+    assign triangle_bin     = spare_valid ? spare_bin : out_bin;
+    assign triangle_fresh   = slot_spare_valid ? spare_fresh : m3_fresh;
+    assign triangle_slot    = slot_spare_valid ? spare_slot : m3_slot;
+    assign triangle_record  = spare_valid ? spare_record : m3_record;
+    assign triangle_box     = spare_valid ? spare_box : m3_box;
+    assign triangle_edge_dx = spare_valid ? spare_dx : out_dx;
+    assign triangle_edge_dy = spare_valid ? spare_dy : out_dy;
+    assign origin_out       = spare_valid ? spare_origin : out_origin;
 
     // widen the edge values to the interface
     always_comb
@@ -859,5 +919,5 @@ module tiler_setup (
             triangle_edge_origin[52*e +: 52] = {{3{origin_out[49*e + 48]}}, origin_out[49*e +: 49]};
 
     // nothing ahead of the head packet
-    assign idle = !(m0_valid || m1_valid || m2_valid || m3_valid || triangle_valid);
+    assign idle = !(m0_valid || m1_valid || m2_valid || m3_valid || spare_valid);
 endmodule

@@ -28,6 +28,25 @@ module tiler_walker #(
 );
     localparam int EW = EDGE_WIDTH;
 
+    // triangle waiting behind the walk
+    logic                spare_valid;
+    logic [31:0]         spare_pointer;
+    logic [23:0]         spare_box;
+    logic [74:0]         spare_dx;
+    logic [74:0]         spare_dy;
+    logic [3*EW-1:0]     spare_origin;
+
+    logic                take;
+    logic                spare_valid_next;
+    logic                ending;
+    logic                two_left;
+    logic                next_single;
+    logic [31:0]         next_pointer;
+    logic [23:0]         next_box;
+    logic [74:0]         next_dx;
+    logic [74:0]         next_dy;
+    logic [3*EW-1:0]     next_origin;
+
     // triangle being walked
     logic                walk_valid;
     logic [31:0]         walk_pointer;
@@ -58,9 +77,53 @@ module tiler_walker #(
     logic [3*EW-1:0]     next_column_edge;
     logic [3:0]          copy_free;
 
-    // load as the last group issues
-    assign triangle_ready = !walk_valid || finish;
-    assign load           = triangle_valid && triangle_ready;
+    // The ready is registered, so that the lanes never reach the primitive
+    // block writer. A triangle taken while the walk is busy waits in the spare
+    // registers and loads as the last group issues. The walk registers load
+    // whenever the walk ends, so that their enables do not wait for
+    // triangle_valid.
+    assign take = !walk_valid || finish;
+    assign load = take && (spare_valid || (triangle_valid && triangle_ready));
+
+    assign spare_valid_next = spare_valid ? !take : triangle_valid && triangle_ready && !take;
+
+    always_ff @(posedge clk)
+        if (rst)
+            spare_valid <= 1'b0;
+        else
+            spare_valid <= spare_valid_next;
+
+    // Take the next triangle only once the walk can end within a cycle, so
+    // that the spare does not lengthen the queue of triangles behind a long
+    // walk. The walk can end in the next cycle when it is idle, when it loads
+    // a single group, or when at most two groups are left now.
+    assign two_left    = last_row ? 6'(gx) + 6'd1 >= 6'(gx_last)
+                                  : last_column && gx_first == gx_last && gy + 5'd1 == gy_last;
+    assign next_single = next_box[11:7] == next_box[5:1] && next_box[23:19] == next_box[17:13];
+    assign ending      = take ? !load || next_single : two_left;
+
+    always_ff @(posedge clk)
+        if (rst)
+            triangle_ready <= 1'b1;
+        else
+            triangle_ready <= !spare_valid_next && ending;
+
+    // fill the spare while it is free
+    always_ff @(posedge clk)
+        if (!spare_valid) begin
+            spare_pointer <= pointer;
+            spare_box     <= box;
+            spare_dx      <= edge_dx;
+            spare_dy      <= edge_dy;
+            spare_origin  <= edge_origin;
+        end
+
+    // load the spare first
+    assign next_pointer = spare_valid ? spare_pointer : pointer;
+    assign next_box     = spare_valid ? spare_box : box;
+    assign next_dx      = spare_valid ? spare_dx : edge_dx;
+    assign next_dy      = spare_valid ? spare_dy : edge_dy;
+    assign next_origin  = spare_valid ? spare_origin : edge_origin;
 
     // position in the box
     assign first_column = gx == gx_first;
@@ -94,22 +157,22 @@ module tiler_walker #(
             walk_valid <= 1'b0;
 
     always_ff @(posedge clk)
-        if (load) begin
-            walk_pointer <= pointer;
-            walk_dx      <= edge_dx;
-            walk_dy      <= edge_dy;
-            row_edge     <= edge_origin;
-            walk_edge    <= edge_origin;
-            gx           <= box[5:1];
-            gx_first     <= box[5:1];
-            gx_last      <= box[11:7];
-            gy           <= box[17:13];
-            gy_last      <= box[23:19];
+        if (take) begin
+            walk_pointer <= next_pointer;
+            walk_dx      <= next_dx;
+            walk_dy      <= next_dy;
+            row_edge     <= next_origin;
+            walk_edge    <= next_origin;
+            gx           <= next_box[5:1];
+            gx_first     <= next_box[5:1];
+            gx_last      <= next_box[11:7];
+            gy           <= next_box[17:13];
+            gy_last      <= next_box[23:19];
             first_row    <= 1'b1;
-            left_odd     <= box[0];
-            right_even   <= !box[6];
-            top_odd      <= box[12];
-            bottom_even  <= !box[18];
+            left_odd     <= next_box[0];
+            right_even   <= !next_box[6];
+            top_odd      <= next_box[12];
+            bottom_even  <= !next_box[18];
         end else if (issue) begin
             if (last_column) begin
                 row_edge  <= next_row_edge;
@@ -153,8 +216,8 @@ module tiler_walker #(
             end
     end
 
-    assign idle = !walk_valid && !(|group_valid);
+    assign idle = !spare_valid && !walk_valid && !(|group_valid);
 
-    // run the clock while a triangle is offered, walked or held for a lane
-    assign clock_enable = rst || triangle_valid || walk_valid || (|group_valid);
+    // run the clock while a triangle is offered, waiting, walked or held for a lane
+    assign clock_enable = rst || triangle_valid || spare_valid || walk_valid || (|group_valid);
 endmodule
