@@ -20,18 +20,19 @@ the units in [doc/units.rst](doc/units.rst), the review findings in
 
 ## Status
 
-Not signed off. The RTL is complete at full size and passes every bench run,
-and the mutation check passes its bars. The flow runs through detailed
-placement; there is no clock tree, routing or GDS yet. The block is far
-larger than planned and misses timing at placement.
+Not signed off. The RTL is complete at full size, passes every bench run and
+passes the mutation check's bars (28 of 30 and 17 of 20 caught). The flow runs
+through detailed placement; there is no clock tree, routing or GDS yet. The
+block is far larger than planned and misses timing at placement.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Vertex interval | at most 2.0 clocks | 2.000 | bench `workload` |
 | Small-triangle interval | at most 1.0 clock | 1.215, open | bench `workload` |
-| Large triangles, open tiles | at least 4.0 tiles per clock | 5.24 (accept to accept) | bench `workload` |
+| Large triangles, open tiles | at least 4.0 tiles per clock | 5.25 (accept to accept) | bench `workload` |
 | Large triangles, fresh tiles | no limit | 1.03 tiles per clock | bench `workload` |
 | BIST, all 18 macros | under 25,000 cycles | 20,597 | bench `bist` |
+| Mutants | 85% of 30, 70% of 20 | 93%, 85% | `make mutants` |
 | Cells | 150,000 allowed (planned 100,000) | 178,311, open | first synthesis |
 | Setup at SS, placed | WNS within about -47 ps | -1,050 ps, open | runs/first_full_flow.rst |
 | Hold at FF, placed | 0 | -6.5 ps, open | runs/first_full_flow.rst |
@@ -39,10 +40,20 @@ larger than planned and misses timing at placement.
 | Utilization | 56% | 51.9% placed | runs/first_full_flow.rst |
 | Global-route overflow | 0 | 0 | runs/first_full_flow.rst |
 
-Bench figures come from `signoff run signoff/tiler.toml --only lock,design,bench`
-at commit be59e9a; flow figures from the run recorded in
-`runs/first_full_flow.rst`. Macro figures rest on the typical-only macro views
-and are estimates. Open items are listed in `signoff/pending`.
+Bench and mutant figures come from
+`signoff run signoff/tiler.toml --only lock,design,bench,mutants` at commit
+0c7986c. Flow figures come from the first placement of the RTL
+(`runs/first_full_flow.rst`), made before the clock gates and the cut of the
+back-pressure chain into setup, so they are out of date. Macro figures rest on
+the typical-only macro views and are estimates. Open items are listed in
+`signoff/pending`, the surviving mutants in `tb/README.rst`.
+
+Also open: the small-triangle rate (the primitive block writer's record queue
+is too short for the first row of a mesh strip), the cell count, the timing
+paths listed in `signoff/pending`, clock gates for the vertex stage and setup,
+the `LANES` parameter (the units are written for four lanes), and a vertex
+presented behind a pending vertex-state write when a clip begins
+(`doc/interface.rst`, Vertex port).
 
 ## Tools
 
