@@ -79,6 +79,7 @@ def main():
         try:
             for line in process.stdout:
                 handle.write(line)
+                handle.flush()
                 if PROGRESS.search(line):
                     print(f"  {line.rstrip()}", flush=True)
             code = process.wait()

@@ -12,6 +12,7 @@ detailed routing. Area is the placed standard-cell area over the core area.
 Record                     Design           Reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Area (um2)
 =========================  ===============  =======  ========  ========  =========  ========  ===  ================
 ``flow_bringup.rst``       stand-in top     placed   -658      -224      -1.9       0         --   10,970 / 42,350
+                           (``-skip_io``)
 ``first_full_flow.rst``    RTL, first       placed   -1049.5   -6438     -6.5       0         --   25,012 / 70,697
                            elaboration
 =========================  ===============  =======  ========  ========  =========  ========  ===  ================

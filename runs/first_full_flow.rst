@@ -65,7 +65,9 @@ of most pipeline registers within the same cycle. Placement cannot recover a
 miss of this size, and the RTL has to register that stall.
 
 The stages took 272, 38, 264, 8, 471 and 217 s, 21 minutes in all at 4
-threads, for a design 3.6 times the planned size.
+threads, for a design 3.6 times the planned size. Global placement still had
+``-skip_io`` here, which turned its timing-driven mode off without a word
+(``flow_bringup.rst``).
 
 Sign-off, early
 ---------------

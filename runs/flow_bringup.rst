@@ -69,6 +69,29 @@ minutes on the ideal clock net::
 
 The estimate now leaves out nets above 500 pins.
 
+Placement that was not timing-driven
+------------------------------------
+
+With ``-skip_io``, ``global_placement`` ran neither its timing-driven nor its
+routability-driven iterations, and said so nowhere. The log just has no
+``GPL-0100`` lines. Without it the pins take part and the modes run. On the
+stand-in, from the same scan database:
+
+=============================================  ===========  =============
+Global placement                               Time         WNS at SS
+=============================================  ===========  =============
+``-skip_io`` (modes silently off)              2 min 38 s   -658 ps
+plain, pins in                                 2 min 41 s   -582 ps
+timing-driven, SS and FF loaded                13 min 21 s  -381 ps
+timing-driven and routability-driven, SS, FF   11 min 59 s  -360 ps
+timing-driven, SS only                         8 min 45 s   -435 ps
+=============================================  ===========  =============
+
+On the RTL at 181,000 cells, timing-driven placement with the slow corner
+only was still running after 56 minutes and was stopped. Global placement
+now runs with the pins in and routability-driven mode on, and timing-driven
+mode waits until the RTL's paths close.
+
 Synthesis time
 --------------
 
@@ -105,7 +128,7 @@ Results
 -------
 
 =================================  =====================  ===============
-Stand-in, final scripts            Placed                 Check
+Stand-in, ``-skip_io``             Placed                 Check
 =================================  =====================  ===============
 Core                               167.6 x 252.7 um
 Cells (no taps)                    89,047
@@ -117,5 +140,6 @@ Global-route overflow              0
 ``signoff run --early``                                   SIGNOFF PARTIAL
 =================================  =====================  ===============
 
-The flow from synthesis to the placed database took 90 + 28 + 143 + 5 + 158 +
-64 s, about 8 minutes, at 4 threads.
+That run, from synthesis to the placed database, took 90 + 28 + 143 + 5 + 158 +
+64 s, about 8 minutes, at 4 threads. Timing-driven placement added about 6
+minutes at this size.
