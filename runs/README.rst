@@ -15,6 +15,7 @@ Record                     Design           Reached  WNS (ps)  TNS (ns)  Hold (p
                            (``-skip_io``)
 ``first_full_flow.rst``    RTL, first       placed   -1049.5   -6438     -6.5       0         --   25,012 / 70,697
                            elaboration
+``stall_cut.rst``          RTL efc25c5      placed   -752.3    -2692     -6.2       0         --   25,088 / 71,396
 =========================  ===============  =======  ========  ========  =========  ========  ===  ================
 
 ============================  ===============  ==================================================

@@ -7,10 +7,11 @@ pointers, the packed vertex data they address, a tail array and a completion
 record to the L2 over one AXI4 write port. It is built flat in ASAP7 for
 1.0667 GHz (0.9375 ns), with 18 SRAM macros, scan and memory BIST.
 
-![Placement map of the first placed run](runs/first_full_flow.png)
+![Placement map of the latest placed run](runs/stall_cut.png)
 
-The picture is the first placement of the RTL (units in colour, macros dark
-grey, cells whose names Yosys did not keep in light grey).
+The picture is the latest placement of the RTL (`runs/stall_cut.rst`; units
+in colour, macros dark grey, cells whose names Yosys did not keep in light
+grey).
 
 The specification is [doc/specification.rst](doc/specification.rst), with
 every port, packet and memory format in [doc/interface.rst](doc/interface.rst),
@@ -33,18 +34,17 @@ block is far larger than planned and misses timing at placement.
 | Large triangles, fresh tiles | no limit | 1.03 tiles per clock | bench `workload` |
 | BIST, all 18 macros | under 25,000 cycles | 20,597 | bench `bist` |
 | Mutants | 85% of 30, 70% of 20 | 93%, 85% | `make mutants` |
-| Cells | 150,000 allowed (planned 100,000) | 178,311, open | first synthesis |
-| Setup at SS, placed | WNS within about -47 ps | -1,050 ps, open | runs/first_full_flow.rst |
-| Hold at FF, placed | 0 | -6.5 ps, open | runs/first_full_flow.rst |
-| Macro path setup slack | at least 30 ps | +385 ps in, +499 ps out (estimate) | runs/first_full_flow.rst |
-| Utilization | 56% | 51.9% placed | runs/first_full_flow.rst |
-| Global-route overflow | 0 | 0 | runs/first_full_flow.rst |
+| Cells | 150,000 allowed (planned 100,000) | 179,411, open (178,311 at first synthesis) | runs/stall_cut.rst |
+| Setup at SS, placed | WNS within about -47 ps | -752 ps, open | runs/stall_cut.rst |
+| Hold at FF, placed (ideal clocks) | 0 | -6.2 ps, open | runs/stall_cut.rst |
+| Macro path setup slack | at least 30 ps | +375 ps in, +450 ps out (estimate) | runs/stall_cut.rst |
+| Utilization | 56% | 51.5% placed | runs/stall_cut.rst |
+| Global-route overflow | 0 | 0 | runs/stall_cut.rst |
 
 Bench and mutant figures come from
 `signoff run signoff/tiler.toml --only lock,design,bench,mutants` at commit
-0c7986c. Flow figures come from the first placement of the RTL
-(`runs/first_full_flow.rst`), made before the clock gates and the cut of the
-back-pressure chain into setup, so they are out of date. Macro figures rest on
+0c7986c. Flow figures come from `make ci-place` on a clean checkout of commit
+efc25c5, which has the same RTL (`runs/stall_cut.rst`). Macro figures rest on
 the typical-only macro views and are estimates. Open items are listed in
 `signoff/pending`, the surviving mutants in `tb/README.rst`.
 
