@@ -67,7 +67,7 @@ package `rumur` runs the protocol models, outside CI.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, mutants, flow through placement, floorplan check, `signoff run --early` |
+| `make ci` | The test command: bench, mutants, flow through placement, floorplan check, `signoff run --early` (about 37 minutes on 4 threads from a clean checkout, against an aim of 20) |
 | `make bench` | `signoff run signoff/tiler.toml --only lock,design,bench` |
 | `make mutants` | `signoff run signoff/tiler.toml --only mutants` |
 | `make place` | Synthesis, floorplan, power grid, scan flop swap, global and detailed placement |
