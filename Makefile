@@ -184,11 +184,12 @@ check-routed:
 
 # ---------------------------------------------------------------- sign-off
 
-# The full run goes on to the own checks even when sign-off fails, so that one run shows everything.
+# The full run goes on to the own checks even when sign-off fails, and past a detailed route that
+# leaves violations (which sign-off's DRC then reports), so that one run shows everything.
 .PHONY: signoff
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) gds
+	TILER_DROUTE_KEEP_DIRTY=1 $(MAKE) gds
 	status=0; \
 	signoff run signoff/tiler.toml -j $(THREADS) --out build/signoff/full || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \

@@ -20,13 +20,23 @@ detailed_route -output_drc $report_dir/droute_drc.rpt -droute_end_iter $iteratio
 set violations [drt::detailed_route_num_drvs]
 puts "droute: routed at [expr {[clock seconds] - $stage_start}] s with $violations violations"
 
-# Keep a failed result for inspection, but never as the stage's database
+# A result with violations is never the stage's database, unless TILER_DROUTE_KEEP_DIRTY is 1:
+# make signoff sets it so that one run goes on to the GDS and shows every miss, and the counts
+# then stand in droute_violations.txt for sign-off's DRC to confirm.
 set antenna_nets [check_antennas -report_file $report_dir/droute_antenna.txt]
 puts "droute: $antenna_nets nets break antenna rules"
+set handle [open $report_dir/droute_violations.txt w]
+puts $handle "routing_violations $violations"
+puts $handle "antenna_nets $antenna_nets"
+close $handle
 if {$violations > 0 || $antenna_nets > 0} {
-  write_db $out_dir/9_route_failed.odb
-  error "droute: $violations routing violations (see $report_dir/droute_drc.rpt) and $antenna_nets antenna nets,\
-    database kept as $out_dir/9_route_failed.odb"
+  if {[info exists ::env(TILER_DROUTE_KEEP_DIRTY)] && $::env(TILER_DROUTE_KEEP_DIRTY) eq "1"} {
+    puts "droute: WARNING $violations routing violations and $antenna_nets antenna nets kept, TILER_DROUTE_KEEP_DIRTY is 1"
+  } else {
+    write_db $out_dir/9_route_failed.odb
+    error "droute: $violations routing violations (see $report_dir/droute_drc.rpt) and $antenna_nets antenna nets,\
+      database kept as $out_dir/9_route_failed.odb"
+  }
 }
 
 write_stage $out_dir/9_route.odb
