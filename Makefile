@@ -39,6 +39,7 @@ help:
 	@echo "make cts          clock tree, timing repair"
 	@echo "make groute       global route and antennas"
 	@echo "make droute       fill and detailed route"
+	@echo "make eco          setup and hold repair on the extracted routed database"
 	@echo "make finish       final checks, $(BUILD)/final.odb"
 	@echo "make gds          $(BUILD)/final.gds"
 	@echo "make signoff      clean build to GDS, full sign-off run, then OWN_CHECKS"
@@ -54,7 +55,7 @@ help:
 
 # ---------------------------------------------------------------- implementation
 
-.PHONY: synth floorplan pdn scan gpl stitch place resize cts groute droute finish gds
+.PHONY: synth floorplan pdn scan gpl stitch place resize cts groute droute eco finish gds
 synth:
 	@test -n "$(RTL)" || { echo "synth: no RTL files in $(DESIGN_JSON)"; exit 1; }
 	$(STAGE) synth --inputs flow/synth.tcl flow/config.tcl $(RTL) \
@@ -99,6 +100,10 @@ groute: cts
 droute: groute
 	$(STAGE) droute --after groute --inputs flow/detail_route.tcl $(FLOW_COMMON) --timeout 43200 \
 	  --outputs $(BUILD)/9_route.odb -- $(OPENROAD) flow/detail_route.tcl
+
+eco: droute
+	$(STAGE) eco --after droute --inputs flow/eco.tcl $(FLOW_COMMON) --timeout 14400 \
+	  --outputs $(BUILD)/10_eco.odb -- $(OPENROAD) flow/eco.tcl
 
 finish: droute
 	$(STAGE) finish --after droute --inputs flow/finish.tcl $(FLOW_COMMON) --timeout 7200 \
