@@ -6,8 +6,10 @@ set block [ord::get_db_block]
 set stage_start [clock seconds]
 
 # Fill the rows before routing, because the decap cells carry M1 obstructions that the router
-# must see. Filler added after routing can break spacing to the wires.
-filler_placement $fill_cells
+# must see. Filler added after routing can break spacing to the wires. The RVT twins fill the
+# gaps beside the RVT clock gates and clock mux, because the placer matches each gap's implant.
+set fill_masters [concat $fill_cells [lmap name $fill_cells {regsub {_L$} $name _R}]]
+filler_placement $fill_masters
 check_placement -verbose -report_file_name $report_dir/droute_placement.txt
 connect_supplies
 puts "droute: rows filled"

@@ -97,7 +97,7 @@ puts "eco: [llength $touched] nets to route again"
 global_route -end_incremental
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
-filler_placement $fill_cells
+filler_placement [concat $fill_cells [lmap name $fill_cells {regsub {_L$} $name _R}]]
 connect_supplies
 check_placement -verbose -report_file_name $report_dir/eco_placement.txt
 
