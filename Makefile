@@ -45,6 +45,7 @@ help:
 	@echo "make signoff      clean build to GDS, full sign-off run, then OWN_CHECKS"
 	@echo "make check-scan   scan chains of the final database against scan_chains.json"
 	@echo "make check-floorplan   floorplan and scan targets on the placed design"
+	@echo "make check-grid   power grid connectivity of $(BUILD)/3_pdn.odb"
 	@echo "make early        signoff --early on the placed design"
 	@echo "make ci-place     place, check-floorplan and early"
 	@echo "make power-sources   M9 feed points for signoff's [power] table"
@@ -131,9 +132,13 @@ unit-timing:
 
 CHECK_DB ?= $(BUILD)/6_placed.odb
 
-.PHONY: check-floorplan check-scan early ci-place power-sources
+.PHONY: check-floorplan check-grid check-scan early ci-place power-sources
 check-floorplan:
 	TILER_CHECK_DB=$(CHECK_DB) $(OPENROAD) flow/check_floorplan.tcl
+
+GRID_DB ?= $(BUILD)/3_pdn.odb
+check-grid: $(if $(filter $(BUILD)/3_pdn.odb,$(GRID_DB)),pdn)
+	TILER_CHECK_DB=$(GRID_DB) $(OPENROAD) flow/check_grid.tcl
 
 check-scan:
 	TILER_CHECK_DB=$(BUILD)/final.odb TILER_SCAN_CHAINS=$(BUILD)/scan_chains.json $(OPENROAD) flow/check_scan.tcl
@@ -227,7 +232,7 @@ ci-verify: bench
 	$(MAKE) mutants
 
 ci:
-	$(MAKE) -j 2 ci-verify ci-place THREADS=8
+	$(MAKE) -j 3 ci-verify ci-place check-grid THREADS=8
 
 # Placement map of the placed database
 PICTURE ?= $(BUILD)/reports/placed.png

@@ -50,17 +50,7 @@ if {[llength $floating]} {
 }
 puts "pdn: supply pins checked at [expr {[clock seconds] - $start}] s"
 
-# check_power_grid stops the stage on a floating shape or an instance that the grid does not reach, macros included
-foreach net {VDD VSS} {
-  set errors $report_dir/pdn_$net.txt
-  file delete $errors
-  check_power_grid -net $net -error_file $errors
-  if {[file exists $errors] && [file size $errors] > 0} {
-    error "pdn: check_power_grid found faults on $net, see $errors"
-  }
-  puts "pdn: $net checked at [expr {[clock seconds] - $start}] s"
-}
-
-puts "pdn: every supply pin connected, grid checked on VDD and VSS"
+# The grid's own connectivity check (check_power_grid) takes about five minutes, so it runs
+# beside the later stages as make check-grid.
 
 write_stage $out_dir/3_pdn.odb
