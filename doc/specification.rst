@@ -94,6 +94,27 @@ change every cycle, and setup has no cheap exact enable yet. The SRAM clock pins
 balanced with the register tree rather than on a separate tree. The tree
 trunk is routed on M5 to M7 with a double-width rule.
 
+The gates sit near the root of the tree, where the clock arrives 300 to 370
+ps ahead of the leaf registers that launch the enables. Every enable
+therefore comes from flip-flops through at most about three levels of
+logic, and no input port reaches one:
+
+* Each gate ORs in a reset of its own (see below).
+* The vertex cache takes its accepts, and the write master its responses,
+  in registers on the free clock. The gate opens in the cycle after them.
+* Where other units or late logic would reach an enable, the enable takes a
+  register that announces the event instead. Config registers its requests
+  from the next state (with a copy of ``pass_start`` for the enables alone),
+  setup flags a non-empty pre-read queue for the cache, the primitive block
+  writer warns the walker while it holds an entry or a spare triangle, and
+  each bank warns the write master while it holds a flush descriptor.
+* The BIST controller, the primitive block writer, the list banks and the
+  tail table register their own request behind their gate, and only the
+  requests from other units reach the enable in their own cycle. A register
+  behind a closed gate cannot change, so the last cycle's request covers
+  the unit's own state. The gate stays open for one cycle after the unit
+  goes idle.
+
 ``test_clk`` (50 MHz) clocks the few registers that talk to the chip test
 controller. It is asynchronous to ``clk``. Start and select cross into
 ``clk``, and done and pass cross back, each bit through its own two-flop
@@ -103,6 +124,11 @@ synchronisers are bypassed.
 
 Flip-flops use a synchronous reset from the synchronised reset, because the
 kit's scan flip-flops have no asynchronous reset.
+
+The reset synchroniser's second stage drives the clock-gate enables through
+a buffer of its own, apart from the reset tree, so that no enable waits for
+that tree. The first stage feeds the second stage alone, as a synchroniser
+must.
 
 Floorplan
 ---------

@@ -83,7 +83,9 @@ side table one cycle later, so that the ports drive only that register. The
 lookup adds a held accept and subtracts a held write of its slot, and a read
 of the layout bit, outcode or fresh bit takes a held write of its slot from
 the register, so setup sees every count and bit as if the table were updated
-at once.
+at once. The accept register runs on the free clock, so that ``vtx_valid``
+reaches no clock-gate enable, and the cache's clock runs in the cycle after
+each accept.
 
 Setup uses three lookup ports and three read ports (port p reads copy p).
 
@@ -132,6 +134,8 @@ counts every later one. The two are kept apart rather than as a difference, so
 that the late lookup result passes through only one increment or decrement.
 The oldest entry is read on all three ports once its three vertices are ready.
 Configuration packets and markers leave without a read.
+``read_queued`` flags a non-empty pre-read queue from a register, and the
+cache's clock gate takes it in place of ``read_valid``, which settles late.
 
 The read data arrives three cycles later, together with its packet. The
 packet is then given its trivial-reject bit and its first tile in x and y,
@@ -201,7 +205,9 @@ The stall is registered a cycle ahead, in seven copies (issue and stage 0,
 stages 1 to 3, and one for each cross product), so that ``triangle_ready``
 reaches no stage enable. A triangle that the writer does not take in stage 4
 waits in a spare register, and the stages stall while both the spare and
-stage 3 hold one.
+stage 3 hold one. The offered triangle's slots and fresh bits come from
+registers of their own, loaded from the next spare and stage 3 values,
+because the writer looks them up in the same cycle.
 
 ======================  =====  ====================================================
 Signal                  Width  Meaning
@@ -352,7 +358,9 @@ register and commits from there, one per clock, while the spare register is
 empty and the record queue has room for three records. A binned triangle goes
 to the walker as it commits, and waits in the spare register when the walker
 does not take it, so that ``walk_ready`` reaches only the spare.
-``setup_ready`` is a register.
+``setup_ready`` is a register. ``walk_notice`` is high while the entry or the
+spare register holds a triangle, which covers every cycle with ``walk_valid``.
+The walker's clock gate takes it, because ``walk_valid`` settles late.
 
 ======================  ====  =====  ==============================================
 Signal                  Dir   Width  Meaning
@@ -461,10 +469,14 @@ the granted source is valid. Grants stop while the spare register is full,
 so no source's ready depends on ``axi_awready`` or ``axi_wready``. The banks
 and the tail table raise ``write_rising`` one cycle before their valid, so
 that the grant can be ready in time. With nothing requested, the grant parks
-on the primitive block writer, which gives no such notice.
+on the primitive block writer, which gives no such notice. The master's clock
+gate takes each bank's ``write_notice`` instead of its ``write_rising``, which
+settles late. It is high while the bank holds a flush descriptor or a landing
+last row, which covers every cycle with ``write_rising``.
 
-``axi_bvalid`` and ``axi_bresp`` are registered before they are counted, so
-a write counts as outstanding from the cycle in which the master takes it
+``axi_bvalid`` and ``axi_bresp`` are registered on the free clock before
+they are counted, so that they reach no clock-gate enable, and a write counts
+as outstanding from the cycle in which the master takes it
 from a source until one cycle after its response returns. The master reports
 ``outstanding_zero`` and sticky ``slverr`` and ``decerr`` flags, cleared on
 ``pass_start``.
@@ -481,3 +493,10 @@ runs ``flush_all`` to the banks and ``close`` to the primitive block writer,
 then ``drain`` to the tail table once every bank is idle, then waits for
 ``outstanding_zero`` and writes the completion record. Config drives ``grid_width``, ``grid_height``, ``cull``,
 the base addresses, ``list_links``, ``pass_active`` and ``pass_start``.
+
+A binning register is written at the end of the packet's last cycle, one
+cycle after the units were found idle, so that their idle flags stay off the
+register enables. ``pass_start``, ``flush_all``, ``close``, ``drain`` and the
+completion record's valid are registers loaded from the next state, and
+``pass_wake`` is a copy of ``pass_start`` that drives only clock-gate
+enables.

@@ -42,6 +42,7 @@ module tiler #(
 
     // Resets and test clock
     logic rst;
+    logic gate_rst;
     logic test_clock;
     logic test_rst;
 
@@ -49,7 +50,8 @@ module tiler #(
         .clk       (clk),
         .rst_n_in  (rst_n),
         .test_mode (test_mode),
-        .rst       (rst)
+        .rst       (rst),
+        .rst_gate  (gate_rst)
     );
 
     tiler_clock_mux u_test_clock_mux (
@@ -59,11 +61,14 @@ module tiler #(
         .clock_out (test_clock)
     );
 
-    tiler_reset_sync u_test_reset_sync (
+    tiler_reset_sync #(
+        .GATE_BRANCH (1'b0)
+    ) u_test_reset_sync (
         .clk       (test_clock),
         .rst_n_in  (test_rst_n),
         .test_mode (test_mode),
-        .rst       (test_rst)
+        .rst       (test_rst),
+        .rst_gate  ()
     );
 
     // Scan chains are stitched in the layout
@@ -107,7 +112,7 @@ module tiler #(
 
     tiler_clock_gate u_cg_bist (
         .clk         (clk),
-        .enable      (bist_clock_enable),
+        .enable      (gate_rst || bist_clock_enable),
         .test_enable (scan_en),
         .gated_clk   (bist_clock)
     );
@@ -179,6 +184,7 @@ module tiler #(
     logic [31:0] tail_base;
     logic        pass_active;
     logic        pass_start;
+    logic        pass_wake;
     logic        flush_all;
     logic        close;
     logic        drain;
@@ -205,6 +211,7 @@ module tiler #(
     localparam int SOURCES = LANES + 3;
     logic [SOURCES-1:0]         source_valid;
     logic [SOURCES-1:0]         source_rising;
+    logic [SOURCES-1:0]         source_notice;
     logic [SOURCES-1:0]         source_ready;
     logic [SOURCES-1:0][39:0]   source_address;
     logic [SOURCES-1:0][255:0]  source_data;
@@ -214,12 +221,17 @@ module tiler #(
     assign source_rising[LANES]   = 1'b0;
     assign source_rising[LANES+2] = 1'b0;
 
+    // The tail table's announcement is a register already and serves as its notice
+    assign source_notice[LANES]   = 1'b0;
+    assign source_notice[LANES+1] = source_rising[LANES+1];
+    assign source_notice[LANES+2] = 1'b0;
+
     logic config_clock;
     logic config_clock_enable;
 
     tiler_clock_gate u_cg_config (
         .clk         (clk),
-        .enable      (config_clock_enable),
+        .enable      (gate_rst || config_clock_enable),
         .test_enable (scan_en),
         .gated_clk   (config_clock)
     );
@@ -260,6 +272,7 @@ module tiler #(
         .tail_base          (tail_base),
         .pass_active        (pass_active),
         .pass_start         (pass_start),
+        .pass_wake          (pass_wake),
         .flush_all          (flush_all),
         .close              (close),
         .drain              (drain),
@@ -283,6 +296,7 @@ module tiler #(
     logic [20:0]  lookup_slot;
     logic [11:0]  lookup_pending;
     logic         read_valid;
+    logic         read_queued;
     logic [20:0]  read_slot;
     logic [383:0] read_entry;
     logic [2:0]   read_clip;
@@ -291,7 +305,8 @@ module tiler #(
     logic         vcache_clock;
     logic         vcache_clock_enable;
     logic         vcache_access;
-    logic [2:0]   vcache_history;
+    logic [1:0]   vcache_history;
+    logic         vcache_recent;
 
     // The vertex stage stays on clk. Its phase bit and its inverted step
     // stores change in every cycle, so it has no cycle with nothing to clock.
@@ -318,26 +333,33 @@ module tiler #(
 
     // The cache wrappers finish an access or a BIST read up to three cycles
     // after it is presented, so the clock runs on for three cycles after each.
+    // The cache takes an accept a cycle late on the free clock, so the clock
+    // runs in the cycle after it. Both are folded into one register.
     assign vcache_access = write_valid || read_valid || bist_enable[0];
 
     always_ff @(posedge clk)
-        if (rst)
+        if (rst) begin
             vcache_history <= '0;
-        else
-            vcache_history <= {vcache_history[1:0], vcache_access};
+            vcache_recent  <= 1'b0;
+        end else begin
+            vcache_history <= {vcache_history[0], vcache_access};
+            vcache_recent  <= accept_valid || vcache_access || (|vcache_history);
+        end
 
-    // run the clock for each accept, write, read and BIST step
-    assign vcache_clock_enable = rst || accept_valid || vcache_access || bist_clear[0] || (|vcache_history);
+    // Run the clock for each write, queued read and BIST step. A queued read
+    // stands for read_valid, which settles late.
+    assign vcache_clock_enable = vcache_recent || write_valid || read_queued || bist_enable[0] || bist_clear[0];
 
     tiler_clock_gate u_cg_vcache (
         .clk         (clk),
-        .enable      (vcache_clock_enable),
+        .enable      (gate_rst || vcache_clock_enable),
         .test_enable (scan_en),
         .gated_clk   (vcache_clock)
     );
 
     tiler_vcache u_vcache (
         .clk            (vcache_clock),
+        .free_clk       (clk),
         .rst            (rst),
         .accept_valid   (accept_valid),
         .accept_slot    (accept_slot),
@@ -398,6 +420,7 @@ module tiler #(
         .lookup_slot          (lookup_slot),
         .lookup_pending       (lookup_pending),
         .read_valid           (read_valid),
+        .read_queued          (read_queued),
         .read_slot            (read_slot),
         .read_entry           (read_entry),
         .read_clip            (read_clip),
@@ -429,6 +452,7 @@ module tiler #(
 
     // Primitive block writer
     logic                    walk_valid;
+    logic                    walk_notice;
     logic                    walk_ready;
     logic [31:0]             walk_pointer;
     logic [23:0]             walk_box;
@@ -440,7 +464,7 @@ module tiler #(
 
     tiler_clock_gate u_cg_primblock (
         .clk         (clk),
-        .enable      (primblock_clock_enable),
+        .enable      (gate_rst || primblock_clock_enable),
         .test_enable (scan_en),
         .gated_clk   (primblock_clock)
     );
@@ -459,6 +483,7 @@ module tiler #(
         .setup_edge_dy     (triangle_edge_dy),
         .setup_edge_origin (triangle_edge_origin),
         .walk_valid        (walk_valid),
+        .walk_notice       (walk_notice),
         .walk_ready        (walk_ready),
         .walk_pointer      (walk_pointer),
         .walk_box          (walk_box),
@@ -473,6 +498,7 @@ module tiler #(
         .prim_base         (prim_base),
         .pass_active       (pass_active),
         .pass_start        (pass_start),
+        .pass_wake         (pass_wake),
         .close             (close),
         .close_done        (close_done),
         .overflow          (primblock_overflow),
@@ -503,7 +529,7 @@ module tiler #(
 
     tiler_clock_gate u_cg_walker (
         .clk         (clk),
-        .enable      (walker_clock_enable),
+        .enable      (gate_rst || walker_clock_enable),
         .test_enable (scan_en),
         .gated_clk   (walker_clock)
     );
@@ -512,6 +538,7 @@ module tiler #(
         .clk            (walker_clock),
         .rst            (rst),
         .triangle_valid (walk_valid),
+        .triangle_notice (walk_notice),
         .triangle_ready (walk_ready),
         .pointer        (walk_pointer),
         .box            (walk_box),
@@ -548,7 +575,7 @@ module tiler #(
 
         tiler_clock_gate u_cg (
             .clk         (clk),
-            .enable      (lane_clock_enable),
+            .enable      (gate_rst || lane_clock_enable),
             .test_enable (scan_en),
             .gated_clk   (lane_clock)
         );
@@ -577,7 +604,7 @@ module tiler #(
 
         tiler_clock_gate u_cg (
             .clk         (clk),
-            .enable      (bank_clock_enable),
+            .enable      (gate_rst || bank_clock_enable),
             .test_enable (scan_en),
             .gated_clk   (bank_clock)
         );
@@ -600,6 +627,7 @@ module tiler #(
             .tail_read_entry   (tail_read_entry[bank]),
             .write_valid       (source_valid[bank]),
             .write_rising      (source_rising[bank]),
+            .write_notice      (source_notice[bank]),
             .write_ready       (source_ready[bank]),
             .write_address     (source_address[bank]),
             .write_data        (source_data[bank]),
@@ -607,6 +635,7 @@ module tiler #(
             .list_base         (list_base),
             .list_links        (list_links),
             .pass_start        (pass_start),
+            .pass_wake         (pass_wake),
             .flush_all         (flush_all),
             .idle              (bank_idle[bank]),
             .link_overflow     (link_overflow[bank]),
@@ -638,7 +667,7 @@ module tiler #(
 
     tiler_clock_gate u_cg_tail (
         .clk         (clk),
-        .enable      (tail_clock_enable),
+        .enable      (gate_rst || tail_clock_enable),
         .test_enable (scan_en),
         .gated_clk   (tail_clock)
     );
@@ -681,16 +710,18 @@ module tiler #(
 
     tiler_clock_gate u_cg_axi (
         .clk         (clk),
-        .enable      (axi_clock_enable),
+        .enable      (gate_rst || axi_clock_enable),
         .test_enable (scan_en),
         .gated_clk   (axi_clock)
     );
 
     tiler_axi u_axi (
         .clk              (axi_clock),
+        .free_clk         (clk),
         .rst              (rst),
         .source_valid     (source_valid),
         .source_rising    (source_rising),
+        .source_notice    (source_notice),
         .source_ready     (source_ready),
         .source_address   (source_address),
         .source_data      (source_data),
@@ -706,6 +737,7 @@ module tiler #(
         .axi_bready       (axi_bready),
         .axi_bresp        (axi_bresp),
         .pass_start       (pass_start),
+        .pass_wake        (pass_wake),
         .outstanding_zero (outstanding_zero),
         .slverr           (slverr),
         .decerr           (decerr),

@@ -2,10 +2,12 @@
 
 module tiler_axi (
     input  logic              clk,
+    input  logic              free_clk,
     input  logic              rst,
 
     input  logic [6:0]        source_valid,
     input  logic [6:0]        source_rising,
+    input  logic [6:0]        source_notice,
     output logic [6:0]        source_ready,
     input  logic [6:0][39:0]  source_address,
     input  logic [6:0][255:0] source_data,
@@ -23,6 +25,7 @@ module tiler_axi (
     input  logic [1:0]        axi_bresp,
 
     input  logic              pass_start,
+    input  logic              pass_wake,
     output logic              outstanding_zero,
     output logic              slverr,
     output logic              decerr,
@@ -42,7 +45,9 @@ module tiler_axi (
     logic [6:0] upper_candidate;
     logic [6:0] pick;
     logic       take;
-    logic       open_next;
+    logic       room_next;
+    logic [6:0] grant_free;
+    logic [6:0] grant_held;
 
     logic [39:0]  source_beat_address;
     logic [255:0] source_beat_data;
@@ -89,8 +94,12 @@ module tiler_axi (
     // no notice, so that its next beat is taken in its first cycle.
     assign select_next = (|candidate) ? pick : 7'd1 << PRIMBLOCK;
 
-    // grant only when a beat can be taken next cycle
-    assign grant_next = open_next ? select_next : '0;
+    // Grant only when a beat can be taken next cycle. The grant is decided
+    // for a free and a held stage, and stage_free picks one last, so that
+    // axi_awready and axi_wready pass through a single select.
+    assign grant_free = room_next ? select_next : '0;
+    assign grant_held = room_next && !stage_load ? select_next : '0;
+    assign grant_next = stage_free ? grant_free : grant_held;
 
     always_ff @(posedge clk)
         if (rst) begin
@@ -170,14 +179,16 @@ module tiler_axi (
 
     // Register each response before it is counted, so that axi_bvalid and
     // axi_bresp reach only flip-flops. The count then runs a cycle late,
-    // which only delays outstanding_zero and a grant at the limit.
-    always_ff @(posedge clk)
+    // which only delays outstanding_zero and a grant at the limit. The two
+    // registers run on the free clock, so that the port reaches no
+    // clock-gate enable, and the registered response runs the clock instead.
+    always_ff @(posedge free_clk)
         if (rst)
             response <= 1'b0;
         else
             response <= axi_bvalid && axi_bready;
 
-    always_ff @(posedge clk)
+    always_ff @(posedge free_clk)
         response_code <= axi_bresp;
 
     // Count a write from the cycle it is taken, not from its AW handshake,
@@ -192,7 +203,7 @@ module tiler_axi (
 
     assign outstanding_zero = (outstanding == '0);
 
-    assign open_next = !spare_valid_next && (outstanding_next < 7'(MAX_OUTSTANDING));
+    assign room_next = outstanding_next < 7'(MAX_OUTSTANDING);
 
     // accept responses outside reset
     always_ff @(posedge clk)
@@ -211,8 +222,9 @@ module tiler_axi (
             decerr <= decerr || (response_code == 2'd3);
         end
 
-    // run the clock while a beat is announced, offered or held, a response
-    // arrives or is still to be counted, or bready is still to rise after reset
-    assign clock_enable = rst || pass_start || (|source_valid) || (|source_rising) || axi_awvalid || axi_wvalid
-                       || axi_bvalid || response || !axi_bready;
+    // Run the clock while a beat is announced, offered or held, a response
+    // is still to be counted, or bready is still to rise after reset. The
+    // sources' notices stand for source_rising, which settles late in the banks.
+    assign clock_enable = pass_wake || (|source_valid) || (|source_notice) || axi_awvalid || axi_wvalid
+                       || response || !axi_bready;
 endmodule

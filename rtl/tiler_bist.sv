@@ -35,6 +35,7 @@ module tiler_bist (
     logic [4:0] group_fail;
     logic [4:0] pending;
     logic [4:0] running;
+    logic       clock_hold;
 
     assign group_fail[0] = |fail_vcache;
     assign group_fail[1] = |fail_wc_data;
@@ -146,6 +147,11 @@ module tiler_bist (
         assign running[group] = bist_enable[group] || bist_clear[group] || pending[group] || (|drain);
     end
 
-    // run the clock from the start pulse until every group has reported
-    assign clock_enable = rst || start || (|running);
+    // Run the clock from the start pulse until every group has reported.
+    // The request is registered behind the gate, and only the start pulse
+    // reaches the enable in its own cycle.
+    always_ff @(posedge clk)
+        clock_hold <= rst || start || (|running);
+
+    assign clock_enable = start || clock_hold;
 endmodule

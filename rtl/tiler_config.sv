@@ -46,6 +46,7 @@ module tiler_config (
     output logic [31:0]  tail_base,
     output logic         pass_active,
     output logic         pass_start,
+    output logic         pass_wake,
     output logic         flush_all,
     output logic         close,
     output logic         drain,
@@ -83,6 +84,7 @@ module tiler_config (
     localparam logic [3:0] RESPONSE   = 4'd11;
 
     logic [3:0]  state;
+    logic [3:0]  state_next;
     logic        vertex_write;
     logic        binning_write;
     logic        units_idle;
@@ -95,56 +97,67 @@ module tiler_config (
     assign vertex_write  = apply_address <= 8'h05;
     assign binning_write = apply_address >= ADDRESS_GRID && apply_address <= ADDRESS_PASS_END;
     assign units_idle    = setup_idle && primblock_idle && walker_idle && &bank_idle;
-    assign binning_apply = state == IDLE && apply_valid && binning_write && units_idle;
+
+    // Write a binning register in DONE, a cycle after the units were found
+    // idle, so that units_idle stays off the register enables. Nothing reads
+    // the registers in that cycle, because the units are still idle and the
+    // head keeps the packet until DONE ends. A pass end also leaves through
+    // DONE, but its address names no register.
+    assign binning_apply = state == DONE && binning_write;
 
     // step through the write and the pass end
+    always_comb begin
+        state_next = state;
+        case (state)
+            IDLE:
+                if (apply_valid) begin
+                    if (vertex_write) begin
+                        if (vertex_empty)
+                            state_next = VERTEX;
+                    end else if (!binning_write)
+                        state_next = DONE;
+                    else if (units_idle) begin
+                        if (apply_address == ADDRESS_PASS_START && !pass_active)
+                            state_next = START;
+                        else if (apply_address == ADDRESS_PASS_END && pass_active)
+                            state_next = FLUSH;
+                        else
+                            state_next = DONE;
+                    end
+                end
+            FLUSH:
+                if (&bank_idle)
+                    state_next = CLOSE;
+            CLOSE:
+                state_next = CLOSE_WAIT;
+            CLOSE_WAIT:
+                if (close_done)
+                    state_next = DRAIN;
+            DRAIN:
+                state_next = DRAIN_WAIT;
+            DRAIN_WAIT:
+                if (drain_done)
+                    state_next = SETTLE;
+            SETTLE:
+                if (outstanding_zero)
+                    state_next = RECORD;
+            RECORD:
+                if (done_ready)
+                    state_next = RESPONSE;
+            RESPONSE:
+                if (outstanding_zero)
+                    state_next = DONE;
+            // VERTEX, START and DONE last one cycle
+            default:
+                state_next = IDLE;
+        endcase
+    end
+
     always_ff @(posedge clk)
         if (rst)
             state <= IDLE;
         else
-            case (state)
-                IDLE:
-                    if (apply_valid) begin
-                        if (vertex_write) begin
-                            if (vertex_empty)
-                                state <= VERTEX;
-                        end else if (!binning_write)
-                            state <= DONE;
-                        else if (units_idle) begin
-                            if (apply_address == ADDRESS_PASS_START && !pass_active)
-                                state <= START;
-                            else if (apply_address == ADDRESS_PASS_END && pass_active)
-                                state <= FLUSH;
-                            else
-                                state <= DONE;
-                        end
-                    end
-                FLUSH:
-                    if (&bank_idle)
-                        state <= CLOSE;
-                CLOSE:
-                    state <= CLOSE_WAIT;
-                CLOSE_WAIT:
-                    if (close_done)
-                        state <= DRAIN;
-                DRAIN:
-                    state <= DRAIN_WAIT;
-                DRAIN_WAIT:
-                    if (drain_done)
-                        state <= SETTLE;
-                SETTLE:
-                    if (outstanding_zero)
-                        state <= RECORD;
-                RECORD:
-                    if (done_ready)
-                        state <= RESPONSE;
-                RESPONSE:
-                    if (outstanding_zero)
-                        state <= DONE;
-                // VERTEX, START and DONE last one cycle
-                default:
-                    state <= IDLE;
-            endcase
+            state <= state_next;
 
     // pass the vertex-state write on
     assign state_valid   = state == VERTEX;
@@ -196,20 +209,45 @@ module tiler_config (
             pass_number <= pass_number + 32'd1;
         end
 
-    assign pass_start = state == START;
+    // Decode the requests to the banks, the block writer, the tail table
+    // and the write master from the next state into registers, so that the
+    // clock-gate enables that take them start at flip-flops. flush_all is a
+    // level held until every bank is idle, close and drain are one-cycle
+    // pulses answered by close_done and drain_done.
+    always_ff @(posedge clk)
+        if (rst) begin
+            flush_all  <= 1'b0;
+            close      <= 1'b0;
+            drain      <= 1'b0;
+            done_valid <= 1'b0;
+        end else begin
+            flush_all  <= state_next == FLUSH;
+            close      <= state_next == CLOSE;
+            drain      <= state_next == DRAIN;
+            done_valid <= state_next == RECORD;
+        end
 
-    // requests to the banks, the block writer and the tail table
-    // flush_all is a level held until every bank is idle, close and drain
-    // are one-cycle pulses answered by close_done and drain_done.
-    assign flush_all = state == FLUSH;
-    assign close     = state == CLOSE;
-    assign drain     = state == DRAIN;
+    // Keep a copy of pass_start for the clock-gate enables alone, away from
+    // its fanout to the clears in every unit. Both are kept, so that
+    // synthesis does not merge the equal registers.
+    (* keep *)
+    always_ff @(posedge clk)
+        if (rst)
+            pass_start <= 1'b0;
+        else
+            pass_start <= state_next == START;
+
+    (* keep *)
+    always_ff @(posedge clk)
+        if (rst)
+            pass_wake <= 1'b0;
+        else
+            pass_wake <= state_next == START;
 
     // present the completion record
     assign links_total = {2'd0, links_used[13:0]} + {2'd0, links_used[27:14]}
                        + {2'd0, links_used[41:28]} + {2'd0, links_used[55:42]};
 
-    assign done_valid   = state == RECORD;
     assign done_address = {done_base, 8'd0};
     assign done_strobe  = 32'hffff_ffff;
     assign done_data    = {32'd0,
@@ -222,5 +260,5 @@ module tiler_config (
                            {28'd0, decerr, slverr, |link_overflow, primblock_overflow}};
 
     // run the clock while a packet or a pass step is in hand
-    assign clock_enable = rst || apply_valid || state != IDLE;
+    assign clock_enable = apply_valid || state != IDLE;
 endmodule

@@ -71,5 +71,5 @@ module tiler_lane (
         end
 
     // run the clock while a tile is offered or held
-    assign clock_enable = rst || group_valid || append_valid;
+    assign clock_enable = group_valid || append_valid;
 endmodule

@@ -21,6 +21,7 @@ module tiler_listbank #(
 
     output logic         write_valid,
     output logic         write_rising,
+    output logic         write_notice,
     input  logic         write_ready,
     output logic [39:0]  write_address,
     output logic [255:0] write_data,
@@ -29,6 +30,7 @@ module tiler_listbank #(
     input  logic [31:0]  list_base,
     input  logic [13:0]  list_links,
     input  logic         pass_start,
+    input  logic         pass_wake,
     input  logic         flush_all,
     output logic         idle,
     output logic         link_overflow,
@@ -216,6 +218,7 @@ module tiler_listbank #(
     // clock request
     logic        macro_access;
     logic [2:0]  macro_history;
+    logic        clock_hold;
 
     // accept appends
     assign append_ready = !((queue_tail[3] != queue_head[3]) && (queue_tail[2:0] == queue_head[2:0]));
@@ -704,6 +707,10 @@ module tiler_listbank #(
 
     assign write_rising = landing_last || (flush_valid[0] && !read_started && slot_busy == 2'b00 && !flush_has_rows[0]);
 
+    // Warn the write master's clock gate from registers alone. Both terms of
+    // write_rising come with one of them.
+    assign write_notice = landing_last || flush_valid[0];
+
     assign write_address = {slot_address[drain_slot], 5'd0};
 
     // strobe flushed words
@@ -764,14 +771,20 @@ module tiler_listbank #(
         else
             macro_history <= {macro_history[1:0], macro_access};
 
-    // run the clock while any stage holds work
-    assign clock_enable = rst || sweep || sweeping || pass_start
-                       || flush_all || flush_finished || flush_wait || (|flush_index)
-                       || append_valid || queue_head != queue_tail || queue_issue != queue_tail
-                       || delay1_valid || delay2_valid || update_valid || replay
-                       || tag_write_valid || (|history_valid) || data_write_valid || link_taken
-                       || tail_request || miss_wait || writeback_pending || tail_response
-                       || (|flush_valid) || read_started || (|arrive_valid) || (|slot_busy) || (|slot_done)
-                       || tag_bist_enable || tag_bist_clear || data_bist_enable || data_bist_clear
-                       || (|macro_history);
+    // Run the clock while any stage holds work. The request is registered
+    // behind the gate, and only the requests from other units reach the
+    // enable in their own cycle.
+    always_ff @(posedge clk)
+        clock_hold <= rst || sweep || sweeping || pass_start
+                   || flush_all || flush_finished || flush_wait || (|flush_index)
+                   || append_valid || queue_head != queue_tail || queue_issue != queue_tail
+                   || delay1_valid || delay2_valid || update_valid || replay
+                   || tag_write_valid || (|history_valid) || data_write_valid || link_taken
+                   || tail_request || miss_wait || writeback_pending || tail_response
+                   || (|flush_valid) || read_started || (|arrive_valid) || (|slot_busy) || (|slot_done)
+                   || tag_bist_enable || tag_bist_clear || data_bist_enable || data_bist_clear
+                   || (|macro_history);
+
+    assign clock_enable = clock_hold || sweep || pass_wake || flush_all || append_valid || tail_response
+                       || tag_bist_enable || tag_bist_clear || data_bist_enable || data_bist_clear;
 endmodule

@@ -18,6 +18,7 @@ module tiler_primblock #(
     input  logic [2:0][ORIGIN_WIDTH-1:0] setup_edge_origin,
 
     output logic                         walk_valid,
+    output logic                         walk_notice,
     input  logic                         walk_ready,
     output logic [31:0]                  walk_pointer,
     output logic [3:0][5:0]              walk_box,
@@ -34,6 +35,7 @@ module tiler_primblock #(
     input  logic [31:0]                  prim_base,
     input  logic                         pass_active,
     input  logic                         pass_start,
+    input  logic                         pass_wake,
     input  logic                         close,
     output logic                         close_done,
     output logic                         overflow,
@@ -201,6 +203,7 @@ module tiler_primblock #(
     // clock request
     logic                         stage_access;
     logic [2:0]                   stage_history;
+    logic                         clock_hold;
 
     // decide the committing entry
     assign commit = entry_valid && !spare_valid && (queue_count <= 4'(DEPTH - 3));
@@ -401,6 +404,10 @@ module tiler_primblock #(
     assign walk_edge_dx     = spare_valid ? spare_edge_dx : entry_edge_dx;
     assign walk_edge_dy     = spare_valid ? spare_edge_dy : entry_edge_dy;
     assign walk_edge_origin = spare_valid ? spare_edge_origin : entry_edge_origin;
+
+    // Warn the walker's gate from registers, because hand settles late. A
+    // handed triangle always comes from a valid entry.
+    assign walk_notice = spare_valid || entry_valid;
 
     // spread the appended records over the banks
     // Appended record k goes to the k-th bank from write_bank, so each bank
@@ -750,9 +757,14 @@ module tiler_primblock #(
         else
             stage_history <= {stage_history[1:0], stage_access};
 
-    // run the clock while any stage holds work
-    assign clock_enable = rst || pass_start || close || setup_valid || entry_valid || spare_valid
-                       || last_pending || head_valid || closing
-                       || draining || reading || (|arrive_delay) || write_valid
-                       || bist_enable || bist_clear || (|stage_history);
+    // Run the clock while any stage holds work. The request is registered
+    // behind the gate, and only the requests from other units reach the
+    // enable in their own cycle.
+    always_ff @(posedge clk)
+        clock_hold <= rst || pass_start || close || setup_valid || entry_valid || spare_valid
+                   || last_pending || head_valid || closing
+                   || draining || reading || (|arrive_delay) || write_valid
+                   || bist_enable || bist_clear || (|stage_history);
+
+    assign clock_enable = clock_hold || pass_wake || close || setup_valid || bist_enable || bist_clear;
 endmodule

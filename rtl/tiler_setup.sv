@@ -31,6 +31,7 @@ module tiler_setup (
     output logic [20:0]  lookup_slot,
     input  logic [11:0]  lookup_pending,
     output logic         read_valid,
+    output logic         read_queued,
     output logic [20:0]  read_slot,
     input  logic [383:0] read_entry,
     input  logic [2:0]   read_clip,
@@ -374,10 +375,7 @@ module tiler_setup (
     // triangle held for the writer
     logic         spare_valid;
     logic         spare_valid_next;
-    logic         slot_spare_valid;
     logic         spare_bin;
-    logic [2:0]   spare_fresh;
-    logic [20:0]  spare_slot;
     logic [287:0] spare_record;
     logic [23:0]  spare_box;
     logic [74:0]  spare_dx;
@@ -479,6 +477,14 @@ module tiler_setup (
             preread_count <= preread_count_next;
 
     assign preread_count_next = preread_count + {1'b0, packet_keep} - {1'b0, preread_pop};
+
+    // Flag a non-empty queue from a register for the cache's clock gate,
+    // because read_valid settles late behind the write counts.
+    always_ff @(posedge clk)
+        if (rst)
+            read_queued <= 1'b0;
+        else
+            read_queued <= preread_count_next != 2'd0;
 
     // carry the packet alongside its cache read
     always_ff @(posedge clk)
@@ -1034,29 +1040,33 @@ module tiler_setup (
                 advance[copy] <= advance_next;
     end
 
-    // Keep a second copy of spare_valid to select the slots and fresh bits,
-    // which the writer looks up in the same cycle, so that they skip the wide
-    // select tree.
-    (* keep *)
     always_ff @(posedge clk)
         if (rst)
             spare_valid <= 1'b0;
         else
             spare_valid <= spare_valid_next;
 
-    (* keep *)
+    // Register the slots and fresh bits that the writer looks up in the same
+    // cycle, from the next spare and stage 3 values, so that its lookup
+    // starts at a flip-flop. They hold the spare's triangle while it waits.
     always_ff @(posedge clk)
-        if (rst)
-            slot_spare_valid <= 1'b0;
-        else
-            slot_spare_valid <= spare_valid_next;
+        if (spare_valid_next) begin
+            if (!spare_valid) begin
+                triangle_fresh <= m3_fresh;
+                triangle_slot  <= m3_slot;
+            end
+        end else if (advance[3]) begin
+            triangle_fresh <= m2_fresh;
+            triangle_slot  <= m2_slot;
+        end else begin
+            triangle_fresh <= m3_fresh;
+            triangle_slot  <= m3_slot;
+        end
 
     // fill the spare while it is free
     always_ff @(posedge clk)
         if (!spare_valid) begin
             spare_bin    <= out_bin;
-            spare_fresh  <= m3_fresh;
-            spare_slot   <= m3_slot;
             spare_record <= m3_record;
             spare_box    <= m3_box;
             spare_dx     <= out_dx;
@@ -1067,8 +1077,6 @@ module tiler_setup (
     // offer the spare first
     assign triangle_valid   = spare_valid || m3_valid;
     assign triangle_bin     = spare_valid ? spare_bin : out_bin;
-    assign triangle_fresh   = slot_spare_valid ? spare_fresh : m3_fresh;
-    assign triangle_slot    = slot_spare_valid ? spare_slot : m3_slot;
     assign triangle_record  = spare_valid ? spare_record : m3_record;
     assign triangle_box     = spare_valid ? spare_box : m3_box;
     assign triangle_edge_dx = spare_valid ? spare_dx : out_dx;

@@ -63,6 +63,7 @@ module tiler_tailtable (
     logic [1:0]  responding;
     logic        macro_access;
     logic [2:0]  macro_history;
+    logic        clock_hold;
 
     // sweep after reset and BIST
     always_ff @(posedge clk)
@@ -256,8 +257,13 @@ module tiler_tailtable (
         else
             macro_history <= {macro_history[1:0], macro_access};
 
-    // run the clock while a sweep, a drain, a request or a response is in hand
-    assign clock_enable = rst || sweep || sweeping || drain || draining || (|drain_pending)
-                       || write_valid || drain_done || (|tail_request) || (|responding)
-                       || bist_enable || bist_clear || (|macro_history);
+    // Run the clock while a sweep, a drain, a request or a response is in
+    // hand. The request is registered behind the gate, and only the requests
+    // from other units reach the enable in their own cycle.
+    always_ff @(posedge clk)
+        clock_hold <= rst || sweep || sweeping || drain || draining || (|drain_pending)
+                   || write_valid || drain_done || (|tail_request) || (|responding)
+                   || bist_enable || bist_clear || (|macro_history);
+
+    assign clock_enable = clock_hold || sweep || drain || (|tail_request) || bist_enable || bist_clear;
 endmodule

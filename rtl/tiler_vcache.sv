@@ -2,6 +2,7 @@
 
 module tiler_vcache (
     input  logic         clk,
+    input  logic         free_clk,
     input  logic         rst,
 
     // vertex stage
@@ -60,24 +61,30 @@ module tiler_vcache (
 
     // hold the accept and the write
     // The table takes them a cycle late so that the ports drive only these
-    // registers, and the lookup and the side table read add them back in. A
-    // held accept can wait several cycles while the clock is gated, which is
-    // harmless because the lookup counts it until it reaches the table.
-    always_ff @(posedge clk)
-        if (rst) begin
+    // registers, and the lookup and the side table read add them back in.
+    // The accept registers run on the free clock, so that vtx_valid reaches
+    // no clock-gate enable. The gate opens for the cycle after each accept.
+    always_ff @(posedge free_clk)
+        if (rst)
             accept_high <= '0;
-            write_high  <= '0;
-        end else
-            for (int group = 0; group < 8; group++) begin
+        else
+            for (int group = 0; group < 8; group++)
                 accept_high[group] <= accept_valid && accept_slot[6:4] == 3'(group);
-                write_high[group]  <= write_valid && write_slot[6:4] == 3'(group);
-            end
+
+    always_ff @(posedge free_clk)
+        for (int group = 0; group < 16; group++)
+            accept_low[group] <= accept_slot[3:0] == 4'(group);
+
+    always_ff @(posedge clk)
+        if (rst)
+            write_high <= '0;
+        else
+            for (int group = 0; group < 8; group++)
+                write_high[group] <= write_valid && write_slot[6:4] == 3'(group);
 
     always_ff @(posedge clk) begin
-        for (int group = 0; group < 16; group++) begin
-            accept_low[group] <= accept_slot[3:0] == 4'(group);
-            write_low[group]  <= write_slot[3:0] == 4'(group);
-        end
+        for (int group = 0; group < 16; group++)
+            write_low[group] <= write_slot[3:0] == 4'(group);
         write_held_clip    <= write_clip;
         write_held_outcode <= write_outcode;
     end

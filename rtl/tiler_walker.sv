@@ -7,6 +7,7 @@ module tiler_walker #(
     input  logic                      rst,
 
     input  logic                      triangle_valid,
+    input  logic                      triangle_notice,
     output logic                      triangle_ready,
     input  logic [31:0]               pointer,
     input  logic [23:0]               box,
@@ -299,6 +300,8 @@ module tiler_walker #(
 
     assign idle = !spare_valid && !walk_valid && !(|group_valid);
 
-    // run the clock while a triangle is offered, waiting, walked or held for a lane
-    assign clock_enable = rst || triangle_valid || spare_valid || walk_valid || (|group_valid);
+    // Run the clock while a triangle may be offered, waits, is walked or is
+    // held for a lane. The writer's notice covers triangle_valid from its own
+    // registers, because the valid itself comes late out of the commit.
+    assign clock_enable = triangle_notice || spare_valid || walk_valid || (|group_valid);
 endmodule

@@ -74,8 +74,8 @@ reason = "tester inputs, each bit sampled into clk by its own two-stage synchron
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bist.done", "u_bist.pass"]
-reason = "per-group BIST results, each sampled into the test clock by its own two-stage synchroniser in u_testctl; done is held back two cycles so that pass has settled"
+from = ["u_testctl.gen_result[*].u_done_sync.d", "u_testctl.gen_result[*].u_pass_sync.d"]
+reason = "per-group BIST results, the done and pass registers of u_bist, which synthesis names after the synchroniser inputs that they drive; each is sampled into the test clock by its own two-stage synchroniser in u_testctl, and done is held back two cycles so that pass has settled"
 
 # Port budgets that the limits leave open: the edges in shift, and the south edge
 [[timing.port]]
