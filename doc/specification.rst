@@ -218,3 +218,32 @@ Unit                 Cells   Flip-flops
 ``tiler_primblock``  27,228  4,010
 ``tiler_vcache``     17,082  2,217
 ===================  ======  ==========
+
+RTL freeze
+----------
+
+The RTL is frozen at commit be0219c. A later change to ``rtl/`` needs a reason
+from a timing or sign-off report, a review finding or a failing test, given in
+its commit message and in the run record that shows it.
+
+The outline is fixed from the synthesis of the frozen RTL (``make synth``,
+``reports/synth_stat.txt`` and ``reports/floorplan.txt``):
+
+=========================================  ===============
+Figure                                     Value
+=========================================  ===============
+Cells, all                                 172,422
+Cells without buffers and ties             159,311
+Flip-flops                                 28,432
+Standard-cell area at synthesis            21,848 um2
+Macro area (18 macros, LEF outlines)       11,396 um2
+Estimated placed cell area                 27,509 um2
+Core, 3:2 portrait                         215.244 x 324.000 um
+Die, with a 2.16 um margin                 219.564 x 328.320 um
+=========================================  ===============
+
+The estimated placed area adds the scan swap (0.0729 um2 per flip-flop) and
+15% for repair buffers, ties and the clock tree to the synthesised area, as
+the floorplan formula in ``flow/README.rst`` does. With the macros it fills
+56% of the core. The synthesised area alone with the macros would fill 56% of
+a 3:2 core of about 199 x 298 um, which leaves no room for that growth.
