@@ -99,9 +99,11 @@ ps ahead of the leaf registers that launch the enables. Every enable
 therefore comes from flip-flops through at most about three levels of
 logic, and no input port reaches one:
 
-* Each gate ORs in a reset of its own (see below).
-* The vertex cache takes its accepts, and the write master its responses,
-  in registers on the free clock. The gate opens in the cycle after them.
+* Each gate ORs in the reset from a branch of its own (see below).
+* The vertex cache takes its accepts in registers on the free clock, and
+  its gate opens in the cycle after them. The write master's gate stays open
+  while any write is outstanding, so its response registers need no term
+  from ``axi_bvalid``.
 * Where other units or late logic would reach an enable, the enable takes a
   register that announces the event instead. Config registers its requests
   from the next state (with a copy of ``pass_start`` for the enables alone),

@@ -474,10 +474,11 @@ gate takes each bank's ``write_notice`` instead of its ``write_rising``, which
 settles late. It is high while the bank holds a flush descriptor or a landing
 last row, which covers every cycle with ``write_rising``.
 
-``axi_bvalid`` and ``axi_bresp`` are registered on the free clock before
-they are counted, so that they reach no clock-gate enable, and a write counts
-as outstanding from the cycle in which the master takes it
-from a source until one cycle after its response returns. The master reports
+``axi_bvalid`` and ``axi_bresp`` are registered before they are counted, and
+a write counts as outstanding from the cycle in which the master takes it
+from a source until one cycle after its response returns. The master's clock
+runs while any write is outstanding, so that the response registers are
+clocked without the port reaching the clock-gate enable. The master reports
 ``outstanding_zero`` and sticky ``slverr`` and ``decerr`` flags, cleared on
 ``pass_start``.
 

@@ -717,7 +717,6 @@ module tiler #(
 
     tiler_axi u_axi (
         .clk              (axi_clock),
-        .free_clk         (clk),
         .rst              (rst),
         .source_valid     (source_valid),
         .source_rising    (source_rising),

@@ -2,7 +2,6 @@
 
 module tiler_axi (
     input  logic              clk,
-    input  logic              free_clk,
     input  logic              rst,
 
     input  logic [6:0]        source_valid,
@@ -179,16 +178,14 @@ module tiler_axi (
 
     // Register each response before it is counted, so that axi_bvalid and
     // axi_bresp reach only flip-flops. The count then runs a cycle late,
-    // which only delays outstanding_zero and a grant at the limit. The two
-    // registers run on the free clock, so that the port reaches no
-    // clock-gate enable, and the registered response runs the clock instead.
-    always_ff @(posedge free_clk)
+    // which only delays outstanding_zero and a grant at the limit.
+    always_ff @(posedge clk)
         if (rst)
             response <= 1'b0;
         else
             response <= axi_bvalid && axi_bready;
 
-    always_ff @(posedge free_clk)
+    always_ff @(posedge clk)
         response_code <= axi_bresp;
 
     // Count a write from the cycle it is taken, not from its AW handshake,
@@ -222,9 +219,11 @@ module tiler_axi (
             decerr <= decerr || (response_code == 2'd3);
         end
 
-    // Run the clock while a beat is announced, offered or held, a response
-    // is still to be counted, or bready is still to rise after reset. The
-    // sources' notices stand for source_rising, which settles late in the banks.
+    // Run the clock while a beat is announced, offered or held, a write is
+    // outstanding, a response is still to be counted, or bready is still to
+    // rise after reset. The outstanding count stands for axi_bvalid, so that
+    // no port reaches the enable. The sources' notices stand for
+    // source_rising, which settles late in the banks.
     assign clock_enable = pass_wake || (|source_valid) || (|source_notice) || axi_awvalid || axi_wvalid
-                       || response || !axi_bready;
+                       || !outstanding_zero || response || !axi_bready;
 endmodule
