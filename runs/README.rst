@@ -8,23 +8,26 @@ corner (FF), both with ideal clocks, placement parasitics, 5% derates and
 is the global router's total after placement, and DRC counts come only after
 detailed routing. Area is the placed standard-cell area over the core area.
 
-=========================  ===============  =======  ========  ========  =========  ========  ===  ================
-Record                     Design           Reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Area (um2)
-=========================  ===============  =======  ========  ========  =========  ========  ===  ================
-``flow_bringup.rst``       stand-in top     placed   -658      -224      -1.9       0         --   10,970 / 42,350
-                           (``-skip_io``)
-``first_full_flow.rst``    RTL, first       placed   -1049.5   -6438     -6.5       0         --   25,012 / 70,697
-                           elaboration
-``stall_cut.rst``          RTL efc25c5      placed   -752.3    -2692     -6.2       0         --   25,088 / 71,396
-``lvt_repair.rst``         RTL 5009e45,     resized  -180.4    -143      -16.0      --        --   24,856 / 71,396
-                           LVT
-``timing_closed.rst``      RTL 393c64a,     resized  +0.1      0         -15.9      0         --   24,232 / 69,704
-                           LVT
-``area_mapping.rst``       RTL 393c64a,     resized  -227.1    -7.0      -15.7      0         --   23,712 / 68,614
-                           LVT, ``&nf``
-``first_clock_tree.rst``   RTL 393c64a,     groute   -189.2    -17.2     -12.7      0         --   --
-                           LVT, stitched
-=========================  ===============  =======  ========  ========  =========  ========  ===  ================
+==========================  ===============  =======  ========  ========  =========  ========  ===  ================
+Record                      Design           Reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Area (um2)
+==========================  ===============  =======  ========  ========  =========  ========  ===  ================
+``flow_bringup.rst``        stand-in top     placed   -658      -224      -1.9       0         --   10,970 / 42,350
+                            (``-skip_io``)
+``first_full_flow.rst``     RTL, first       placed   -1049.5   -6438     -6.5       0         --   25,012 / 70,697
+                            elaboration
+``stall_cut.rst``           RTL efc25c5      placed   -752.3    -2692     -6.2       0         --   25,088 / 71,396
+``lvt_repair.rst``          RTL 5009e45,     resized  -180.4    -143      -16.0      --        --   24,856 / 71,396
+                            LVT
+``timing_closed.rst``       RTL 393c64a,     resized  +0.1      0         -15.9      0         --   24,232 / 69,704
+                            LVT
+``area_mapping.rst``        RTL 393c64a,     resized  -227.1    -7.0      -15.7      0         --   23,712 / 68,614
+                            LVT, ``&nf``
+``first_clock_tree.rst``    RTL 393c64a,     groute   -189.2    -17.2     -12.7      0         --   --
+                            LVT, stitched
+``clock_gate_enables.rst``  RTL be0219c,     groute   -136.8    -6.4      -8.0       0         --   24,261 / 69,739
+                            enables from
+                            registers
+==========================  ===============  =======  ========  ========  =========  ========  ===  ================
 
 ============================  ===============  ==================================================
 Check on the placed database  Stand-in top     RTL, first elaboration
