@@ -79,7 +79,7 @@
       "+test=passes +case=passes",
       "+test=backpressure +case=backpressure",
       "+test=reset_clk +case=reset",
-      "+test=reset_test +case=bist",
+      "+test=reset_test +case=bist +upset_fakeregfile_32x46=gen_bank[0] +upset_fakeram_256x64=u_primblock",
       "+test=bist +case=bist"
     ]
   },

@@ -264,6 +264,10 @@ module tiler_tb;
   longint last_vertex = -1;
   longint writes_seen = 0;
 
+  // Mark where the write master has nothing to do
+  longint sweep_quiet_from = -1;
+  logic [327:0] payload_last = '0;
+
   // Time BIST at the pins
   longint bist_begin = -1;
   longint bist_end = -1;
@@ -289,6 +293,7 @@ module tiler_tb;
       reset_end <= -1;
       ready_earliest <= -1;
       ready_latest <= -1;
+      sweep_quiet_from <= -1;
     end else if (cycle >= 2) begin
       if (!axi_bready && !was_in_reset)
         fail($sformatf("cycle %0d: bready low outside reset", cycle));
@@ -299,6 +304,9 @@ module tiler_tb;
         ready_earliest <= cycle - 1 + SWEEP_CYCLES;
         ready_latest <= cycle - 1 + SWEEP_CYCLES + SWEEP_SLACK;
         presented_from_start <= vtx_valid && prim_valid;
+
+        // The master runs in the first cycle out of reset, while bready rises
+        sweep_quiet_from <= cycle + 1;
       end
 
       // Check the readies rise
@@ -320,6 +328,7 @@ module tiler_tb;
                            cycle - 1 - origin, cause, ready_earliest - origin, ready_latest - origin));
           rise_with_both <= vtx_valid && prim_valid;
           ready_state <= READY_FREE;
+          sweep_quiet_from <= -1;
           $display("[%0d] readies rose %0d cycles after the %0s, packet %0s, vertex %0s", cycle, cycle - 1 - origin, cause,
                    prim_valid ? "accepted" : "not presented", vtx_valid ? "accepted" : "not presented");
         end
@@ -333,6 +342,7 @@ module tiler_tb;
         ready_state <= READY_BIST;
         ready_earliest <= -1;
         ready_latest <= -1;
+        if (sweep_quiet_from < 0) sweep_quiet_from <= cycle;
       end
       if (ready_state == READY_BIST && bist_end < 0) begin
         for (int g = 0; g < 5; g++)
@@ -363,6 +373,19 @@ module tiler_tb;
   end
 
   always @(posedge clk) done_last <= bist_done;
+
+  // Check that the AW and W payload holds while the write master is idle.
+  // Its output registers sit behind its clock gate, so a change means that
+  // the gate ran with no write, response or bready edge to serve.
+  always @(posedge clk) begin
+    logic [327:0] payload;
+    payload = {axi_awaddr, axi_wdata, axi_wstrb};
+    if (sweep_quiet_from >= 0 && cycle > sweep_quiet_from && payload !== payload_last)
+      fail($sformatf("cycle %0d: AW or W payload changed with no write to make, %0s; awaddr %h wstrb %h",
+                     cycle, ready_state == READY_BIST ? "during BIST or the sweep after it" : "during the sweep after reset",
+                     axi_awaddr, axi_wstrb));
+    payload_last <= payload;
+  end
 
   // Count clk resets
   int clk_resets = 0;
@@ -477,8 +500,11 @@ module tiler_tb;
   endtask
 
   // Run and check BIST
-  task automatic run_bist(logic [4:0] groups, output longint cycles);
-    note($sformatf("running BIST on groups %b", groups));
+  task automatic run_bist(logic [4:0] groups, logic [4:0] failing, output longint cycles);
+    if (failing != 0)
+      note($sformatf("running BIST on groups %b, with a read upset in groups %b", groups, failing));
+    else
+      note($sformatf("running BIST on groups %b", groups));
     request_select = groups;
     request_start = 1'b1;
     wait (ready_state == READY_BIST);
@@ -488,8 +514,8 @@ module tiler_tb;
       return;
     end
     cycles = bist_end - bist_begin;
-    if ((bist_pass & groups) != groups)
-      fail($sformatf("BIST on groups %b: bist_pass %b", groups, bist_pass));
+    if ((bist_pass & groups) != (groups & ~failing))
+      fail($sformatf("BIST on groups %b: bist_pass %b, expected %b", groups, bist_pass, groups & ~failing));
     for (int g = 0; g < 5; g++)
       if (groups[g]) begin
         longint least = longint'(g >= 3 ? 10 : 5) * longint'(group_words(g));
@@ -567,6 +593,7 @@ module tiler_tb;
     string case_name;
     string case_dir;
     longint bist_cycles;
+    logic [4:0] upset_groups;
 
     case_dir = "tests/cases";
     if (!$value$plusargs("test=%s", test_name)) fail("no +test= given");
@@ -583,6 +610,18 @@ module tiler_tb;
       decerr_write = 2 * longint'(beats.size()) / 3;
     end
     $display("test %s: clk period %0.4f ns, test_clk period %0.1f ns", test_name, clk_period, test_period);
+
+    // Find the read upsets that the tag and staging models take. Each lands
+    // on the fifth read of the macro's last row once every row has been
+    // written, which is the final read of the first BIST only in the
+    // reset_test run.
+    upset_groups = '0;
+    upset_groups[2] = $test$plusargs("upset_fakeregfile_32x46=");
+    upset_groups[4] = $test$plusargs("upset_fakeram_256x64=");
+    if (upset_groups != 0 && test_name != "reset_test") begin
+      fail($sformatf("test %s takes no read upset", test_name));
+      return;
+    end
 
     case (test_name)
       "reset_clk": begin
@@ -613,7 +652,7 @@ module tiler_tb;
       "reset_test": begin
         release_resets();
         wait_readies();
-        run_bist(5'b10101, bist_cycles);
+        run_bist(5'b10101, upset_groups, bist_cycles);
         wait_readies();
 
         // Hold the test reset from mid-traffic to the end, since BIST may start only between passes
@@ -630,7 +669,7 @@ module tiler_tb;
         // Start BIST right after the reset
         @(posedge test_clk);
         #1;
-        run_bist(5'b00110, bist_cycles);
+        run_bist(5'b10110, 5'b00000, bist_cycles);
         wait_readies();
         pass_run();
       end
@@ -638,7 +677,7 @@ module tiler_tb;
       "bist": begin
         release_resets();
         wait_readies();
-        run_bist(BIST_ALL, bist_cycles);
+        run_bist(BIST_ALL, 5'b00000, bist_cycles);
         $display("FIGURE bist_cycles %0d", bist_cycles);
         frontend_go = 1'b1;
         wait_readies();
@@ -663,7 +702,7 @@ module tiler_tb;
         test_rst_n = 1'b1;
         rst_n = 1'b1;
         wait_readies();
-        run_bist(5'b00100, bist_cycles);
+        run_bist(5'b00100, 5'b00000, bist_cycles);
         wait_readies();
         pass_run();
       end
