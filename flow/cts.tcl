@@ -105,24 +105,28 @@ puts "cts: [string map {"\n" ", "} [string trim [exec cat $report_dir/cts_tree_t
 write_db $out_dir/7_cts_tree.odb
 
 # Repair slew and capacitance, then setup, then hold with a margin for the difference to
-# sign-off's extraction. Setup repair runs in rounds on the worst endpoint only, sizing gates and
+# sign-off's extraction. Setup repair runs in rounds over every failing endpoint, sizing gates and
 # swapping pins, until the time bound (TILER_SETUP_MINUTES) or until a round gains less than a
-# picosecond. Left to itself it ignored -max_iterations and ran for over 30 minutes without
-# ending on a design 750 ps short, whose worst paths drive the enables of thousands of registers.
+# picosecond of worst slack and 1% of total slack. Left to itself it ignored -max_iterations and
+# ran for over 30 minutes without ending on a design 750 ps short. Rounds on the worst endpoint
+# alone stopped at the first path that sizing cannot mend, with the rest unrepaired.
 set setup_minutes [expr {[info exists ::env(TILER_SETUP_MINUTES)] ? $::env(TILER_SETUP_MINUTES) : 30}]
 set hold_margin 10
 repair_design
 set setup_start [clock seconds]
 set rounds 0
 set worst [sta::worst_slack_cmd max]
+set total [sta::total_negative_slack_cmd max]
 while {$worst < 0 && [clock seconds] - $setup_start < 60 * $setup_minutes} {
-  repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 20 -skip_last_gasp -skip_buffering -skip_gate_cloning
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 20 -skip_last_gasp -skip_buffering -skip_gate_cloning
   incr rounds
   set previous $worst
+  set previous_total $total
   set worst [sta::worst_slack_cmd max]
+  set total [sta::total_negative_slack_cmd max]
   puts [format "cts: setup round %d, worst slack %.1f ps, total %.1f ps, at %d s" $rounds [expr {$worst * 1e12}] \
-    [expr {[sta::total_negative_slack_cmd max] * 1e12}] [expr {[clock seconds] - $stage_start}]]
-  if {$worst - $previous < 1e-12} break
+    [expr {$total * 1e12}] [expr {[clock seconds] - $stage_start}]]
+  if {$worst - $previous < 1e-12 && $total - $previous_total < 0.01 * abs($previous_total)} break
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 puts "cts: repaired at [expr {[clock seconds] - $stage_start}] s"

@@ -57,7 +57,32 @@ The write master's response registers had moved to the free clock, and the
 tree placed them 74 ps (118 ps on placement parasitics) after the mean
 register arrival, outside sign-off's window of 5% of the period for port
 registers. Commit 55f4756 puts them back behind the master's gate and keeps
-the gate open while any write is outstanding. Its clock tree is the next run.
+the gate open while any write is outstanding.
+
+The clock tree of 55f4756 (``make cts THREADS=3``, flow of c416bee) holds the
+port registers within 27.4 ps of the mean at SS and 22.6 ps at FF. Its setup
+repair stopped after one round at -127.0 ps, because the rounds worked on the
+worst endpoint alone, and that one (``clip_ready`` to ``prim_ready``, 440 ps
+of logic after a 96 ps port wire) cannot be mended by sizing. The rest stayed
+unrepaired (TNS -20.3 ns). The same repair over every failing endpoint
+(``-repair_tns 100``), run from the saved tree ``7_cts_tree.odb`` with a
+scratch copy of the stage's repair loop, gave:
+
+=====  ==============  ============  ======
+Round  Worst (ps)      TNS (ps)      Time
+=====  ==============  ============  ======
+start  -135.3          -22,441       --
+1      -135.3          -297.7        342 s
+3      -135.3          -164.8        480 s
+5      -135.3          -162.3        557 s
+=====  ==============  ============  ======
+
+Two endpoints were left: ``prim_ready`` (-135.3 ps) and ``u_setup.vertex_hold``
+(-27.0 ps), both behind the west-edge inputs. ``flow/cts.tcl`` now runs that
+repair, and it stops when a round gains less than 1 ps of worst
+slack and 1% of TNS. The two port paths need an RTL change.
+
+Hold at FF after the tree of 55f4756 is +5.7 ps.
 
 Bench figures are unchanged at be0219c and 55f4756, and ``make xreset``
 passes at be0219c. The mutation run at be0219c caught 27 of 30 over all
