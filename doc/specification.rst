@@ -92,7 +92,7 @@ completes. The vertex stage and setup run on the free clock: the vertex
 stage shares its multipliers on alternate cycles, so some of its registers
 change every cycle, and setup has no cheap exact enable yet. The SRAM clock pins are
 balanced with the register tree rather than on a separate tree. The tree
-trunk is routed on M5 to M7 with a double-width rule.
+trunk is routed on M5 to M7 with a double-spacing rule.
 
 The gates sit near the root of the tree, where the clock arrives 300 to 370
 ps ahead of the leaf registers that launch the enables. Every enable

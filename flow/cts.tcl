@@ -136,9 +136,12 @@ detailed_placement
 check_placement -verbose -report_file_name $report_dir/cts_check.txt
 connect_supplies
 
-# Give the trunk wide, spaced wires. The rule goes on after repair, because repair on nets that
-# carry one has stopped with ODB-0445 and GRT-0183.
-create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
+# Give the trunk double spacing. The rule goes on after repair, because repair on nets that
+# carry one has stopped with ODB-0445 and GRT-0183. The width stays at the default, because M4 to
+# M7 allow only the widths of their width tables and rectangular shapes: at the ends of
+# double-width M5 wires the narrower via pads left 170 to 250 RECTONLY violations that the
+# detailed router did not clear.
+create_ndr -name clock_trunk -spacing {M5:M7 *2}
 set trunks 0
 foreach net [sta::find_all_clk_nets] {
   set leaf 0
