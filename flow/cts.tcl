@@ -138,9 +138,9 @@ connect_supplies
 
 # Give the trunk double spacing. The rule goes on after repair, because repair on nets that
 # carry one has stopped with ODB-0445 and GRT-0183. The width stays at the default, because M4 to
-# M7 allow only the widths of their width tables and rectangular shapes: at the ends of
-# double-width M5 wires the narrower via pads left 170 to 250 RECTONLY violations that the
-# detailed router did not clear.
+# M7 allow only the widths of their width tables and rectangular shapes, and a via pad narrower
+# than the wire breaks RECTONLY at a wire's end. The routed run with double width held 170 to
+# 250 RECTONLY violations on M5 through its later iterations.
 create_ndr -name clock_trunk -spacing {M5:M7 *2}
 set trunks 0
 foreach net [sta::find_all_clk_nets] {
