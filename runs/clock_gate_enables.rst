@@ -87,3 +87,8 @@ Hold at FF after the tree of 55f4756 is +5.7 ps.
 Bench figures are unchanged at be0219c and 55f4756, and ``make xreset``
 passes at be0219c. The mutation run at be0219c caught 27 of 30 over all
 modules and 19 of 20 in control logic (``tb/README.rst``).
+
+.. image:: clock_gate_enables.png
+
+Placement after the clock tree of 55f4756 (``make picture`` on
+``7_cts.odb``).

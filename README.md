@@ -7,11 +7,11 @@ pointers, the packed vertex data they address, a tail array and a completion
 record to the L2 over one AXI4 write port. It is built flat in ASAP7 for
 1.0667 GHz (0.9375 ns), with 18 SRAM macros, scan and memory BIST.
 
-![Placement map of the latest placed run](runs/timing_closed.png)
+![Placement map after the clock tree of 55f4756](runs/clock_gate_enables.png)
 
-The picture is the latest placement of the RTL after timing repair
-(`runs/timing_closed.rst`; units in colour, macros dark grey, cells whose
-names Yosys did not keep in light grey).
+The picture is the placement after the clock tree of commit 55f4756
+(`runs/clock_gate_enables.rst`, made by `make picture`; units in colour,
+macros dark grey, cells whose names Yosys did not keep in light grey).
 
 The specification is [doc/specification.rst](doc/specification.rst), with
 every port, packet and memory format in [doc/interface.rst](doc/interface.rst),
@@ -21,14 +21,24 @@ the units in [doc/units.rst](doc/units.rst), the review findings in
 
 ## Status
 
-Not signed off. The RTL is complete at full size, passes every bench run,
-meets every throughput goal and passes the mutation and coverage bars. The
-flow meets setup at the slow corner after placement with ideal clocks. The
-scan chains are stitched and shift in simulation, and the clock tree and
-global route are built, where setup misses by about 180 ps, mostly on the
-clock-gate enables (`runs/first_clock_tree.rst`). Detailed routing, GDS and
-a full sign-off run have not been made yet, and the block is larger than
-the size check allows.
+Not signed off. The RTL is complete at full size and frozen at commit
+be0219c (`doc/specification.rst`, RTL freeze), with one later change
+(55f4756) whose reason is a clock-tree report. It passes every bench run,
+meets every throughput goal and passes the mutation and coverage bars. Every
+clock-gate enable now comes from registers, so no path ends at a gate after
+the clock tree (`runs/clock_gate_enables.rst`). Two port paths behind the
+west-edge inputs (`clip_ready` to `prim_ready`, and `vertex_hold`) still miss
+setup after the tree, and the global-route estimate loses about 100 ps more
+on long wires, which the flow does not yet repair.
+
+The first routed run of the block (the RTL of 393c64a, started by `make
+signoff` at 862dd36) stopped at the detailed route on missing RVT fillers.
+With the fix (b27d1da), the same build went on from its saved global route
+at 08f7322, whose earlier stages are unchanged, and the detailed router has
+since held 170 to 250 RECTONLY violations on M5 through its later
+iterations. The clock trunk's double-width rule most likely causes them, and
+7c8a2cc keeps the default width. No GDS and no complete sign-off run exist yet, and
+the block is larger than the size check allows.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -37,37 +47,39 @@ the size check allows.
 | Large triangles, open tiles | at least 4.0 tiles per clock | 5.21 (accept to accept) | bench `workload` |
 | Large triangles, fresh tiles | no limit | 1.03 tiles per clock | bench `workload` |
 | BIST, all 18 macros | under 25,000 cycles | 20,597 | bench `bist` |
-| Mutants | 85% of 30, 70% of 20 | 93%, 85% | `make mutants` |
-| Line and branch coverage | 90% each | 99.2%, 98.8% | `make bench` |
-| Cells | 150,000 allowed (planned 100,000), buffers and ties aside | about 158,900, open (171,927 with buffers) | runs/timing_closed.rst |
-| Setup at SS, placed | WNS within about -47 ps | +0.1 ps after the resize stage | runs/timing_closed.rst |
-| Setup at SS, clock tree | 0 | -178.6 ps (-189.2 ps on the global route), open | runs/first_clock_tree.rst |
-| Hold at FF, clock tree | 0 | +4.4 ps (-12.7 ps on the global route), open | runs/first_clock_tree.rst |
-| Scan | 16 chains within 10 flops | 16 chains of 1,776 to 1,777, all shift in `make scan-sim` | runs/first_clock_tree.rst |
-| Global-route overflow, clock tree | 0 | 0 | runs/first_clock_tree.rst |
-| Macro path setup slack | at least 30 ps | +520 ps in, +459 ps out (estimate) | runs/timing_closed.rst |
-| SLVT share | at most 35% | 0% (logic in LVT) | runs/timing_closed.rst |
-| Utilization | 56% | 51.6% placed | runs/timing_closed.rst |
-| Global-route overflow | 0 | 0 | runs/timing_closed.rst |
+| Mutants | 85% of 30, 70% of 20 | 96.7%, 100% | `make mutants` |
+| Line and branch coverage | 90% each | 99.49%, 99.25% | `make bench` |
+| Cells | 150,000 allowed (planned 100,000), buffers and ties aside | 159,311, open (172,422 with buffers) | RTL freeze, be0219c |
+| Setup at SS, placed | WNS within about -47 ps | -52.1 ps after the resize stage | 55f4756 |
+| Setup at SS, clock tree | 0 | -135.3 ps, TNS -0.16 ns on 2 endpoints, open | runs/clock_gate_enables.rst |
+| Hold at FF, clock tree | 0 | +5.7 ps | runs/clock_gate_enables.rst |
+| Port registers about the mean arrival | within 5% of the period (46.9 ps) | 27.4 ps at SS, 22.6 ps at FF | runs/clock_gate_enables.rst |
+| Setup at SS, global route | 0 | -136.8 ps (be0219c), open | runs/clock_gate_enables.rst |
+| Hold at FF, global route | 0 | -8.0 ps (be0219c), open | runs/clock_gate_enables.rst |
+| Scan | 16 chains within 10 flops | 16 chains of 1,777, one lockup latch | 55f4756 |
+| Global-route overflow | 0 | 0 | runs/clock_gate_enables.rst |
+| Macro path setup slack | at least 30 ps | +492 ps in, +474 ps out (placed estimate) | 55f4756 |
+| SLVT share | at most 35% | 0% (logic in LVT) | all runs |
+| Utilization | 56% | 51.6% placed | 55f4756 |
+| Detailed route, DRC, GDS, sign-off run | clean, SIGNOFF PASS | not reached, open | `signoff/pending` |
 
-Bench, coverage and mutant figures (28 of 30 caught over all modules, 17 of
-20 in control logic) come from `make ci-verify` on a clean checkout of commit
-3ad1a1e. Placement figures
-come from `make resize` on the RTL of commit 393c64a with the flow of
-commit fc5f1c9 (`runs/timing_closed.rst`), and the scan, clock-tree and
-global-route figures from the stages of this commit run on that placement
-(`runs/first_clock_tree.rst`). Macro figures rest on the
-typical-only macro views and are estimates. Open items are listed in
-`signoff/pending`, the surviving mutants in `tb/README.rst`.
+Bench, coverage and mutant figures come from `signoff run --only
+lock,design,bench,coverage,mutants` on commit 6881cee. The rows marked
+55f4756 come from `make cts THREADS=3` at that commit with the flow of
+c416bee, and the setup row after the tree from the same repair over every
+failing endpoint, run on that tree and now in `flow/cts.tcl`. Macro figures
+rest on the typical-only macro views and are estimates. Open items are
+listed in `signoff/pending`, the surviving mutant in `tb/README.rst`.
 
-Also open: the cell count; setup after the clock tree, first on the
-clock-gate enables, which leave registers about 300 ps later on the tree
-than the gates; an exception in the flow's SDC for the scan input into the
-test registers, which only shift uses; detailed routing, GDS and the full
-sign-off run; clock gates for the vertex stage and setup; the `LANES`
+Also open: the cell count; the two port paths and repair after global
+routing; the scripted ECO stage (`make eco`), which is written and not yet
+run on a routed database; a complete `make signoff` with the routed block's
+own checks (`make check-routed`, `make check-scan`, `make scan-sim` on the
+final netlist); clock gates for the vertex stage and setup; the `LANES`
 parameter (the units are written for four lanes); a vertex presented behind
 a pending vertex-state write when a clip begins (`doc/interface.rst`, Vertex
-port); and the CI time, about 28 minutes against an aim of 20.
+port); and the CI time, about 28 minutes against an aim of 20 before the
+power-grid check moved beside placement.
 
 ## Tools
 
@@ -81,15 +93,15 @@ package `rumur` runs the protocol models, outside CI.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench with coverage and then the mutants, beside the flow through placement with the floorplan check and `signoff run --early` (about 28 minutes from a clean checkout, against an aim of 20) |
+| `make ci` | The test command: the bench with coverage and then the mutants, beside the flow through placement with the floorplan check and `signoff run --early`, and the power-grid check |
 | `make bench` | `signoff run signoff/tiler.toml --only lock,design,bench,coverage` |
 | `make mutants` | `signoff run signoff/tiler.toml --only mutants` |
 | `make place` | Synthesis, floorplan, power grid, scan flop swap, global and detailed placement |
 | `make resize` | Timing repair after placement |
-| `make cts`, `make groute`, `make droute`, `make finish`, `make gds` | Clock tree, global and detailed route, final checks, GDS (the last three not yet run on this design) |
+| `make cts`, `make groute`, `make droute`, `make eco`, `make finish`, `make gds` | Clock tree, global and detailed route, timing ECO on the routed database, final checks, GDS (the last four not yet completed on this design) |
 | `make signoff` | Clean build to GDS, `signoff run signoff/tiler.toml`, then the own checks (not yet run) |
 | `make unit-timing UNIT=name` | One unit's timing before placement |
-| `make check-floorplan`, `make early` | Floorplan and scan targets on the placed database; `signoff run --early` |
+| `make check-floorplan`, `make check-grid`, `make early` | Floorplan and scan targets on the placed database; power grid connectivity; `signoff run --early` |
 | `make picture` | Placement map of the placed database |
 | `make xreset`, `make scan-sim`, `make check-routed` | Checks that signoff does not make: control outputs after reset, scan shift through every chain, and the routed block's utilisation, SLVT share, macro setup slack and floorplan rules (`flow/README.rst`) |
 | `make cases`, `make cases-check` | Regenerate the test cases from the reference model; check the committed ones |
