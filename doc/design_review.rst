@@ -24,12 +24,12 @@ that covers it. Bench runs are named as in ``tb/README.rst``.
      - Stale or random tail and tag entries read as live: a pass parity aliases every second pass, and power-up, BIST and a mid-pass reset leave entries that look current.
      - serious
      - The tail drain writes each entry back empty. Tags and tails are swept to empty after every ``clk`` reset and BIST run before the ready outputs rise.
-     - Bench ``passes`` (tile left out of the middle pass), ``reset_clk``, ``bist`` (pass after BIST).
+     - Bench ``passes`` (tile left out of the middle pass), ``reset_clk``, ``bist`` (pass after BIST). The same runs on the synthesised and final netlists from random and all-ones starts (sign-off's ``gatesim``) wait for the first complete sign-off run.
    * - DR3
      - A 64-beat staging burst holds the write channel for 256 clocks and starves list flushes.
      - serious
      - Every source holds whole beats before it asks. Bursts are single beats. 64 writes may be outstanding.
-     - Bench ``workload`` at full rate, ``backpressure`` with long response latency.
+     - Bench ``workload`` at full rate, ``backpressure`` with long response latency. Their gate-level runs wait for the first complete sign-off run.
    * - DR4
      - 16-byte records fill the one-word staging port exactly, and rewrites at block close push the vertex rate past two clocks.
      - serious
@@ -54,12 +54,12 @@ that covers it. Bench runs are named as in ``tb/README.rst``.
      - A ``clk`` reset alone breaks the AXI link and the slot state.
      - serious
      - ``rst_n`` is shared with the L2 port and the front end, as the specification states.
-     - Bench ``reset_clk``.
+     - Bench ``reset_clk``, and ``reset_test`` with a BIST across a ``clk`` reset. Their gate-level runs wait for the first complete sign-off run.
    * - DR9
      - ``prim_ready`` cannot depend on ``prim_data`` in 160 ps, and one pending bit per slot reads a recycled slot with the wrong vertex.
      - serious
      - ``prim_ready`` is a register. Triangles record per-slot accept counts and read when the write count reaches them.
-     - Bench ``hazards`` (slot recycled at four cycles). Placed timing of the prim port.
+     - Bench ``hazards`` (slot recycled at four cycles). Timing of the prim port: ``prim_ready`` is a register, and its D path from ``clip_ready`` misses setup by 135.3 ps after the clock tree of 55f4756 (``runs/clock_gate_enables.rst``), which is still open.
    * - DR10
      - Four tiles per clock cannot hold over fresh tiles: one beat per victim and two tail accesses per miss bound the rate near one.
      - serious
@@ -74,7 +74,7 @@ that covers it. Bench runs are named as in ``tb/README.rst``.
      - Ten north-edge macros in one row overflow the 152 um edge.
      - minor
      - Each tag macro is stacked below its data macro.
-     - Floorplan run record and the floorplan check in CI.
+     - Floorplan run record and the floorplan check in CI (every run since, last at 55f4756). ``make check-routed`` repeats the floorplan rules on the routed block once one exists.
    * - DR13
      - A cache slot recycled while its old mapping is still in the block writer's slot table returns the old vertex, even when the entry is cleared when the new vertex is written.
      - serious
