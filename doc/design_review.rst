@@ -54,7 +54,7 @@ that covers it. Bench runs are named as in ``tb/README.rst``.
      - A ``clk`` reset alone breaks the AXI link and the slot state.
      - serious
      - ``rst_n`` is shared with the L2 port and the front end, as the specification states.
-     - Bench ``reset_clk``, and ``reset_test`` with a BIST across a ``clk`` reset. Their gate-level runs wait for the first complete sign-off run.
+     - Bench ``reset_clk``, and ``reset_test`` (``test_rst_n`` alone, with no ``clk`` reset between two BIST runs). Their gate-level runs wait for the first complete sign-off run.
    * - DR9
      - ``prim_ready`` cannot depend on ``prim_data`` in 160 ps, and one pending bit per slot reads a recycled slot with the wrong vertex.
      - serious
