@@ -27,6 +27,8 @@ Record                      Design           Reached  WNS (ps)  TNS (ns)  Hold (
 ``clock_gate_enables.rst``  RTL be0219c,     groute   -136.8    -6.4      -8.0       0         --   24,261 / 69,739
                             enables from
                             registers
+``first_route.rst``         RTL 393c64a,     droute   -189.2    -17.2     -12.7      0         177  --
+                            full build       stopped
 ==========================  ===============  =======  ========  ========  =========  ========  ===  ================
 
 ============================  ===============  ==================================================
@@ -39,6 +41,7 @@ Check on the placed database  Stand-in top     RTL, first elaboration
 ============================  ===============  ==================================================
 
 From ``first_clock_tree.rst`` on, the clocks are propagated through the
-built tree, and the global-route row gives timing on the router's
-parasitic estimate. Not run yet: detailed routing, GDS and the full
-``signoff run``.
+built tree, and the global-route rows give timing on the router's
+parasitic estimate. The DRC figure of ``first_route.rst`` is the detailed
+router's own count when it was stopped. Not reached yet: a routed database,
+GDS and the full ``signoff run``.
