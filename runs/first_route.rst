@@ -42,17 +42,17 @@ Detailed route
 Pin access took 11 minutes. The router's passes, at 12 threads, with a peak of
 32.5 GB:
 
-=========  ===========  ==========  =====================================
-Iteration  Violations   Elapsed     Left at the end
-=========  ===========  ==========  =====================================
-0          61,782       35 min      spacing on M1 to M5, cut spacing
+=========  ===========  ============  =====================================
+Iteration  Violations   Elapsed       Left at the end
+=========  ===========  ============  =====================================
+0          61,782       35 min        spacing on M1 to M5, cut spacing
 1          9,780        46 min
 2          7,289        31 min
 3          566          13 min
 4          284          2.4 min
 5 to 11    248 to 174   1.2 to 2 min
-12 to 22   174 to 250   2 to 5 min  RECTONLY on M5 only (177 at 22)
-=========  ===========  ==========  =====================================
+12 to 22   174 to 250   2 to 5 min    RECTONLY on M5 only (177 at 22)
+=========  ===========  ============  =====================================
 
 From iteration 11 on, every violation left was RECTONLY on M5, and the count
 no longer fell. The passes grew to about 5 minutes each, so the 41 passes
