@@ -40,7 +40,7 @@ Detailed route
 --------------
 
 Pin access took 11 minutes. The router's passes, at 12 threads, with a peak of
-32.5 GB:
+33 GB:
 
 =========  ===========  ============  =====================================
 Iteration  Violations   Elapsed       Left at the end
@@ -51,11 +51,11 @@ Iteration  Violations   Elapsed       Left at the end
 3          566          13 min
 4          284          2.4 min
 5 to 11    248 to 174   1.2 to 2 min
-12 to 22   174 to 250   2 to 5 min    RECTONLY on M5 only (177 at 22)
+12 to 22   174 to 250   2 to 5 min    RECTONLY on M5 (177 of 177 at 22)
 =========  ===========  ============  =====================================
 
-From iteration 11 on, every violation left was RECTONLY on M5, and the count
-no longer fell. The passes grew to about 5 minutes each, so the 41 passes
+From iteration 6 on, the violations left were RECTONLY on M5 but for one to
+four metal-spacing ones, and from iteration 11 the count no longer fell. The passes grew to about 5 minutes each, so the 41 passes
 left to the limit of 64 would have taken over three hours. The run was
 stopped during iteration 23, and no routed database, GDS or sign-off run came
 from it. The router writes its violation markers only at the end, so their
