@@ -31,14 +31,16 @@ west-edge inputs (`clip_ready` to `prim_ready`, and `vertex_hold`) still miss
 setup after the tree, and the global-route estimate loses about 100 ps more
 on long wires, which the flow does not yet repair.
 
-The first routed run of the block (the RTL of 393c64a, started by `make
-signoff` at 862dd36) stopped at the detailed route on missing RVT fillers.
-With the fix (b27d1da), the same build went on from its saved global route
-at 08f7322, whose earlier stages are unchanged, and the detailed router has
-since held 170 to 250 RECTONLY violations on M5 through its later
-iterations. The clock trunk's double-width rule most likely causes them, and
-7c8a2cc keeps the default width. No GDS and no complete sign-off run exist yet, and
-the block is larger than the size check allows.
+The first routed run of the block (the RTL of 393c64a, a clean build by
+`make signoff` at 862dd36) stopped at the detailed route on missing RVT
+fillers. With the fix (b27d1da), the same build went on from its saved
+global route at 08f7322, whose earlier stages are unchanged. The detailed
+router then held 166 to 250 RECTONLY violations on M5 from its sixth pass
+on, with passes of up to 5 minutes, and was stopped at pass 23
+(`runs/first_route.rst`). The clock trunk's double-width rule most likely
+causes them, and 7c8a2cc keeps the default width. No routed database, GDS
+or complete sign-off run exists yet, and the block is larger than the size
+check allows.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
