@@ -80,8 +80,10 @@ own checks (`make check-routed`, `make check-scan`, `make scan-sim` on the
 final netlist); clock gates for the vertex stage and setup; the `LANES`
 parameter (the units are written for four lanes); a vertex presented behind
 a pending vertex-state write when a clip begins (`doc/interface.rst`, Vertex
-port); and the CI time, about 28 minutes against an aim of 20 before the
-power-grid check moved beside placement.
+port); and the CI time. `.ci/run` with an empty home passed on a clean clone of
+19c93cc in 29 minutes 20 seconds against an aim of 20, while a 12-thread
+route shared the machine for its first 12 minutes, so global placement took
+768 s against 511 s alone.
 
 ## Tools
 
