@@ -164,11 +164,16 @@ head's load enable. Clip mode ends with the last piece or the marker.
 ``prim_ready`` is a register. It admits a packet only when the pre-read queue
 and the post-read queue (in the piece phase, the piece buffer) can take it.
 Outside the piece phase one post-read entry is kept free for the packet that
-the front end may already be presenting when ``clip_valid`` rises.
+the front end may already be presenting when ``clip_valid`` rises. The next
+value is worked out from registers for each outcome of ``prim_valid``, the
+packet kind and ``clip_ready``, and these ports only pick among the candidates
+in instantiated kit cells, which synthesis cannot restructure. This keeps the
+ports within three gates of the register.
 
 ``vertex_hold`` is a register. It is high from the cycle after a vertex-state
 write is accepted until the cycle after the last such write is applied, and
-low in the piece phase.
+low in the piece phase. Its next value is picked from candidates in the same
+way.
 
 The math pipeline works on the vertices moved to the box's first group
 corner ``(2^14 (tx_lo / 2), 2^14 (ty_lo / 2))``. The corner is zero or no

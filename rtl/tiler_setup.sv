@@ -169,6 +169,10 @@ module tiler_setup (
     // acceptance
     logic         packet_accept;
     logic [2:0]   incoming_kind;
+    logic         kind_last;
+    logic         kind_state;
+    logic         state_offer;
+    logic         state_register;
     logic         incoming_last;
     logic         incoming_state;
 
@@ -281,9 +285,31 @@ module tiler_setup (
     logic [3:0]   state_pending;
     logic [3:0]   state_pending_next;
     logic         state_applied;
-    logic         preread_room;
-    logic         post_room;
-    logic         piece_room;
+    logic         clip_finishing;
+    logic         phase_held;
+    logic [1:0]   post_release;
+    logic         preread_room_idle;
+    logic         preread_room_taken;
+    logic         piece_room_idle;
+    logic         piece_room_taken;
+    logic [1:0]   post_room_idle;
+    logic [1:0]   post_room_taken;
+    logic [1:0]   ready_idle;
+    logic [1:0]   ready_last;
+    logic [1:0]   ready_other;
+    logic         ready_idle_clip;
+    logic         ready_last_clip;
+    logic         ready_other_clip;
+    logic [2:0]   inverted_kind;
+    logic         select_idle;
+    logic         select_last;
+    logic         select_other;
+    logic         ready_next;
+    logic         hold_idle;
+    logic         state_waiting;
+    logic         hold_state;
+    logic         hold_last;
+    logic         hold_next;
 
     // math stage 0
     logic [71:0]  moved_x;
@@ -385,8 +411,11 @@ module tiler_setup (
     // decode the packet being accepted
     assign packet_accept  = prim_valid && prim_ready;
     assign incoming_kind  = prim_data[63:61];
-    assign incoming_last  = packet_accept && (incoming_kind == KIND_LAST || incoming_kind == KIND_MARKER);
-    assign incoming_state = packet_accept && incoming_kind == KIND_CONFIG && prim_data[55:48] <= 8'd5;
+    assign kind_last      = incoming_kind == KIND_LAST || incoming_kind == KIND_MARKER;
+    assign state_register = prim_data[55:48] <= 8'd5;
+    assign kind_state     = incoming_kind == KIND_CONFIG && state_register;
+    assign incoming_last  = packet_accept && kind_last;
+    assign incoming_state = packet_accept && kind_state;
 
     // register the packet, keeping register and value
     always_ff @(posedge clk)
@@ -726,18 +755,88 @@ module tiler_setup (
     // pick, a release raising it by one and an acceptance lowering it by one.
     // Outside the piece phase one post-read entry stays free for the packet
     // that the front end may already be presenting when clip_valid rises.
-    assign preread_room = packet_accept ? preread_count_next <= 2'(PREREAD_DEPTH - 2)
-                                        : preread_count_next <= 2'(PREREAD_DEPTH - 1);
-    assign post_room    = packet_accept ? (post_pop ? post_level <= 4'(POST_DEPTH - 2) : post_level <= 4'(POST_DEPTH - 3))
-                                        : (post_pop ? post_level <= 4'(POST_DEPTH - 1) : post_level <= 4'(POST_DEPTH - 2));
-    assign piece_room   = packet_accept ? (piece_pop ? piece_level <= 2'(PIECE_DEPTH - 1) : piece_level <= 2'(PIECE_DEPTH - 2))
-                                        : (piece_pop ? piece_level <= 2'(PIECE_DEPTH) : piece_level <= 2'(PIECE_DEPTH - 1));
+    assign clip_finishing = clip_valid && clip_beat == 2'd1;
+    assign phase_held     = piece_phase || clip_entry;
+    assign post_release   = {head_used || clip_finishing, head_used};
+
+    assign preread_room_idle  = preread_count_next <= 2'(PREREAD_DEPTH - 1);
+    assign preread_room_taken = preread_count_next <= 2'(PREREAD_DEPTH - 2);
+    assign piece_room_idle    = piece_pop ? piece_level <= 2'(PIECE_DEPTH) : piece_level <= 2'(PIECE_DEPTH - 1);
+    assign piece_room_taken   = piece_pop ? piece_level <= 2'(PIECE_DEPTH - 1) : piece_level <= 2'(PIECE_DEPTH - 2);
+
+    // work out the ready for each outcome of the ports
+    // The candidates are indexed by clip_done and cover no packet, the last
+    // piece or marker, and any other packet. The reset is folded in here, so
+    // that no gate follows the port select.
+    always_comb
+        for (int c = 0; c < 2; c++) begin
+            post_room_idle[c]  = post_release[c] ? post_level <= 4'(POST_DEPTH - 1) : post_level <= 4'(POST_DEPTH - 2);
+            post_room_taken[c] = post_release[c] ? post_level <= 4'(POST_DEPTH - 2) : post_level <= 4'(POST_DEPTH - 3);
+            ready_idle[c]      = !rst && enable && preread_room_idle && (phase_held ? piece_room_idle : post_room_idle[c]);
+            ready_last[c]      = prim_ready ? !rst && enable && preread_room_taken && post_room_taken[c] : ready_idle[c];
+            ready_other[c]     = prim_ready ? !rst && enable && preread_room_taken && (phase_held ? piece_room_taken : post_room_taken[c]) : ready_idle[c];
+        end
+
+    // decode the port selects
+    // The kind bits are inverted in kit cells, so that each select maps to
+    // one gate and is not shared with the deeper kind decode.
+    INVx1_ASAP7_75t_R u_kind_high (
+        .A (incoming_kind[2]),
+        .Y (inverted_kind[2])
+    );
+
+    INVx1_ASAP7_75t_R u_kind_middle (
+        .A (incoming_kind[1]),
+        .Y (inverted_kind[1])
+    );
+
+    INVx1_ASAP7_75t_R u_kind_low (
+        .A (incoming_kind[0]),
+        .Y (inverted_kind[0])
+    );
+
+    assign select_idle  = !prim_valid;
+    assign select_last  = prim_valid && incoming_kind[1] && inverted_kind[2];
+    assign select_other = prim_valid && (incoming_kind[2] || inverted_kind[1]);
+    assign state_offer  = prim_valid && incoming_kind[2] && inverted_kind[1] && inverted_kind[0];
+
+    // pick the ready with the ports in kit cells
+    // Kit cells keep synthesis from merging the pick back into the compares.
+    // A clip release only adds room, so the clip_done candidate is ORed in
+    // rather than selected, and clip_ready needs no inverter.
+    AO21x1_ASAP7_75t_R u_ready_idle (
+        .A1 (clip_ready),
+        .A2 (ready_idle[1]),
+        .B  (ready_idle[0]),
+        .Y  (ready_idle_clip)
+    );
+
+    AO21x1_ASAP7_75t_R u_ready_last (
+        .A1 (clip_ready),
+        .A2 (ready_last[1]),
+        .B  (ready_last[0]),
+        .Y  (ready_last_clip)
+    );
+
+    AO21x1_ASAP7_75t_R u_ready_other (
+        .A1 (clip_ready),
+        .A2 (ready_other[1]),
+        .B  (ready_other[0]),
+        .Y  (ready_other_clip)
+    );
+
+    AO222x2_ASAP7_75t_R u_ready (
+        .A1 (select_idle),
+        .A2 (ready_idle_clip),
+        .B1 (select_last),
+        .B2 (ready_last_clip),
+        .C1 (select_other),
+        .C2 (ready_other_clip),
+        .Y  (ready_next)
+    );
 
     always_ff @(posedge clk)
-        if (rst)
-            prim_ready <= 1'b0;
-        else
-            prim_ready <= enable && preread_room && (phase_next ? piece_room : post_room);
+        prim_ready <= ready_next;
 
     // hold vertices behind an unapplied vertex-state write
     // The hold is registered from the accepting cycle, so that vtx_ready does
@@ -747,13 +846,32 @@ module tiler_setup (
     assign state_pending_next = state_pending + {3'd0, packet_state} - {3'd0, state_applied};
 
     always_ff @(posedge clk)
-        if (rst) begin
+        if (rst)
             state_pending <= 4'd0;
-            vertex_hold   <= 1'b0;
-        end else begin
+        else
             state_pending <= state_pending_next;
-            vertex_hold   <= (incoming_state || state_pending_next != 4'd0) && !phase_next;
-        end
+
+    // work out the hold for each packet kind
+    // In the piece phase only a last piece or marker can raise the hold, and
+    // such a packet is never a state write, so each kind needs one candidate.
+    assign state_waiting = state_pending_next != 4'd0;
+    assign hold_idle     = !rst && !phase_held;
+    assign hold_state    = hold_idle && prim_ready;
+    assign hold_last     = !rst && phase_held && prim_ready && state_waiting;
+
+    AO322x2_ASAP7_75t_R u_hold (
+        .A1 (state_offer),
+        .A2 (state_register),
+        .A3 (hold_state),
+        .B1 (select_last),
+        .B2 (hold_last),
+        .C1 (hold_idle),
+        .C2 (state_waiting),
+        .Y  (hold_next)
+    );
+
+    always_ff @(posedge clk)
+        vertex_hold <= hold_next;
 
     // stage 0, move the vertices to the first group corner
     // The corner (2^14 gx, 2^14 gy) is zero or no higher than the smallest
