@@ -228,6 +228,17 @@ The RTL is frozen at commit be0219c. A later change to ``rtl/`` needs a reason
 from a timing or sign-off report, a review finding or a failing test, given in
 its commit message and in the run record that shows it.
 
+=======  ===============================================  ==========================================
+Commit   Change                                           Reason
+=======  ===============================================  ==========================================
+55f4756  Write master's response registers back behind    Clock tree of be0219c: the registers on
+         its gate, gate open while a write is             the free clock came 74 ps after the mean
+         outstanding                                      arrival, outside sign-off's 47 ps window
+e2d2395  Setup's next ``prim_ready`` and ``vertex_hold``  Clock tree of 55f4756: ``clip_ready`` to
+         picked from register-computed candidates, with   ``prim_ready`` missed setup by 127 ps
+         the port selects last                            and ``vertex_hold`` by 27 ps
+=======  ===============================================  ==========================================
+
 The outline is fixed from the synthesis of the frozen RTL (``make synth``,
 ``reports/synth_stat.txt`` and ``reports/floorplan.txt``):
 

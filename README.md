@@ -23,13 +23,15 @@ the units in [doc/units.rst](doc/units.rst), the review findings in
 
 Not signed off. The RTL is complete at full size and frozen at commit
 be0219c (`doc/specification.rst`, RTL freeze), with one later change
-(55f4756) whose reason is a clock-tree report. It passes every bench run,
+(55f4756 and e2d2395) whose reasons are clock-tree reports. It passes every bench run,
 meets every throughput goal and passes the mutation and coverage bars. Every
 clock-gate enable now comes from registers, so no path ends at a gate after
 the clock tree (`runs/clock_gate_enables.rst`). Two port paths behind the
-west-edge inputs (`clip_ready` to `prim_ready`, and `vertex_hold`) still miss
-setup after the tree, and the global-route estimate loses about 100 ps more
-on long wires, which the flow does not yet repair.
+west-edge inputs (`clip_ready` to `prim_ready`, and `vertex_hold`) missed
+setup after the tree of 55f4756. Commit e2d2395 brings each port within
+three gates of those registers, which is not yet confirmed after a clock
+tree. The global-route estimate loses about 100 ps more on long wires,
+which the flow does not yet repair.
 
 The first routed run of the block (the RTL of 393c64a, a clean build by
 `make signoff` at 862dd36) stopped at the detailed route on missing RVT
