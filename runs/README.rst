@@ -27,6 +27,8 @@ Record                      Design           Reached  WNS (ps)  TNS (ns)  Hold (
 ``clock_gate_enables.rst``  RTL be0219c,     groute   -136.8    -6.4      -8.0       0         --   24,261 / 69,739
                             enables from
                             registers
+``clock_gate_enables.rst``  flow dff0e20,    groute   -120.6    -2.9      -4.6       0         --   24,246 / 69,739
+                            RTL 55f4756
 ``first_route.rst``         RTL 393c64a,     droute   -189.2    -17.2     -12.7      0         177  --
                             full build       stopped
 ==========================  ===============  =======  ========  ========  =========  ========  ===  ================

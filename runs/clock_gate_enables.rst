@@ -84,6 +84,28 @@ slack and 1% of TNS. The two port paths need an RTL change.
 
 Hold at FF after the tree of 55f4756 is +5.7 ps.
 
+The whole flow of dff0e20 (the RTL of 55f4756 with the new repair loop and
+the trunk at default width, ``make groute THREADS=6``) gave:
+
+===========================  ==============================================
+Figure                       dff0e20
+===========================  ==============================================
+Setup after resize (SS)      -52.1 ps
+Setup after the tree (SS)    -127.0 ps, TNS -0.17 ns
+Hold after the tree (FF)     +5.7 ps
+Port registers (SS, FF)      27.4 ps, 22.6 ps
+Setup at global route (SS)   -120.6 ps, TNS -2.9 ns
+Hold at global route (FF)    -4.6 ps, TNS -0.03 ns
+Global-route overflow        0
+===========================  ==============================================
+
+After the tree the worst endpoint is ``prim_data[63]`` to
+``u_setup.vertex_hold`` (-127.0 ps), then ``triangle_slot[1]`` to
+``u_primblock.entry_index[5]`` (-36.3 ps). Commit e2d2395 takes every input
+port within three gates of ``prim_ready`` and ``vertex_hold``, and its clock
+tree has not been built yet. At global route, the long wires from
+``triangle_slot`` to the block writer's slot table lead (-120.6 ps).
+
 Bench figures are unchanged at be0219c and 55f4756, and ``make xreset``
 passes at be0219c. The mutation run at be0219c caught 27 of 30 over all
 modules and 19 of 20 in control logic (``tb/README.rst``).

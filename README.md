@@ -55,11 +55,11 @@ check allows.
 | Line and branch coverage | 90% each | 99.49%, 99.25% | `make bench` |
 | Cells | 150,000 allowed (planned 100,000), buffers and ties aside | 159,311, open (172,422 with buffers) | RTL freeze, be0219c |
 | Setup at SS, placed | WNS within about -47 ps | -52.1 ps after the resize stage | 55f4756 |
-| Setup at SS, clock tree | 0 | -135.3 ps, TNS -0.16 ns on 2 endpoints, open | runs/clock_gate_enables.rst |
-| Hold at FF, clock tree | 0 | +5.7 ps | runs/clock_gate_enables.rst |
+| Setup at SS, clock tree | 0 | -127.0 ps, TNS -0.17 ns, open | runs/clock_gate_enables.rst, dff0e20 |
+| Hold at FF, clock tree | 0 | +5.7 ps | runs/clock_gate_enables.rst, dff0e20 |
 | Port registers about the mean arrival | within 5% of the period (46.9 ps) | 27.4 ps at SS, 22.6 ps at FF | runs/clock_gate_enables.rst |
-| Setup at SS, global route | 0 | -136.8 ps (be0219c), open | runs/clock_gate_enables.rst |
-| Hold at FF, global route | 0 | -8.0 ps (be0219c), open | runs/clock_gate_enables.rst |
+| Setup at SS, global route | 0 | -120.6 ps, TNS -2.9 ns, open | runs/clock_gate_enables.rst, dff0e20 |
+| Hold at FF, global route | 0 | -4.6 ps, open | runs/clock_gate_enables.rst, dff0e20 |
 | Scan | 16 chains within 10 flops | 16 chains of 1,777, one lockup latch | 55f4756 |
 | Global-route overflow | 0 | 0 | runs/clock_gate_enables.rst |
 | Macro path setup slack | at least 30 ps | +492 ps in, +474 ps out (placed estimate) | 55f4756 |
@@ -70,8 +70,9 @@ check allows.
 Bench, coverage and mutant figures come from `signoff run --only
 lock,design,bench,coverage,mutants` on commit 6881cee. The rows marked
 55f4756 come from `make cts THREADS=3` at that commit with the flow of
-c416bee, and the setup row after the tree from the same repair over every
-failing endpoint, run on that tree and now in `flow/cts.tcl`. Macro figures
+c416bee, and the rows marked dff0e20 from `make groute THREADS=6` at that
+commit, whose RTL is that of 55f4756. Commit e2d2395 changes setup's port
+paths after these runs. Macro figures
 rest on the typical-only macro views and are estimates. Open items are
 listed in `signoff/pending`, the surviving mutant in `tb/README.rst`.
 
