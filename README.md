@@ -22,7 +22,7 @@ the units in [doc/units.rst](doc/units.rst), the review findings in
 ## Status
 
 Not signed off. The RTL is complete at full size and frozen at commit
-be0219c (`doc/specification.rst`, RTL freeze), with one later change
+be0219c (`doc/specification.rst`, RTL freeze), with two later changes
 (55f4756 and e2d2395) whose reasons are clock-tree reports. It passes every bench run,
 meets every throughput goal and passes the mutation and coverage bars. Every
 clock-gate enable now comes from registers, so no path ends at a gate after
@@ -68,7 +68,8 @@ check allows.
 | Detailed route, DRC, GDS, sign-off run | clean, SIGNOFF PASS | not reached, open | `signoff/pending` |
 
 Bench, coverage and mutant figures come from `signoff run --only
-lock,design,bench,coverage,mutants` on commit 6881cee. The rows marked
+lock,design,bench,coverage,mutants` on commit 6881cee, and were the same
+on e2d2395 (mutants only checked as 29 of 30 and 20 of 20). The rows marked
 55f4756 come from `make cts THREADS=3` at that commit with the flow of
 c416bee, and the rows marked dff0e20 from `make groute THREADS=6` at that
 commit, whose RTL is that of 55f4756. Commit e2d2395 changes setup's port
