@@ -15,9 +15,11 @@ connect_supplies
 puts "droute: rows filled"
 
 # Route on the signal layers, following the global routes stored in the database. Fewer
-# iterations (TILER_DROUTE_ITERATIONS) give a quick look at routability.
+# iterations (TILER_DROUTE_ITERATIONS) give a quick look at routability. The default of 16 bounds
+# the stage at about three hours on 12 threads: the first routed run held a plateau of 166 to 250
+# violations from its fifth iteration to its 23rd, at up to 5 minutes an iteration.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set iterations [expr {[info exists ::env(TILER_DROUTE_ITERATIONS)] ? $::env(TILER_DROUTE_ITERATIONS) : 64}]
+set iterations [expr {[info exists ::env(TILER_DROUTE_ITERATIONS)] ? $::env(TILER_DROUTE_ITERATIONS) : 16}]
 detailed_route -output_drc $report_dir/droute_drc.rpt -droute_end_iter $iterations -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "droute: routed at [expr {[clock seconds] - $stage_start}] s with $violations violations"

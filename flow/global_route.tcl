@@ -37,6 +37,39 @@ if {$antenna_nets > 0} {
   }
 }
 
+# Repair on global-route parasitics. The long wires that placement estimates short, such as the
+# triangle slot into the primitive block writer, show here first. Setup repair runs in rounds, as
+# after the tree but with buffering allowed, until TILER_GROUTE_SETUP_MINUTES or until a round
+# gains less than a picosecond of worst slack and 1% of total slack; then hold, then legalisation
+# and an incremental global route of the changed nets.
+estimate_parasitics -global_routing
+report_timing_summary groute_unrepaired
+puts "groute: before repair [string map {"\n" ", "} [string trim [exec cat $report_dir/groute_unrepaired_timing.txt]]]"
+set setup_minutes [expr {[info exists ::env(TILER_GROUTE_SETUP_MINUTES)] ? $::env(TILER_GROUTE_SETUP_MINUTES) : 20}]
+repair_design
+set setup_start [clock seconds]
+set rounds 0
+set worst [sta::worst_slack_cmd max]
+set total [sta::total_negative_slack_cmd max]
+while {$worst < 0 && [clock seconds] - $setup_start < 60 * $setup_minutes} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 20 -skip_last_gasp -skip_gate_cloning
+  incr rounds
+  set previous $worst
+  set previous_total $total
+  set worst [sta::worst_slack_cmd max]
+  set total [sta::total_negative_slack_cmd max]
+  puts [format "groute: setup round %d, worst slack %.1f ps, total %.1f ps, at %d s" $rounds [expr {$worst * 1e12}] \
+    [expr {$total * 1e12}] [expr {[clock seconds] - $stage_start}]]
+  if {$worst - $previous < 1e-12 && $total - $previous_total < 0.01 * abs($previous_total)} break
+}
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/groute_repair_congestion.rpt
+check_placement -verbose -report_file_name $report_dir/groute_check.txt
+connect_supplies
+puts "groute: repaired at [expr {[clock seconds] - $stage_start}] s"
+
 # Report timing on global-route parasitics
 estimate_parasitics -global_routing
 report_timing_summary groute
