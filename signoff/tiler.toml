@@ -2,6 +2,8 @@
 
 include = "signoff/tiler.limits.toml"
 design = "design.json"
+# A flat block of about 170,000 cells: every tool's time-out is four times the default
+patience = 4
 
 [files]
 synth = "build/tiler/1_synth.v"
