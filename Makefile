@@ -43,6 +43,7 @@ help:
 	@echo "make finish       final checks, $(BUILD)/final.odb"
 	@echo "make gds          $(BUILD)/final.gds"
 	@echo "make signoff      clean build to GDS, full sign-off run, then OWN_CHECKS"
+	@echo "make views        hand-off views in $(BUILD)/views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC"
 	@echo "make check-scan   scan chains of the final database against scan_chains.json"
 	@echo "make check-floorplan   floorplan and scan targets on the placed design"
 	@echo "make check-grid   power grid connectivity of $(BUILD)/3_pdn.odb"
@@ -191,6 +192,20 @@ $(SCAN_CASE_NETLISTS) &: $(SCAN_CASE_GENERATOR) $(wildcard tests/cases/scan_smal
 check-routed:
 	TILER_ROUTED_DB=$(ROUTED_DB) TILER_ROUTED_SPEF=$(ROUTED_SPEF) TILER_ROUTED_PARASITICS= \
 	  $(OPENROAD) flow/check_routed.tcl
+
+# ---------------------------------------------------------------- hand-off views
+
+# Each corner's Liberty model is written in a session of its own (flow/views.tcl)
+VIEWS := $(BUILD)/views
+.PHONY: views
+views: gds
+	mkdir -p $(VIEWS)
+	for corner in SS FF; do TILER_VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done
+	cp $(BUILD)/final.gds $(VIEWS)/$(TOP).gds
+	cp $(BUILD)/final.v $(VIEWS)/$(TOP).v
+	cp $(BUILD)/final.spef $(VIEWS)/$(TOP).spef
+	cp constraints/func.sdc constraints/tiler.sdc $(VIEWS)/
+	ls -l $(VIEWS)
 
 # ---------------------------------------------------------------- sign-off
 
