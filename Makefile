@@ -51,6 +51,7 @@ help:
 	@echo "make ci-place     place, check-floorplan and early"
 	@echo "make power-sources   M9 feed points for signoff's [power] table"
 	@echo "make unit-timing UNIT=name   one unit's timing before placement"
+	@echo "make picture      placement map of $(CHECK_DB); make layout-picture: layers of $(BUILD)/final.gds"
 	@echo "make xreset       control outputs known after reset, Yosys elaboration of the RTL in Icarus"
 	@echo "make scan-sim     scan shift through every chain of $(SCAN_NETLIST)"
 	@echo "make check-routed utilisation, SLVT share, macro setup and floorplan rules on $(ROUTED_DB)"
@@ -255,3 +256,9 @@ PICTURE ?= $(BUILD)/reports/placed.png
 picture:
 	TILER_PICTURE_DB=$(CHECK_DB) TILER_PICTURE_BOXES=$(BUILD)/reports/boxes.csv $(OPENROAD) flow/picture.tcl
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/reports/boxes.csv $(PICTURE) 300 450
+
+# Layout picture of the GDS, every layer in the kit's colours
+LAYOUT_PICTURE ?= $(BUILD)/reports/layout.png
+.PHONY: layout-picture
+layout-picture:
+	$(PYTHON_EXE) flow/layout_picture.py $(BUILD)/final.gds $(KIT)/KLayout/asap7.lyp $(LAYOUT_PICTURE) 300 450
