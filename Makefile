@@ -43,7 +43,7 @@ help:
 	@echo "make finish       final checks, $(BUILD)/final.odb"
 	@echo "make gds          $(BUILD)/final.gds"
 	@echo "make signoff      clean build to GDS, full sign-off run, then OWN_CHECKS"
-	@echo "make views        hand-off views in $(BUILD)/views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC"
+	@echo "make views        hand-off views in $(BUILD)/views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, scan chains"
 	@echo "make check-scan   scan chains of the final database against scan_chains.json"
 	@echo "make check-floorplan   floorplan and scan targets on the placed design"
 	@echo "make check-grid   power grid connectivity of $(BUILD)/3_pdn.odb"
@@ -206,6 +206,7 @@ views: gds
 	cp $(BUILD)/final.v $(VIEWS)/$(TOP).v
 	cp $(BUILD)/final.spef $(VIEWS)/$(TOP).spef
 	cp constraints/func.sdc constraints/tiler.sdc $(VIEWS)/
+	cp $(BUILD)/scan_chains.json $(VIEWS)/$(TOP)_scan_chains.json
 	ls -l $(VIEWS)
 
 # ---------------------------------------------------------------- sign-off
