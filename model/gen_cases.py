@@ -269,6 +269,20 @@ def case_large():
     builder.screen_triangle([(448, 320), (320, 320), (320, 448)])
     builder.screen_triangle([(320, 448), (448, 320), (320, 320)])
 
+    # Keep each lane inside the box and the grid. The edges of the first
+    # triangle pass tile (1,0), which lies outside its box. On a 5x3 grid the
+    # last group holds column 5 and row 3, which do not exist.
+    listed = []
+    builder.screen_triangle([(2, 4), (30, 16), (2, 28)])
+    require(builder.model.appended == [tile_number(0, 0)], "(2,4) (30,16) (2,28) in tile (0,0) alone")
+    builder.config("GRID", 4 | 2 << 8)
+    for corners in ([(150, 10), (400, 12), (152, 90)], [(10, 70), (140, 80), (60, 150)],
+                    [(170, 20), (300, 30), (200, 60)]):
+        builder.screen_triangle(corners)
+        listed += builder.model.appended
+    require(tile_number(4, 0) in listed and tile_number(4, 2) in listed, "tiles (4,0) and (4,2) listed")
+    require(all(t % 64 < 5 and t // 64 < 3 for t in listed), "nothing listed outside the 5x3 grid")
+
     # Run long edges across a small grid from vertices far out in the guard
     # band, so that edge products and edge values reach their upper bits
     source = random.Random(12)
@@ -477,7 +491,15 @@ def case_hazards():
             builder.triangle(strip[0], strip[1], strip[2])
 
     # Recycle a slot while its last reader waits behind a full-grid triangle
-    builder.screen_triangle([(-600, -600), (2000, -600), (-600, 2000)], depth=0.9)
+    # The full 64x64 grid takes 1,024 walker cycles, and the two triangles
+    # after it fill the block writer's entry and spare registers, so the
+    # last reader of the old vertex is still in setup when the new one is
+    # written to the cache.
+    builder.config("GRID", 63 | 63 << 8)
+    builder.screen_triangle([(-600, -600), (4800, -600), (-600, 4800)], depth=0.9)
+    pool(tile_u, 0, 1, 2)
+    pool(tile_v, 0, 1, 2)
+    log_start = len(builder.model.log)
     pool(tile_a, 0, 1, 2)
     recycled = builder.screen_vertex(20, 24, 0.3, slot=tile_a[0].slot)
     builder.triangle(recycled, tile_a[1], tile_a[2])
@@ -488,11 +510,38 @@ def case_hazards():
     builder.triangle(again, tile_a[2], tile_a[1])
     builder.triangle(again, tile_a[1], tile_a[2])
 
+    # Recycle it with a clipped first reader, whose pieces keep the new vertex
+    clipped = builder.screen_vertex(12, 6, 0.4, slot=recycled.slot)
+    behind = builder.vertex(-0.97, 0.99, -0.5, 1.0)
+    builder.triangle(clipped, tile_a[1], behind)
+    builder.triangle(tile_a[1], tile_a[2], tile_a[3])
+
+    # Recycle it with a rejected first reader, then a binned one
+    rejected = builder.vertex(9.5, 0.0, 0.5, 1.0, slot=recycled.slot)
+    right = [builder.vertex(9.0, y, 0.5, 1.0) for y in (-0.5, 0.5)]
+    builder.triangle(rejected, right[0], right[1])
+    last = builder.screen_vertex(24, 8, 0.45, slot=recycled.slot)
+    builder.triangle(last, tile_a[1], tile_a[2])
+
     builder.end_pass()
 
-    indices = [entry[4] & 0x7F for entry in builder.model.log[-5:] if entry[4] is not None]
-    require(indices[0] != indices[1] == indices[2] != indices[3],
-            "recycled slots take new records")
+    # Check that each new vertex of the recycled slot takes a new record
+    slot = recycled.slot
+    readers = [entry for entry in builder.model.log[log_start:] if slot in entry[1]]
+    firsts = [outcome for kind, slots, fresh, outcome, pointer, tiles in readers
+              if fresh[slots.index(slot)]]
+    require(firsts == ["binned", "culled", "clipped", "rejected", "binned"],
+            "first readers of the recycled slot: %s" % firsts)
+    generations = []
+    for kind, slots, fresh, outcome, pointer, tiles in readers:
+        if fresh[slots.index(slot)]:
+            generations.append(set())
+        if pointer is not None and generations:
+            generations[-1].add(pointer >> 7 * slots.index(slot) & 0x7F)
+    binned = [indices for indices in generations if indices]
+    require(len(binned) == 4 and all(len(indices) == 1 for indices in binned)
+            and all(a != b for a, b in zip(binned, binned[1:])),
+            "recycled slots take new records: %s" % binned)
     tiles = builder.model.pass_tiles[0]
     require(tiles[tile_number(12, 2)][0] == tiles[tile_number(10, 2)][0] + 4,
             "two tiles of bank 0 filling back to back")
