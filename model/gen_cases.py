@@ -309,6 +309,24 @@ def case_config():
     builder.start_pass(bases(2), cull=CULL_BACK)
     random_triangles(builder, source, 20, everywhere, 120, weights=(1.0, 2.0))
 
+    # Move the viewport by one register write with seven vertices in the
+    # vertex stage. The burst's last vertex is named at once, so the write is
+    # accepted in the next cycle and the vertex after it is presented in the
+    # cycle after that. Culling is off, so that every triangle shows its
+    # records.
+    builder.config("CULL", 0)
+    anchor = [builder.screen_vertex(px, py) for px, py in ((300, 300), (420, 310))]
+    builder.idle(32)
+    burst = [builder.screen_vertex(300 + 24 * k, 420 + 9 * k) for k in range(7)]
+    builder.triangle(anchor[0], anchor[1], burst[6])
+    builder.viewport(1024.0, 1100.0, -1024.0, 1024.0)
+    after = [builder.screen_vertex(px, py) for px, py in ((310, 520), (460, 530), (380, 600))]
+    builder.triangle(burst[0], burst[3], after[0])
+    builder.triangle(after[0], after[1], after[2])
+    builder.triangle(burst[1], burst[5], after[1])
+    builder.triangle(burst[2], burst[4], after[2])
+    builder.config("CULL", CULL_BACK)
+
     # Change the viewport with vertices right behind it
     builder.viewport(512.0, 600.0, -512.0, 700.0, 0.5, 0.25)
     random_triangles(builder, source, 20, (100, 200, 1100, 1200), 100, weights=(1.5, 0.5))
@@ -385,11 +403,14 @@ def case_clip():
              ((-0.9, -0.7), (0.9, -0.6), (0.1, 0.9), (-0.6, 0.6), (0.7, 0.8))]
     builder.triangle(early[0], early[1], early[3])
 
-    # Clip one vertex, with packets presented behind it on the same tiles
+    # Clip one vertex, with packets presented behind it on the same tiles.
+    # The clipped triangle waits for its last vertex in the vertex stage, and
+    # ten packets follow it back to back, more than the block takes before
+    # clip_valid rises.
     builder.triangle(eye(-0.5, -0.3, 2.0), eye(0.6, -0.2, 3.0), eye(0.0, 0.5, 0.2))
-    builder.triangle(early[0], early[1], early[2])
-    builder.triangle(early[1], early[4], early[2])
-    builder.triangle(early[0], early[2], early[3])
+    for first, second, third in ((0, 1, 2), (1, 4, 2), (0, 2, 3), (0, 1, 4), (1, 2, 3),
+                                 (0, 3, 4), (2, 3, 4), (1, 3, 4), (0, 2, 4), (0, 1, 3)):
+        builder.triangle(early[first], early[second], early[third])
 
     # Clip two vertices, one of them behind the eye
     builder.triangle(eye(-0.4, 0.1, 1.5), eye(0.3, -0.5, -1.0), eye(0.5, 0.4, 0.3))

@@ -714,6 +714,12 @@ module tiler_tb;
         wait_traffic();
         check_memory();
         if (test_name == "workload") print_figures();
+
+        // Check that the case still meets the timing it was written for
+        if (test_name == "clip" && !u_frontend.clip_crowded)
+          fail("no clipped triangle waited for a vertex in the vertex stage with five packets accepted behind it and one presented as clip_valid rose");
+        if (test_name == "config" && !u_frontend.state_crowded)
+          fail("no vertex followed a vertex-state write in the next cycle with seven vertices in the vertex stage");
         pass_run();
       end
     endcase

@@ -53,6 +53,19 @@ module tiler_tb_frontend
   int clip_packet = -1;
   int clip_left = 0;
 
+  // Watch the packets behind each clipped triangle
+  localparam longint VERTEX_STEPS = 14;
+  longint clip_vertex_lead = -1;
+  int     clip_behind = 0;
+  bit     packet_taken = 0;
+  bit     clip_crowded = 0;
+
+  // Watch the vertices around each vertex-state write
+  longint vertex_times[$];
+  int     state_in_flight = -1;
+  int     state_item = -1;
+  bit     state_crowded = 0;
+
   function automatic int next_of_type(int from, int kind, int limit);
     for (int i = from; i < limit; i++)
       if (item_type(i) == kind) return i;
@@ -77,6 +90,9 @@ module tiler_tb_frontend
     clip_packet = -1;
     clip_left = 0;
     accepted_count = 0;
+    vertex_times.delete();
+    state_item = -1;
+    clip_behind = 0;
     probe_vertex = probe;
     probe_packet = probe;
   endfunction
@@ -96,8 +112,34 @@ module tiler_tb_frontend
     return text;
   endfunction
 
+  // Note the last vertex and the packets behind a clipped triangle
+  function automatic void watch_clip(int i);
+    longint last = -1;
+    if (clip_queue.size() > 0 && !clip_started) begin
+      clip_behind++;
+      return;
+    end
+    if (response_end[i] < 0) return;
+    last = accepted_at[first_wait[i]];
+    if (accepted_at[second_wait[i]] > last) last = accepted_at[second_wait[i]];
+    if (accepted_at[third_wait[i]] > last) last = accepted_at[third_wait[i]];
+    clip_vertex_lead = cycle - last;
+    clip_behind = 0;
+  endfunction
+
   // Record an accepted item
   function automatic void accept(int i);
+    if (item_type(i) == TYPE_PACKET) watch_clip(i);
+    if (is_vertex(i)) begin
+      vertex_times.push_back(cycle);
+      if (vertex_times.size() > 8) void'(vertex_times.pop_front());
+    end
+    if (item_type(i) == TYPE_PACKET && is_vertex_state(item_packet(i))) begin
+      state_in_flight = 0;
+      foreach (vertex_times[k])
+        if (cycle - vertex_times[k] <= VERTEX_STEPS) state_in_flight++;
+      state_item = i;
+    end
     accepted_at[i] = cycle;
     accepted_count++;
     if (clip_queue.size() > 0 && i > clip_queue[0] && i <= response_end[clip_queue[0]]) begin
@@ -120,6 +162,12 @@ module tiler_tb_frontend
       return;
     end
     head = clip_queue[0];
+    if (!clip_started) begin
+      $display("[%0d] clip_valid for item %0d: its last vertex accepted %0d cycles before it, %0d packets accepted behind it, %0s",
+               cycle, head, clip_vertex_lead, clip_behind,
+               packet_item >= 0 ? "one presented and waiting" : packet_taken ? "one presented and accepted" : "none presented");
+      if (clip_vertex_lead <= VERTEX_STEPS && clip_behind >= 5 && (packet_item >= 0 || packet_taken)) clip_crowded = 1;
+    end
     clip_started = 1;
     if (!clip_ready) return;
 
@@ -229,6 +277,7 @@ module tiler_tb_frontend
         accept(vertex_item);
         vertex_item = -1;
       end
+      packet_taken = packet_item >= 0 && prim_ready;
       if (packet_item >= 0 && prim_ready) begin
         accept(packet_item);
         if (response_end[packet_item] >= 0) clip_queue.push_back(packet_item);
@@ -245,6 +294,16 @@ module tiler_tb_frontend
           next_vertex = next_of_type(candidate + 1, TYPE_VERTEX, end_index);
         else
           clip_vertex = next_of_type(candidate + 1, TYPE_CLIP_VERTEX, response_end[clip_queue[0]] + 1);
+      end
+
+      // Note a vertex after a vertex-state write presented in the next cycle
+      if (state_item >= 0) begin
+        if (vertex_item > state_item) begin
+          $display("[%0d] vertex item %0d presented in the cycle after vertex-state write item %0d, %0d vertices in the vertex stage",
+                   cycle, vertex_item, state_item, state_in_flight);
+          if (state_in_flight >= VERTEX_STEPS / 2) state_crowded = 1;
+        end
+        state_item = -1;
       end
 
       // Present the next packet
