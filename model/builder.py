@@ -127,9 +127,9 @@ class Builder:
 
     def phase(self, number):
         self.items.append((caseio.PHASE, number, 0))
-        if number in (3, 5):
+        if number in (3, 5, 7):
             self.phase_mark = (len(self.items) - 1, len(self.model.statistics.binned))
-        elif number in (4, 6):
+        elif number in (4, 6, 8):
             position, first = self.phase_mark
             groups = self.model.statistics.binned[first + 1:]
             kind, aux, payload = self.items[position]

@@ -7,6 +7,7 @@ import random
 import sys
 import time
 
+from . import caseio
 from .builder import Builder, bases
 from .tiler_model import StimulusError
 from .vertex import GUARD_BAND
@@ -224,11 +225,29 @@ def case_workload():
 
     builder.end_pass()
     require(builder.model.completions[0][3] >= 3, "at least three primitive blocks")
+
+    # Fill 32 tiles in step, eight per bank, from empty lists in a new pass.
+    # Every triangle covers the whole 8x4 grid, so every tile takes the same
+    # appends. The measured triangles follow enough others to fill setup's
+    # queues, and cover eight rounds of seven.
+    builder.start_pass(bases(0, 1), grid=(8, 4))
+    corners = [(-64, -64), (600, -64), (-64, 400), (-40, -50), (640, -30), (-30, 420)]
+    pool = [builder.screen_vertex(px, py, 0.5) for px, py in corners]
+    shapes = [(0, 1, 2), (3, 4, 5), (0, 4, 2), (3, 1, 5)]
+    for index in range(24 + 57):
+        if index == 24:
+            builder.phase(7)
+        builder.triangle(*(pool[corner] for corner in shapes[index % 4]))
+    builder.phase(8)
+    builder.end_pass()
+    marker = [item for item in builder.items if item[0] == caseio.PHASE and item[1] == 7][0]
+    require(marker[2] == 56 * 32, "every measured triangle covers 32 tiles")
     return builder, [
         "Mesh of 16x24 quads in batches of six vertex rows, then a decal mesh",
         "of 16x6 quads over open tiles (phases 1 and 2), forty large triangles",
         "over the same 8x16 tiles (phases 3 and 4), eight over fresh tiles",
-        "(phases 5 and 6).",
+        "(phases 5 and 6). A second pass bins triangles that each cover all 32",
+        "tiles of an 8x4 grid (phases 7 and 8).",
     ]
 
 

@@ -556,15 +556,17 @@ module tiler_tb;
   endfunction
 
   task automatic print_figures();
-    int vertices, small_triangles, large_triangles, fresh_triangles;
-    longint vertex_clocks, small_clocks, large_clocks, fresh_clocks;
-    for (int p = 1; p <= 6; p++)
+    int vertices, small_triangles, large_triangles, fresh_triangles, step_triangles;
+    longint vertex_clocks, small_clocks, large_clocks, fresh_clocks, step_clocks;
+    longint step_tiles;
+    for (int p = 1; p <= PHASES; p++)
       if (phase_item[p] < 0) fail($sformatf("the case has no phase marker %0d", p));
     if (failed) return;
     phase_span(1, 0, vertices, vertex_clocks);
     phase_span(1, 1, small_triangles, small_clocks);
     phase_span(3, 1, large_triangles, large_clocks);
     phase_span(5, 1, fresh_triangles, fresh_clocks);
+    phase_span(7, 1, step_triangles, step_clocks);
     if (failed) return;
     $display("FIGURE vertices %0d", vertices);
     $display("FIGURE vertex_clocks %0d", vertex_clocks);
@@ -586,6 +588,13 @@ module tiler_tb;
     $display("tile rate %0.3f tiles per clock over open tiles, %0.3f over fresh tiles",
              real'(items[phase_item[3]][31:0]) / real'(large_clocks),
              real'(items[phase_item[5]][31:0]) / real'(fresh_clocks));
+
+    // Hold four tiles per clock over tiles that all take the same appends
+    step_tiles = longint'(items[phase_item[7]][31:0]);
+    $display("tile rate %0.3f tiles per clock over 32 tiles filling together (%0d tiles in %0d clocks)",
+             real'(step_tiles) / real'(step_clocks), step_tiles, step_clocks);
+    if (step_tiles < 4 * step_clocks)
+      fail($sformatf("%0d tiles filling together took %0d clocks, fewer than four per clock", step_tiles, step_clocks));
   endtask
 
   // Run the selected test

@@ -209,7 +209,7 @@ module tiler_tb_frontend
       idle_release = -1;
     end
 
-    while (marker_next <= 6 && (phase_item[marker_next] < 0 || first_open > phase_item[marker_next])) begin
+    while (marker_next <= PHASES && (phase_item[marker_next] < 0 || first_open > phase_item[marker_next])) begin
       if (phase_item[marker_next] >= 0)
         $display("[%0d] phase marker %0d passed, %0d items accepted", cycle, marker_next, accepted_count);
       marker_next++;

@@ -25,6 +25,7 @@ package tiler_tb_pkg;
   localparam int REG_PASS_END   = 'h18;
 
   localparam longint MAX_OUTSTANDING = 64;
+  localparam int PHASES = 8;
 
   // Hold the loaded case
   string        case_name = "";
@@ -41,7 +42,7 @@ package tiler_tb_pkg;
   int third_wait[$];
   int response_end[$];
   int idle_items[$];
-  int phase_item[1:6] = '{default: -1};
+  int phase_item[1:PHASES] = '{default: -1};
   longint accepted_at[$];
 
   // Count items for reports
@@ -228,7 +229,7 @@ package tiler_tb_pkg;
     done_register = 0;
     passes = 0;
     end_index = -1;
-    for (int p = 1; p <= 6; p++) phase_item[p] = -1;
+    for (int p = 1; p <= PHASES; p++) phase_item[p] = -1;
 
     for (int i = 0; i < items.size(); i++) begin
       int t = item_type(i);
@@ -331,7 +332,7 @@ package tiler_tb_pkg;
 
         TYPE_MARKER: begin
           int phase = int'(item_aux(i)[7:0]);
-          if (phase < 1 || phase > 6) begin
+          if (phase < 1 || phase > PHASES) begin
             fail($sformatf("stim item %0d: marker of phase %0d", i, phase));
             return;
           end
