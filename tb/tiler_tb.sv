@@ -22,7 +22,7 @@ module tiler_tb;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
   logic         bist_start = 1'b0;
-  logic [4:0]   bist_select = '0;
+  logic [4:0]   bist_select;
   logic         request_start = 1'b0;
   logic [4:0]   request_select = '0;
   logic [4:0]   bist_done;
@@ -185,10 +185,29 @@ module tiler_tb;
   end
 
   // Drive BIST start and select
+  logic [4:0] late_select = '0;
+  logic [4:0] select_driven = '0;
+  logic [4:0] select_delayed = '0;
+
   always @(posedge test_clk) begin
     bist_start <= request_start;
-    bist_select <= request_select;
+    select_driven <= request_select;
   end
+
+  // Delay each select bit named by +late_select to the first clk edge after
+  // start, as a synchroniser bit that resolves one cycle late would do.
+  always @(posedge clk) select_delayed <= select_driven;
+  assign bist_select = (select_driven & ~late_select) | (select_delayed & late_select);
+
+  // See each pass bit named by +late_pass one test_clk cycle late, as its
+  // synchroniser would show it when it resolves late. Test mode bypasses
+  // the synchronisers.
+  logic [4:0] late_pass = '0;
+  logic [4:0] pass_delayed = '0;
+  logic [4:0] pass_seen;
+
+  always @(posedge test_clk) pass_delayed <= bist_pass;
+  assign pass_seen = test_mode ? bist_pass : (bist_pass & ~late_pass) | (pass_delayed & late_pass);
 
   // Set the test profile
   function automatic void set_profile(string name);
@@ -417,8 +436,8 @@ module tiler_tb;
             fail($sformatf("test cycle %0d: bist_done %b for groups not selected (%b)", test_cycle, bist_done, run_select));
           if ((done_before & ~bist_done) != 0)
             fail($sformatf("test cycle %0d: bist_done fell from %b to %b", test_cycle, done_before, bist_done));
-          if (((pass_before ^ bist_pass) & done_before) != 0)
-            fail($sformatf("test cycle %0d: bist_pass changed from %b to %b after done", test_cycle, pass_before, bist_pass));
+          if (((pass_before ^ pass_seen) & done_before) != 0)
+            fail($sformatf("test cycle %0d: bist_pass changed from %b to %b after done", test_cycle, pass_before, pass_seen));
           if (bist_done == run_select) begin
             bist_state <= BIST_HELD;
             held_resets <= clk_resets;
@@ -428,10 +447,10 @@ module tiler_tb;
           if (clk_resets != held_resets) begin
             bist_state <= BIST_CLEARING;
             clearing_deadline <= test_cycle + 6;
-          end else if (bist_done != done_before || bist_pass != pass_before)
-            fail($sformatf("test cycle %0d: bist_done %b bist_pass %b changed after the run", test_cycle, bist_done, bist_pass));
+          end else if (bist_done != done_before || pass_seen != pass_before)
+            fail($sformatf("test cycle %0d: bist_done %b bist_pass %b changed after the run", test_cycle, bist_done, pass_seen));
         BIST_CLEARING:
-          if (bist_done == 0 && bist_pass == 0) begin
+          if (bist_done == 0 && pass_seen == 0) begin
             $display("[%0d] bist_done and bist_pass cleared by the clk reset", cycle);
             bist_state <= BIST_LOW;
           end else if (test_cycle > clearing_deadline)
@@ -446,7 +465,7 @@ module tiler_tb;
       end
     end
     done_before <= bist_done;
-    pass_before <= bist_pass;
+    pass_before <= pass_seen;
     start_before <= bist_start;
   end
 
@@ -514,12 +533,12 @@ module tiler_tb;
       return;
     end
     cycles = bist_end - bist_begin;
-    if ((bist_pass & groups) != (groups & ~failing))
-      fail($sformatf("BIST on groups %b: bist_pass %b, expected %b", groups, bist_pass, groups & ~failing));
+    if ((pass_seen & groups) != (groups & ~failing))
+      fail($sformatf("BIST on groups %b: bist_pass %b, expected %b", groups, pass_seen, groups & ~failing));
     for (int g = 0; g < 5; g++)
       if (groups[g]) begin
         longint least = longint'(g >= 3 ? 10 : 5) * longint'(group_words(g));
-        $display("[%0d] BIST group %0d done after %0d cycles, pass %b", cycle, g, group_done[g] - bist_begin, bist_pass[g]);
+        $display("[%0d] BIST group %0d done after %0d cycles, pass %b", cycle, g, group_done[g] - bist_begin, pass_seen[g]);
         if (group_done[g] - bist_begin < least)
           fail($sformatf("BIST group %0d done after %0d cycles, fewer than the %0d its %0d words need",
                          g, group_done[g] - bist_begin, least, group_words(g)));
@@ -608,6 +627,10 @@ module tiler_tb;
     if (!$value$plusargs("test=%s", test_name)) fail("no +test= given");
     if (!$value$plusargs("case=%s", case_name)) fail("no +case= given");
     void'($value$plusargs("case_dir=%s", case_dir));
+    void'($value$plusargs("late_select=%b", late_select));
+    void'($value$plusargs("late_pass=%b", late_pass));
+    if (late_select != 0 || late_pass != 0)
+      $display("synchroniser bits resolving one cycle late: select %b, pass %b", late_select, late_pass);
     if (!failed) set_profile(test_name);
     if (!failed) load_case(case_dir, case_name);
     if (failed) return;
