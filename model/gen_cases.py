@@ -180,9 +180,9 @@ def tile_pool(builder, tx, ty, count=5, depth=0.5):
             for dx, dy in offsets]
 
 
-def eye_vertex(builder, x, y, distance):
+def eye_vertex(builder, x, y, distance, slot=None):
     depth = (distance - NEAR_PLANE) * FAR_PLANE / (FAR_PLANE - NEAR_PLANE)
-    return builder.vertex(x, y, depth, distance)
+    return builder.vertex(x, y, depth, distance, slot=slot)
 
 
 # Cases
@@ -414,8 +414,8 @@ def case_clip():
     standard_view(builder)
     builder.start_pass(bases(3), grid=(48, 48))
 
-    def eye(x, y, distance):
-        return eye_vertex(builder, 0.1 * x, 0.1 * y, distance)
+    def eye(x, y, distance, slot=None):
+        return eye_vertex(builder, 0.1 * x, 0.1 * y, distance, slot)
 
     # Load the vertices of the packets behind the clipped triangles
     early = [eye(x, y, 2.0) for x, y in
@@ -427,6 +427,21 @@ def case_clip():
     # ten packets follow it back to back, more than the block takes before
     # clip_valid rises.
     builder.triangle(eye(-0.5, -0.3, 2.0), eye(0.6, -0.2, 3.0), eye(0.0, 0.5, 0.2))
+    for first, second, third in ((0, 1, 2), (1, 4, 2), (0, 2, 3), (0, 1, 4), (1, 2, 3),
+                                 (0, 3, 4), (2, 3, 4), (1, 3, 4), (0, 2, 4), (0, 1, 3)):
+        builder.triangle(early[first], early[second], early[third])
+
+    # Repeat it with the queue's head held behind a large triangle and eight
+    # small ones, which fill the block writer and the math pipeline. The
+    # packets behind the clipped triangle then fill the post-read queue
+    # before clip_valid rises. The clipped triangle's last vertex recycles
+    # the slot of the last small triangle, so it is still in the vertex
+    # stage when the triangle is accepted.
+    builder.screen_triangle([(0, 0), (512, 0), (0, 512)])
+    spare = eye(0.3, 0.1, 2.0)
+    for index in range(8):
+        builder.triangle(early[index % 2], early[2 + index % 3], spare if index == 7 else early[4])
+    builder.triangle(eye(-0.5, -0.2, 2.0), eye(0.6, -0.3, 3.0), eye(0.1, 0.5, 0.2, spare.slot))
     for first, second, third in ((0, 1, 2), (1, 4, 2), (0, 2, 3), (0, 1, 4), (1, 2, 3),
                                  (0, 3, 4), (2, 3, 4), (1, 3, 4), (0, 2, 4), (0, 1, 3)):
         builder.triangle(early[first], early[second], early[third])
@@ -545,9 +560,16 @@ def case_hazards():
     builder.triangle(recycled, tile_a[1], tile_a[2])
     builder.triangle(recycled, tile_a[2], tile_a[3])
 
-    # Recycle it again with a culled first reader
+    # Recycle it again with a culled first reader, once with the binned
+    # reader right behind it and once with another triangle between them,
+    # so that the binned reader meets the ended mapping in the slot table
+    # rather than in the block writer's bypass
     again = builder.screen_vertex(6, 26, 0.35, slot=recycled.slot)
     builder.triangle(again, tile_a[2], tile_a[1])
+    builder.triangle(again, tile_a[1], tile_a[2])
+    again = builder.screen_vertex(8, 22, 0.35, slot=recycled.slot)
+    builder.triangle(again, tile_a[2], tile_a[1])
+    pool(tile_a, 1, 2, 3)
     builder.triangle(again, tile_a[1], tile_a[2])
 
     # Recycle it with a clipped first reader, whose pieces keep the new vertex
@@ -570,7 +592,7 @@ def case_hazards():
     readers = [entry for entry in builder.model.log[log_start:] if slot in entry[1]]
     firsts = [outcome for kind, slots, fresh, outcome, pointer, tiles in readers
               if fresh[slots.index(slot)]]
-    require(firsts == ["binned", "culled", "clipped", "rejected", "binned"],
+    require(firsts == ["binned", "culled", "culled", "clipped", "rejected", "binned"],
             "first readers of the recycled slot: %s" % firsts)
     generations = []
     for kind, slots, fresh, outcome, pointer, tiles in readers:
@@ -579,7 +601,7 @@ def case_hazards():
         if pointer is not None and generations:
             generations[-1].add(pointer >> 7 * slots.index(slot) & 0x7F)
     binned = [indices for indices in generations if indices]
-    require(len(binned) == 4 and all(len(indices) == 1 for indices in binned)
+    require(len(binned) == 5 and all(len(indices) == 1 for indices in binned)
             and all(a != b for a, b in zip(binned, binned[1:])),
             "recycled slots take new records: %s" % binned)
     tiles = builder.model.pass_tiles[0]
