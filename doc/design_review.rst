@@ -79,29 +79,29 @@ that covers it. Bench runs are named as in ``tb/README.rst``.
      - A cache slot recycled while its old mapping is still in the block writer's slot table returns the old vertex, even when the entry is cleared when the new vertex is written.
      - serious
      - The cache marks the first read of each new vertex. Every triangle, binned or not, carries the marks in order to the block writer, which ends the mapping.
-     - Bench ``hazards`` (slot recycled behind a full-grid triangle).
+     - Bench ``hazards`` (a slot recycled while its last reader waits in setup behind a 64x64-tile triangle, then recycled with culled, clipped and rejected first readers, one culled reader with a triangle before the binned one).
    * - DR14
      - A packet already presented behind a clipped triangle fills a hold queue of four, and the pieces cannot pass it.
      - serious
      - The post-read queue keeps room for every accepted packet plus the one presented, and pieces bypass the held packets.
-     - Bench ``clip`` (vertex in flight, packets presented behind).
+     - Bench ``clip`` (a clipped triangle that waits for a vertex in the vertex stage, with six packets accepted behind it and one more presented as ``clip_valid`` rises, once with the queue's head free and once behind a large triangle that fills the post-read queue). The run fails when its case no longer reaches that timing.
    * - DR15
      - Vertices sent after an accepted viewport write use the old viewport, and at full rate the write is never applied.
      - serious
      - ``vtx_ready`` is held low from the cycle after a vertex-state write is accepted until it is applied. Open: a vertex already presented when a clip begins behind such a write is accepted with the old state.
-     - Bench ``config`` (vertices at full rate behind a viewport write).
+     - Bench ``config`` (a viewport write accepted with seven vertices in the vertex stage, and the next vertex presented in the following cycle). The run fails when its case no longer reaches that timing.
    * - DR16
      - The three-edge test passes tiles outside the triangle's box and outside the grid.
      - serious
      - Each lane also requires its tile inside the box clamped to the grid.
-     - Model self-test, bench ``large``.
+     - Model self-test, bench ``large`` (the triangle (2,4) (30,16) (2,28) in pixels, and triangles over column 5 and row 3 of a 5x3 grid).
    * - DR17
      - Tiles that fill in step stall the banks, so large triangles bin at about 3.2 tiles per clock.
      - serious
      - Each head block starts at a word offset that varies over the walk order, with empty markers in the skipped words.
-     - Bench ``workload`` large-triangle figure.
+     - Bench ``workload`` phases 7 and 8 (triangles that each cover all 32 tiles of an 8x4 grid from empty lists), which fail below four tiles per clock, and the large-triangle figure.
    * - DR18
      - BIST select and pass can arrive one cycle later than start and done through their own synchronisers.
      - serious
      - Select is sampled four ``clk`` cycles after start's synchronised edge. Done rises two ``test_clk`` cycles after pass has settled.
-     - Bench ``bist``. Crossing check in sign-off.
+     - Bench ``bist`` (select bits 1, 2 and 4 changing one ``clk`` cycle after start, and pass bits 0, 2 and 3 seen one ``test_clk`` cycle late). Crossing check in sign-off.

@@ -49,6 +49,7 @@ check allows.
 | Vertex interval | at most 2.0 clocks | 2.000 | bench `workload` |
 | Small-triangle interval | at most 1.0 clock | 1.000 | bench `workload` |
 | Large triangles, open tiles | at least 4.0 tiles per clock | 5.21 (accept to accept) | bench `workload` |
+| Large triangles, 32 tiles filling in step | at least 4.0 tiles per clock | 4.00 (walker's limit) | bench `workload`, phases 7 and 8 |
 | Large triangles, fresh tiles | no limit | 1.03 tiles per clock | bench `workload` |
 | BIST, all 18 macros | under 25,000 cycles | 20,597 | bench `bist` |
 | Mutants | 85% of 30, 70% of 20 | 96.7%, 100% | `make mutants` |
