@@ -42,11 +42,16 @@ if {[llength $unrouted]} {
 }
 puts "finish: every signal net routed"
 
+# Keep antenna misses only where make signoff keeps a dirty route, so that sign-off reports them
 set antenna_nets [check_antennas -report_file $report_dir/finish_antenna.txt]
 if {$antenna_nets > 0} {
-  error "finish: $antenna_nets nets break antenna rules"
+  if {!([info exists ::env(TILER_DROUTE_KEEP_DIRTY)] && $::env(TILER_DROUTE_KEEP_DIRTY) eq "1")} {
+    error "finish: $antenna_nets nets break antenna rules"
+  }
+  puts "finish: WARNING $antenna_nets nets break antenna rules, kept since TILER_DROUTE_KEEP_DIRTY is 1"
+} else {
+  puts "finish: no antenna violation"
 }
-puts "finish: no antenna violation"
 
 # Write the database and the DEF for streaming before extraction, which drops the router's patches
 write_db $out_dir/final.odb
