@@ -52,13 +52,23 @@ what = "latch"
 names = ["scan_chain*_lockup*"]
 reason = "DLLx1 lockup latch, open while its clock is low, where the chain that opens with the test registers passes from the test clock branch to the clk registers"
 
-# Resets and BIST handshakes
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "test_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses both reset synchronisers so that the tester drives reset directly, and it holds reset steady during shift"
+[[allow]]
+what = "constant_output"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]"]
+reason = "every write is one 32-byte beat at a 32-byte aligned address, so the five low address bits are always zero"
 
+[[allow]]
+what = "unread_input"
+names = ["prim_data[32]", "prim_data[33]", "prim_data[34]", "prim_data[35]", "prim_data[36]", "prim_data[37]",
+         "prim_data[38]", "prim_data[39]", "prim_data[40]", "prim_data[41]", "prim_data[42]", "prim_data[43]",
+         "prim_data[44]", "prim_data[45]", "prim_data[46]", "prim_data[47]",
+         "prim_data[56]", "prim_data[57]", "prim_data[58]", "prim_data[59]", "prim_data[60]"]
+reason = "packet bits [47:32] and [60:56] belong to no field of any packet kind and must be zero, so the block does not read them"
+
+# Resets and BIST handshakes
+# test_mode bypasses both reset synchronisers so that the tester drives reset directly, and the
+# tester holds reset steady during shift. Only the shift mode raises test_mode, and sign-off does
+# not search that mode for crossings, so the bypass has no entry.
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
