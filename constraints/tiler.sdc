@@ -90,10 +90,14 @@ if {$tiler_mode eq "flow"} {
   # holds it by case analysis. Bound it to half a shift period (5 ns) so that repair builds a tree
   # for it instead of timing it at 937.5 ps.
   set_max_delay 2500 -from [get_ports scan_en]
-  # The chain that opens with the test registers takes scan_in into test_clk registers here. That
-  # path carries data only in shift, where those registers run on clk with a 5 ns period, so it
-  # gets the same half-period bound.
-  set_max_delay 2500 -from [get_ports {scan_in[*]}] -to [get_clocks test_clk]
+}
+if {$tiler_mode ne "shift"} {
+  # The chain that opens with the test registers takes scan_in into test_clk registers. That path
+  # carries data only in shift, where those registers run on clk with a 5 ns period and shift.sdc
+  # times it; in func and bist scan_en is held at 0 and those registers take their D pins. The
+  # path therefore gets half the shift period in place of the one-clk-period bound on the crossing
+  # below (the scan input's own budget is already half a clk period).
+  set_max_delay 2500 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks test_clk]
 }
 
 # BIST results, half a period of the clock that runs the test registers

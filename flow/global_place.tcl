@@ -65,6 +65,41 @@ foreach tie [list $tie_low $tie_high] {
   repair_tie_fanout -separation 1 [join $tie /]
 }
 
+# A buffer at each port that meets logic directly, placed at its pin. Most ports already have one
+# from synthesis or repair; the first sign-off run found four without. The clocks get their trees,
+# and the scan ports get theirs when the chains are stitched.
+set port_buffer_master [[ord::get_db] findMaster $abc_driver]
+set port_buffers 0
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {[$port getSigType] ne "SIGNAL" || $name in {clk test_clk} || [string match scan_* $name]} continue
+  set net [$port getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match {BUF*} [[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+  if {[llength $iterms] == 0} continue
+  set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$port_buffers]
+  set pin [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$port_buffer_master getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$port_buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set inner [odb::dbNet_create $block port_buffer_${port_buffers}_net]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$port getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  incr port_buffers
+}
+puts "gpl: $port_buffers port buffers added"
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

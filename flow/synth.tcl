@@ -37,6 +37,24 @@ opt -purge
 # Keep register names
 splitnets
 yosys rename -wire -move-to-cell t:*DFF*
+# A register named exactly like the output port that it drives makes the port's SPEF nodes
+# (port:index) read as pins of that register, and those nets come out partly annotated: give such
+# registers a _reg suffix
+set port_names {}
+foreach line [split [string trim [tee -q -s result.string select -list o:*]] "\n"] {
+  lappend port_names [lindex [split $line /] end]
+}
+set renamed 0
+foreach line [split [string trim [tee -q -s result.string select -list t:*DFF*]] "\n"] {
+  set cell [string range $line [expr {[string first / $line] + 1}] end]
+  if {[regexp {^(.*?)(\[[0-9]+\])?$} $cell -> stem index] && $stem in $port_names} {
+    yosys cd $top
+    yosys rename $cell ${stem}_reg$index
+    yosys cd ..
+    incr renamed
+  }
+}
+puts "synth: $renamed registers renamed apart from the ports that they drive"
 
 # Map latches and flops
 techmap -map $platform_dir/yoSys/cells_latch_R.v
