@@ -75,7 +75,7 @@ foreach port [$block getBTerms] {
   if {[$port getSigType] ne "SIGNAL" || $name in {clk test_clk} || [string match scan_* $name]} continue
   set net [$port getNet]
   set iterms [$net getITerms]
-  if {[llength $iterms] == 1 && [string match {BUF*} [[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+  if {[llength $iterms] == 1 && [string match {BUF*} [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
   if {[llength $iterms] == 0} continue
   set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$port_buffers]
   set pin [$port getBBox]
