@@ -31,6 +31,14 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
 
+# Take the clock mux's clk input off the net too. The flow holds test_mode low, so the tree builder
+# sees that input as one more sink and pads it with delay buffers to the leaves' latency; in shift
+# the test registers behind the mux and their own tree then ran about 0.63 ns after the register
+# tree at SS. It joins the register tree above the leaves afterwards.
+set mux_clock [[$block findInst $test_clock_mux] findITerm $test_clock_mux_clk_pin]
+set mux_clock_net [[$mux_clock getNet] getName]
+$mux_clock disconnect
+
 # Build the tree
 clock_tree_synthesis -buf_list [list BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12_ASAP7_75t_$vt] \
   -root_buf BUFx12_ASAP7_75t_$vt -sink_clustering_enable -repair_clock_nets -apply_ndr none
@@ -91,6 +99,37 @@ foreach entry $macro_clocks {
   puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
     [$nearest getName] [expr {$nearest_distance eq "" ? 0.0 : double($nearest_distance) / $dbu}]]
 }
+
+# Hang the clock mux's clk input on the register tree a few levels above the leaf nearest to it,
+# so that the mux and the test registers' own tree (about 120 ps at SS) bring them near the
+# registers' mean arrival in shift
+set mux_box [$mux_clock getBBox]
+set nearest ""
+set nearest_distance ""
+foreach leaf [leaf_nets [$block findNet $mux_clock_net]] {
+  lassign [driver_location $leaf] x y
+  set distance [expr {abs($x - [$mux_box xMin]) + abs($y - [$mux_box yMin])}]
+  if {$nearest_distance eq "" || $distance < $nearest_distance} {
+    set nearest $leaf
+    set nearest_distance $distance
+  }
+}
+if {$nearest eq ""} {
+  error "cts: the clk tree has no leaf for the clock mux"
+}
+set tap $nearest
+for {set level 0} {$level < $test_clock_mux_levels_up} {incr level} {
+  set driver ""
+  foreach iterm [$tap getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+  set tap [[$driver findITerm A] getNet]
+}
+$mux_clock connect $tap
+puts "cts: clock mux clk input on [$tap getName], $level levels above leaf [$nearest getName]"
 
 # Time against the built tree. The SDC reads clock_tree_built to propagate the clocks and to
 # count port budgets from the registers' mean arrival.
