@@ -24,12 +24,12 @@ that covers it. Bench runs are named as in ``tb/README.rst``.
      - Stale or random tail and tag entries read as live: a pass parity aliases every second pass, and power-up, BIST and a mid-pass reset leave entries that look current.
      - serious
      - The tail drain writes each entry back empty. Tags and tails are swept to empty after every ``clk`` reset and BIST run before the ready outputs rise.
-     - Bench ``passes`` (tile left out of the middle pass), ``reset_clk``, ``bist`` (pass after BIST). The same runs on the synthesised and final netlists from random and all-ones starts (sign-off's ``gatesim``) wait for the first complete sign-off run.
+     - Bench ``passes`` (tile left out of the middle pass), ``reset_clk``, ``bist`` (pass after BIST). The same runs on the synthesised and final netlists (sign-off's ``gatesim``) passed, 22 of 22, in the first sign-off run (``runs/first_signoff.rst``, run 1).
    * - DR3
      - A 64-beat staging burst holds the write channel for 256 clocks and starves list flushes.
      - serious
      - Every source holds whole beats before it asks. Bursts are single beats. 64 writes may be outstanding.
-     - Bench ``workload`` at full rate, ``backpressure`` with long response latency. Their gate-level runs wait for the first complete sign-off run.
+     - Bench ``workload`` at full rate, ``backpressure`` with long response latency. Their gate-level runs on the synthesised and final netlists passed in the first sign-off run (``gatesim``, ``runs/first_signoff.rst``, run 1).
    * - DR4
      - 16-byte records fill the one-word staging port exactly, and rewrites at block close push the vertex rate past two clocks.
      - serious
@@ -54,7 +54,7 @@ that covers it. Bench runs are named as in ``tb/README.rst``.
      - A ``clk`` reset alone breaks the AXI link and the slot state.
      - serious
      - ``rst_n`` is shared with the L2 port and the front end, as the specification states.
-     - Bench ``reset_clk``, and ``reset_test`` (``test_rst_n`` alone, with no ``clk`` reset between two BIST runs). Their gate-level runs wait for the first complete sign-off run.
+     - Bench ``reset_clk``, and ``reset_test`` (``test_rst_n`` alone, with no ``clk`` reset between two BIST runs). Their gate-level runs on the synthesised and final netlists passed in the first sign-off run (``gatesim``, ``runs/first_signoff.rst``, run 1).
    * - DR9
      - ``prim_ready`` cannot depend on ``prim_data`` in 160 ps, and one pending bit per slot reads a recycled slot with the wrong vertex.
      - serious

@@ -31,6 +31,8 @@ Record                      Design           Reached  WNS (ps)  TNS (ns)  Hold (
                             RTL 55f4756
 ``first_route.rst``         RTL 393c64a,     droute   -189.2    -17.2     -12.7      0         177  --
                             full build       stopped
+``first_signoff.rst``       RTL e2d2395,     GDS      -82.6     -0.898    -2.1       0         0    --
+                            flow 691912e
 ==========================  ===============  =======  ========  ========  =========  ========  ===  ================
 
 ============================  ===============  ==================================================
@@ -45,5 +47,6 @@ Check on the placed database  Stand-in top     RTL, first elaboration
 From ``first_clock_tree.rst`` on, the clocks are propagated through the
 built tree, and the global-route rows give timing on the router's
 parasitic estimate. The DRC figure of ``first_route.rst`` is the detailed
-router's own count when it was stopped. Not reached yet: a routed database,
-GDS and the full ``signoff run``.
+router's own count when it was stopped. The ``first_signoff.rst`` rows give
+the finish stage's own extraction of the routed block and the detailed
+router's final count; sign-off's figures for the same runs are in the record.
