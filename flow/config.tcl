@@ -73,11 +73,6 @@ set place_setup_margin 0
 set place_repair_iterations 4000
 set fill_cells [lmap name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {string cat $name _ASAP7_75t_ $vt}]
 
-# Clock mux of the test registers: its clk input joins the register tree this many levels above a leaf
-set test_clock_mux u_test_clock_mux.u_mux
-set test_clock_mux_clk_pin B1
-set test_clock_mux_levels_up 5
-
 # Scan
 set scan_cells {}
 foreach flavor {L R} {

@@ -35,6 +35,9 @@ puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
 # sees that input as one more sink and pads it with delay buffers to the leaves' latency; in shift
 # the test registers behind the mux and their own tree then ran about 0.63 ns after the register
 # tree at SS. It joins the register tree above the leaves afterwards.
+set test_clock_mux u_test_clock_mux.u_mux
+set test_clock_mux_clk_pin B1
+set test_clock_mux_levels_up 5
 set mux_clock [[$block findInst $test_clock_mux] findITerm $test_clock_mux_clk_pin]
 set mux_clock_net [[$mux_clock getNet] getName]
 $mux_clock disconnect
