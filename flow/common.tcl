@@ -105,3 +105,13 @@ proc report_timing_summary {stage} {
   }
   close $handle
 }
+
+# Repair slew, capacitance and fanout with test_mode's case analysis lifted. The flow holds
+# test_mode at 0, so the timer gives its nets, and the nets that it alone drives, no slew, and
+# repair left them alone: the first full build's test_mode buffer and a gate behind it drove
+# 0.35 ns and 0.88 ns at SS, which sign-off reads in every mode.
+proc repair_design_all {args} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports test_mode]
+}

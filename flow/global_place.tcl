@@ -102,7 +102,7 @@ puts "gpl: $port_buffers port buffers added"
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
-repair_design
+repair_design_all
 connect_supplies
 
 report_timing_summary gpl

@@ -48,7 +48,7 @@ puts "groute: before repair [string map {"\n" ", "} [string trim [exec cat $repo
 set setup_minutes [expr {[info exists ::env(TILER_GROUTE_SETUP_MINUTES)] ? $::env(TILER_GROUTE_SETUP_MINUTES) : 20}]
 # Extracted slews came out up to 39% above the global router's estimate (225 pins over 320 ps at
 # SS in the first sign-off run), so repair to a fifth under the limits
-repair_design -slew_margin 20 -cap_margin 10
+repair_design_all -slew_margin 20 -cap_margin 10
 set setup_start [clock seconds]
 set rounds 0
 set worst [sta::worst_slack_cmd max]
