@@ -174,7 +174,6 @@ sources.VDD = [
   ["M9", 28.960, 177.160], ["M9", 72.160, 177.160], ["M9", 126.160, 177.160], ["M9", 180.160, 177.160],
   ["M9", 28.960, 227.160], ["M9", 72.160, 227.160], ["M9", 126.160, 227.160], ["M9", 180.160, 227.160],
   ["M9", 28.960, 277.160], ["M9", 72.160, 277.160], ["M9", 126.160, 277.160], ["M9", 180.160, 277.160],
-  ["M9", 28.960, 327.160], ["M9", 72.160, 327.160], ["M9", 126.160, 327.160], ["M9", 180.160, 327.160],
 ]
 sources.VSS = [
   ["M9", 25.760, 27.160], ["M9", 79.760, 27.160], ["M9", 122.960, 27.160], ["M9", 176.960, 27.160],
@@ -183,5 +182,4 @@ sources.VSS = [
   ["M9", 25.760, 177.160], ["M9", 79.760, 177.160], ["M9", 122.960, 177.160], ["M9", 176.960, 177.160],
   ["M9", 25.760, 227.160], ["M9", 79.760, 227.160], ["M9", 122.960, 227.160], ["M9", 176.960, 227.160],
   ["M9", 25.760, 277.160], ["M9", 79.760, 277.160], ["M9", 122.960, 277.160], ["M9", 176.960, 277.160],
-  ["M9", 25.760, 327.160], ["M9", 79.760, 327.160], ["M9", 122.960, 327.160], ["M9", 176.960, 327.160],
 ]
