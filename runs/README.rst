@@ -33,6 +33,8 @@ Record                      Design           Reached  WNS (ps)  TNS (ns)  Hold (
                             full build       stopped
 ``first_signoff.rst``       RTL e2d2395,     GDS      -82.6     -0.898    -2.1       0         0    --
                             flow 691912e
+``first_signoff.rst``       RTL e2d2395,     GDS      -72.4     -0.916    -15.5      0         0    26,503 / 69,739
+                            flow 4f3cbb4
 ==========================  ===============  =======  ========  ========  =========  ========  ===  ================
 
 ============================  ===============  ==================================================
@@ -49,4 +51,6 @@ built tree, and the global-route rows give timing on the router's
 parasitic estimate. The DRC figure of ``first_route.rst`` is the detailed
 router's own count when it was stopped. The ``first_signoff.rst`` rows give
 the finish stage's own extraction of the routed block and the detailed
-router's final count; sign-off's figures for the same runs are in the record.
+router's final count, except that the second row (run 2) gives sign-off's
+own setup and hold in func mode; run 2's area is the routed cell area
+that ``make check-routed`` reports.

@@ -213,3 +213,123 @@ expected 10``) is the resizer asking that route for a net it touches. The
 incremental router's congestion in attempt 1 is the same view of the
 routed block. The next attempt repairs before the incremental global route
 starts, and routes the touched nets with ``-allow_congestion``.
+
+Run 2: RTL e2d2395, flow 4f3cbb4
+--------------------------------
+
+``make signoff THREADS=14`` on a clean build at 4f3cbb4, with the fixes
+above for the parasitics, the port buffers, the global route's slew margin
+and the scan input into the test registers. Nothing else shared the
+machine until the detailed route had finished.
+
+=========  ========  ====================================================
+Stage      Time      Result
+=========  ========  ====================================================
+synth      182 s     437 registers renamed apart from their ports
+floorplan  27 s      core 215.244 x 324.000 um
+pdn        9 s
+scan       7 s
+gpl        274 s     639 port buffers added
+stitch     31 s
+place      112 s     setup -293.6 ps (ideal clocks), utilisation 51.6%
+resize     179 s     setup 0.0 ps, hold -15.6 ps (ideal clocks)
+cts        692 s     setup -6.1 ps, hold +4.5 ps after repair; insertion at SS
+                     566 to 693 ps (mean 614.6), port registers within 39.0 ps
+groute     1341 s    overflow 0, no antenna net; setup -47.0 ps and hold
+                     -2.7 ps before repair, -1.7 ps and +9.6 ps after
+droute     2637 s    0 violations, no antenna net (57,077; 9,313; 6,620;
+                     291; 6; 1; 0 over the iterations)
+finish     230 s     setup -72.4 ps, TNS -915.8 ps, hold -18.3 ps (extracted)
+gds        23 s
+=========  ========  ====================================================
+
+Sign-off run
+~~~~~~~~~~~~
+
+``signoff run signoff/tiler.toml -j 14`` gave ``SIGNOFF FAIL tiler (not
+signed off): 23 passed; failed: ir, electrical, record; open: size, slack,
+clocks; not applicable: frozen, antenna, rebuilt, levels, faults``. It took
+3,644 s, most of it in the routing check.
+
+Passed: lock, design, bench (15 of 15), coverage, mutants, equiv (6 of 6),
+gatesim (22 of 22), rtl (6 of 6), structure (7 of 7), crossings (8 of 8),
+placement, grid, macros (19 of 19), parasitics (3 of 3, against 437 nets
+partly annotated in run 1), power (4 of 4), drc (3 of 3), lvs (7 of 7),
+routing (6 of 6), corners (14 of 14), sdc (30 of 30), constrained (26 of
+26), exceptions (3 of 3), goals (4 of 4).
+
+==========  ======  ===========================================================================
+Check       Result  Sign-off's figure
+==========  ======  ===========================================================================
+size        open    159,250 cells, buffers and ties aside, against 150,000
+slack       open    setup func/SS -72.4 ps, ``triangle_slot[1]/QN`` to
+                    ``u_primblock.entry_index[1]/D``, 27 of 58,422 endpoints, -0.916 ns in all
+                    (bist the same; TT and FF met); hold func/SS, TT, FF -16.9, -14.6, -15.5 ps,
+                    ``scan_in[14]`` to ``u_setup.gen_cross[2].u_cross.last[1922]/SI`` (1, 1 and
+                    5 endpoints; bist the same); hold shift/SS, TT, FF -605.7, -450.2,
+                    -364.8 ps, ``scan_in[12]`` to ``u_test_reset_sync.first_stage/SI`` (12, 12
+                    and 16 endpoints)
+clocks      open    port skew func/SS 58.9 ps against 46.9 (``u_tail.ram_read_data[72]/CLK`` at
+                    503.7 ps, mean 562.6 ps; 2 of 698 port registers), func/TT 47.6 ps (1);
+                    clock pin slew at TT 103.1 ps against 60 at
+                    ``u_primblock.u_stage1.macro_write_enable/CLK`` (112 of 28,433 pins);
+                    port skew shift/SS 513.8 ps against 250 (``u_test_reset_sync.first_stage``
+                    at 1,077 ps; 11 of 709)
+electrical  fail    slew at SS: 54 pins over 0.32 ns, worst ``_185271_/A`` at 0.884 ns; 7 pins
+                    at TT and FF. The port buffers now pass.
+ir          error   ``power.sources: ['M9', 28.96, 327.16] lies on no wire of VDD`` (and VSS)
+record      error   ``runs/signoff.csv has no row for tiler``
+==========  ======  ===========================================================================
+
+The own checks that ``make signoff`` runs next all passed on this build:
+
+======================  ======================================================================
+Check                   Result
+======================  ======================================================================
+``make xreset``         no control output is X or Z after reset (63 s in Icarus)
+``make scan-sim``       16 chains of 1,777 flops shift a 52-bit pattern out with their recorded
+                        length and inversion, on the final netlist (134 s)
+``make check-routed``   floorplan and scan targets met; utilisation 54.8% (cells 26,503, taps
+                        311 and macros 11,396 of 69,739 um2); SLVT 0.0% of 197,251 cells; every
+                        signal net routed; setup into and out of every macro at SS at least
+                        30 ps (worst 420.1 ps in, 387.0 ps out)
+``make check-scan``     16 chains of 1,777 flops traced, matching ``scan_chains.json``
+======================  ======================================================================
+
+Diagnosis
+~~~~~~~~~
+
+- Electrical: the three worst pins and the next four (0.50 to 0.57 ns,
+  among them the clock mux's select) hang on ``test_mode``, which the
+  flow's constraints hold at 0. The timer then gives those nets no slew,
+  and repair never buffered them. 10a2884 repairs with the case analysis
+  lifted; on this run's global-placement database that cleared every slew
+  miss on them with two buffers. The other 47 pins at SS are 1 to 90 ps
+  over the limit on data nets.
+- IR: the feed-point list in ``signoff/tiler.toml`` held a seventh row at
+  y = 327.16 um from an earlier, taller outline; the core now ends at
+  326.16 um. ``make power-sources`` on this run's grid gives the other 48
+  points unchanged, and the configuration now lists those.
+- Setup: the slot lookup again. At the clock tree the ``triangle_slot``
+  registers were clocked 670 ps after the edge, near the latest of the
+  free tree, and the block writer's registers 556 ps, so the path lost
+  114 ps of skew before its wires; one BUFx3 on the routed fanout takes
+  163 ps. Bringing the block writer's clock gate to the tree's mean would
+  not help: its registers sit 11 ps before the mean. Next: an earlier
+  clock for the slot registers, or the lookup split over two cycles in
+  the RTL, with this report as its reason.
+- Hold in func: the scan input into an SI pin, repaired to 10 ps at the
+  global route, reads 17 ps short after extraction. The ECO stage, or a
+  larger hold margin on the scan inputs.
+- Shift: the tree builder put 28 delay buffers (about 0.7 ns) ahead of the
+  clock mux's ``clk`` input, so in shift the test registers came 0.51 ns
+  after the mean. 0796926 hangs that input five levels above a leaf instead
+  (run 3).
+- Clocks in func: two memory output registers of the tail table 59 ps
+  before the mean, and leaf nets with clock slews to 103 ps at TT, which
+  the tree builder's clustering does not limit. Not yet addressed.
+- Record: the first run has no record to compare with; the next run writes
+  ``runs/signoff.csv`` with ``--record``.
+
+The layout picture of this run's GDS (``make layout-picture``) is
+``runs/first_signoff.png``.
