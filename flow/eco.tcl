@@ -93,8 +93,10 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $touched] nets to route again"
 
-# Route the touched nets, then fill the rows again
-global_route -end_incremental
+# Route the touched nets, then fill the rows again. On the first routed block the incremental
+# router found congestion round the touched nets (GRT-0116) and stopped; the few nets that cross a
+# full edge are left to the detailed router, which reroutes them with the rest.
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
 filler_placement [concat $fill_cells [lmap name $fill_cells {regsub {_L$} $name _R}]]
