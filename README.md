@@ -7,11 +7,12 @@ pointers, the packed vertex data they address, a tail array and a completion
 record to the L2 over one AXI4 write port. It is built flat in ASAP7 for
 1.0667 GHz (0.9375 ns), with 18 SRAM macros, scan and memory BIST.
 
-![Placement map after the clock tree of 55f4756](runs/clock_gate_enables.png)
+![Layout of the GDS of run 2](runs/first_signoff.png)
 
-The picture is the placement after the clock tree of commit 55f4756
-(`runs/clock_gate_enables.rst`, made by `make picture`; units in colour,
-macros dark grey, cells whose names Yosys did not keep in light grey).
+The picture is the GDS of run 2 in `runs/first_signoff.rst` (RTL e2d2395,
+flow 4f3cbb4), every layer in the kit's colours (`make layout-picture`);
+the SRAM macros are the pale blocks along the north edge, on the west side
+and in the south-east corner.
 
 The specification is [doc/specification.rst](doc/specification.rst), with
 every port, packet and memory format in [doc/interface.rst](doc/interface.rst),
@@ -23,26 +24,36 @@ the units in [doc/units.rst](doc/units.rst), the review findings in
 
 Not signed off. The RTL is complete at full size and frozen at commit
 be0219c (`doc/specification.rst`, RTL freeze), with two later changes
-(55f4756 and e2d2395) whose reasons are clock-tree reports. It passes every bench run,
-meets every throughput goal and passes the mutation and coverage bars. Every
-clock-gate enable now comes from registers, so no path ends at a gate after
-the clock tree (`runs/clock_gate_enables.rst`). Two port paths behind the
-west-edge inputs (`clip_ready` to `prim_ready`, and `vertex_hold`) missed
-setup after the tree of 55f4756. Commit e2d2395 brings each port within
-three gates of those registers, which is not yet confirmed after a clock
-tree. The global-route estimate loses about 100 ps more on long wires,
-which the flow does not yet repair.
+(55f4756 and e2d2395) whose reasons are clock-tree reports. It passes every
+bench run, meets every throughput goal and passes the mutation and coverage
+bars.
 
-The first routed run of the block (the RTL of 393c64a, a clean build by
-`make signoff` at 862dd36) stopped at the detailed route on missing RVT
-fillers. With the fix (b27d1da), the same build went on from its saved
-global route at 08f7322, whose earlier stages are unchanged. The detailed
-router then held 166 to 250 RECTONLY violations on M5 from its sixth pass
-on, with passes of up to 5 minutes, and was stopped at pass 23
-(`runs/first_route.rst`). The clock trunk's double-width rule most likely
-causes them, and 7c8a2cc keeps the default width. No routed database, GDS
-or complete sign-off run exists yet, and the block is larger than the size
-check allows.
+`make signoff` has built the block from a clean checkout to a routed GDS
+and run the complete `signoff run signoff/tiler.toml` and the own checks
+(run 2 of `runs/first_signoff.rst`, at 4f3cbb4). The detailed route ends
+with no violation and no antenna net, and DRC, LVS, equivalence, gate-level
+simulation, parasitics, crossings, structure, power, routing and the
+constraint checks pass. The verdict is SIGNOFF FAIL, with these open:
+
+- setup at SS in func and bist, -72.4 ps on the triangle slot lookup into
+  the primitive block writer (27 endpoints, -0.916 ns in all);
+- hold in func and bist, -16.9 ps at SS from a scan input into an SI pin;
+- hold in shift, -605.7 ps into the test registers behind the clock mux,
+  and their clock 514 ps after the mean; 0796926 moves the mux's `clk`
+  input up the tree, not yet confirmed by a full run;
+- two memory output registers of the tail table 59 ps before the clock's
+  mean (46.9 ps allowed), and clock pin slews up to 103 ps at TT (60 ps
+  allowed);
+- slew at SS on 54 pins, the worst on the `test_mode` nets, which the flow
+  never repaired under its case analysis (10a2884 repairs them, not yet
+  confirmed by a full run);
+- the feed-point list, which held a row above the core (fixed in the
+  configuration since), and the first record of sign-off's figures;
+- the cell count, 159,250 against 150,000.
+
+Each is listed in `signoff/pending` with its figure. The scripted ECO stage
+(`make eco`) is not yet part of `make signoff`: its routes have not yet
+completed on a routed database (`runs/first_signoff.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -54,41 +65,32 @@ check allows.
 | BIST, all 18 macros | under 25,000 cycles | 20,597 | bench `bist` |
 | Mutants | 85% of 30, 70% of 20 | 96.7%, 100% | `make mutants` |
 | Line and branch coverage | 90% each | 99.49%, 99.25% | `make bench` |
-| Cells | 150,000 allowed (planned 100,000), buffers and ties aside | 159,311, open (172,422 with buffers) | RTL freeze, be0219c |
-| Setup at SS, placed | WNS within about -47 ps | -52.1 ps after the resize stage | 55f4756 |
-| Setup at SS, clock tree | 0 | -127.0 ps, TNS -0.17 ns, open | runs/clock_gate_enables.rst, dff0e20 |
-| Hold at FF, clock tree | 0 | +5.7 ps | runs/clock_gate_enables.rst, dff0e20 |
-| Port registers about the mean arrival | within 5% of the period (46.9 ps) | 27.4 ps at SS, 22.6 ps at FF | runs/clock_gate_enables.rst |
-| Setup at SS, global route | 0 | -120.6 ps, TNS -2.9 ns, open | runs/clock_gate_enables.rst, dff0e20 |
-| Hold at FF, global route | 0 | -4.6 ps, open | runs/clock_gate_enables.rst, dff0e20 |
-| Scan | 16 chains within 10 flops | 16 chains of 1,777, one lockup latch | 55f4756 |
-| Global-route overflow | 0 | 0 | runs/clock_gate_enables.rst |
-| Macro path setup slack | at least 30 ps | +492 ps in, +474 ps out (placed estimate) | 55f4756 |
-| SLVT share | at most 35% | 0% (logic in LVT) | all runs |
-| Utilization | 56% | 51.6% placed | 55f4756 |
-| Detailed route, DRC, GDS, sign-off run | clean, SIGNOFF PASS | not reached, open | `signoff/pending` |
+| Cells | 150,000 allowed (planned 100,000), buffers and ties aside | 159,250, open (172,243 with buffers at synthesis) | sign-off, run 2 |
+| Setup at SS, routed | 0 | -72.4 ps, TNS -0.916 ns, open | sign-off, run 2 |
+| Hold, routed | 0 | func -16.9 ps (SS), shift -605.7 ps (SS), open | sign-off, run 2 |
+| Port registers about the mean arrival | within 5% of the period (46.9 ps) | 58.9 ps at SS, open | sign-off, run 2 |
+| Clock pin slew at TT | at most 60 ps | 103.1 ps, open | sign-off, run 2 |
+| Scan | 16 chains within 10 flops | 16 chains of 1,777, one lockup latch; shift simulation passes | run 2, `make scan-sim` |
+| Global-route overflow | 0 | 0 | run 2 |
+| Detailed route, DRC, LVS | clean | 0 violations, DRC and LVS pass | run 2 |
+| Macro path setup slack | at least 30 ps | +420.1 ps in, +387.0 ps out (extracted) | run 2, `make check-routed` |
+| SLVT share | at most 35% | 0% (logic in LVT) | run 2, `make check-routed` |
+| Utilization | 56% | 54.8% routed | run 2, `make check-routed` |
+| Power on the workload, TT | no limit | 116.9 mW | sign-off, run 2 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, open | run 2 |
 
 Bench, coverage and mutant figures come from `signoff run --only
-lock,design,bench,coverage,mutants` on commit 6881cee. On e2d2395 the same checks passed again, with 29 of 30
-and 20 of 20 mutants caught. The rows marked
-55f4756 come from `make cts THREADS=3` at that commit with the flow of
-c416bee, and the rows marked dff0e20 from `make groute THREADS=6` at that
-commit, whose RTL is that of 55f4756. Commit e2d2395 changes setup's port
-paths after these runs. Macro figures
-rest on the typical-only macro views and are estimates. Open items are
-listed in `signoff/pending`, the surviving mutant in `tb/README.rst`.
+lock,design,bench,coverage,mutants` on commit 6881cee, and passed again in
+the sign-off of run 2. Run 2 is `make signoff THREADS=14` at 4f3cbb4, whose
+RTL is that of e2d2395 (`runs/first_signoff.rst`). Macro figures rest on
+the typical-only macro views and are estimates. Open items are listed in
+`signoff/pending`, the surviving mutant in `tb/README.rst`.
 
-Also open: the cell count; the two port paths and repair after global
-routing; the scripted ECO stage (`make eco`), which is written and not yet
-run on a routed database; a complete `make signoff` with the routed block's
-own checks (`make check-routed`, `make check-scan`, `make scan-sim` on the
-final netlist); clock gates for the vertex stage and setup; the `LANES`
+Also open: clock gates for the vertex stage and setup; the `LANES`
 parameter (the units are written for four lanes); a vertex presented behind
 a pending vertex-state write when a clip begins (`doc/interface.rst`, Vertex
-port); and the CI time. `.ci/run` with an empty home passed on a clean clone of
-19c93cc in 29 minutes 20 seconds against an aim of 20, while a 12-thread
-route shared the machine for its first 12 minutes, so global placement took
-768 s against 511 s alone.
+port). `.ci/run` with an empty home passed on a clean clone of 4f3cbb4 in
+14 minutes 35 seconds, while run 2's placement shared the machine.
 
 ## Tools
 
@@ -107,11 +109,11 @@ package `rumur` runs the protocol models, outside CI.
 | `make mutants` | `signoff run signoff/tiler.toml --only mutants` |
 | `make place` | Synthesis, floorplan, power grid, scan flop swap, global and detailed placement |
 | `make resize` | Timing repair after placement |
-| `make cts`, `make groute`, `make droute`, `make eco`, `make finish`, `make gds` | Clock tree, global and detailed route, timing ECO on the routed database, final checks, GDS (the last four not yet completed on this design) |
-| `make signoff` | Clean build to GDS, `signoff run signoff/tiler.toml`, then the own checks (not yet run) |
+| `make cts`, `make groute`, `make droute`, `make eco`, `make finish`, `make gds` | Clock tree, global and detailed route, timing ECO on the routed database (not yet completed, and not in `make signoff`), final checks, GDS |
+| `make signoff` | Clean build to GDS, `signoff run signoff/tiler.toml`, then the own checks |
 | `make unit-timing UNIT=name` | One unit's timing before placement |
 | `make check-floorplan`, `make check-grid`, `make early` | Floorplan and scan targets on the placed database; power grid connectivity; `signoff run --early` |
-| `make picture` | Placement map of the placed database |
+| `make picture`, `make layout-picture` | Placement map of the placed database; picture of the GDS |
 | `make xreset`, `make scan-sim`, `make check-routed` | Checks that signoff does not make: control outputs after reset, scan shift through every chain, and the routed block's utilisation, SLVT share, macro setup slack and floorplan rules (`flow/README.rst`) |
 | `make cases`, `make cases-check` | Regenerate the test cases from the reference model; check the committed ones |
 | `make model` | Murphi models of the write-combining protocol |
