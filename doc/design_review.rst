@@ -59,7 +59,7 @@ that covers it. Bench runs are named as in ``tb/README.rst``.
      - ``prim_ready`` cannot depend on ``prim_data`` in 160 ps, and one pending bit per slot reads a recycled slot with the wrong vertex.
      - serious
      - ``prim_ready`` is a register. Triangles record per-slot accept counts and read when the write count reaches them.
-     - Bench ``hazards`` (slot recycled at four cycles). Timing of the prim port: ``prim_ready`` is a register, and its D path from ``clip_ready`` misses setup by 135.3 ps after the clock tree of 55f4756 (``runs/clock_gate_enables.rst``), which is still open.
+     - Bench ``hazards`` (slot recycled at four cycles). Timing of the prim port: ``prim_ready`` is a register; in sign-off's timing of the routed block (run 2 of ``runs/first_signoff.rst``, func at SS) its D input has +161.5 ps of setup slack and ``u_setup.vertex_hold`` +65.0 ps, against -135.3 ps after the clock tree of 55f4756 (``runs/clock_gate_enables.rst``).
    * - DR10
      - Four tiles per clock cannot hold over fresh tiles: one beat per victim and two tail accesses per miss bound the rate near one.
      - serious
@@ -74,7 +74,7 @@ that covers it. Bench runs are named as in ``tb/README.rst``.
      - Ten north-edge macros in one row overflow the 152 um edge.
      - minor
      - Each tag macro is stacked below its data macro.
-     - Floorplan run record and the floorplan check in CI (every run since, last at 55f4756). ``make check-routed`` repeats the floorplan rules on the routed block once one exists.
+     - Floorplan run record and the floorplan check in CI (every run since, last at 55f4756). ``make check-routed`` passed the floorplan rules on the routed block of run 2 (``runs/first_signoff.rst``).
    * - DR13
      - A cache slot recycled while its old mapping is still in the block writer's slot table returns the old vertex, even when the entry is cleared when the new vertex is written.
      - serious
