@@ -204,6 +204,12 @@ Attempt  Repair                                            Outcome
                                                            on net ``_062495_``
 3        sizing only, ``-repair_tns 100``                  the same RSZ-0074
 4        as 3, with placement estimates for changed nets   the same RSZ-0074
+5        as 1, on run 2's routed database, with            9 cells upsized, 13 hold buffers,
+         ``-allow_congestion`` on the incremental global   141 nets to route again; the global
+         route (848d477)                                   route went through; the detailed
+                                                           route was killed by the kernel for
+                                                           memory (24.5 GB) beside run 3's
+                                                           route and run 2's sign-off
 =======  ================================================  =====================================
 
 In attempt 1 the repair reached only the worst of 36 failing endpoints. The
