@@ -208,8 +208,8 @@ Attempt  Repair                                            Outcome
          ``-allow_congestion`` on the incremental global   141 nets to route again; the global
          route (848d477)                                   route went through; the detailed
                                                            route was killed by the kernel for
-                                                           memory (24.5 GB) beside run 3's
-                                                           route and run 2's sign-off
+                                                           memory (24.5 GB) beside run 2's
+                                                           sign-off and run 3's global route
 =======  ================================================  =====================================
 
 In attempt 1 the repair reached only the worst of 36 failing endpoints. The
