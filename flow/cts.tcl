@@ -98,10 +98,37 @@ foreach entry $macro_clocks {
       set nearest_distance $distance
     }
   }
-  $iterm connect $nearest
-  puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$nearest getName] [expr {$nearest_distance eq "" ? 0.0 : double($nearest_distance) / $dbu}]]
+  # Give each macro a leaf buffer of its own beside the leaf's, on the same parent net, so that
+  # the macro's clock pins add no load to the registers' leaf. On run 2 the shared leaves gave
+  # clock pin slews of up to 109 ps at TT at the macros and the registers next to them.
+  set macro_name [[$iterm getInst] getName]
+  set leaf_driver ""
+  foreach other [$nearest getITerms] {
+    if {[$other isOutputSignal]} {
+      set leaf_driver [$other getInst]
+    }
+  }
+  if {![info exists macro_leaf($macro_name)]} {
+    if {$leaf_driver ne "" && [string match BUF* [[$leaf_driver getMaster] getName]]} {
+      set buffer [odb::dbInst_create $block [$leaf_driver getMaster] macro_clock_buffer_[incr macro_leaves]]
+      # At the clock pin: legalisation moves it out of the macro's keep-out, next to the pin
+      set core [$block getCoreArea]
+      $buffer setLocation [expr {max([$core xMin], $pin_x - 3 * $dbu)}] $pin_y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+      set net [odb::dbNet_create $block macro_clock_buffer_${macro_leaves}_net]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+      set macro_leaf($macro_name) $net
+    } else {
+      set macro_leaf($macro_name) $nearest
+    }
+  }
+  $iterm connect $macro_leaf($macro_name)
+  puts [format "cts: %s/%s on %s beside %s, %.1f um from its driver" $macro_name [[$iterm getMTerm] getName] \
+    [$macro_leaf($macro_name) getName] [$nearest getName] [expr {$nearest_distance eq "" ? 0.0 : double($nearest_distance) / $dbu}]]
 }
+puts "cts: [array size macro_leaf] macros on [expr {[info exists macro_leaves] ? $macro_leaves : 0}] leaf buffers of their own"
 
 # Hang the clock mux's clk input on the register tree a few levels above the leaf nearest to it,
 # so that the mux and the test registers' own tree (about 120 ps at SS) bring them near the
