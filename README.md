@@ -66,6 +66,7 @@ completed on a routed database (`runs/first_signoff.rst`).
 | Mutants | 85% of 30, 70% of 20 | 96.7%, 100% | `make mutants` |
 | Line and branch coverage | 90% each | 99.49%, 99.25% | `make bench` |
 | Cells | 150,000 allowed (planned 100,000), buffers and ties aside | 159,250, open (172,243 with buffers at synthesis) | sign-off, run 2 |
+| Setup at SS, placed (ideal clocks, scan flops, 5% derates) | within about -47 ps | 0.0 ps after the resize stage, hold -15.6 ps before the tree | run 2 |
 | Setup at SS, routed | 0 | -72.4 ps, TNS -0.916 ns, open | sign-off, run 2 |
 | Hold, routed | 0 | func -16.9 ps (SS), shift -605.7 ps (SS), open | sign-off, run 2 |
 | Port registers about the mean arrival | within 5% of the period (46.9 ps) | 58.9 ps at SS, open | sign-off, run 2 |
