@@ -35,6 +35,8 @@ Record                      Design           Reached  WNS (ps)  TNS (ns)  Hold (
                             flow 691912e
 ``first_signoff.rst``       RTL e2d2395,     GDS      -72.4     -0.916    -15.5      0         0    26,503 / 69,739
                             flow 4f3cbb4
+``first_signoff.rst``       RTL e2d2395,     GDS      -64.2     -0.896    -4.4       0         0    26,403 / 69,739
+                            flow 8bd9bed
 ==========================  ===============  =======  ========  ========  =========  ========  ===  ================
 
 ============================  ===============  ==================================================
@@ -51,6 +53,8 @@ built tree, and the global-route rows give timing on the router's
 parasitic estimate. The DRC figure of ``first_route.rst`` is the detailed
 router's own count when it was stopped. The ``first_signoff.rst`` rows give
 the finish stage's own extraction of the routed block and the detailed
-router's final count, except that the second row (run 2) gives sign-off's
-own setup and hold in func mode; run 2's area is the routed cell area
-that ``make check-routed`` reports.
+router's final count, except that the second and third rows (runs 2 and 3)
+give sign-off's own setup and hold in func mode and the routed cell area
+that ``make check-routed`` reports. ``signoff.csv`` holds the figures that
+``signoff run signoff/tiler.toml --record`` wrote in run 3, for sign-off's
+record check.

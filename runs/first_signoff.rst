@@ -339,3 +339,84 @@ Diagnosis
 
 The layout picture of this run's GDS (``make layout-picture``) is
 ``runs/first_signoff.png``.
+
+Run 3: RTL e2d2395, flow 8bd9bed
+--------------------------------
+
+Run 3 starts from run 2's saved databases through the resize stage, whose
+inputs are unchanged, and builds the clock tree again with the clock mux's
+``clk`` input hung five levels above the nearest leaf (0796926, moved into
+the clock-tree script by 8bd9bed), then routes, finishes and streams with
+``make gds THREADS=14`` and runs ``signoff run signoff/tiler.toml -j 14
+--record``. The sign-off configuration is that of 027e4fb, whose feed
+points leave out the row above the core. Its first detailed route was
+killed by the kernel for memory beside run 2's sign-off after 480 s; the
+stage was started again alone.
+
+=========  ========  ====================================================
+Stage      Time      Result
+=========  ========  ====================================================
+cts        491 s     setup -7.0 ps, hold +4.5 ps after repair; insertion at SS
+                     549 to 668 ps (mean 582.2), port registers within 29.5 ps
+groute     1110 s    overflow 0, no antenna net; setup -61.8 ps and hold
+                     -4.1 ps before repair, -1.1 ps and +4.6 ps after
+droute     2741 s    0 violations, no antenna net (56,843; 8,812; 6,439;
+                     224; 7; 2; 2; 0)
+finish     249 s     setup -64.2 ps, TNS -896.4 ps, hold -4.4 ps (extracted)
+gds        24 s
+=========  ========  ====================================================
+
+Sign-off's figures against run 2:
+
+=========================  ==========================  ==========================
+Item                       Run 2                       Run 3
+=========================  ==========================  ==========================
+setup func/SS              -72.4 ps, 27 endpoints      -64.2 ps, 33 endpoints,
+                                                       -0.896 ns in all
+hold func                  -16.9 ps at SS (scan_in     -4.4 ps at FF (tail macro
+                           into an SI pin)             write data, 7 endpoints)
+hold shift                 -605.7 ps at SS             -19.1 ps at SS, -18.3 ps at
+                                                       FF (``scan_in[12]`` into the
+                                                       test reset synchroniser)
+port skew                  58.9 ps func/SS, 513.8 ps   pass in every mode
+                           shift/SS
+clock pin slew at TT       103.1 ps, 112 pins          102.8 ps, 112 pins
+signal slew at SS          54 pins, worst 0.884 ns     18 pins, worst 0.559 ns
+                                                       (``test_mode`` nets)
+IR drop                    not run (feed point off     VDD 3.58%, VSS 4.66% against
+                           the grid)                   3%, at the tag macro of bank
+                                                       2 (91, 280 um)
+=========================  ==========================  ==========================
+
+The sign-off run gave ``SIGNOFF FAIL tiler (not signed off): 22 passed;
+failed: rtl, ir, electrical; open: size, slack, clocks; not applicable:
+frozen, antenna, rebuilt, levels, faults, record`` in 6,751 s from the start
+of the detailed route's restart, and wrote its figures to
+``runs/signoff.csv`` (``--record``), which is committed as it was written.
+The checks that passed in run 2 passed again, except rtl.
+
+- rtl: the full run reported 24 outputs, 3,977 registers and 710 macro
+  inputs different from the RTL, with 1,007 RTL registers left without a
+  partner, while equiv proved the final netlist equal to the synthesised
+  one, and run 2's rtl passed 6 of 6 on the same synthesised netlist. The
+  same check alone on the same files (``signoff run --only rtl``, 502 s)
+  passed 6 of 6. A continuous-integration run shared the machine while the
+  full run's rtl check ran. The item stands in ``signoff/pending`` as a
+  ``tool:`` row, with the lone run as its stand-in.
+- ir: with the 24 feed points of the configuration, VDD drops 3.58% and
+  VSS 4.66% at the tag macro of bank 2 near the north edge. A trial with
+  the same number of points on a 50 um grid centred on the core (``--only
+  ir`` on a copy of the configuration) gave 3.20% and 4.19%, so the feed
+  points are not the cause; the grid needs more metal there. The trial
+  configuration was not kept.
+- Shift hold: the test registers now meet the tree (port skew passes in
+  shift), and only ``scan_in[12]`` into the test reset synchroniser misses,
+  by 19 ps, since the flow times that path on ``test_clk`` alone.
+- Electrical: 18 pins at SS, all on nets that ``test_mode`` drives, since
+  run 3 kept run 2's global placement, before 10a2884.
+
+The own checks passed again: ``make xreset``; ``make scan-sim`` (16 chains
+of 1,777 flops); ``make check-routed`` (floorplan and scan targets,
+utilisation 54.6% with cells of 26,403 um2, SLVT 0.0% of 195,935 cells,
+every signal net routed, setup into and out of every macro at SS at least
+30 ps: 419.0 ps in, 412.0 ps out); ``make check-scan``.

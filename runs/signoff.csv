@@ -1,0 +1,26 @@
+name,figure,value
+tiler,bench_bist_cycles,20597
+tiler,bench_fresh_tiles,448
+tiler,bench_fresh_triangle_clocks,434
+tiler,bench_large_tiles,4992
+tiler,bench_large_triangle_clocks,958
+tiler,bench_small_triangle_clocks,191
+tiler,bench_small_triangles,191
+tiler,bench_vertex_clocks,202
+tiler,bench_vertices,101
+tiler,cell_area_um2,26403
+tiler,core_area_um2,69739.1
+tiler,die_area_um2,72087.3
+tiler,excepted_endpoints,4258
+tiler,exceptions,11
+tiler,hold_slack_ns,-0.019112
+tiler,large_tiles_per_clock,5.21086
+tiler,max_delays_ns,8.4375
+tiler,period_ns,0.9375
+tiler,power_mw,116.643
+tiler,setup_slack_ns,-0.06425
+tiler,small_triangle_interval,1
+tiler,synth_cells,172225
+tiler,timed_endpoints,176719
+tiler,vertex_interval,2
+tiler,wire_length_um,1.44865e+06

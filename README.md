@@ -30,26 +30,29 @@ bars.
 
 `make signoff` has built the block from a clean checkout to a routed GDS
 and run the complete `signoff run signoff/tiler.toml` and the own checks
-(run 2 of `runs/first_signoff.rst`, at 4f3cbb4). The detailed route ends
-with no violation and no antenna net, and DRC, LVS, equivalence, gate-level
-simulation, parasitics, crossings, structure, power, routing and the
-constraint checks pass. The verdict is SIGNOFF FAIL, with these open:
+(run 2 of `runs/first_signoff.rst`, at 4f3cbb4). Run 3 (flow 8bd9bed)
+rebuilt the clock tree onwards from run 2's placement, with the clock mux
+moved up the tree, and ran the complete sign-off and own checks again. In
+both the detailed route ends with no violation and no antenna net, and DRC,
+LVS, equivalence, gate-level simulation, parasitics, crossings, structure,
+power, routing and the constraint checks pass, as do the own checks. Run 3's
+verdict is SIGNOFF FAIL, with these open:
 
-- setup at SS in func and bist, -72.4 ps on the triangle slot lookup into
-  the primitive block writer (27 endpoints, -0.916 ns in all);
-- hold in func and bist, -16.9 ps at SS from a scan input into an SI pin;
-- hold in shift, -605.7 ps into the test registers behind the clock mux,
-  and their clock 514 ps after the mean; 0796926 moves the mux's `clk`
-  input up the tree, not yet confirmed by a full run;
-- two memory output registers of the tail table 59 ps before the clock's
-  mean (46.9 ps allowed), and clock pin slews up to 103 ps at TT (60 ps
-  allowed);
-- slew at SS on 54 pins, the worst on the `test_mode` nets, which the flow
-  never repaired under its case analysis (10a2884 repairs them, not yet
-  confirmed by a full run);
-- the feed-point list, which held a row above the core (fixed in the
-  configuration since), and the first record of sign-off's figures;
-- the cell count, 159,250 against 150,000.
+- setup at SS in func and bist, -64.2 ps on the triangle slot lookup into
+  the primitive block writer (33 endpoints, -0.896 ns in all);
+- hold, -4.4 ps at FF into a tail macro's write data in func and bist, and
+  -19.1 ps in shift from `scan_in[12]` into the test reset synchroniser;
+- clock pin slew at TT up to 102.8 ps (60 ps allowed) at the macros and
+  the registers sharing their leaves; 1b2de69 gives each macro its own leaf
+  buffer, not yet confirmed by a full run;
+- slew at SS on 18 pins of the `test_mode` nets, which the flow never
+  repaired under its case analysis; 10a2884 repairs them, not yet confirmed
+  by a full run;
+- static IR drop of 3.58% on VDD and 4.66% on VSS against 3%, at a tag
+  macro near the north edge;
+- the cell count, 159,250 against 150,000;
+- sign-off's rtl check, which failed in the full run of run 3 and passed
+  alone on the same files (a `tool:` row).
 
 Each is listed in `signoff/pending` with its figure. The scripted ECO stage
 (`make eco`) is not yet part of `make signoff`: its routes have not yet
@@ -65,33 +68,37 @@ completed on a routed database (`runs/first_signoff.rst`).
 | BIST, all 18 macros | under 25,000 cycles | 20,597 | bench `bist` |
 | Mutants | 85% of 30, 70% of 20 | 96.7%, 100% | `make mutants` |
 | Line and branch coverage | 90% each | 99.49%, 99.25% | `make bench` |
-| Cells | 150,000 allowed (planned 100,000), buffers and ties aside | 159,250, open (172,243 with buffers at synthesis) | sign-off, run 2 |
+| Cells | 150,000 allowed (planned 100,000), buffers and ties aside | 159,250, open (172,225 with buffers at synthesis) | sign-off, runs 2 and 3 |
 | Setup at SS, placed (ideal clocks, scan flops, 5% derates) | within about -47 ps | 0.0 ps after the resize stage, hold -15.6 ps before the tree | run 2 |
-| Setup at SS, routed | 0 | -72.4 ps, TNS -0.916 ns, open | sign-off, run 2 |
-| Hold, routed | 0 | func -16.9 ps (SS), shift -605.7 ps (SS), open | sign-off, run 2 |
-| Port registers about the mean arrival | within 5% of the period (46.9 ps) | 58.9 ps at SS, open | sign-off, run 2 |
-| Clock pin slew at TT | at most 60 ps | 103.1 ps, open | sign-off, run 2 |
+| Setup at SS, routed | 0 | -64.2 ps, TNS -0.896 ns, open | sign-off, run 3 |
+| Hold, routed | 0 | func -4.4 ps (FF), shift -19.1 ps (SS), open | sign-off, run 3 |
+| Port registers about the mean arrival | within 5% of the period (46.9 ps) | pass in every mode | sign-off, run 3 |
+| Clock pin slew at TT | at most 60 ps | 102.8 ps, open | sign-off, run 3 |
+| Static IR drop | at most 3% per rail | VDD 3.58%, VSS 4.66%, open | sign-off, run 3 |
 | Scan | 16 chains within 10 flops | 16 chains of 1,777, one lockup latch; shift simulation passes | run 2, `make scan-sim` |
 | Global-route overflow | 0 | 0 | run 2 |
-| Detailed route, DRC, LVS | clean | 0 violations, DRC and LVS pass | run 2 |
-| Macro path setup slack | at least 30 ps | +420.1 ps in, +387.0 ps out (extracted) | run 2, `make check-routed` |
-| SLVT share | at most 35% | 0% (logic in LVT) | run 2, `make check-routed` |
-| Utilization | 56% | 54.8% routed | run 2, `make check-routed` |
-| Power on the workload, TT | no limit | 116.9 mW | sign-off, run 2 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, open | run 2 |
+| Detailed route, DRC, LVS | clean | 0 violations, DRC and LVS pass | runs 2 and 3 |
+| Macro path setup slack | at least 30 ps | +419.0 ps in, +412.0 ps out (extracted) | run 3, `make check-routed` |
+| SLVT share | at most 35% | 0% (logic in LVT) | run 3, `make check-routed` |
+| Utilization | 56% | 54.6% routed | run 3, `make check-routed` |
+| Power on the workload, TT | no limit | 116.6 mW | sign-off, run 3 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, open | run 3 |
 
 Bench, coverage and mutant figures come from `signoff run --only
 lock,design,bench,coverage,mutants` on commit 6881cee, and passed again in
-the sign-off of run 2. Run 2 is `make signoff THREADS=14` at 4f3cbb4, whose
-RTL is that of e2d2395 (`runs/first_signoff.rst`). Macro figures rest on
+the sign-off of runs 2 and 3. Run 2 is `make signoff THREADS=14` at 4f3cbb4,
+and run 3 is `make gds THREADS=14` at 8bd9bed on run 2's databases through
+the resize stage, then the same sign-off with `--record`; both have the RTL
+of e2d2395 (`runs/first_signoff.rst`). Macro figures rest on
 the typical-only macro views and are estimates. Open items are listed in
 `signoff/pending`, the surviving mutant in `tb/README.rst`.
 
 Also open: clock gates for the vertex stage and setup; the `LANES`
 parameter (the units are written for four lanes); a vertex presented behind
 a pending vertex-state write when a clip begins (`doc/interface.rst`, Vertex
-port). `.ci/run` with an empty home passed on a clean clone of 4f3cbb4 in
-14 minutes 35 seconds, while run 2's placement shared the machine.
+port). `.ci/run` with an empty home passed on a clean clone of 72ad0d4 in
+20 minutes 8 seconds, while run 3's sign-off shared the machine (14 minutes
+35 seconds at 4f3cbb4 beside run 2's placement).
 
 ## Tools
 
