@@ -210,6 +210,13 @@ Attempt  Repair                                            Outcome
                                                            route was killed by the kernel for
                                                            memory (24.5 GB) beside run 2's
                                                            sign-off and run 3's global route
+6        as 5, on run 3's routed database, 4 threads,      8 cells upsized (the worst of 33
+         alone but for a continuous-integration run        endpoints), 32 hold buffers, 188
+                                                           nets to route again; the global route
+                                                           went through; the detailed route ran
+                                                           a full first pass (10% in 2 min
+                                                           45 s) and had not ended when this
+                                                           record was written
 =======  ================================================  =====================================
 
 In attempt 1 the repair reached only the worst of 36 failing endpoints. The

@@ -96,9 +96,9 @@ the typical-only macro views and are estimates. Open items are listed in
 Also open: clock gates for the vertex stage and setup; the `LANES`
 parameter (the units are written for four lanes); a vertex presented behind
 a pending vertex-state write when a clip begins (`doc/interface.rst`, Vertex
-port). `.ci/run` with an empty home passed on a clean clone of 72ad0d4 in
-20 minutes 8 seconds, while run 3's sign-off shared the machine (14 minutes
-35 seconds at 4f3cbb4 beside run 2's placement).
+port). `.ci/run` with an empty home passed on a clean clone of 4c02967 in
+11 minutes 13 seconds, beside an ECO trial (20 minutes 8 seconds at 72ad0d4
+beside run 3's sign-off).
 
 ## Tools
 
