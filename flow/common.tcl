@@ -44,6 +44,20 @@ proc read_sdc_strict {file} {
   puts "sdc: $file read with no warning"
 }
 
+# Read the SLVT views, once the database holds the SLVT cell library
+proc read_slvt_views {} {
+  foreach corner {SS FF} {
+    foreach lib [corner_libs $corner SLVT] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc has_slvt_library {} {
+  global slvt_library
+  return [expr {[[ord::get_db] findLib $slvt_library] ne "NULL"}]
+}
+
 # Estimate wires with the kit's layer values
 proc set_parasitics_model {} {
   global platform_dir signal_layers clock_layers
@@ -59,6 +73,9 @@ proc load_stage {db_file} {
   global flow_sdc dont_use_cells max_fanout
   read_timing_views
   read_db $db_file
+  if {[has_slvt_library]} {
+    read_slvt_views
+  }
   read_sdc_strict $flow_sdc
   set_parasitics_model
   set_dont_use $dont_use_cells

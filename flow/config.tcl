@@ -8,6 +8,9 @@ set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set vt L
 set cell_lefs [list $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
 set site_name asap7sc7p5t
+# SLVT joins at the ECO on the routed block, for the cells of the paths that still miss setup
+set slvt_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+set slvt_library [file rootname [file tail $slvt_lef]]
 
 # Macros, with typical views only
 set macro_names {fakeregfile_128x64 fakeregfile_32x46 fakeram7_2048x39 fakeram_256x64}

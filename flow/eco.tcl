@@ -17,6 +17,13 @@ if {[info exists ::env(TILER_ECO_SPEF)] && $::env(TILER_ECO_SPEF) ne ""} {
 set ::clock_tree_built 1
 load_stage $out_dir/9_route.odb
 set block [ord::get_db_block]
+
+# Add the SLVT cells for the repair's threshold swaps. They share every pin and obstruction of
+# their LVT twins but the implant, so a swapped cell keeps its wires.
+if {![has_slvt_library]} {
+  read_lef -library $slvt_lef
+  read_slvt_views
+}
 foreach corner {SS FF} {
   read_spef -corner $corner $spef
 }
@@ -64,9 +71,14 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
+
+# Name a master without its threshold, so that a swap between LVT and SLVT twins is no change
+proc twin_name {master} {
+  return [regsub {_ASAP7_75t_(L|SL)$} [$master getName] {}]
+}
 set cells_before [dict create]
 foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set cells_before [$inst getName] [list [twin_name [$inst getMaster]] [$inst getLocation]]
 }
 set pins_before [dict create]
 foreach net [$block getNets] {
@@ -126,14 +138,15 @@ foreach shift {1 0} {
     insert_buffer -load_pins $load -buffer_cell HB1xp67_ASAP7_75t_L
   }
 }
-puts "eco: repaired at [expr {[clock seconds] - $stage_start}] s"
+set slvt_cells [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] *_ASAP7_75t_SL]]
+puts "eco: repaired at [expr {[clock seconds] - $stage_start}] s, $slvt_cells SLVT cells"
 
 # Legalise the new and resized cells only. Every other cell is locked in place meanwhile, so
 # that the router keeps its wires.
 set unlocked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [twin_name [$inst getMaster]]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend unlocked $inst
@@ -150,7 +163,7 @@ check_placement -verbose -report_file_name $report_dir/eco_check.txt
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [list [twin_name [$inst getMaster]] [$inst getLocation]]} {
     lappend changed $inst
   }
 }

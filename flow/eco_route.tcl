@@ -33,8 +33,13 @@ foreach name $access_nets {
 puts "eco: [llength $access_nets] nets routed again for pin access"
 
 # Fill the rows before routing, as the detailed route stage does, so that the router sees the
-# decap cells' M1 obstructions
-filler_placement [concat $fill_cells [lmap name $fill_cells {regsub {_L$} $name _R}]]
+# decap cells' M1 obstructions. The placer matches each gap's implant, so the gaps beside the
+# ECO's SLVT cells take the SLVT twins.
+set fill_masters [concat $fill_cells [lmap name $fill_cells {regsub {_L$} $name _R}]]
+if {[has_slvt_library]} {
+  lappend fill_masters {*}[lmap name $fill_cells {regsub {_L$} $name _SL}]
+}
+filler_placement $fill_masters
 check_placement -verbose -report_file_name $report_dir/eco_placement.txt
 connect_supplies
 

@@ -20,6 +20,11 @@ foreach lib [concat [corner_libs $corner] $macro_libs] {
   read_liberty $lib
 }
 read_db $out_dir/final.odb
+if {[[ord::get_db] findLib $slvt_library] ne "NULL"} {
+  foreach lib [corner_libs $corner SLVT] {
+    read_liberty $lib
+  }
+}
 
 # The functional constraints without the input driver: the chip's top adds its own, and a driver
 # here would count into every arc of the model.
