@@ -202,8 +202,10 @@ rather than the function cut. In that run the largest units were setup
 (about 55,900 cells and 7,100 flip-flops), the vertex stage (25,500), the
 vertex cache (20,900), the primitive block writer (21,200) and the four banks
 (27,000). At 56% utilization this gives a core of about 217 x 326 um, not the
-152 x 228 um of the estimate. The count is above the 150,000 that sign-off allows for the
-planned size of 100,000, so it stays open. The current whole-block count is
+152 x 228 um of the estimate. That count was above the 150,000 that sign-off allows for the
+planned size of 100,000. With the area mapping and the split status counts,
+sign-off's size check counts 143,160 cells in run 7 (``runs/third_signoff.rst``)
+and passes. The current whole-block count is
 given by the report of ``make synth`` (``reports/synth_stat.txt`` in the
 build directory).
 

@@ -62,6 +62,11 @@ Record                         Design           Reached  WNS (ps)  TNS (ns)  Hol
 ``second_signoff.rst``         RTL and flow     groute   -16.4     -0.034    +6.4       0         --   --
                                0a67e00, write
                                addresses fast
+``third_signoff.rst``          RTL 0a67e00,     GDS      +3.4      0         +2.9       0         0    25,895 / 68,788
+                               flow ac452ae
+``third_signoff.rst``          ac452ae, SLVT    groute   +23.0     0         +3.9       0         --   --
+                               from resize
+                               (trial)
 =============================  ===============  =======  ========  ========  =========  ========  ===  ================
 
 ============================  ===============  ==================================================
@@ -81,7 +86,7 @@ the finish stage's own extraction of the routed block and the detailed
 router's final count, except that the second and third rows (runs 2 and 3)
 give sign-off's own setup and hold in func mode and the routed cell area
 that ``make check-routed`` reports. ``signoff.csv`` holds the figures that
-``signoff run signoff/tiler.toml --record`` wrote in run 3, for sign-off's
+``signoff run signoff/tiler.toml --record`` wrote in run 7, for sign-off's
 record check.
 
 ``power_grid.rst`` records a drop trial on run 3's routed layout, with the
@@ -90,3 +95,7 @@ grid rebuilt and sign-off's drop script, that chose the grid of 45a3e33.
 Run 4's row gives sign-off's setup and hold in func (hold at SS) and the
 routed cell area from ``make check-routed``. The rows of runs 5
 and 6 give the global route's estimate after repair.
+
+Run 7's row gives sign-off's setup in func at SS, hold at FF and the routed
+cell area from ``make check-routed``. The trial row (run 8) gives the global
+route's estimate after repair.

@@ -7,10 +7,10 @@ pointers, the packed vertex data they address, a tail array and a completion
 record to the L2 over one AXI4 write port. It is built flat in ASAP7 for
 1.0667 GHz (0.9375 ns), with 18 SRAM macros, scan and memory BIST.
 
-![Layout of the GDS of run 4](runs/second_signoff.png)
+![Layout of the GDS of run 7](runs/third_signoff.png)
 
-The picture is the GDS of run 4 in `runs/second_signoff.rst` (RTL e2d2395,
-flow 9bb01d9), every layer in the kit's colours (`make layout-picture`);
+The picture is the GDS of run 7 in `runs/third_signoff.rst` (RTL 0a67e00,
+flow ac452ae), every layer in the kit's colours (`make layout-picture`);
 the SRAM macros are the pale blocks along the north edge, on the west side
 and in the south-east corner.
 
@@ -22,43 +22,44 @@ the units in [doc/units.rst](doc/units.rst), the review findings in
 
 ## Status
 
-Not signed off. The RTL is complete at full size and frozen at commit
-be0219c (`doc/specification.rst`, RTL freeze), with later changes whose
-reasons are clock-tree, resize and size-check reports, listed there.
+Signed off: run 7's second sign-off run, at commit a1d8a50, gave SIGNOFF
+PASS on the GDS that `make signoff` built from a clean checkout, and the own
+checks pass. `make signoff`'s own sign-off step was replaced by two runs
+started by hand on that build, the first with `--record`
+(`runs/third_signoff.rst`). The RTL is complete at full size and frozen at commit be0219c
+(`doc/specification.rst`, RTL freeze), with later changes whose reasons are
+clock-tree, resize and size-check reports, listed there.
 
-Run 4 (`runs/second_signoff.rst`) built the block from a clean checkout at
-flow 9bb01d9 with the RTL of e2d2395 and ran the complete `signoff run
-signoff/tiler.toml` and the own checks. Its new power grid, clock-tree
-balance and global-route margins cleared the IR drop (1.77% on each rail
-against 3%), the clock pin slew at all but one pin, and most of the setup
-and slew misses of run 3; rtl, which failed in run 3's full run, passed.
-DRC, LVS, equivalence, gate-level simulation, parasitics, crossings,
-structure, power, routing and the constraint checks pass. Its verdict is
-SIGNOFF FAIL, because run 3's pending row for the drop no longer matched a
-miss (the row is now removed). Still open in run 4:
+Run 7 (`runs/third_signoff.rst`) built the block from a clean checkout with
+`make signoff` (RTL of 0a67e00, flow of ac452ae, 14 threads) and ran the
+complete `signoff run signoff/tiler.toml` and the own checks. Every check
+that sign-off makes passed: setup, hold, port skew, clock and signal slew
+and capacitance in func, shift and bist at SS, TT and FF, IR drop, DRC,
+LVS, equivalence, gate-level simulation, crossings, structure, power,
+routing, the size check and the constraint checks. Its first sign-off run
+failed only on run 4's pending rows, under which nothing failed any more;
+they were removed, and the second sign-off run on the same build gave
+`SIGNOFF PASS tiler: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults`. The own checks passed: `make xreset`, `make scan-sim`,
+`make check-routed` and `make check-scan`.
 
-- setup at SS in func and bist, -25.3 ps on the triangle slot lookup into
-  the primitive block writer (10 endpoints, -0.149 ns in all);
-- hold, -8.9 ps at SS from `scan_in[14]` into an SI pin in every mode, and
-  up to 4 endpoints of under 3 ps more at FF;
-- clock pin slew at TT, 65.4 ps against 60 on one pin (`bist_busy_last`),
-  and one port register (`u_tail.ram_read_data[72]`) 48.6 ps from the mean
-  against 46.9 in func and bist at SS;
-- signal slew at SS on 5 pins, worst 0.347 ns against 0.32;
-- the cell count, 159,250 against 150,000, with the stock mapping of run 4.
+The margins are thin: setup +3.4 ps at SS and hold +2.9 ps at FF. The ECO
+stage repairs only where a limit is missed, so it left run 7's routed
+database as it was. A trial with SLVT cells from the resize stage on
+reached +23.0 ps of setup at the global route with 0.55% SLVT (run 8); it
+is not part of the flow.
 
-Each is listed in `signoff/pending` with its figure, except the cell count:
-since run 4, main maps the design for area with the critical adders mapped
-for speed and splits the wide status counts (`runs/area_mapping_counters.rst`),
-and the size check passes at 143,234 cells on the synthesised netlist of
-bb82d58 (143,158 at 0a67e00). Those netlists have been taken only to the
-global route: setup after repair -35.2 ps at bb82d58 on the write-address
-adders, which 0a67e00 maps for speed, and -16.4 ps at 0a67e00 (runs 5 and
-6). Main also runs the scripted ECO between the detailed route and the
-finish stage (`make eco`, `make eco-route`); on run 3's routed database it
-cleared hold and the slew misses and took setup from -64.2 to -24.8 ps
-(`runs/eco_stage.rst`). Neither change has been through a full run or
-sign-off yet.
+Open, beside the sign-off:
+
+- a vertex presented behind a pending vertex-state write when a clip
+  begins (`doc/interface.rst`, Vertex port), which the testbench does not
+  generate;
+- the `LANES` parameter, which the units do not honour for values other
+  than 4;
+- clock gates for the vertex stage and setup;
+- the DRC deck runs on a sample of 146 of the die's 726 windows, so the
+  other windows are unchecked, and macro figures rest on the typical-only
+  macro views.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -70,37 +71,32 @@ sign-off yet.
 | BIST, all 18 macros | under 25,000 cycles | 20,597 | bench `bist` |
 | Mutants | 85% of 30, 70% of 20 | 96.7%, 100% | `make mutants` |
 | Line and branch coverage | 90% each | 99.49%, 99.25% | `make bench` |
-| Cells | 150,000 allowed (planned 100,000), buffers and ties aside | 143,234 with the area mapping (156,850 with buffers); 159,250 with the stock mapping of runs 2 to 4 | `signoff run --only size` at bb82d58; sign-off, run 4 |
-| Setup at SS, placed (ideal clocks, scan flops, 5% derates) | within about -47 ps | 0.0 ps after the resize stage, hold -15.6 ps before the tree | run 2 |
-| Setup at SS, routed | 0 | -25.3 ps, TNS -0.149 ns, open | sign-off, run 4 |
-| Hold, routed | 0 | -8.9 ps (func and bist at SS), -8.4 ps (shift at FF), open | sign-off, run 4 |
-| Port registers about the mean arrival | within 5% of the period (46.9 ps) | 48.6 ps on one register in func and bist at SS, open; shift passes | sign-off, run 4 |
-| Clock pin slew at TT | at most 60 ps | 65.4 ps on one pin, open | sign-off, run 4 |
-| Static IR drop | at most 3% per rail | 1.77% | sign-off, run 4 |
-| Scan | 16 chains within 10 flops | 16 chains of 1,777, one lockup latch; shift simulation passes | run 4, `make scan-sim` |
-| Global-route overflow | 0 | 0 | run 4 |
-| Detailed route, DRC, LVS | clean | 0 violations, DRC and LVS pass | runs 2 to 4 |
-| Macro path setup slack | at least 30 ps | +415.3 ps in, +434.9 ps out (extracted) | run 4, `make check-routed` |
-| SLVT share | at most 35% | 0% (logic in LVT) | run 4, `make check-routed` |
-| Utilization | 56% | 54.6% routed | run 4, `make check-routed` |
-| Power on the workload, TT | no limit | 116.6 mW | sign-off, run 4 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, open | run 4 |
+| Cells | 150,000 allowed (planned 100,000), buffers and ties aside | 143,160 (156,880 with buffers) | sign-off, run 7 |
+| Setup at SS, routed | 0 | +3.4 ps | sign-off, run 7 |
+| Hold, routed | 0 | +2.9 ps (func, shift and bist at FF), +5.9 ps at SS | sign-off, run 7 |
+| Port registers about the mean arrival | within 5% of the period (46.9 ps) | 31.2 ps (func and bist at SS) | sign-off, run 7 |
+| Clock pin slew at TT | at most 60 ps | 48.0 ps | sign-off, run 7 |
+| Signal slew at SS | at most 320 ps | 315.4 ps | sign-off, run 7 |
+| Static IR drop | at most 3% per rail | VDD 1.52%, VSS 1.60% | sign-off, run 7 |
+| Scan | 16 chains within 10 flops | 16 chains of 1,782 to 1,783, one lockup latch; shift simulation passes | run 7, `make scan-sim` |
+| Global-route overflow | 0 | 0 | run 7 |
+| Detailed route, DRC, LVS | clean | 0 violations, DRC and LVS pass | run 7 |
+| Macro path setup slack | at least 30 ps | +440.3 ps in, +502.7 ps out (extracted) | run 7, `make check-routed` |
+| SLVT share | at most 35% | 0% (logic in LVT) | run 7, `make check-routed` |
+| Utilization | 56% | 54.7% routed | run 7, `make check-routed` |
+| Power on the workload, TT | no limit | 115.4 mW | sign-off, run 7 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | run 7 |
 
 Bench, coverage and mutant figures come from `signoff run --only
 lock,design,bench,coverage,mutants` on commit 6881cee, and passed again in
-the sign-off of runs 2 to 4. Run 4 is the steps of `make signoff` run one
-after another at 14 threads on flow 9bb01d9 with the RTL of e2d2395, with
-`--record` on the sign-off (`runs/second_signoff.rst`); runs 2 and 3 are in
-`runs/first_signoff.rst`. Macro figures rest on the typical-only macro views
-and are estimates. Open items are listed in `signoff/pending`, the surviving
-mutant in `tb/README.rst`. The figures of main's later commits (area
-mapping, ECO stage) come only from the runs named for them above.
-
-Also open: clock gates for the vertex stage and setup; the `LANES`
-parameter (the units are written for four lanes); a vertex presented behind
-a pending vertex-state write when a clip begins (`doc/interface.rst`, Vertex
-port). `.ci/run` with an empty home passed on a clean clone of bb82d58 in
-18 minutes 19 seconds, beside run 4's detailed route.
+the sign-off of runs 2 to 4 and 7. Every other figure is sign-off's or an
+own check's on run 7's build, which `make signoff` made at 14 threads from a
+clean checkout (`runs/third_signoff.rst`). Macro figures rest on the
+typical-only macro views and are estimates. The surviving mutant is listed
+in `tb/README.rst`. `make views` gathers the hand-off views (GDS, LEF,
+Liberty at SS and FF, netlist, SPEF, SDC and the scan description); its
+script `flow/views.tcl` wrote the LEF and both Liberty models from run 7's
+build.
 
 ## Tools
 
