@@ -96,7 +96,8 @@ typical-only macro views and are estimates. The surviving mutant is listed
 in `tb/README.rst`. `make views` gathers the hand-off views (GDS, LEF,
 Liberty at SS and FF, netlist, SPEF, SDC and the scan description); its
 script `flow/views.tcl` wrote the LEF and both Liberty models from run 7's
-build.
+build. `.ci/run` with an empty home passed on a clean clone of 7c534a7 in
+12 minutes.
 
 ## Tools
 
