@@ -107,7 +107,9 @@ What was not checked
 --------------------
 
 - The DRC deck ran on 146 of the die's 726 windows of 10 um, as sign-off
-  samples a large die. The other windows were not checked in this run.
+  samples a large die. A second draw (``signoff run --only drc --seed 2``
+  on the same GDS) ran 146 more, which can overlap the first, and passed.
+  The windows that neither draw took were not checked.
 - Macro paths rest on the typical-only fakeram views and are estimates, as
   are the macros' power and the IR drop that follows from it.
 - Equivalence and the RTL comparison hold scan_en and test_mode at 0, and

@@ -57,9 +57,10 @@ Open, beside the sign-off:
 - the `LANES` parameter, which the units do not honour for values other
   than 4;
 - clock gates for the vertex stage and setup;
-- the DRC deck runs on a sample of 146 of the die's 726 windows, so the
-  other windows are unchecked, and macro figures rest on the typical-only
-  macro views.
+- the DRC deck runs on a sample of 146 of the die's 726 windows; a second
+  draw (`--seed 2`) of 146 more also passed, and the windows that neither
+  draw took are unchecked. Macro figures rest on the typical-only macro
+  views.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
