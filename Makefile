@@ -240,13 +240,17 @@ clean-flow:
 
 include model/cases.mk
 
-.PHONY: bench mutants count-proof model ci ci-verify
+.PHONY: bench mutants count-proof lanes model ci ci-verify
 VERIFY_JOBS ?= 4
 bench:
 	signoff run signoff/tiler.toml --only lock,design,bench,coverage -j $(VERIFY_JOBS) --out build/signoff/bench
 
 mutants:
 	signoff run signoff/tiler.toml --only mutants -j $(VERIFY_JOBS) --out build/signoff/mutants
+
+# The bench at two and eight lanes, on the model's cases for those lane counts
+lanes:
+	python3 tests/lanes/run_lanes.py 2 8 --build build/lanes
 
 # The bench never carries into the high half of the split status counts, so a proof compares them
 # with a plain 32-bit count
@@ -258,7 +262,7 @@ model:
 	model/murphi/run.sh
 
 # The bench and mutants run beside the flow, which has 8 threads of its own
-ci-verify: bench count-proof
+ci-verify: bench count-proof lanes
 	$(MAKE) mutants
 
 ci:

@@ -186,7 +186,8 @@ Addr   Name            State     Field
                                  negative area [2]
 0x12   ``PRIM_BASE``   binning   Primitive block base, address bits [39:8]
 0x13   ``LIST_BASE``   binning   List base, address bits [39:8]
-0x14   ``LIST_LINKS``  binning   Link blocks per bank [13:0], at most 15,360
+0x14   ``LIST_LINKS``  binning   Link blocks per bank [13:0], at most
+                                 61,440 / ``LANES`` (15,360 at four lanes)
 0x15   ``TAIL_BASE``   binning   Tail array base, address bits [39:8]
 0x16   ``DONE_ADDR``   binning   Completion record address, bits [39:8]
 0x17   ``PASS_START``  binning   Starts a pass (value ignored)
@@ -391,12 +392,16 @@ No pointer equals the marker, because its three record indices would be
 equal. The offset spreads the fills of neighbouring tiles over seven
 triangles, so that flushes of one bank do not arrive in step.
 
+The block has ``LANES`` list banks, four by default, and also accepts two
+or eight. Tiles fall into aligned groups of W x H tiles, 2x1 at two lanes,
+2x2 at four and 4x2 at eight, and tile (tx, ty) belongs to bank
+``k = tx mod W + W (ty mod H)``.
+
 Appends to a tile are in triangle order. When a block receives its seventh
 pointer (word 6), the next block is allocated at once and its index is
-written into word 7. Each bank allocates its own link blocks: bank ``k`` (the
-bank of tiles with ``tx mod 2 + 2 (ty mod 2) = k``) gives its j-th link block
-of the pass the index ``4096 + 4 j + k``, in the order in which its tiles fill
-(triangle order, then walk order). When ``j`` reaches ``LIST_LINKS``, the
+written into word 7. Each bank allocates its own link blocks: bank ``k``
+gives its j-th link block of the pass the index ``4096 + LANES j + k``, in the
+order in which its tiles fill (triangle order, then walk order). When ``j`` reaches ``LIST_LINKS``, the
 list overflow flag is set, the full block keeps word 7 unwritten, and later
 appends to that tile in the pass are dropped.
 
@@ -458,8 +463,9 @@ next packet after ``PASS_END`` is processed once that response has returned.
 Write port
 ----------
 
-The block issues single-beat writes from seven sources: the four list banks,
-the primitive block drain, the tail drain and the completion record. Each
+The block issues single-beat writes from ``LANES + 3`` sources (seven at four
+lanes): the list banks, the primitive block drain, the tail drain and the
+completion record. Each
 source holds a whole beat before it asks for the channel, so a beat holds the
 W channel for one cycle. Sources are served round robin. The address and its
 data are presented together. Up to 64 writes can be outstanding, and the
@@ -505,6 +511,8 @@ Group  Memory                       Macros  Words
 3      tail table                   2       2,048
 4      primitive staging            2       256
 =====  ===========================  ======  ======
+
+Groups 1 and 2 have one macro per lane. The table gives them at four lanes.
 
 BIST must be started only between passes, with no packet or vertex in
 flight. While it runs, ``prim_ready`` and ``vtx_ready`` are low. When the

@@ -5,11 +5,10 @@ import struct
 from . import caseio, clipper, vertex
 from .tiler_model import (TilerModel, StimulusError, REGISTERS, SLOTS,
                           TRIANGLE, PIECE, LAST_PIECE, MARKER,
-                          triangle_packet, config_packet)
+                          triangle_packet, config_packet, link_limit)
 
 ADDRESS = {name: address for address, name in REGISTERS.items()}
 SUBPIXEL_BIAS = 128
-LINKS_MAX = 15360
 
 
 def fixed(value):
@@ -27,9 +26,10 @@ class Vertex:
 
 
 class Builder:
-    def __init__(self, name):
+    def __init__(self, name, lanes=4):
         self.name = name
-        self.model = TilerModel()
+        self.lanes = lanes
+        self.model = TilerModel(lanes)
         self.items = []
         self.owner = [None] * SLOTS
         self.last_use = [-1] * SLOTS
@@ -133,7 +133,7 @@ class Builder:
             position, first = self.phase_mark
             groups = self.model.statistics.binned[first + 1:]
             kind, aux, payload = self.items[position]
-            self.items[position] = (kind, aux, 4 * sum(groups))
+            self.items[position] = (kind, aux, self.lanes * sum(groups))
             self.phase_mark = None
 
     # Viewport and passes
@@ -170,7 +170,9 @@ class Builder:
         self.triangle(*handles)
         return handles
 
-    def start_pass(self, bases, grid=(64, 64), cull=0, links=LINKS_MAX):
+    def start_pass(self, bases, grid=(64, 64), cull=0, links=None):
+        if links is None:
+            links = link_limit(self.lanes)
         self.config("GRID", (grid[0] - 1) | (grid[1] - 1) << 8)
         self.config("CULL", cull)
         for name, value in zip(("PRIM_BASE", "LIST_BASE", "TAIL_BASE", "DONE_ADDR"), bases):
@@ -188,7 +190,7 @@ class Builder:
             raise StimulusError("case %s ends inside a pass or a clip episode" % self.name)
         beats = self.model.memory.beats()
         items, lines = caseio.write_case(folder, self.items, beats,
-                                         self.model.passes, notes)
+                                         self.model.passes, notes, self.lanes)
         return items, lines, len(beats)
 
 

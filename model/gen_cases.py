@@ -9,7 +9,7 @@ import time
 
 from . import caseio
 from .builder import Builder, bases
-from .tiler_model import StimulusError
+from .tiler_model import StimulusError, LANE_COUNTS, group_shape
 from .vertex import GUARD_BAND
 
 TILE = 32
@@ -187,8 +187,8 @@ def eye_vertex(builder, x, y, distance, slot=None):
 
 # Cases
 
-def case_workload():
-    builder = Builder("workload")
+def case_workload(lanes):
+    builder = Builder("workload", lanes)
     standard_view(builder)
     builder.start_pass(bases(0), cull=CULL_BACK)
 
@@ -251,8 +251,8 @@ def case_workload():
     ]
 
 
-def case_large():
-    builder = Builder("large")
+def case_large(lanes):
+    builder = Builder("large", lanes)
     standard_view(builder)
     builder.start_pass(bases(1), grid=(40, 48))
 
@@ -261,9 +261,12 @@ def case_large():
         region_pair(builder, 0, 0, 8, flip=index % 2, reverse=index % 3 == 2,
                     depth=0.1 + index / 16)
 
-    # Alternate regions that share write-combining indices in every bank
-    for index, (x0, y0) in enumerate([(0, 16), (0, 0), (8, 0), (0, 0), (0, 16),
-                                      (8, 0), (0, 0), (8, 16), (0, 16)]):
+    # Alternate regions that share write-combining indices in every bank.
+    # They lie four group columns or 16 tiles apart.
+    width = group_shape(lanes)[0]
+    across = 4 * width
+    for index, (x0, y0) in enumerate([(0, 16), (0, 0), (across, 0), (0, 0), (0, 16),
+                                      (across, 0), (0, 0), (across, 16), (0, 16)]):
         region_pair(builder, TILE * x0, TILE * y0, 8, flip=index % 2)
 
     # Add random large triangles, some partly off the grid
@@ -280,13 +283,15 @@ def case_large():
 
     # Run edges through tile corners
     builder.screen_triangle([(64, 64), (128, 64), (64, 128)])
-    builder.screen_triangle([(320, 320), (320, 448), (448, 320)])
+    corner = (TILE * (10 - 10 % width), TILE * 10)
+    far = (corner[0] + 128, corner[1] + 128)
+    builder.screen_triangle([corner, (corner[0], far[1]), (far[0], corner[1])])
 
     # Move the group corner vertex of that negative triangle to v1, then v2
     # The edge from v1 to v2 is then 0 at the corner, and its negation in
     # setup carries through all 48 bits.
-    builder.screen_triangle([(448, 320), (320, 320), (320, 448)])
-    builder.screen_triangle([(320, 448), (448, 320), (320, 320)])
+    builder.screen_triangle([(far[0], corner[1]), corner, (corner[0], far[1])])
+    builder.screen_triangle([(corner[0], far[1]), (far[0], corner[1]), corner])
 
     # Keep each lane inside the box and the grid. The edges of the first
     # triangle pass tile (1,0), which lies outside its box. On a 5x3 grid the
@@ -320,8 +325,8 @@ def case_large():
     ]
 
 
-def case_config():
-    builder = Builder("config")
+def case_config(lanes):
+    builder = Builder("config", lanes)
     source = random.Random(3)
     everywhere = (0, 0, 2048, 2048)
     standard_view(builder)
@@ -409,8 +414,8 @@ def case_config():
     ]
 
 
-def case_clip():
-    builder = Builder("clip")
+def case_clip(lanes):
+    builder = Builder("clip", lanes)
     standard_view(builder)
     builder.start_pass(bases(3), grid=(48, 48))
 
@@ -484,23 +489,28 @@ def case_clip():
     ]
 
 
-def case_hazards():
-    builder = Builder("hazards")
+def case_hazards(lanes):
+    builder = Builder("hazards", lanes)
     builder.model.log = []
     standard_view(builder)
-    builder.start_pass(bases(4), grid=(16, 16), cull=CULL_BACK)
+    width = group_shape(lanes)[0]
+    builder.start_pass(bases(4), grid=(8 * width, 16), cull=CULL_BACK)
 
-    # Load every pool ahead of the packets, so that they run back to back
+    # Load every pool ahead of the packets, so that they run back to back.
+    # Tile U shares tile A's bank, and the shared tile also its
+    # write-combining index.
     tile_a = tile_pool(builder, 0, 0)
-    tile_u = tile_pool(builder, 2, 0, 3)
+    tile_u = tile_pool(builder, width, 0, 3)
     tile_v = tile_pool(builder, 1, 0, 3)
     tile_w = tile_pool(builder, 0, 1, 3)
     tile_x = tile_pool(builder, 3, 3, 3)
-    tile_shared = tile_pool(builder, 8, 0, 4)
+    tile_shared = tile_pool(builder, 4 * width, 0, 4)
     tile_fresh = tile_pool(builder, 4, 6, 4)
     tile_p = tile_pool(builder, 10, 2, 4)
+    partner = 10 + width
+    right = TILE * partner + 30
     strip = [builder.screen_vertex(px, py) for px, py in
-             ((322, 66), (410, 70), (326, 92), (414, 94))]
+             ((322, 66), (right - 4, 70), (326, 92), (right, 94))]
     builder.idle(8)
 
     def pool(handles, first, second, third):
@@ -537,8 +547,11 @@ def case_hazards():
     pool(tile_fresh, 0, 1, 2)
     pool(tile_fresh, 0, 2, 3)
 
-    # Fill two tiles of bank 0 back to back, twice
-    pool(tile_p, 0, 1, 2)
+    # Fill two tiles of one bank back to back, twice. The partner's head
+    # block starts width / 2 words further in, so tile P takes that many
+    # appends first.
+    for first, second, third in ((0, 1, 2), (0, 2, 3))[:width // 2]:
+        pool(tile_p, first, second, third)
     for index in range(13):
         if index % 2:
             builder.triangle(strip[1], strip[3], strip[2])
@@ -546,10 +559,10 @@ def case_hazards():
             builder.triangle(strip[0], strip[1], strip[2])
 
     # Recycle a slot while its last reader waits behind a full-grid triangle
-    # The full 64x64 grid takes 1,024 walker cycles, and the two triangles
-    # after it fill the block writer's entry and spare registers, so the
-    # last reader of the old vertex is still in setup when the new one is
-    # written to the cache.
+    # The full 64x64 grid takes 4,096 / LANES walker cycles, and the two
+    # triangles after it fill the block writer's entry and spare registers,
+    # so the last reader of the old vertex is still in setup when the new
+    # one is written to the cache.
     builder.config("GRID", 63 | 63 << 8)
     builder.screen_triangle([(-600, -600), (4800, -600), (-600, 4800)], depth=0.9)
     pool(tile_u, 0, 1, 2)
@@ -605,8 +618,8 @@ def case_hazards():
             and all(a != b for a, b in zip(binned, binned[1:])),
             "recycled slots take new records: %s" % binned)
     tiles = builder.model.pass_tiles[0]
-    require(tiles[tile_number(12, 2)][0] == tiles[tile_number(10, 2)][0] + 4,
-            "two tiles of bank 0 filling back to back")
+    require(tiles[tile_number(partner, 2)][0] == tiles[tile_number(10, 2)][0] + lanes,
+            "two tiles of one bank filling back to back")
     return builder, [
         "List writer hazards: appends to one tile 1 to 4 cycles apart, T-U-T and",
         "T-culled-T in one bank, evict and reopen, double miss, two tiles of one",
@@ -614,25 +627,31 @@ def case_hazards():
     ]
 
 
-def case_overflow():
-    builder = Builder("overflow")
+def case_overflow(lanes):
+    builder = Builder("overflow", lanes)
     standard_view(builder)
 
-    # Run out of links in banks 0 and 1, with three links per bank
-    builder.start_pass(bases(5, 0), grid=(4, 2), links=3)
+    # Run out of links, with three links per bank and two groups across the
+    # grid
+    width = group_shape(lanes)[0]
+    builder.start_pass(bases(5, 0), grid=(2 * width, 2), links=3)
     for index in range(13):
         builder.screen_triangle([(-300 - index, -200), (700, -180 + index), (-250, 600)],
                                 depth=0.2 + index / 64)
     for index in range(7):
         builder.screen_triangle([(-300, 2), (700, 4 + index), (-250, 30)])
 
-    # Fill a head block after the links ran out
-    builder.config("GRID", 7 | 7 << 8)
+    # Fill the head block of a new tile in bank 0 after the links ran out
+    head = 2 * width
+    shift = TILE * (head - 4)
+    builder.config("GRID", (4 * width - 1) | 7 << 8)
     for index in range(12):
-        builder.screen_triangle([(130 + index, 4), (158, 10), (136, 28 - index)])
+        builder.screen_triangle([(shift + 130 + index, 4), (shift + 158, 10), (shift + 136, 28 - index)])
     for index in range(3):
-        builder.screen_triangle([(164 + index, 36), (190, 42), (170, 60 - index)])
+        builder.screen_triangle([(shift + 164 + index, 36), (shift + 190, 42), (shift + 170, 60 - index)])
     builder.end_pass()
+    require(builder.model.pass_tiles[0][tile_number(head, 0)][:2] == (tile_number(head, 0), 7),
+            "head block of tile (%d,0) full and unlinked" % head)
 
     # Bin with no link blocks at all
     builder.start_pass(bases(5, 1), links=0)
@@ -664,8 +683,8 @@ def case_overflow():
     ]
 
 
-def case_passes():
-    builder = Builder("passes")
+def case_passes(lanes):
+    builder = Builder("passes", lanes)
     source = random.Random(7)
     standard_view(builder)
 
@@ -713,8 +732,8 @@ def case_passes():
     ]
 
 
-def case_backpressure():
-    builder = Builder("backpressure")
+def case_backpressure(lanes):
+    builder = Builder("backpressure", lanes)
     source = random.Random(8)
     standard_view(builder)
     builder.start_pass(bases(7), grid=(32, 32), cull=CULL_BACK)
@@ -729,8 +748,8 @@ def case_backpressure():
     ]
 
 
-def case_reset():
-    builder = Builder("reset")
+def case_reset(lanes):
+    builder = Builder("reset", lanes)
     source = random.Random(9)
     standard_view(builder)
     builder.start_pass(bases(8), cull=CULL_BACK)
@@ -743,8 +762,8 @@ def case_reset():
     ]
 
 
-def case_bist():
-    builder = Builder("bist")
+def case_bist(lanes):
+    builder = Builder("bist", lanes)
     source = random.Random(10)
     standard_view(builder)
     builder.start_pass(bases(9))
@@ -768,6 +787,9 @@ CASES = {
     "bist": case_bist,
 }
 
+# The workload's figures and rates are required at four lanes only
+FOUR_LANE_CASES = ("workload",)
+
 
 def summary(builder):
     statistics = builder.model.statistics
@@ -779,17 +801,20 @@ def summary(builder):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--lanes", type=int, default=4, choices=LANE_COUNTS)
     parser.add_argument("names", nargs="*")
     arguments = parser.parse_args()
+    lanes = arguments.lanes
 
-    names = arguments.names or list(CASES)
-    unknown = [name for name in names if name not in CASES]
+    known = [name for name in CASES if lanes == 4 or name not in FOUR_LANE_CASES]
+    names = arguments.names or known
+    unknown = [name for name in names if name not in known]
     if unknown:
-        sys.exit("unknown case %s" % " ".join(unknown))
+        sys.exit("no case %s at %d lanes" % (" ".join(unknown), lanes))
 
     for name in names:
         start = time.time()
-        builder, notes = CASES[name]()
+        builder, notes = CASES[name](lanes)
         items, lines, beats = builder.write(os.path.join(arguments.out, name), notes)
         print("%-12s items %5d  image lines %5d  passes %d  %.1f s"
               % (name, items, lines, builder.model.passes, time.time() - start))

@@ -5,7 +5,8 @@ import sys
 from fractions import Fraction
 
 from . import vertex
-from .tiler_model import (TilerModel, triangle_setup, walk_tiles, config_packet,
+from .tiler_model import (TilerModel, StimulusError, PassState, triangle_setup, walk_tiles,
+                          group_count, group_shape, group_of, bank_of, config_packet,
                           triangle_packet, TRIANGLE, REGISTERS)
 
 ADDRESS = {name: address for address, name in REGISTERS.items()}
@@ -210,8 +211,80 @@ def test_block():
           0x100000 + 7 * 12 - 1)
 
 
+# Lane counts
+
+def raises(error, action, *arguments):
+    try:
+        action(*arguments)
+    except error:
+        return True
+    return False
+
+
+def test_lanes():
+    check("group shapes at 2, 4 and 8 lanes", [group_shape(lanes) for lanes in (2, 4, 8)],
+          [(2, 1), (2, 2), (4, 2)])
+    check("3 and 16 lanes are refused", [raises(ValueError, TilerModel, lanes) for lanes in (3, 16)],
+          [True, True])
+    check("tile (5,3) is in bank 1, 3 and 5", [bank_of(5, 3, lanes) for lanes in (2, 4, 8)],
+          [1, 3, 5])
+    check("box 3..9 x 1..4 has 16, 12 and 9 groups",
+          [group_count((3, 9, 1, 4), lanes) for lanes in (2, 4, 8)], [16, 12, 9])
+
+    # Walk groups row by row, lanes in bank order
+    setup = triangle_setup(pixels([(-500, -500), (2000, -500), (-500, 2000)]), 0, 8, 4)
+    check("8 lanes walk group (0,0) first, in bank order", list(walk_tiles(*setup, lanes=8))[:10],
+          [(0, 0), (1, 0), (2, 0), (3, 0), (0, 1), (1, 1), (2, 1), (3, 1), (4, 0), (5, 0)])
+    check("2 lanes walk row 0 before row 1", list(walk_tiles(*setup, lanes=2))[6:10],
+          [(6, 0), (7, 0), (0, 1), (1, 1)])
+
+    # Name each tile once by bank and group number
+    for lanes in (2, 4, 8):
+        width, height = group_shape(lanes)
+        names = {(bank_of(tx, ty, lanes), group_of(tx, ty, lanes)[1] * (64 // width)
+                  + group_of(tx, ty, lanes)[0]) for tx in range(64) for ty in range(64)}
+        check("%d lanes name 4,096 tiles below group %d" % (lanes, 4096 // lanes),
+              (len(names), max(number for bank, number in names) < 4096 // lanes), (4096, True))
+
+    # Share a write-combining entry four group columns apart
+    for lanes, other, misses in ((8, 16, 4), (8, 8, 2), (2, 8, 4)):
+        model = TilerModel(lanes)
+        state = PassState(0, lanes)
+        for tx in (0, other, 0, other):
+            model.track_store(state, bank_of(tx, 0, lanes), *group_of(tx, 0, lanes))
+        check("%d lanes, tiles (0,0) and (%d,0) miss %d times" % (lanes, other, misses),
+              model.statistics.misses, misses)
+
+    # Link blocks of bank k at 4096 + LANES j + k
+    for lanes in (2, 4, 8):
+        model = TilerModel(lanes)
+        for name, value in (("SCALE_X", 1024 << 16), ("OFFSET_X", (1024 << 16) + 128),
+                            ("SCALE_Y", -1024 << 16), ("OFFSET_Y", (1024 << 16) + 128),
+                            ("SCALE_Z", 1 << 16), ("GRID", 7 | 7 << 8), ("LIST_BASE", 0x2000),
+                            ("LIST_LINKS", 8), ("PASS_START", 0)):
+            configure(model, name, value)
+        for slot, (px, py) in enumerate([(34, 36), (62, 48), (34, 60)]):
+            model.vertex(slot, data(vertex.float_bits((px - 1024) / 1024),
+                                    vertex.float_bits((1024 - py) / 1024), 0x3F000000, ONE))
+        for index in range(15):
+            model.packet(triangle_packet(TRIANGLE, (0, 1, 2)))
+        memory = model.memory.bytes
+
+        def link(block):
+            return sum(memory[0x200000 + 32 * block + 28 + index] << (8 * index) for index in range(4))
+        first = 4096 + bank_of(1, 1, lanes)
+        check("%d lanes link tile (1,1) to %d, then %d" % (lanes, first, first + lanes),
+              (link(65), link(first)), (first, first + lanes))
+
+    # Refuse LIST_LINKS above 61,440 / LANES
+    for lanes, value, refused in ((2, 16383, False), (4, 15360, False), (4, 15361, True),
+                                  (8, 7680, False), (8, 7681, True)):
+        check("%d lanes %s LIST_LINKS %d" % (lanes, "refuse" if refused else "take", value),
+              raises(StimulusError, configure, TilerModel(lanes), "LIST_LINKS", value), refused)
+
+
 def main():
-    for test in (test_reciprocal, test_vertex, test_coverage, test_overlap, test_block):
+    for test in (test_reciprocal, test_vertex, test_coverage, test_overlap, test_block, test_lanes):
         print("%s:" % test.__name__)
         test()
     if failures:

@@ -14,6 +14,9 @@ LIST_WORDS = 7
 COUNT_LIMIT = (1 << 13) - 1
 EMPTY_MARKER = 0xFFFFFFFF
 WC_ENTRIES = 32
+LANE_COUNTS = (2, 4, 8)
+LINK_FIELD = 0x3FFF
+LINK_SPACE = 61440
 
 REGISTERS = {
     0x00: "SCALE_X", 0x01: "SCALE_Y", 0x02: "SCALE_Z",
@@ -36,8 +39,26 @@ def tile_offset(tx, ty):
     return (tx // 2 + 3 * (ty // 2)) % 7
 
 
-def bank_of(tx, ty):
-    return tx % 2 + 2 * (ty % 2)
+def group_shape(lanes):
+    if lanes not in LANE_COUNTS:
+        raise ValueError("LANES must be 2, 4 or 8, not %r" % (lanes,))
+    width = 4 if lanes == 8 else 2
+    return width, lanes // width
+
+
+def bank_of(tx, ty, lanes=4):
+    width, height = group_shape(lanes)
+    return tx % width + width * (ty % height)
+
+
+def group_of(tx, ty, lanes=4):
+    width, height = group_shape(lanes)
+    return tx // width, ty // height
+
+
+# Keep every link block inside the 65,536 blocks of the list area
+def link_limit(lanes):
+    return min(LINK_FIELD, LINK_SPACE // lanes)
 
 
 def triangle_packet(kind, slots):
@@ -96,7 +117,7 @@ class TileList:
 
 
 class PassState:
-    def __init__(self, number):
+    def __init__(self, number, lanes):
         self.number = number
         self.received = 0
         self.binned = 0
@@ -104,12 +125,12 @@ class PassState:
         self.dropped_pieces = 0
         self.prim_overflow = False
         self.list_overflow = False
-        self.links = [0] * 4
+        self.links = [0] * lanes
         self.block_number = 0
         self.records = None
         self.slot_table = {}
         self.tiles = {}
-        self.open_tiles = [[None] * WC_ENTRIES for bank in range(4)]
+        self.open_tiles = [[None] * WC_ENTRIES for bank in range(lanes)]
 
 
 class Statistics:
@@ -123,7 +144,9 @@ class Statistics:
 
 
 class TilerModel:
-    def __init__(self):
+    def __init__(self, lanes=4):
+        group_shape(lanes)
+        self.lanes = lanes
         self.registers = {name: 0 for name in REGISTERS.values()}
         self.cache = [CacheSlot() for slot in range(SLOTS)]
         self.memory = Memory()
@@ -187,9 +210,12 @@ class TilerModel:
                 % self.unnamed_vertex)
         if name in BASE_REGISTERS and self.current is not None:
             raise StimulusError("%s written inside a pass" % name)
+        if name == "LIST_LINKS" and value & LINK_FIELD > link_limit(self.lanes):
+            raise StimulusError("LIST_LINKS %d above %d at %d lanes"
+                                % (value & LINK_FIELD, link_limit(self.lanes), self.lanes))
         if name == "PASS_START":
             if self.current is None:
-                self.current = PassState(self.passes)
+                self.current = PassState(self.passes, self.lanes)
         elif name == "PASS_END":
             if self.current is not None:
                 self.end_pass()
@@ -295,17 +321,17 @@ class TilerModel:
     # Walker and lanes
 
     def walk(self, state, pointer, box, edges):
-        for tx, ty in walk_tiles(box, edges):
+        for tx, ty in walk_tiles(box, edges, self.lanes):
             self.append(state, tx, ty, pointer)
-        self.statistics.binned.append(group_count(box))
+        self.statistics.binned.append(group_count(box, self.lanes))
 
     # List banks
 
     def append(self, state, tx, ty, pointer):
         tile = GRID_LIMIT * ty + tx
         self.appended.append(tile)
-        bank = bank_of(tx, ty)
-        self.track_store(state, bank, tx // 2, ty // 2)
+        bank = bank_of(tx, ty, self.lanes)
+        self.track_store(state, bank, *group_of(tx, ty, self.lanes))
         base = self.registers["LIST_BASE"] << 8
         self.statistics.appends += 1
 
@@ -326,8 +352,8 @@ class TilerModel:
             return
 
         # Link a new block, or stop the list at the link limit
-        if state.links[bank] < self.registers["LIST_LINKS"] & 0x3FFF:
-            link = LINK_BASE + 4 * state.links[bank] + bank
+        if state.links[bank] < self.registers["LIST_LINKS"] & LINK_FIELD:
+            link = LINK_BASE + self.lanes * state.links[bank] + bank
             state.links[bank] += 1
             self.memory.write_word(base + 32 * tile_list.block + 28, link)
             tile_list.block = link
@@ -409,18 +435,20 @@ def triangle_setup(points, cull, width, height):
     return box, edges
 
 
-def group_count(box):
+def group_count(box, lanes=4):
+    width, height = group_shape(lanes)
     tx_lo, tx_hi, ty_lo, ty_hi = box
-    return (tx_hi // 2 - tx_lo // 2 + 1) * (ty_hi // 2 - ty_lo // 2 + 1)
+    return (tx_hi // width - tx_lo // width + 1) * (ty_hi // height - ty_lo // height + 1)
 
 
-def walk_tiles(box, edges):
+def walk_tiles(box, edges, lanes=4):
+    width, height = group_shape(lanes)
     tx_lo, tx_hi, ty_lo, ty_hi = box
-    for gy in range(ty_lo // 2, ty_hi // 2 + 1):
-        for gx in range(tx_lo // 2, tx_hi // 2 + 1):
-            for lane in range(4):
-                tx = 2 * gx + lane % 2
-                ty = 2 * gy + lane // 2
+    for gy in range(ty_lo // height, ty_hi // height + 1):
+        for gx in range(tx_lo // width, tx_hi // width + 1):
+            for lane in range(lanes):
+                tx = width * gx + lane % width
+                ty = height * gy + lane // width
                 if tx_lo <= tx <= tx_hi and ty_lo <= ty <= ty_hi \
                         and covers(edges, tx, ty):
                     yield tx, ty

@@ -40,6 +40,18 @@ module tiler #(
 );
     localparam int EDGE_WIDTH = 52;
 
+    // Lane groups are 2x1, 2x2 or 4x2 tiles, and a bank tile is its group
+    localparam int GROUP_WIDTH  = LANES == 8 ? 4 : 2;
+    localparam int GROUP_HEIGHT = LANES / GROUP_WIDTH;
+    localparam int TILE_BITS    = 12 - $clog2(LANES);
+
+    // Stop on any other lane count. Verilator takes an elaboration $fatal as
+    // a warning, which -Wno-fatal lets through, so a missing module stops it.
+    if (LANES != 2 && LANES != 4 && LANES != 8) begin : gen_lanes_check
+        $fatal(1, "LANES must be 2, 4 or 8");
+        tiler_lanes_unsupported u_lanes_unsupported ();
+    end
+
     // Resets and test clock
     logic rst;
     logic gate_rst;
@@ -88,8 +100,8 @@ module tiler #(
     logic [4:0]       bist_expect;
     logic [4:0]       bist_clear;
     logic [5:0]       fail_vcache;
-    logic [3:0]       fail_wc_data;
-    logic [3:0]       fail_wc_tag;
+    logic [LANES-1:0] fail_wc_data;
+    logic [LANES-1:0] fail_wc_tag;
     logic [1:0]       fail_tail;
     logic [1:0]       fail_stage;
     logic             bist_clock;
@@ -117,7 +129,9 @@ module tiler #(
         .gated_clk   (bist_clock)
     );
 
-    tiler_bist u_bist (
+    tiler_bist #(
+        .LANES (LANES)
+    ) u_bist (
         .clk          (bist_clock),
         .rst          (rst),
         .start        (bist_run_start),
@@ -236,7 +250,9 @@ module tiler #(
         .gated_clk   (config_clock)
     );
 
-    tiler_config u_config (
+    tiler_config #(
+        .LANES (LANES)
+    ) u_config (
         .clk                (config_clock),
         .rst                (rst),
         .apply_valid        (apply_valid),
@@ -520,7 +536,7 @@ module tiler #(
     logic [LANES-1:0]                  group_valid;
     logic [LANES-1:0]                  group_ready;
     logic [LANES-1:0]                  group_ready_next;
-    logic [9:0]                        group_tile;
+    logic [TILE_BITS-1:0]              group_tile;
     logic [31:0]                       group_pointer;
     logic [LANES-1:0][2:0]             group_carry;
     logic [LANES-1:0][2:0][1:0]        group_sign;
@@ -534,7 +550,11 @@ module tiler #(
         .gated_clk   (walker_clock)
     );
 
-    tiler_walker u_walker (
+    tiler_walker #(
+        .EDGE_WIDTH   (EDGE_WIDTH),
+        .GROUP_WIDTH  (GROUP_WIDTH),
+        .GROUP_HEIGHT (GROUP_HEIGHT)
+    ) u_walker (
         .clk            (walker_clock),
         .rst            (rst),
         .triangle_valid (walk_valid),
@@ -559,12 +579,12 @@ module tiler #(
     // Lanes, list banks and the tail table
     logic [LANES-1:0]        append_valid;
     logic [LANES-1:0]        append_ready;
-    logic [LANES-1:0][9:0]   append_tile;
+    logic [LANES-1:0][TILE_BITS-1:0] append_tile;
     logic [LANES-1:0][31:0]  append_pointer;
     logic [LANES-1:0]        tail_request;
     logic [LANES-1:0]        tail_ready;
     logic [LANES-1:0]        tail_write;
-    logic [LANES-1:0][9:0]   tail_tile;
+    logic [LANES-1:0][TILE_BITS-1:0] tail_tile;
     logic [LANES-1:0][32:0]  tail_entry;
     logic [LANES-1:0]        tail_response;
     logic [LANES-1:0][32:0]  tail_read_entry;
@@ -580,7 +600,9 @@ module tiler #(
             .gated_clk   (lane_clock)
         );
 
-        tiler_lane u_lane (
+        tiler_lane #(
+            .TILE_BITS (TILE_BITS)
+        ) u_lane (
             .clk            (lane_clock),
             .rst            (rst),
             .group_valid    (group_valid[lane]),
@@ -610,7 +632,10 @@ module tiler #(
         );
 
         tiler_listbank #(
-            .BANK (bank)
+            .BANK        (bank),
+            .LANES       (LANES),
+            .GROUP_WIDTH (GROUP_WIDTH),
+            .TILE_BITS   (TILE_BITS)
         ) u_bank (
             .clk               (bank_clock),
             .rst               (rst),
@@ -672,7 +697,10 @@ module tiler #(
         .gated_clk   (tail_clock)
     );
 
-    tiler_tailtable u_tail (
+    tiler_tailtable #(
+        .LANES     (LANES),
+        .TILE_BITS (TILE_BITS)
+    ) u_tail (
         .clk             (tail_clock),
         .rst             (rst),
         .tail_request    (tail_request),
@@ -715,7 +743,9 @@ module tiler #(
         .gated_clk   (axi_clock)
     );
 
-    tiler_axi u_axi (
+    tiler_axi #(
+        .SOURCES (SOURCES)
+    ) u_axi (
         .clk              (axi_clock),
         .rst              (rst),
         .source_valid     (source_valid),

@@ -1,52 +1,54 @@
 // AXI write master
 
-module tiler_axi (
-    input  logic              clk,
-    input  logic              rst,
+module tiler_axi #(
+    parameter int SOURCES = 7
+) (
+    input  logic                      clk,
+    input  logic                      rst,
 
-    input  logic [6:0]        source_valid,
-    input  logic [6:0]        source_rising,
-    input  logic [6:0]        source_notice,
-    output logic [6:0]        source_ready,
-    input  logic [6:0][39:0]  source_address,
-    input  logic [6:0][255:0] source_data,
-    input  logic [6:0][31:0]  source_strobe,
+    input  logic [SOURCES-1:0]        source_valid,
+    input  logic [SOURCES-1:0]        source_rising,
+    input  logic [SOURCES-1:0]        source_notice,
+    output logic [SOURCES-1:0]        source_ready,
+    input  logic [SOURCES-1:0][39:0]  source_address,
+    input  logic [SOURCES-1:0][255:0] source_data,
+    input  logic [SOURCES-1:0][31:0]  source_strobe,
 
-    output logic              axi_awvalid,
-    input  logic              axi_awready,
-    output logic [39:0]       axi_awaddr,
-    output logic              axi_wvalid,
-    input  logic              axi_wready,
-    output logic [255:0]      axi_wdata,
-    output logic [31:0]       axi_wstrb,
-    input  logic              axi_bvalid,
-    output logic              axi_bready,
-    input  logic [1:0]        axi_bresp,
+    output logic                      axi_awvalid,
+    input  logic                      axi_awready,
+    output logic [39:0]               axi_awaddr,
+    output logic                      axi_wvalid,
+    input  logic                      axi_wready,
+    output logic [255:0]              axi_wdata,
+    output logic [31:0]               axi_wstrb,
+    input  logic                      axi_bvalid,
+    output logic                      axi_bready,
+    input  logic [1:0]                axi_bresp,
 
-    input  logic              pass_start,
-    input  logic              pass_wake,
-    output logic              outstanding_zero,
-    output logic              slverr,
-    output logic              decerr,
+    input  logic                      pass_start,
+    input  logic                      pass_wake,
+    output logic                      outstanding_zero,
+    output logic                      slverr,
+    output logic                      decerr,
 
-    output logic              clock_enable
+    output logic                      clock_enable
 );
     localparam int MAX_OUTSTANDING = 64;
-    localparam int PRIMBLOCK       = 4;
+    localparam int PRIMBLOCK       = SOURCES - 3;
 
-    logic [6:0] select;
-    logic [6:0] select_next;
-    logic [6:0] grant;
-    logic [6:0] grant_next;
-    logic [6:0] above_last;
-    logic [6:0] above_next;
-    logic [6:0] candidate;
-    logic [6:0] upper_candidate;
-    logic [6:0] pick;
+    logic [SOURCES-1:0] select;
+    logic [SOURCES-1:0] select_next;
+    logic [SOURCES-1:0] grant;
+    logic [SOURCES-1:0] grant_next;
+    logic [SOURCES-1:0] above_last;
+    logic [SOURCES-1:0] above_next;
+    logic [SOURCES-1:0] candidate;
+    logic [SOURCES-1:0] upper_candidate;
+    logic [SOURCES-1:0] pick;
     logic       take;
     logic       room_next;
-    logic [6:0] grant_free;
-    logic [6:0] grant_held;
+    logic [SOURCES-1:0] grant_free;
+    logic [SOURCES-1:0] grant_held;
 
     logic [39:0]  source_beat_address;
     logic [255:0] source_beat_data;
@@ -80,18 +82,18 @@ module tiler_axi (
     assign candidate = (source_valid & ~grant) | source_rising;
 
     // pick the lowest request above the last one taken, else the lowest
-    assign above_next      = take ? ~(grant | (grant - 7'd1)) : above_last;
+    assign above_next      = take ? ~(grant | (grant - SOURCES'(1))) : above_last;
     assign upper_candidate = candidate & above_next;
 
     always_comb
         if (|upper_candidate)
-            pick = upper_candidate & (~upper_candidate + 7'd1);
+            pick = upper_candidate & (~upper_candidate + SOURCES'(1));
         else
-            pick = candidate & (~candidate + 7'd1);
+            pick = candidate & (~candidate + SOURCES'(1));
 
     // With no request, park on the primitive block writer, whose valid gives
     // no notice, so that its next beat is taken in its first cycle.
-    assign select_next = (|candidate) ? pick : 7'd1 << PRIMBLOCK;
+    assign select_next = (|candidate) ? pick : SOURCES'(1) << PRIMBLOCK;
 
     // Grant only when a beat can be taken next cycle. The grant is decided
     // for a free and a held stage, and stage_free picks one last, so that
@@ -116,7 +118,7 @@ module tiler_axi (
         source_beat_address = '0;
         source_beat_data    = '0;
         source_beat_strobe  = '0;
-        for (int source = 0; source < 7; source++) begin
+        for (int source = 0; source < SOURCES; source++) begin
             source_beat_address = source_beat_address | (source_address[source] & {40{select[source]}});
             source_beat_data    = source_beat_data    | (source_data[source]    & {256{select[source]}});
             source_beat_strobe  = source_beat_strobe  | (source_strobe[source]  & {32{select[source]}});

@@ -1,6 +1,8 @@
 // Memory BIST controller
 
-module tiler_bist (
+module tiler_bist #(
+    parameter int LANES = 4
+) (
     input  logic             clk,
     input  logic             rst,
 
@@ -19,8 +21,8 @@ module tiler_bist (
     output logic [4:0]       bist_clear,
 
     input  logic [5:0]       fail_vcache,
-    input  logic [3:0]       fail_wc_data,
-    input  logic [3:0]       fail_wc_tag,
+    input  logic [LANES-1:0] fail_wc_data,
+    input  logic [LANES-1:0] fail_wc_tag,
     input  logic [1:0]       fail_tail,
     input  logic [1:0]       fail_stage,
 

@@ -1,6 +1,8 @@
 // Configuration and pass control
 
-module tiler_config (
+module tiler_config #(
+    parameter int LANES = 4
+) (
     input  logic         clk,
     input  logic         rst,
 
@@ -20,20 +22,20 @@ module tiler_config (
     input  logic         setup_idle,
     input  logic         primblock_idle,
     input  logic         walker_idle,
-    input  logic [3:0]   bank_idle,
+    input  logic [LANES-1:0] bank_idle,
     input  logic         close_done,
     input  logic         drain_done,
     input  logic         outstanding_zero,
 
     // completion record contents
     input  logic         primblock_overflow,
-    input  logic [3:0]   link_overflow,
+    input  logic [LANES-1:0] link_overflow,
     input  logic         slverr,
     input  logic         decerr,
     input  logic [31:0]  received,
     input  logic [31:0]  triangles_binned,
     input  logic [11:0]  blocks_written,
-    input  logic [55:0]  links_used,
+    input  logic [LANES*14-1:0] links_used,
     input  logic [31:0]  pieces_dropped,
 
     // binning state
@@ -253,8 +255,11 @@ module tiler_config (
             pass_wake <= state_next == START;
 
     // present the completion record
-    assign links_total = {2'd0, links_used[13:0]} + {2'd0, links_used[27:14]}
-                       + {2'd0, links_used[41:28]} + {2'd0, links_used[55:42]};
+    always_comb begin
+        links_total = {2'd0, links_used[13:0]};
+        for (int bank = 1; bank < LANES; bank++)
+            links_total = links_total + {2'd0, links_used[14*bank +: 14]};
+    end
 
     assign done_address = {done_base, 8'd0};
     assign done_strobe  = 32'hffff_ffff;

@@ -1,20 +1,22 @@
 // Tile lane
 
-module tiler_lane (
+module tiler_lane #(
+    parameter int TILE_BITS = 10
+) (
     input  logic            clk,
     input  logic            rst,
 
     input  logic            group_valid,
     output logic            group_ready,
     output logic            group_ready_next,
-    input  logic [9:0]      group_tile,
+    input  logic [TILE_BITS-1:0] group_tile,
     input  logic [31:0]     group_pointer,
     input  logic [2:0]      group_carry,
     input  logic [2:0][1:0] group_sign,
 
     output logic            append_valid,
     input  logic            append_ready,
-    output logic [9:0]      append_tile,
+    output logic [TILE_BITS-1:0] append_tile,
     output logic [31:0]     append_pointer,
 
     output logic            clock_enable
@@ -24,7 +26,7 @@ module tiler_lane (
     logic        append_free;
     logic        skid_valid;
     logic        skid_valid_next;
-    logic [9:0]  skid_tile;
+    logic [TILE_BITS-1:0] skid_tile;
     logic [31:0] skid_pointer;
 
     // pick each edge's sign by the low half's carry

@@ -1,20 +1,23 @@
 // Tile list bank
 
 module tiler_listbank #(
-    parameter int BANK = 0
+    parameter int BANK        = 0,
+    parameter int LANES       = 4,
+    parameter int GROUP_WIDTH = 2,
+    parameter int TILE_BITS   = 10
 ) (
     input  logic         clk,
     input  logic         rst,
 
     input  logic         append_valid,
     output logic         append_ready,
-    input  logic [9:0]   append_tile,
+    input  logic [TILE_BITS-1:0] append_tile,
     input  logic [31:0]  append_pointer,
 
     output logic         tail_request,
     input  logic         tail_ready,
     output logic         tail_write,
-    output logic [9:0]   tail_tile,
+    output logic [TILE_BITS-1:0] tail_tile,
     output logic [32:0]  tail_entry,
     input  logic         tail_response,
     input  logic [32:0]  tail_read_entry,
@@ -59,21 +62,39 @@ module tiler_listbank #(
 
     output logic         clock_enable
 );
-    localparam logic [1:0] BANK_BITS = 2'(BANK);
+    localparam int LANE_BITS    = $clog2(LANES);
+    localparam int COLUMN_BITS  = $clog2(GROUP_WIDTH);
+    localparam int ROW_BITS     = LANE_BITS - COLUMN_BITS;
+    localparam int GX_BITS      = 6 - COLUMN_BITS;
+    localparam int LINK_BITS    = 16 - LANE_BITS;
+    localparam int LINK_BASE    = 4096 / LANES;
 
-    // fold (gx + 3 gy) mod 7
-    function automatic logic [2:0] head_offset(input logic [9:0] tile);
+    localparam logic [LANE_BITS-1:0] BANK_BITS = LANE_BITS'(BANK);
+
+    // Tile t is {ty, tx}, from the bank tile {gy, gx} and the bank's place
+    // in the group
+    function automatic logic [11:0] tile_number(input logic [TILE_BITS-1:0] tile);
+        return (12'(tile[TILE_BITS-1:GX_BITS]) << (6 + ROW_BITS)) | (12'(BANK / GROUP_WIDTH) << 6)
+             | (12'(tile[GX_BITS-1:0]) << COLUMN_BITS) | 12'(BANK % GROUP_WIDTH);
+    endfunction
+
+    // fold (tx / 2 + 3 (ty / 2)) mod 7
+    function automatic logic [2:0] head_offset(input logic [TILE_BITS-1:0] tile);
+        logic [4:0] pair_x;
+        logic [4:0] pair_y;
         logic [6:0] sum;
         logic [3:0] fold;
         logic [3:0] reduced;
-        sum     = 7'(tile[4:0]) + 7'(tile[9:5]) + 7'({tile[9:5], 1'b0});
+        pair_x  = 5'(tile_number(tile) >> 1);
+        pair_y  = 5'(tile_number(tile) >> 7);
+        sum     = 7'(pair_x) + 7'(pair_y) + 7'({pair_y, 1'b0});
         fold    = 4'(sum[2:0]) + 4'(sum[5:3]) + 4'(sum[6]);
         reduced = 4'(fold[2:0]) + 4'(fold[3]);
         return reduced >= 4'd7 ? 3'(reduced - 4'd7) : reduced[2:0];
     endfunction
 
     // input queue
-    logic [9:0]  queue_tile [8];
+    logic [TILE_BITS-1:0] queue_tile [8];
     logic [31:0] queue_pointer [8];
     logic [3:0]  queue_tail;
     logic [3:0]  queue_head;
@@ -120,11 +141,12 @@ module tiler_listbank #(
 
     // entry under append
     logic        update_active;
-    logic [9:0]  update_tile;
+    logic [TILE_BITS-1:0] update_tile;
     logic [31:0] update_pointer;
     logic [45:0] entry;
     logic        entry_valid;
-    logic [9:0]  entry_tile;
+    logic [TILE_BITS-1:0] entry_tile;
+    logic [9:0]  entry_tag_tile;
     logic [2:0]  entry_fill;
     logic [2:0]  entry_open;
     logic [15:0] entry_block;
@@ -153,14 +175,15 @@ module tiler_listbank #(
     // miss handling
     logic        miss_wait;
     logic        miss_busy;
-    logic [9:0]  miss_tile;
+    logic [TILE_BITS-1:0] miss_tile;
     logic        writeback_pending;
-    logic [9:0]  writeback_tile;
+    logic [TILE_BITS-1:0] writeback_tile;
+    logic [9:0]  miss_tag_tile;
     logic [45:0] install_entry;
 
     // flush descriptors
     logic [1:0]  flush_valid;
-    logic [9:0]  flush_tile [2];
+    logic [TILE_BITS-1:0] flush_tile [2];
     logic [15:0] flush_block [2];
     logic [2:0]  flush_first [2];
     logic [2:0]  flush_last [2];
@@ -239,7 +262,7 @@ module tiler_listbank #(
     // complete when its tag arrives makes every younger read stale, so the
     // queue keeps each append until it retires and the issue pointer
     // rewinds to the oldest one.
-    assign issue_index = {queue_tile[queue_issue[2:0]][7:5], queue_tile[queue_issue[2:0]][1:0]};
+    assign issue_index = {queue_tile[queue_issue[2:0]][GX_BITS+2:GX_BITS], queue_tile[queue_issue[2:0]][1:0]};
     assign issue       = queue_issue != queue_tail && !replay && !miss_busy && !flushing;
     assign inject      = flushing && !flush_wait && !miss_busy;
 
@@ -324,11 +347,22 @@ module tiler_listbank #(
     end
 
     assign entry_valid = entry[0];
-    assign entry_tile  = entry[10:1];
     assign entry_fill  = entry[13:11];
     assign entry_open  = entry[16:14];
     assign entry_block = entry[32:17];
     assign entry_count = entry[45:33];
+
+    // The tag keeps ten tile bits. An eleven-bit tile leaves out gx[0],
+    // which is bit 0 of its entry index.
+    if (TILE_BITS > 10) begin : gen_short_tag
+        assign entry_tile     = {entry[10:1], update_index[0]};
+        assign entry_tag_tile = entry_tile[10:1];
+        assign miss_tag_tile  = miss_tile[10:1];
+    end else begin : gen_tag
+        assign entry_tile     = entry[TILE_BITS:1];
+        assign entry_tag_tile = 10'(entry_tile);
+        assign miss_tag_tile  = 10'(miss_tile);
+    end
 
     assign hit          = entry_valid && entry_tile == update_tile;
     assign full         = entry_fill == 3'd6;
@@ -341,9 +375,9 @@ module tiler_listbank #(
     // row it presents now or next cycle is read before this write lands.
     assign head_low = present ? 3'(present_row) + 3'd2 : 3'(flush_first_row[0]);
 
-    assign hazard = (flush_valid[0] && flush_has_rows[0] && {flush_tile[0][7:5], flush_tile[0][1:0]} == update_index
+    assign hazard = (flush_valid[0] && flush_has_rows[0] && {flush_tile[0][GX_BITS+2:GX_BITS], flush_tile[0][1:0]} == update_index
                      && 3'(entry_fill[2:1]) >= head_low && entry_fill[2:1] <= flush_last_row[0])
-                 || (flush_valid[1] && flush_has_rows[1] && {flush_tile[1][7:5], flush_tile[1][1:0]} == update_index
+                 || (flush_valid[1] && flush_has_rows[1] && {flush_tile[1][GX_BITS+2:GX_BITS], flush_tile[1][1:0]} == update_index
                      && entry_fill[2:1] >= flush_first_row[1] && entry_fill[2:1] <= flush_last_row[1]);
 
     // decide the append
@@ -384,17 +418,17 @@ module tiler_listbank #(
         if (evict)
             updated_entry = '0;
         else if (full && link_available)
-            updated_entry = {count_next, links_current + 14'd1024, BANK_BITS, 3'd0, 3'd0, entry_tile, 1'b1};
+            updated_entry = {count_next, LINK_BITS'(links_current) + LINK_BITS'(LINK_BASE), BANK_BITS, 3'd0, 3'd0, entry_tag_tile, 1'b1};
         else if (full)
-            updated_entry = {count_next, entry_block, 3'd7, 3'd7, entry_tile, 1'b1};
+            updated_entry = {count_next, entry_block, 3'd7, 3'd7, entry_tag_tile, 1'b1};
         else
-            updated_entry = {count_next, entry_block, entry_open, entry_fill + 3'd1, entry_tile, 1'b1};
+            updated_entry = {count_next, entry_block, entry_open, entry_fill + 3'd1, entry_tag_tile, 1'b1};
     end
 
     // open the missed tile
     assign install_entry = tail_read_entry[32]
-        ? {tail_read_entry[31:19], tail_read_entry[15:0], tail_read_entry[18:16], tail_read_entry[18:16], miss_tile, 1'b1}
-        : {13'd0, 4'd0, miss_tile[9:5], BANK_BITS[1], miss_tile[4:0], BANK_BITS[0], 3'd0, head_offset(miss_tile), miss_tile, 1'b1};
+        ? {tail_read_entry[31:19], tail_read_entry[15:0], tail_read_entry[18:16], tail_read_entry[18:16], miss_tag_tile, 1'b1}
+        : {13'd0, 4'd0, tile_number(miss_tile), 3'd0, head_offset(miss_tile), miss_tag_tile, 1'b1};
 
     // write the tag
     always_ff @(posedge clk)
@@ -407,7 +441,7 @@ module tiler_listbank #(
         if (sweeping)
             tag_write_index_next = sweep_index;
         else if (tail_response)
-            tag_write_index_next = {miss_tile[7:5], miss_tile[1:0]};
+            tag_write_index_next = {miss_tile[GX_BITS+2:GX_BITS], miss_tile[1:0]};
         else
             tag_write_index_next = update_index;
 
@@ -472,7 +506,7 @@ module tiler_listbank #(
         .clk           (clk),
         .rst           (rst),
         .read_enable   (present),
-        .read_address  ({flush_tile[0][7:5], flush_tile[0][1:0], present_row}),
+        .read_address  ({flush_tile[0][GX_BITS+2:GX_BITS], flush_tile[0][1:0], present_row}),
         .read_data     (data_read_data),
         .write_enable  (data_write_valid),
         .write_address (data_write_address),
@@ -671,7 +705,7 @@ module tiler_listbank #(
                 slot_link[slot]    <= flush_link[0];
                 slot_marker[slot]  <= flush_block[0][15:12] == 4'd0 ? head_offset(flush_tile[0]) : 3'd0;
                 slot_word[slot][6] <= flush_word6[0];
-                slot_word[slot][7] <= {16'd0, flush_link_index[0] + 14'd1024, BANK_BITS};
+                slot_word[slot][7] <= {16'd0, LINK_BITS'(flush_link_index[0]) + LINK_BITS'(LINK_BASE), BANK_BITS};
             end
 
         // land rows, marking below o(t)

@@ -1,42 +1,48 @@
 // Tail table
 
-module tiler_tailtable (
-    input  logic         clk,
-    input  logic         rst,
+module tiler_tailtable #(
+    parameter int LANES     = 4,
+    parameter int TILE_BITS = 10
+) (
+    input  logic                       clk,
+    input  logic                       rst,
 
-    input  logic [3:0]   tail_request,
-    output logic [3:0]   tail_ready,
-    input  logic [3:0]   tail_write,
-    input  logic [39:0]  tail_tile,
-    input  logic [131:0] tail_entry,
-    output logic [3:0]   tail_response,
-    output logic [131:0] tail_read_entry,
+    input  logic [LANES-1:0]           tail_request,
+    output logic [LANES-1:0]           tail_ready,
+    input  logic [LANES-1:0]           tail_write,
+    input  logic [LANES*TILE_BITS-1:0] tail_tile,
+    input  logic [LANES*33-1:0]        tail_entry,
+    output logic [LANES-1:0]           tail_response,
+    output logic [LANES*33-1:0]        tail_read_entry,
 
-    input  logic [31:0]  tail_base,
-    input  logic         drain,
-    output logic         drain_done,
+    input  logic [31:0]                tail_base,
+    input  logic                       drain,
+    output logic                       drain_done,
 
-    output logic         write_valid,
-    output logic         write_rising,
-    input  logic         write_ready,
-    output logic [39:0]  write_address,
-    output logic [255:0] write_data,
-    output logic [31:0]  write_strobe,
+    output logic                       write_valid,
+    output logic                       write_rising,
+    input  logic                       write_ready,
+    output logic [39:0]                write_address,
+    output logic [255:0]               write_data,
+    output logic [31:0]                write_strobe,
 
-    input  logic         sweep,
-    output logic         ready,
+    input  logic                       sweep,
+    output logic                       ready,
 
-    input  logic         bist_enable,
-    input  logic [10:0]  bist_address,
-    input  logic         bist_write,
-    input  logic         bist_read,
-    input  logic         bist_data,
-    input  logic         bist_expect,
-    input  logic         bist_clear,
-    output logic [1:0]   bist_fail,
+    input  logic                       bist_enable,
+    input  logic [10:0]                bist_address,
+    input  logic                       bist_write,
+    input  logic                       bist_read,
+    input  logic                       bist_data,
+    input  logic                       bist_expect,
+    input  logic                       bist_clear,
+    output logic [1:0]                 bist_fail,
 
-    output logic         clock_enable
+    output logic                       clock_enable
 );
+    localparam int MEMBERS     = LANES / 2;
+    localparam int MEMBER_BITS = MEMBERS > 1 ? $clog2(MEMBERS) : 1;
+
     logic        sweeping;
     logic [10:0] sweep_address;
 
@@ -157,44 +163,89 @@ module tiler_tailtable (
 
     assign write_strobe = '1;
 
-    // share each macro by two banks
+    // Share each macro by the banks of its tile column parity, two at four
+    // lanes. Member i of a macro is bank column + 2 i, and upper is the
+    // member granted.
     for (genvar column = 0; column < 2; column++) begin : gen_ram
         localparam int LOWER = column;
         localparam int UPPER = column + 2;
 
-        logic        turn;
-        logic [1:0]  grant;
-        logic        upper;
-        logic [2:0]  response_pending;
-        logic [2:0]  response_upper;
+        logic [MEMBER_BITS-1:0]   turn;
+        logic [MEMBERS-1:0]       grant;
+        logic [MEMBER_BITS-1:0]   upper;
+        logic [2:0]               response_pending;
+        logic [3*MEMBER_BITS-1:0] response_upper;
 
         // alternate when both ask
-        assign grant[0] = !busy && tail_request[LOWER] && (!tail_request[UPPER] || !turn);
-        assign grant[1] = !busy && tail_request[UPPER] && (!tail_request[LOWER] || turn);
-        assign upper    = grant[1];
+        if (MEMBERS == 2) begin : gen_pair
+            assign grant[0] = !busy && tail_request[LOWER] && (!tail_request[UPPER] || !turn);
+            assign grant[1] = !busy && tail_request[UPPER] && (!tail_request[LOWER] || turn);
+            assign upper    = grant[1];
+        end else if (MEMBERS == 1) begin : gen_single
+            assign grant[0] = !busy && tail_request[LOWER];
+            assign upper    = 1'b0;
+        end else begin : gen_rotate
+            // grant the first asking member from the turn onward
+            logic [MEMBERS-1:0]     asking;
+            logic [MEMBERS-1:0]     rotated;
+            logic [MEMBERS-1:0]     first;
+            logic [MEMBER_BITS-1:0] offset;
 
-        assign tail_ready[LOWER] = grant[0];
-        assign tail_ready[UPPER] = grant[1];
+            for (genvar member = 0; member < MEMBERS; member++) begin : gen_member
+                assign asking[member] = tail_request[column + 2 * member];
+            end
+
+            assign rotated = MEMBERS'({asking, asking} >> turn);
+            assign first   = rotated & (~rotated + MEMBERS'(1));
+
+            always_comb begin
+                offset = '0;
+                for (int member = 0; member < MEMBERS; member++)
+                    if (first[member])
+                        offset = MEMBER_BITS'(member);
+            end
+
+            assign upper = turn + offset;
+
+            for (genvar member = 0; member < MEMBERS; member++) begin : gen_grant
+                assign grant[member] = !busy && (|asking) && upper == MEMBER_BITS'(member);
+            end
+        end
+
+        for (genvar member = 0; member < MEMBERS; member++) begin : gen_ready
+            assign tail_ready[column + 2 * member] = grant[member];
+        end
 
         always_ff @(posedge clk)
             if (rst)
-                turn <= 1'b0;
+                turn <= '0;
             else if (|grant)
-                turn <= !upper;
+                turn <= upper + MEMBER_BITS'(1);
 
         // select the port user
-        logic [9:0]  bank_tile;
-        logic [32:0] bank_entry;
+        logic [TILE_BITS-1:0] bank_tile;
+        logic [32:0]          bank_entry;
+        logic [10:0]          bank_address;
 
-        assign bank_tile  = upper ? tail_tile[10*UPPER +: 10] : tail_tile[10*LOWER +: 10];
-        assign bank_entry = upper ? tail_entry[33*UPPER +: 33] : tail_entry[33*LOWER +: 33];
+        assign bank_tile  = tail_tile[TILE_BITS*(column + 2 * upper) +: TILE_BITS];
+        assign bank_entry = tail_entry[33*(column + 2 * upper) +: 33];
 
         assign ram_enable[column]       = sweeping || (draining ? drain_phase != 2'd0 || drain_start : |grant);
-        assign ram_write_enable[column] = sweeping || (draining ? drain_phase[1] : tail_write[upper ? UPPER : LOWER]);
+        assign ram_write_enable[column] = sweeping || (draining ? drain_phase[1] : tail_write[column + 2 * upper]);
         assign ram_address[column]      = sweeping ? sweep_address
                                         : draining ? {drain_beat, drain_phase[0]}
-                                        : {bank_tile[9:5], upper, bank_tile[4:0]};
+                                        : bank_address;
         assign ram_write_data[column]   = {6'd0, sweeping || draining ? 33'd0 : bank_entry};
+
+        // Address {ty, tx[5:1]}. The member gives ty[0] at four lanes, and
+        // ty[0] and tx[1] at eight.
+        if (LANES == 8) begin : gen_address_wide
+            assign bank_address = {bank_tile[8:4], upper[1], bank_tile[3:0], upper[0]};
+        end else if (LANES == 2) begin : gen_address_single
+            assign bank_address = bank_tile;
+        end else begin : gen_address
+            assign bank_address = {bank_tile[9:5], upper, bank_tile[4:0]};
+        end
 
         // route read data back
         always_ff @(posedge clk)
@@ -204,15 +255,14 @@ module tiler_tailtable (
                 response_pending <= {response_pending[1:0], (|grant) && !ram_write_enable[column]};
 
         always_ff @(posedge clk)
-            response_upper <= {response_upper[1:0], upper};
+            response_upper <= {response_upper[2*MEMBER_BITS-1:0], upper};
 
         assign responding[column] = |response_pending;
 
-        assign tail_response[LOWER] = response_pending[2] && !response_upper[2];
-        assign tail_response[UPPER] = response_pending[2] && response_upper[2];
-
-        assign tail_read_entry[33*LOWER +: 33] = ram_read_data[column][32:0];
-        assign tail_read_entry[33*UPPER +: 33] = ram_read_data[column][32:0];
+        for (genvar member = 0; member < MEMBERS; member++) begin : gen_response
+            assign tail_response[column + 2 * member]             = response_pending[2] && response_upper[3*MEMBER_BITS-1 -: MEMBER_BITS] == MEMBER_BITS'(member);
+            assign tail_read_entry[33*(column + 2 * member) +: 33] = ram_read_data[column][32:0];
+        end
     end
 
     tiler_sram_ram2048x39 u_ram0 (

@@ -1,34 +1,46 @@
 // Tile group walker
 
 module tiler_walker #(
-    parameter int EDGE_WIDTH = 52
+    parameter int EDGE_WIDTH   = 52,
+    parameter int GROUP_WIDTH  = 2,
+    parameter int GROUP_HEIGHT = 2,
+    localparam int LANES     = GROUP_WIDTH * GROUP_HEIGHT,
+    localparam int GX_BITS   = 6 - $clog2(GROUP_WIDTH),
+    localparam int GY_BITS   = 6 - $clog2(GROUP_HEIGHT),
+    localparam int TILE_BITS = GX_BITS + GY_BITS
 ) (
-    input  logic                      clk,
-    input  logic                      rst,
+    input  logic                       clk,
+    input  logic                       rst,
 
-    input  logic                      triangle_valid,
-    input  logic                      triangle_notice,
-    output logic                      triangle_ready,
-    input  logic [31:0]               pointer,
-    input  logic [23:0]               box,
-    input  logic [74:0]               edge_dx,
-    input  logic [74:0]               edge_dy,
-    input  logic [3*EDGE_WIDTH-1:0]   edge_origin,
+    input  logic                       triangle_valid,
+    input  logic                       triangle_notice,
+    output logic                       triangle_ready,
+    input  logic [31:0]                pointer,
+    input  logic [23:0]                box,
+    input  logic [74:0]                edge_dx,
+    input  logic [74:0]                edge_dy,
+    input  logic [3*EDGE_WIDTH-1:0]    edge_origin,
 
-    output logic [3:0]                group_valid,
-    input  logic [3:0]                group_ready,
-    input  logic [3:0]                group_ready_next,
-    output logic [9:0]                group_tile,
-    output logic [31:0]               group_pointer,
-    output logic [3:0][2:0]           group_carry,
-    output logic [3:0][2:0][1:0]      group_sign,
+    output logic [LANES-1:0]           group_valid,
+    input  logic [LANES-1:0]           group_ready,
+    input  logic [LANES-1:0]           group_ready_next,
+    output logic [TILE_BITS-1:0]       group_tile,
+    output logic [31:0]                group_pointer,
+    output logic [LANES-1:0][2:0]      group_carry,
+    output logic [LANES-1:0][2:0][1:0] group_sign,
 
-    output logic                      idle,
-    output logic                      clock_enable
+    output logic                       idle,
+    output logic                       clock_enable
 );
     localparam int EW  = EDGE_WIDTH;
     localparam int HW  = EDGE_WIDTH - 14;
     localparam int LOW = 22;
+
+    // top bits of tx_lo, tx_hi, ty_lo and ty_hi in the box
+    localparam int TX_LO = 5;
+    localparam int TX_HI = 11;
+    localparam int TY_LO = 17;
+    localparam int TY_HI = 23;
 
     // triangle waiting behind the walk
     logic                 spare_valid;
@@ -49,41 +61,42 @@ module tiler_walker #(
     logic [3*EW-1:0]      next_origin;
 
     // triangle being walked
-    logic                 walk_valid;
-    logic [31:0]          walk_pointer;
-    logic [74:0]          walk_dx;
-    logic [74:0]          walk_dy;
-    logic [2:0][HW-1:0]   row_edge;
-    logic [2:0][HW-1:0]   walk_edge;
-    logic [2:0]           edge_half;
-    logic [2:0]           edge_rest;
-    logic [2:0][23:0]     upper_step;
-    logic [2:0][25:0]     lower_step;
-    logic [2:0][24:0]     left_step;
-    logic [2:0][25:0]     right_step;
-    logic [4:0]           gx;
-    logic [4:0]           gy;
-    logic [4:0]           gx_first;
-    logic [4:0]           gx_last;
-    logic [4:0]           gy_last;
-    logic                 first_row;
-    logic                 last_column;
-    logic                 last_row;
-    logic                 last_group;
-    logic                 left_odd;
-    logic                 right_even;
-    logic                 top_odd;
-    logic                 bottom_even;
+    logic               walk_valid;
+    logic [31:0]        walk_pointer;
+    logic [74:0]        walk_dx;
+    logic [74:0]        walk_dy;
+    logic [2:0][HW-1:0] row_edge;
+    logic [2:0][HW-1:0] walk_edge;
+    logic [2:0]         edge_half;
+    logic [2:0]         edge_rest;
+    logic [2:0][23:0]   upper_step;
+    logic [2:0][25:0]   lower_step;
+    logic [2:0][24:0]   left_step;
+    logic [2:0][25:0]   right_step;
+    logic [GX_BITS-1:0] gx;
+    logic [GY_BITS-1:0] gy;
+    logic [GX_BITS-1:0] gx_first;
+    logic [GX_BITS-1:0] gx_last;
+    logic [GY_BITS-1:0] gy_last;
+    logic               first_row;
+    logic               last_column;
+    logic               last_row;
+    logic               last_group;
+    logic               left_odd;
+    logic               right_even;
+    logic               top_odd;
+    logic               bottom_even;
 
-    logic                 first_column;
-    logic                 lanes_free;
-    logic                 issue;
-    logic [1:0]           column_inside;
-    logic [1:0]           row_inside;
-    logic [3:0]           tile_inside;
-    logic [3:0]           group_valid_next;
-    logic [3:0][2:0]      corner_carry;
-    logic [3:0][2:0][1:0] corner_sign;
+    logic                              first_column;
+    logic                              lanes_free;
+    logic                              issue;
+    logic [GROUP_WIDTH-1:0]            column_inside;
+    logic [GROUP_HEIGHT-1:0]           row_inside;
+    logic [LANES-1:0]                  tile_inside;
+    logic [LANES-1:0]                  group_valid_next;
+    logic [LANES-1:0][2:0]             corner_carry;
+    logic [LANES-1:0][2:0][1:0]        corner_sign;
+    logic [GROUP_WIDTH-1:0][2:0][HW:0] column_step;
 
     // The ready is registered, so that the lanes never reach the primitive
     // block writer. A triangle taken while the walk is busy waits in the spare
@@ -104,9 +117,10 @@ module tiler_walker #(
     // that the spare does not lengthen the queue of triangles behind a long
     // walk. The walk can end in the next cycle when it is idle, when it loads
     // a single group, or when at most two groups are left now.
-    assign two_left    = last_row ? 6'(gx) + 6'd1 >= 6'(gx_last)
-                                  : last_column && gx_first == gx_last && gy + 5'd1 == gy_last;
-    assign next_single = next_box[11:7] == next_box[5:1] && next_box[23:19] == next_box[17:13];
+    assign two_left    = last_row ? (GX_BITS+1)'(gx) + (GX_BITS+1)'(1) >= (GX_BITS+1)'(gx_last)
+                                  : last_column && gx_first == gx_last && gy + GY_BITS'(1) == gy_last;
+    assign next_single = next_box[TX_HI -: GX_BITS] == next_box[TX_LO -: GX_BITS]
+                      && next_box[TY_HI -: GY_BITS] == next_box[TY_LO -: GY_BITS];
 
     always_ff @(posedge clk)
         if (rst)
@@ -151,14 +165,14 @@ module tiler_walker #(
             walk_pointer <= next_pointer;
             walk_dx      <= next_dx;
             walk_dy      <= next_dy;
-            gx           <= next_box[5:1];
-            gx_first     <= next_box[5:1];
-            gx_last      <= next_box[11:7];
-            gy           <= next_box[17:13];
-            gy_last      <= next_box[23:19];
+            gx           <= next_box[TX_LO -: GX_BITS];
+            gx_first     <= next_box[TX_LO -: GX_BITS];
+            gx_last      <= next_box[TX_HI -: GX_BITS];
+            gy           <= next_box[TY_LO -: GY_BITS];
+            gy_last      <= next_box[TY_HI -: GY_BITS];
             first_row    <= 1'b1;
-            last_column  <= next_box[11:7] == next_box[5:1];
-            last_row     <= next_box[23:19] == next_box[17:13];
+            last_column  <= next_box[TX_HI -: GX_BITS] == next_box[TX_LO -: GX_BITS];
+            last_row     <= next_box[TY_HI -: GY_BITS] == next_box[TY_LO -: GY_BITS];
             last_group   <= next_single;
             left_odd     <= next_box[0];
             right_even   <= !next_box[6];
@@ -167,25 +181,30 @@ module tiler_walker #(
         end else if (issue) begin
             if (last_column) begin
                 gx          <= gx_first;
-                gy          <= gy + 5'd1;
+                gy          <= gy + GY_BITS'(1);
                 first_row   <= 1'b0;
                 last_column <= gx_first == gx_last;
-                last_row    <= gy + 5'd1 == gy_last;
-                last_group  <= gx_first == gx_last && gy + 5'd1 == gy_last;
+                last_row    <= gy + GY_BITS'(1) == gy_last;
+                last_group  <= gx_first == gx_last && gy + GY_BITS'(1) == gy_last;
             end else begin
-                gx          <= gx + 5'd1;
-                last_column <= gx + 5'd1 == gx_last;
-                last_group  <= last_row && gx + 5'd1 == gx_last;
+                gx          <= gx + GX_BITS'(1);
+                last_column <= gx + GX_BITS'(1) == gx_last;
+                last_group  <= last_row && gx + GX_BITS'(1) == gx_last;
             end
         end
 
     // Walk bits 51 to 14 of each edge value, which the group steps change.
     // Bit 13 and whether bits 12 to 0 are nonzero stay fixed for the triangle.
+    // Setup gives the edge values at the first 2x2 group's corner. A
+    // four-wide walk moves them to its own group corner as it loads. A
+    // one-tall walk keeps the 2x2 row corner, steps it every second row, and
+    // moves each lane's corner by the row's parity instead.
     for (genvar edge_index = 0; edge_index < 3; edge_index++) begin : gen_edge
         logic signed [24:0] load_dx;
         logic signed [24:0] load_dy;
         logic signed [24:0] dx;
         logic signed [24:0] dy;
+        logic [HW-1:0]      load_edge;
         logic [HW-1:0]      next_row_edge;
 
         assign load_dx = next_dx[25*edge_index +: 25];
@@ -193,13 +212,25 @@ module tiler_walker #(
         assign dx      = walk_dx[25*edge_index +: 25];
         assign dy      = walk_dy[25*edge_index +: 25];
 
-        assign next_row_edge = row_edge[edge_index] + HW'(dx);
+        // move an odd first column pair to the four-wide group corner
+        if (GROUP_WIDTH == 4) begin : gen_wide_load
+            assign load_edge = next_origin[EW*edge_index+14 +: HW] + (next_box[1] ? HW'(load_dy) : '0);
+        end else begin : gen_load
+            assign load_edge = next_origin[EW*edge_index+14 +: HW];
+        end
+
+        // step a one-tall walk's rows in pairs
+        if (GROUP_HEIGHT == 1) begin : gen_row_pair
+            assign next_row_edge = row_edge[edge_index] + (gy[0] ? HW'(dx) : '0);
+        end else begin : gen_row
+            assign next_row_edge = row_edge[edge_index] + HW'(dx);
+        end
 
         // step edges by one group
         always_ff @(posedge clk)
             if (take) begin
-                row_edge[edge_index]  <= next_origin[EW*edge_index+14 +: HW];
-                walk_edge[edge_index] <= next_origin[EW*edge_index+14 +: HW];
+                row_edge[edge_index]  <= load_edge;
+                walk_edge[edge_index] <= load_edge;
                 edge_half[edge_index] <= next_origin[EW*edge_index+13];
                 edge_rest[edge_index] <= |next_origin[EW*edge_index +: 13];
             end else if (issue) begin
@@ -207,7 +238,7 @@ module tiler_walker #(
                     row_edge[edge_index]  <= next_row_edge;
                     walk_edge[edge_index] <= next_row_edge;
                 end else begin
-                    walk_edge[edge_index] <= walk_edge[edge_index] - HW'(dy);
+                    walk_edge[edge_index] <= walk_edge[edge_index] - (HW'(dy) <<< (GROUP_WIDTH / 2 - 1));
                 end
             end
 
@@ -221,19 +252,68 @@ module tiler_walker #(
                 left_step[edge_index]  <= load_dy[24] ? load_dy : '0;
                 right_step[edge_index] <= load_dy[24] ? 26'(load_dy) <<< 1 : 26'(load_dy);
             end
+
+        assign column_step[0][edge_index] = (HW+1)'($signed(left_step[edge_index]));
+        assign column_step[1][edge_index] = (HW+1)'($signed(right_step[edge_index]));
+
+        // step columns 2 and 3 of a four-wide group
+        if (GROUP_WIDTH == 4) begin : gen_wide_step
+            logic signed [26:0] double_dy;
+            logic signed [26:0] triple_dy;
+            logic signed [26:0] third_step;
+            logic signed [26:0] fourth_step;
+
+            assign double_dy = 27'(load_dy) <<< 1;
+            assign triple_dy = 27'(load_dy) + double_dy;
+
+            always_ff @(posedge clk)
+                if (take) begin
+                    third_step  <= load_dy[24] ? triple_dy : double_dy;
+                    fourth_step <= load_dy[24] ? 27'(load_dy) <<< 2 : triple_dy;
+                end
+
+            assign column_step[2][edge_index] = (HW+1)'(third_step);
+            assign column_step[3][edge_index] = (HW+1)'(fourth_step);
+        end
     end
 
     // trim odd edge tiles
     assign first_column     = gx == gx_first;
-    assign column_inside[0] = !(first_column && left_odd);
-    assign column_inside[1] = !(last_column && right_even);
-    assign row_inside[0]    = !(first_row && top_odd);
-    assign row_inside[1]    = !(last_row && bottom_even);
+
+    if (GROUP_WIDTH == 4) begin : gen_wide_columns
+        logic [1:0] left_column;
+        logic [1:0] right_column;
+        logic [3:0] left_outside;
+        logic [3:0] right_outside;
+
+        always_ff @(posedge clk)
+            if (take) begin
+                left_column  <= next_box[1:0];
+                right_column <= next_box[7:6];
+            end
+
+        assign left_outside  = (4'd1 << left_column) - 4'd1;
+        assign right_outside = ~((4'd2 << right_column) - 4'd1);
+        assign column_inside = ~({4{first_column}} & left_outside) & ~({4{last_column}} & right_outside);
+    end else begin : gen_columns
+        assign column_inside[0] = !(first_column && left_odd);
+        assign column_inside[1] = !(last_column && right_even);
+    end
+
+    if (GROUP_HEIGHT == 1) begin : gen_single_row
+        assign row_inside[0] = 1'b1;
+    end else begin : gen_rows
+        assign row_inside[0] = !(first_row && top_odd);
+        assign row_inside[1] = !(last_row && bottom_even);
+    end
 
     // Sum E - 1 at each lane's tile corner from bit 13 up. The inverted x step
     // subtracts the step and the one together, and bits 12 to 0 carry into
     // bit 13 exactly when they are nonzero.
-    for (genvar lane = 0; lane < 4; lane++) begin : gen_corner
+    for (genvar lane = 0; lane < LANES; lane++) begin : gen_corner
+        localparam int COLUMN = lane % GROUP_WIDTH;
+        localparam int ROW    = lane / GROUP_WIDTH;
+
         for (genvar edge_index = 0; edge_index < 3; edge_index++) begin : gen_edge
             logic [HW:0]       corner;
             logic [HW:0]       step_y;
@@ -246,17 +326,15 @@ module tiler_walker #(
             logic [HW-LOW:0]   high_sum;
             logic [HW-LOW+1:0] high_sum_carry;
 
-            if (lane / 2 == 1) begin : gen_lower
+            if (GROUP_HEIGHT == 1) begin : gen_alternate
+                assign step_y = gy[0] ? (HW+1)'($signed(lower_step[edge_index])) : (HW+1)'(upper_step[edge_index]);
+            end else if (ROW == 1) begin : gen_lower
                 assign step_y = (HW+1)'($signed(lower_step[edge_index]));
             end else begin : gen_upper
                 assign step_y = (HW+1)'(upper_step[edge_index]);
             end
 
-            if (lane % 2 == 1) begin : gen_right
-                assign step_x = (HW+1)'($signed(right_step[edge_index]));
-            end else begin : gen_left
-                assign step_x = (HW+1)'($signed(left_step[edge_index]));
-            end
+            assign step_x = column_step[COLUMN][edge_index];
 
             assign corner    = {walk_edge[edge_index], edge_half[edge_index]};
             assign inverse_x = ~step_x;
@@ -278,7 +356,7 @@ module tiler_walker #(
             assign corner_sign[lane][edge_index][1] = high_sum_carry[HW-LOW+1];
         end
 
-        assign tile_inside[lane] = column_inside[lane % 2] && row_inside[lane / 2];
+        assign tile_inside[lane] = column_inside[COLUMN] && row_inside[ROW];
     end
 
     // offer each tile inside the box to its lane
