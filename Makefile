@@ -220,11 +220,13 @@ views: gds
 # ---------------------------------------------------------------- sign-off
 
 # The full run goes on to the own checks even when sign-off fails, and past a detailed route that
-# leaves violations (which sign-off's DRC then reports), so that one run shows everything.
+# leaves violations (which sign-off's DRC then reports), so that one run shows everything. The
+# views are built in the same call, because each stage's stamp holds the TILER_ settings, and a
+# later make views without TILER_DROUTE_KEEP_DIRTY would rebuild every stage.
 .PHONY: signoff
 signoff:
 	rm -rf $(BUILD)
-	TILER_DROUTE_KEEP_DIRTY=1 $(MAKE) gds
+	TILER_DROUTE_KEEP_DIRTY=1 $(MAKE) gds views
 	status=0; \
 	signoff run signoff/tiler.toml -j $(THREADS) --out build/signoff/full || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \

@@ -192,8 +192,11 @@ Sizing
 ------
 
 ``LANES`` is 4, the only value that meets both the triangle rate and the
-macro count: two lanes halve the rate and eight add eight macros. The RTL is
-written for four lanes, and the parameter is not yet honoured by the units.
+macro count: two lanes halve the rate and eight add eight macros. The units
+also accept two and eight lanes, with 14 and 26 macros, and any other value
+stops elaboration. ``make lanes`` runs the bench at both on the model's cases
+for those lane counts (tests/cases/lanes2 and lanes8), but only four lanes
+is synthesised and laid out.
 
 The first estimate was about 50,000 cells. The first synthesis of the whole
 block counted 178,311 cells (165,803 without buffers), with 27,645
@@ -250,6 +253,10 @@ e680679  ``triangles_binned`` and the pass number         Resize report of 09019
          address sums named (``beat_address``,            ``runs/second_signoff.rst``): -35.2 ps on
          ``drain_block``) so that synthesis maps them for  ``prim_base`` and ``tail_base`` into the
          speed, with no change of function                write addresses
+cf01d66  The units accept two and eight lanes, with the   Bench at two and eight lanes
+         four-lane design unchanged (proved equal to      (``make lanes``) on e62bba4: every run at
+         e62bba4 in Yosys)                                two lanes hung, and eight lanes wrote link
+                                                          0x1002 where 0x1006 was expected
 =======  ===============================================  ==========================================
 
 The outline is fixed from the synthesis of the frozen RTL (``make synth``,

@@ -273,6 +273,14 @@ Lane to bank           Width  Meaning
 ``append_pointer``     32
 =====================  =====  ============================================
 
+The widths are those at four lanes. Two and eight lanes walk groups of 2x1
+and 4x2 tiles, and lane k takes tile ``(W gx + k mod W, H gy + k / W)`` of a
+group W tiles wide and H high. At eight lanes the walker moves the group
+corner that setup gives to the 4-wide grid and steps columns by ``2 dY``. At
+two lanes it keeps the 2x2 corner, steps it every second row and gives each
+lane the upper or lower row's values by ``gy[0]``. The bank tile then has
+``12 - log2 LANES`` bits, 11 at two lanes and 9 at eight.
+
 Each lane holds one tile for its bank and one in a skid register, so its
 ready is a register. It also gives its ready for the next cycle, from which
 the walker registers whether every lane will be free, and a group is issued
@@ -281,8 +289,8 @@ only then. The walker reports ``idle`` when it holds no triangle.
 List bank
 ---------
 
-Bank k takes the tiles with ``tx mod 2 + 2 (ty mod 2) = k``, identified by
-(gx, gy). It has a direct-mapped write-combining store of 32 open tiles,
+Bank k takes the tiles with ``tx mod W + W (ty mod H) = k``, in groups W
+tiles wide and H high, identified by (gx, gy). It has a direct-mapped write-combining store of 32 open tiles,
 indexed by ``{gy[2:0], gx[1:0]}``, in a 32x46 tag macro and a 128x64 data
 macro (entry e owns rows ``4 e`` to ``4 e + 3``, two words per row, written
 with a 32-bit word mask).
@@ -291,7 +299,7 @@ with a 32-bit word mask).
 Tag field      Bits     Meaning
 =============  =======  =================================================
 valid          [0]      entry holds an open tile
-tile           [10:1]   bank tile (gy, gx)
+tile           [10:1]   bank tile (gy, gx), without ``gx[0]`` at two lanes
 fill           [13:11]  words used in the current block
 open           [16:14]  fill when the entry was opened
 block          [32:17]  current list block index
@@ -348,6 +356,8 @@ Tail table
 ``tiler_tailtable`` holds the two 2048x39 macros. Macro 0 holds the tiles
 with even tx (banks 0 and 2), macro 1 the odd ones (banks 1 and 3), at
 address ``{ty[5:0], tx[5:1]}``. Each macro serves its two banks round robin.
+At eight lanes each macro serves four banks with a rotating priority, and at
+two lanes each serves one bank.
 After every reset and every BIST run it sweeps both macros to zero and
 reports ``ready`` only then. On ``drain`` it reads every entry in tile order,
 assembles four tiles per beat, requests the write channel, writes each entry

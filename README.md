@@ -54,8 +54,6 @@ Open, beside the sign-off:
 - a vertex presented behind a pending vertex-state write when a clip
   begins (`doc/interface.rst`, Vertex port), which the testbench does not
   generate;
-- the `LANES` parameter, which the units do not honour for values other
-  than 4;
 - clock gates for the vertex stage and setup;
 - the DRC deck runs on a sample of 146 of the die's 726 windows; a second
   draw (`--seed 2`) of 146 more also passed, and the windows that neither
@@ -112,9 +110,11 @@ package `rumur` runs the protocol models, outside CI.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench with coverage and the count proof and then the mutants, beside the flow through placement with the floorplan check and `signoff run --early`, and the power-grid check |
+| `make ci` | The test command: the bench with coverage, the count proof and the lane-count runs and then the mutants, beside the flow through placement with the floorplan check and `signoff run --early`, and the power-grid check |
 | `make bench` | `signoff run signoff/tiler.toml --only lock,design,bench,coverage` |
 | `make mutants` | `signoff run signoff/tiler.toml --only mutants` |
+| `make lanes` | The bench at two and eight lanes on the model's cases for those lane counts (`tests/cases/lanes2`, `tests/cases/lanes8`) |
+| `tests/lanes/equiv_rtl.sh COMMIT` | Yosys proof that the four-lane RTL equals that of an earlier commit |
 | `make count-proof` | SymbiYosys proof of `tiler_count`, the split 32-bit status count, against a plain counter |
 | `make place` | Synthesis, floorplan, power grid, scan flop swap, global and detailed placement |
 | `make resize` | Timing repair after placement |
