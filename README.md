@@ -28,7 +28,11 @@ checks pass. `make signoff`'s own sign-off step was replaced by two runs
 started by hand on that build, the first with `--record`
 (`runs/third_signoff.rst`). The RTL is complete at full size and frozen at commit be0219c
 (`doc/specification.rst`, RTL freeze), with later changes whose reasons are
-clock-tree, resize and size-check reports, listed there.
+clock-tree, resize and size-check reports and a failing test, listed there.
+The last of them (cf01d66) lets the units accept two and eight lanes. It came
+after run 7, and its four-lane RTL is proved equal to run 7's by
+`tests/lanes/equiv_rtl.sh e62bba4`, but it synthesises to another netlist,
+which no sign-off run on this page has taken to GDS.
 
 Run 7 (`runs/third_signoff.rst`) built the block from a clean checkout with
 `make signoff` (RTL of 0a67e00, flow of ac452ae, 14 threads) and ran the
