@@ -67,6 +67,10 @@ Record                         Design           Reached  WNS (ps)  TNS (ns)  Hol
 ``third_signoff.rst``          ac452ae, SLVT    groute   +23.0     0         +3.9       0         --   --
                                from resize
                                (trial)
+``fourth_signoff.rst``         e62bba4 again    GDS      +3.4      0         +2.9       0         0    25,895 / 68,788
+``fourth_signoff.rst``         cf01d66, lane-   ECO      -2.2      -0.002    -2.0       0         0    --
+                               count RTL        route
+                                                failed
 =============================  ===============  =======  ========  ========  =========  ========  ===  ================
 
 ============================  ===============  ==================================================
@@ -98,4 +102,6 @@ and 6 give the global route's estimate after repair.
 
 Run 7's row gives sign-off's setup in func at SS, hold at FF and the routed
 cell area from ``make check-routed``. The trial row (run 8) gives the global
-route's estimate after repair.
+route's estimate after repair. Run 9's row gives the same figures as run 7's, and
+run 10's row the eco stage's extraction of the routed block before its
+repair, which the ECO route then failed to complete.

@@ -10,7 +10,8 @@ record to the L2 over one AXI4 write port. It is built flat in ASAP7 for
 ![Layout of the GDS of run 7](runs/third_signoff.png)
 
 The picture is the GDS of run 7 in `runs/third_signoff.rst` (RTL 0a67e00,
-flow ac452ae), every layer in the kit's colours (`make layout-picture`);
+flow ac452ae), which run 9 rebuilt with the same figures, every layer in
+the kit's colours (`make layout-picture`);
 the SRAM macros are the pale blocks along the north edge, on the west side
 and in the south-east corner.
 
@@ -22,39 +23,43 @@ the units in [doc/units.rst](doc/units.rst), the review findings in
 
 ## Status
 
-Signed off: run 7's second sign-off run, at commit a1d8a50, gave SIGNOFF
-PASS on the GDS that `make signoff` built from a clean checkout, and the own
-checks pass. `make signoff`'s own sign-off step was replaced by two runs
-started by hand on that build, the first with `--record`
-(`runs/third_signoff.rst`). The RTL is complete at full size and frozen at commit be0219c
+Signed off on run 9's GDS, with one gap: `make signoff` at the current
+commit builds another netlist, which has not yet reached a GDS (run 10).
+
+Run 9 (`runs/fourth_signoff.rst`) rebuilt commit e62bba4 from a clean
+checkout with `make signoff` at 14 threads and reported every figure of run
+7 (`runs/third_signoff.rst`) again. The complete `signoff run
+signoff/tiler.toml` on that build, at commit d3d56d4 with the lane-count
+RTL, gave `SIGNOFF PASS tiler: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults`. Its rtl, equiv and gatesim checks passed on the
+final netlist against that RTL. Every check that sign-off makes passed:
+setup, hold, port skew, clock and signal slew and capacitance in func, shift
+and bist at SS, TT and FF, IR drop, DRC, LVS, equivalence, gate-level
+simulation, crossings, structure, power, routing, the size check and the
+constraint checks. The own checks passed on the same build: `make xreset`,
+`make scan-sim`, `make check-routed` and `make check-scan`.
+
+The RTL is complete at full size and frozen at commit be0219c
 (`doc/specification.rst`, RTL freeze), with later changes whose reasons are
 clock-tree, resize and size-check reports and a failing test, listed there.
-The last of them (cf01d66) lets the units accept two and eight lanes. It came
-after run 7, and its four-lane RTL is proved equal to run 7's by
-`tests/lanes/equiv_rtl.sh e62bba4`, but it synthesises to another netlist,
-which no sign-off run on this page has taken to GDS.
-
-Run 7 (`runs/third_signoff.rst`) built the block from a clean checkout with
-`make signoff` (RTL of 0a67e00, flow of ac452ae, 14 threads) and ran the
-complete `signoff run signoff/tiler.toml` and the own checks. Every check
-that sign-off makes passed: setup, hold, port skew, clock and signal slew
-and capacitance in func, shift and bist at SS, TT and FF, IR drop, DRC,
-LVS, equivalence, gate-level simulation, crossings, structure, power,
-routing, the size check and the constraint checks. Its first sign-off run
-failed only on run 4's pending rows, under which nothing failed any more;
-they were removed, and the second sign-off run on the same build gave
-`SIGNOFF PASS tiler: 29 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults`. The own checks passed: `make xreset`, `make scan-sim`,
-`make check-routed` and `make check-scan`.
+The last of them (cf01d66) lets the units accept two and eight lanes. Its
+four-lane RTL is proved equal to e62bba4's by `tests/lanes/equiv_rtl.sh
+e62bba4` and, on run 9's final netlist, by sign-off's rtl check. It
+synthesises to another netlist (156,775 cells against 156,880), and run 10,
+a clean `make signoff` of cf01d66, stopped in the ECO route, where pins lost
+their access points in each of three tries.
 
 The margins are thin: setup +3.4 ps at SS and hold +2.9 ps at FF. The ECO
-stage repairs only where a limit is missed, so it left run 7's routed
-database as it was. A trial with SLVT cells from the resize stage on
+stage repairs only where a limit is missed, so it left run 7's and run 9's
+routed databases as they were. A trial with SLVT cells from the resize stage on
 reached +23.0 ps of setup at the global route with 0.55% SLVT (run 8); it
 is not part of the flow.
 
 Open, beside the sign-off:
 
+- `make signoff` at the current commit: run 10's ECO route stopped on pins
+  without access points (DRT-1231) after three tries, so the lane-count
+  netlist has no GDS;
 - a vertex presented behind a pending vertex-state write when a clip
   begins (`doc/interface.rst`, Vertex port), which the testbench does not
   generate;
@@ -72,35 +77,33 @@ Open, beside the sign-off:
 | Large triangles, 32 tiles filling in step | at least 4.0 tiles per clock | 4.00 (walker's limit) | bench `workload`, phases 7 and 8 |
 | Large triangles, fresh tiles | no limit | 1.03 tiles per clock | bench `workload` |
 | BIST, all 18 macros | under 25,000 cycles | 20,597 | bench `bist` |
-| Mutants | 85% of 30, 70% of 20 | 96.7%, 100% | `make mutants` |
-| Line and branch coverage | 90% each | 99.49%, 99.25% | `make bench` |
-| Cells | 150,000 allowed (planned 100,000), buffers and ties aside | 143,160 (156,880 with buffers) | sign-off, run 7 |
-| Setup at SS, routed | 0 | +3.4 ps | sign-off, run 7 |
-| Hold, routed | 0 | +2.9 ps (func, shift and bist at FF), +5.9 ps at SS | sign-off, run 7 |
-| Port registers about the mean arrival | within 5% of the period (46.9 ps) | 31.2 ps (func and bist at SS) | sign-off, run 7 |
-| Clock pin slew at TT | at most 60 ps | 48.0 ps | sign-off, run 7 |
-| Signal slew at SS | at most 320 ps | 315.4 ps | sign-off, run 7 |
-| Static IR drop | at most 3% per rail | VDD 1.52%, VSS 1.60% | sign-off, run 7 |
-| Scan | 16 chains within 10 flops | 16 chains of 1,782 to 1,783, one lockup latch; shift simulation passes | run 7, `make scan-sim` |
-| Global-route overflow | 0 | 0 | run 7 |
-| Detailed route, DRC, LVS | clean | 0 violations, DRC and LVS pass | run 7 |
-| Macro path setup slack | at least 30 ps | +440.3 ps in, +502.7 ps out (extracted) | run 7, `make check-routed` |
-| SLVT share | at most 35% | 0% (logic in LVT) | run 7, `make check-routed` |
-| Utilization | 56% | 54.7% routed | run 7, `make check-routed` |
-| Power on the workload, TT | no limit | 115.4 mW | sign-off, run 7 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | run 7 |
+| Mutants | 85% of 30, 70% of 20 | 96.7%, 95% | sign-off, run 9 |
+| Line and branch coverage | 90% each | 99.49%, 99.37% | sign-off, run 9 |
+| Cells | 150,000 allowed (planned 100,000), buffers and ties aside | 143,160 (156,880 with buffers) | sign-off, run 9 (as run 7) |
+| Setup at SS, routed | 0 | +3.4 ps | sign-off, run 9 (as run 7) |
+| Hold, routed | 0 | +2.9 ps (func, shift and bist at FF), +5.9 ps at SS | sign-off, run 9 (as run 7) |
+| Port registers about the mean arrival | within 5% of the period (46.9 ps) | 31.2 ps (func and bist at SS) | sign-off, run 9 (as run 7) |
+| Clock pin slew at TT | at most 60 ps | 48.0 ps | sign-off, run 9 (as run 7) |
+| Signal slew at SS | at most 320 ps | 315.4 ps | sign-off, run 9 (as run 7) |
+| Static IR drop | at most 3% per rail | VDD 1.52%, VSS 1.60% | sign-off, run 9 (as run 7) |
+| Scan | 16 chains within 10 flops | 16 chains of 1,782 to 1,783, one lockup latch; shift simulation passes | run 9, `make scan-sim` |
+| Global-route overflow | 0 | 0 | run 9 |
+| Detailed route, DRC, LVS | clean | 0 violations, DRC and LVS pass | run 9 |
+| Macro path setup slack | at least 30 ps | +440.3 ps in, +502.7 ps out (extracted) | run 9, `make check-routed` |
+| SLVT share | at most 35% | 0% (logic in LVT) | run 9, `make check-routed` |
+| Utilization | 56% | 54.7% routed | run 9, `make check-routed` |
+| Power on the workload, TT | no limit | 115.4 mW | sign-off, run 9 (as run 7) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | run 9 |
 
-Bench, coverage and mutant figures come from `signoff run --only
-lock,design,bench,coverage,mutants` on commit 6881cee, and passed again in
-the sign-off of runs 2 to 4 and 7. Every other figure is sign-off's or an
-own check's on run 7's build, which `make signoff` made at 14 threads from a
-clean checkout (`runs/third_signoff.rst`). Macro figures rest on the
-typical-only macro views and are estimates. The surviving mutant is listed
+Every figure is sign-off's or an own check's from the sign-off at commit
+d3d56d4 on run 9's build, which `make signoff` made at 14 threads from a
+clean checkout of e62bba4 (`runs/fourth_signoff.rst`), and equals run 7's. Macro figures rest on the
+typical-only macro views and are estimates. The surviving mutants are listed
 in `tb/README.rst`. `make views` gathers the hand-off views (GDS, LEF,
-Liberty at SS and FF, netlist, SPEF, SDC and the scan description); its
-script `flow/views.tcl` wrote the LEF and both Liberty models from run 7's
-build. `.ci/run` with an empty home passed on a clean clone of 7c534a7 in
-12 minutes.
+Liberty at SS and FF, netlist, SPEF, SDC and the scan description); `make
+signoff` now runs it too, and `flow/views.tcl` wrote the LEF and both Liberty
+models from run 9's build, each corner in a session of its own. `.ci/run`
+with an empty home passed on a clean clone of 113838d in 12 minutes.
 
 ## Tools
 
