@@ -31,8 +31,8 @@ checkout with `make signoff` at 14 threads and reported every figure of run
 7 (`runs/third_signoff.rst`) again. The complete `signoff run
 signoff/tiler.toml` on that build, at commit d3d56d4 with the lane-count
 RTL, gave `SIGNOFF PASS tiler: 29 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults`. Its rtl, equiv and gatesim checks passed on the
-final netlist against that RTL. Every check that sign-off makes passed:
+antenna, rebuilt, levels, faults`. Its rtl check proved the final netlist equal to
+that RTL, and gatesim passed the bench on it. Every check that sign-off makes passed:
 setup, hold, port skew, clock and signal slew and capacitance in func, shift
 and bist at SS, TT and FF, IR drop, DRC, LVS, equivalence, gate-level
 simulation, crossings, structure, power, routing, the size check and the
