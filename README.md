@@ -103,7 +103,7 @@ in `tb/README.rst`. `make views` gathers the hand-off views (GDS, LEF,
 Liberty at SS and FF, netlist, SPEF, SDC and the scan description); `make
 signoff` now runs it too, and `flow/views.tcl` wrote the LEF and both Liberty
 models from run 9's build, each corner in a session of its own. `.ci/run`
-with an empty home passed on a clean clone of 113838d in 12 minutes.
+with an empty home passed on clean clones of 113838d and af2c24c in 12 and 11 minutes.
 
 ## Tools
 
