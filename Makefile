@@ -109,8 +109,9 @@ eco: droute
 	$(STAGE) eco --after droute --inputs flow/eco.tcl flow/extract.tcl $(FLOW_COMMON) --timeout 14400 \
 	  --outputs $(BUILD)/10_eco_placed.odb -- $(OPENROAD) flow/eco.tcl
 
-# A route that finds pins without access points (exit code 3) notes their nets, and is tried again
-ECO_ROUTE_TRIES := for try in 1 2 3; do $(OPENROAD) flow/eco_route.tcl; status=$$?; \
+# A route that finds pins without access points (exit code 3) notes their nets, and the second try
+# routes every net again from the stored global routes
+ECO_ROUTE_TRIES := for try in 1 2; do $(OPENROAD) flow/eco_route.tcl; status=$$?; \
   test $$status -eq 3 || exit $$status; done; exit 3
 eco-route: eco
 	$(STAGE) eco_route --after eco --inputs flow/eco_route.tcl $(FLOW_COMMON) --timeout 14400 \

@@ -16,21 +16,25 @@ read_db $out_dir/10_eco_placed.odb
 set block [ord::get_db_block]
 set stage_start [clock seconds]
 
-# Remove the wires of the nets whose pins an earlier try found without access points
+# A try after one that found pins without access points (DRT-1231) routes every net again from
+# the global routes stored in the database. Removing only the nets of those pins did not serve:
+# the third of three such tries of one ECO still stopped, each time on other pins, none of them on
+# a net that the ECO had touched. A route without any old wires starts as the detailed route stage
+# does, which found access to every pin.
 set access_file $report_dir/eco_access_nets.txt
-set access_nets {}
-if {[file exists $access_file]} {
-  set handle [open $access_file]
-  set access_nets [lsort -unique [split [string trim [read $handle]] "\n"]]
-  close $handle
-}
-foreach name $access_nets {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+set full_route [file exists $access_file]
+if {$full_route} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
   }
+  puts "eco: wires of all $destroyed routed nets removed, routing again from the stored global routes"
+} else {
+  puts "eco: routing the changed nets incrementally"
 }
-puts "eco: [llength $access_nets] nets routed again for pin access"
 
 # Fill the rows before routing, as the detailed route stage does, so that the router sees the
 # decap cells' M1 obstructions. The placer matches each gap's implant, so the gaps beside the
@@ -43,8 +47,8 @@ filler_placement $fill_masters
 check_placement -verbose -report_file_name $report_dir/eco_placement.txt
 connect_supplies
 
-# Route what has no wires and repair around it. The other nets keep their wires: the router takes
-# them as its starting point (incremental mode), so its first pass only reads them.
+# Route what has no wires and repair around it. In the first try the other nets keep their wires:
+# the router takes them as its starting point (incremental mode).
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set iterations [expr {[info exists ::env(TILER_ECO_ROUTE_ITERATIONS)] ? $::env(TILER_ECO_ROUTE_ITERATIONS) : 20}]
 set failed [catch {
@@ -74,6 +78,9 @@ if {$failed} {
   puts $handle [join [lsort -unique $found] "\n"]
   close $handle
   puts "eco: pins without access point on [llength [lsort -unique $found]] nets, noted in $access_file"
+  if {$full_route} {
+    error "eco: detailed route of every net found pins without access point"
+  }
   exit 3
 }
 
