@@ -53,6 +53,67 @@ if {$antenna_nets > 0} {
   puts "finish: no antenna violation"
 }
 
+# Mend the slew misses of the routed wires by swapping each driver for its SLVT twin. The twin
+# shares every pin and obstruction of the LVT cell, so the wires stay as routed. The extraction
+# runs in a session of its own, because it rewrites the wires without the router's patches, and
+# slew is read with test_mode free, as sign-off reads it in every mode.
+set swap_spef $out_dir/10_eco.spef
+exec env TILER_EXTRACT_DB=$out_dir/10_eco.odb TILER_EXTRACT_SPEF=$swap_spef \
+  openroad -no_init -no_splash -exit [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
+if {![has_slvt_library]} {
+  read_lef -library $slvt_lef
+  read_slvt_views
+}
+foreach corner {SS FF} {
+  read_spef -corner $corner $swap_spef
+}
+set swap_report [open $report_dir/finish_swaps.txt w]
+set total_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
+      error "finish: slew report names pin '$pin_name', which matches [llength $pin] pins"
+    }
+    if {[get_property $pin direction] eq "output"} {
+      set driver $pin
+    } else {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    }
+    foreach one $driver {
+      lappend drivers [get_full_name [get_cells -of_objects $one]]
+    }
+  }
+  set drivers [lsort -unique $drivers]
+  if {[llength $drivers] == 0} break
+  set swaps 0
+  foreach name $drivers {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.*)_L$} $master -> base]} {
+      puts $swap_report "round $round: $name $master kept, no LVT cell"
+      continue
+    }
+    if {![replace_cell $cell ${base}_SL]} {
+      puts $swap_report "round $round: $name $master kept, no SLVT twin"
+      continue
+    }
+    puts $swap_report "round $round: $name $master to ${base}_SL"
+    incr swaps
+    incr total_swaps
+  }
+  if {$swaps == 0} break
+}
+set slews [sta::max_slew_violation_count]
+puts $swap_report "slew violations after the swaps: $slews"
+close $swap_report
+puts "finish: $total_swaps drivers swapped for SLVT twins, $slews slew violations left"
+
 # Write the database and the DEF for streaming before extraction, which drops the router's patches
 write_db $out_dir/final.odb
 write_def $out_dir/final.def
