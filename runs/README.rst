@@ -71,6 +71,8 @@ Record                         Design           Reached  WNS (ps)  TNS (ns)  Hol
 ``fourth_signoff.rst``         cf01d66, lane-   ECO      -2.2      -0.002    -2.0       0         0    --
                                count RTL        route
                                                 failed
+``fifth_signoff.rst``          cf01d66 RTL,     GDS      +8.7      0         +4.1       0         0    26,067 / 68,788
+                               flow ab1bd75
 =============================  ===============  =======  ========  ========  =========  ========  ===  ================
 
 ============================  ===============  ==================================================
@@ -104,4 +106,6 @@ Run 7's row gives sign-off's setup in func at SS, hold at FF and the routed
 cell area from ``make check-routed``. The trial row (run 8) gives the global
 route's estimate after repair. Run 9's row gives the same figures as run 7's, and
 run 10's row the eco stage's extraction of the routed block before its
-repair, which the ECO route then failed to complete.
+repair, which the ECO route then failed to complete. Run 11's row gives
+sign-off's setup in func at SS, hold in func at FF and the routed cell area
+from sign-off's figures; it continued run 10's build.

@@ -7,11 +7,10 @@ pointers, the packed vertex data they address, a tail array and a completion
 record to the L2 over one AXI4 write port. It is built flat in ASAP7 for
 1.0667 GHz (0.9375 ns), with 18 SRAM macros, scan and memory BIST.
 
-![Layout of the GDS of run 7](runs/third_signoff.png)
+![Layout of the GDS of run 11](runs/fifth_signoff.png)
 
-The picture is the GDS of run 7 in `runs/third_signoff.rst` (RTL 0a67e00,
-flow ac452ae), which run 9 rebuilt with the same figures, every layer in
-the kit's colours (`make layout-picture`);
+The picture is the GDS of run 11 in `runs/fifth_signoff.rst` (RTL cf01d66,
+flow ab1bd75), every layer in the kit's colours (`make layout-picture`);
 the SRAM macros are the pale blocks along the north edge, on the west side
 and in the south-east corner.
 
@@ -23,51 +22,59 @@ the units in [doc/units.rst](doc/units.rst), the review findings in
 
 ## Status
 
-Signed off on run 9's GDS, with one gap: `make signoff` at the current
-commit builds another netlist, which has not yet reached a GDS (run 10).
+Signed off on run 11's GDS, which holds the current RTL (cf01d66) and was
+built by the current flow (ab1bd75), with one gap: that build continued run
+10's, so no single clean `make signoff` of the current commit has been run.
 
-Run 9 (`runs/fourth_signoff.rst`) rebuilt commit e62bba4 from a clean
-checkout with `make signoff` at 14 threads and reported every figure of run
-7 (`runs/third_signoff.rst`) again. The complete `signoff run
-signoff/tiler.toml` on that build, at commit d3d56d4 with the lane-count
-RTL, gave `SIGNOFF PASS tiler: 29 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults`. Its rtl check proved the final netlist equal to
-that RTL, and gatesim passed the bench on it. Every check that sign-off makes passed:
+Run 11 (`runs/fifth_signoff.rst`) took run 10's build of cf01d66 on from
+its failed ECO route at 14 threads. Make found the stages from synthesis to
+the ECO up to date (their inputs and settings unchanged) and ran the ECO
+route, finish, GDS and views again. The ECO route now routes every net again
+from the stored global routes when pins lose their access points (DRT-1231),
+and ended with 0 violations. A first sign-off found 7 pins up to 6.9 ps over
+the 320 ps slew limit at SS, so the finish stage now swaps such pins'
+drivers for their SLVT twins, which keeps the wires (two cells here). The
+complete `signoff run signoff/tiler.toml` on that build, at ab1bd75, gave
+`SIGNOFF PASS tiler: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults`. Its rtl check proved the final netlist equal to the RTL, and
+gatesim passed the bench on it. Every check that sign-off makes passed:
 setup, hold, port skew, clock and signal slew and capacitance in func, shift
 and bist at SS, TT and FF, IR drop, DRC, LVS, equivalence, gate-level
-simulation, crossings, structure, power, routing, the size check and the
-constraint checks. The own checks passed on the same build: `make xreset`,
-`make scan-sim`, `make check-routed` and `make check-scan`.
+simulation, crossings, structure, power, routing, the size check, the
+constraint checks and the record. The own checks passed on the same build:
+`make xreset`, `make scan-sim`, `make check-routed` and `make check-scan`.
+
+Run 9 (`runs/fourth_signoff.rst`), a clean `make signoff` of e62bba4 whose
+RTL is proved equal to the current one at four lanes, had earlier given
+SIGNOFF PASS on its own netlist.
 
 The RTL is complete at full size and frozen at commit be0219c
 (`doc/specification.rst`, RTL freeze), with later changes whose reasons are
 clock-tree, resize and size-check reports and a failing test, listed there.
 The last of them (cf01d66) lets the units accept two and eight lanes. Its
 four-lane RTL is proved equal to e62bba4's by `tests/lanes/equiv_rtl.sh
-e62bba4` and, on run 9's final netlist, by sign-off's rtl check. It
-synthesises to another netlist (156,775 cells against 156,880), and run 10,
-a clean `make signoff` of cf01d66, stopped in the ECO route, where pins lost
-their access points in each of three tries.
+e62bba4`.
 
-The margins are thin: setup +3.4 ps at SS and hold +2.9 ps at FF. The ECO
-stage repairs only where a limit is missed, so it left run 7's and run 9's
-routed databases as they were. A trial with SLVT cells from the resize stage on
-reached +23.0 ps of setup at the global route with 0.55% SLVT (run 8); it
+The margins are thin: setup +8.7 ps at SS, hold +4.1 ps in func at FF and
++2.8 ps on the `bist_pass` outputs in shift at FF, and the clock pin slew at TT
+is 57.9 ps of its 60 ps limit. A trial with SLVT cells from the resize stage
+on reached +23.0 ps of setup at the global route with 0.55% SLVT (run 8); it
 is not part of the flow.
 
 Open, beside the sign-off:
 
-- `make signoff` at the current commit: run 10's ECO route stopped on pins
-  without access points (DRT-1231) after three tries, so the lane-count
-  netlist has no GDS;
+- a clean `make signoff` of the current commit, start to end; run 11 reused
+  run 10's stages up to the ECO, and the ECO route's incremental first try,
+  which a clean build runs before the full route, was not run at the current
+  flow;
 - a vertex presented behind a pending vertex-state write when a clip
   begins (`doc/interface.rst`, Vertex port), which the testbench does not
   generate;
 - clock gates for the vertex stage and setup;
-- the DRC deck runs on a sample of 146 of the die's 726 windows; a second
-  draw (`--seed 2`) of 146 more also passed, and the windows that neither
-  draw took are unchecked. Macro figures rest on the typical-only macro
-  views.
+- the DRC deck runs on a sample of 146 of the die's 726 windows. On run 11's
+  GDS only sign-off's default draw ran; on run 7's a second draw
+  (`--seed 2`) of 146 more also passed. Macro figures rest on the
+  typical-only macro views.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -77,33 +84,34 @@ Open, beside the sign-off:
 | Large triangles, 32 tiles filling in step | at least 4.0 tiles per clock | 4.00 (walker's limit) | bench `workload`, phases 7 and 8 |
 | Large triangles, fresh tiles | no limit | 1.03 tiles per clock | bench `workload` |
 | BIST, all 18 macros | under 25,000 cycles | 20,597 | bench `bist` |
-| Mutants | 85% of 30, 70% of 20 | 96.7%, 95% | sign-off, run 9 |
-| Line and branch coverage | 90% each | 99.49%, 99.37% | sign-off, run 9 |
-| Cells | 150,000 allowed (planned 100,000), buffers and ties aside | 143,160 (156,880 with buffers) | sign-off, run 9 (as run 7) |
-| Setup at SS, routed | 0 | +3.4 ps | sign-off, run 9 (as run 7) |
-| Hold, routed | 0 | +2.9 ps (func, shift and bist at FF), +5.9 ps at SS | sign-off, run 9 (as run 7) |
-| Port registers about the mean arrival | within 5% of the period (46.9 ps) | 31.2 ps (func and bist at SS) | sign-off, run 9 (as run 7) |
-| Clock pin slew at TT | at most 60 ps | 48.0 ps | sign-off, run 9 (as run 7) |
-| Signal slew at SS | at most 320 ps | 315.4 ps | sign-off, run 9 (as run 7) |
-| Static IR drop | at most 3% per rail | VDD 1.52%, VSS 1.60% | sign-off, run 9 (as run 7) |
-| Scan | 16 chains within 10 flops | 16 chains of 1,782 to 1,783, one lockup latch; shift simulation passes | run 9, `make scan-sim` |
-| Global-route overflow | 0 | 0 | run 9 |
-| Detailed route, DRC, LVS | clean | 0 violations, DRC and LVS pass | run 9 |
-| Macro path setup slack | at least 30 ps | +440.3 ps in, +502.7 ps out (extracted) | run 9, `make check-routed` |
-| SLVT share | at most 35% | 0% (logic in LVT) | run 9, `make check-routed` |
-| Utilization | 56% | 54.7% routed | run 9, `make check-routed` |
-| Power on the workload, TT | no limit | 115.4 mW | sign-off, run 9 (as run 7) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | run 9 |
+| Mutants | 85% of 30, 70% of 20 | 96.7%, 95% | sign-off, run 11 |
+| Line and branch coverage | 90% each | 99.49%, 99.37% | sign-off, run 11 |
+| Cells | 150,000 allowed (planned 100,000), buffers and ties aside | 143,089 (156,757 with buffers) | sign-off, run 11 |
+| Setup at SS, routed | 0 | +8.7 ps | sign-off, run 11 |
+| Hold, routed | 0 | +4.1 ps (func, shift and bist at FF), +12.2 ps at SS; +2.8 ps on the `bist_pass` outputs in shift at FF | sign-off, run 11 |
+| Port registers about the mean arrival | within 5% of the period (46.9 ps) | 28.5 ps (func and bist at SS) | sign-off, run 11 |
+| Clock pin slew at TT | at most 60 ps | 57.9 ps | sign-off, run 11 |
+| Signal slew at SS | at most 320 ps | 307.9 ps | sign-off, run 11 |
+| Static IR drop | at most 3% per rail | VDD 1.51%, VSS 1.77% | sign-off, run 11 |
+| Scan | 16 chains within 10 flops | 16 chains of 1,782 to 1,783, one lockup latch; shift simulation passes | run 11, `make scan-sim` |
+| Global-route overflow | 0 | 0 | run 10 (stages reused by run 11) |
+| Detailed route, DRC, LVS | clean | 0 violations, DRC and LVS pass | run 11 |
+| Macro path setup slack | at least 30 ps | +416.6 ps in, +490.9 ps out (extracted) | run 11, `make check-routed` |
+| SLVT share | at most 35% | 0.0% (13 of 181,284 cells) | run 11, `make check-routed` |
+| Utilization | 56% | 54.9% routed | run 11, `make check-routed` |
+| Power on the workload, TT | no limit | 115.8 mW | sign-off, run 11 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | run 11 |
 
 Every figure is sign-off's or an own check's from the sign-off at commit
-d3d56d4 on run 9's build, which `make signoff` made at 14 threads from a
-clean checkout of e62bba4 (`runs/fourth_signoff.rst`), and equals run 7's. Macro figures rest on the
-typical-only macro views and are estimates. The surviving mutants are listed
-in `tb/README.rst`. `make views` gathers the hand-off views (GDS, LEF,
-Liberty at SS and FF, netlist, SPEF, SDC and the scan description); `make
-signoff` now runs it too, and `flow/views.tcl` wrote the LEF and both Liberty
-models from run 9's build, each corner in a session of its own. `.ci/run`
-with an empty home passed on clean clones of 113838d and af2c24c in 12 and 11 minutes.
+ab1bd75 on run 11's build (`runs/fifth_signoff.rst`), except the bench's,
+which every sign-off run repeats, and the global route's, which is run 10's.
+Macro figures rest on the typical-only macro views and are estimates. The
+surviving mutants are listed in `tb/README.rst`. `make views` gathers the
+hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC and the
+scan description), and `make signoff` runs it too; `flow/views.tcl` wrote
+the LEF and both Liberty models of run 11's build, each corner in a session
+of its own. `.ci/run` with an empty home passed on clean clones of 113838d
+and af2c24c in 12 and 11 minutes.
 
 ## Tools
 
