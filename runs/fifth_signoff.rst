@@ -117,6 +117,8 @@ What was not checked
   incremental first try, which a clean build runs before the full route,
   was not run at d6b36fa.
 - The DRC deck ran on a sample of the die's windows, as sign-off samples a
-  large die.
+  large die: 146 of 726 in the sign-off run, and 146 others in a second draw
+  (``signoff run signoff/tiler.toml --only drc --seed 3``, 16 minutes), which
+  also passed. The windows that neither draw took are unchecked.
 - Macro paths rest on the typical-only fakeram views and are estimates, as
   are the macros' power and the IR drop that follows from it.

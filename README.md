@@ -72,9 +72,9 @@ Open, beside the sign-off:
   generate;
 - clock gates for the vertex stage and setup;
 - the DRC deck runs on a sample of 146 of the die's 726 windows. On run 11's
-  GDS only sign-off's default draw ran; on run 7's a second draw
-  (`--seed 2`) of 146 more also passed. Macro figures rest on the
-  typical-only macro views.
+  GDS the default draw and a second one (`--seed 3`, 146 windows) passed, as
+  two draws did on run 7's; the windows that neither draw took are
+  unchecked. Macro figures rest on the typical-only macro views.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -110,8 +110,8 @@ surviving mutants are listed in `tb/README.rst`. `make views` gathers the
 hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC and the
 scan description), and `make signoff` runs it too; `flow/views.tcl` wrote
 the LEF and both Liberty models of run 11's build, each corner in a session
-of its own. `.ci/run` with an empty home passed on clean clones of 113838d
-and af2c24c in 12 and 11 minutes.
+of its own. `.ci/run` with an empty home passed on a clean clone of 5adb8de
+in 13 minutes.
 
 ## Tools
 
