@@ -86,10 +86,10 @@ that covers it. Bench runs are named as in ``tb/README.rst``.
      - The post-read queue keeps room for every accepted packet plus the one presented, and pieces bypass the held packets.
      - Bench ``clip`` (a clipped triangle that waits for a vertex in the vertex stage, with six packets accepted behind it and one more presented as ``clip_valid`` rises, once with the queue's head free and once behind a large triangle that fills the post-read queue). The run fails when its case no longer reaches that timing.
    * - DR15
-     - Vertices sent after an accepted viewport write use the old viewport, and at full rate the write is never applied.
+     - Vertices sent after an accepted viewport write use the old viewport, and at full rate the write is never applied. A vertex already presented behind such a write when a clip begins is accepted during the clip with the old state.
      - serious
-     - ``vtx_ready`` is held low from the cycle after a vertex-state write is accepted until it is applied. Open: a vertex already presented when a clip begins behind such a write is accepted with the old state.
-     - Bench ``config`` (a viewport write accepted with seven vertices in the vertex stage, and the next vertex presented in the following cycle). The run fails when its case no longer reaches that timing.
+     - ``vtx_ready`` is held low from the cycle after a vertex-state write is accepted until it is applied. A vertex presented behind the write when a clip begins goes into a one-entry park register in the vertex stage. It counts as accepted for the cache, is left out of the condition that applies the writes ahead of it, and enters the pipeline with the new state once they are applied.
+     - Bench ``config`` (a viewport write accepted with seven vertices in the vertex stage, and the next vertex presented in the following cycle). Bench ``clip`` (a vertex presented in the cycle after a viewport write's acceptance and still waiting when ``clip_valid`` rises for the clipped triangle ahead of the write). The runs fail when their cases no longer reach that timing.
    * - DR16
      - The three-edge test passes tiles outside the triangle's box and outside the grid.
      - serious

@@ -128,10 +128,19 @@ The front end must follow these rules.
   force for the clipped triangle.
 * A vertex that the front end was already presenting when ``clip_valid``
   rose cannot be withdrawn. If it waits behind a vertex-state write, the
-  block accepts it during the clip with the old state, which is wrong. This
-  case is open. The testbench's front end presents no new vertex from the
-  acceptance of a triangle that it knows will be clipped until the clipper
-  has answered, so it never meets the case.
+  block takes it into a one-entry buffer in the first cycle of
+  ``clip_valid``, or in the next one when the port accepted a vertex in the
+  cycle before, and the clipper's vertices follow it. It counts as accepted
+  in that cycle, so a later triangle that names its slot waits for it. It
+  uses the new state. It enters the vertex stage once every vertex-state
+  write accepted before the first cycle of ``clip_valid`` has been applied,
+  and ``vtx_ready`` stays low outside the clip until it has entered, and in
+  the cycle after.
+* The buffer holds one vertex. Once a vertex has been taken into it, the
+  front end presents no vertex of its own until the clipper has answered
+  every clipped triangle accepted ahead of the writes that the buffered
+  vertex waits for. A vertex still waiting when the next of those clips
+  begins would be accepted with the old state.
 
 Denormal inputs are read as zero. Infinities and NaNs must not be sent.
 

@@ -52,6 +52,23 @@ accepts a vertex at most every second cycle and never stalls after
 acceptance. Setup drops ``hold`` while a triangle is with the clipper, so that
 the clipper's vertices enter with the old state.
 
+A vertex that waits behind a vertex-state write when a clip begins is parked
+instead. Setup raises ``park_open`` in the first cycle of ``clip_valid`` while
+such a write is pending, and the vertex accepted in that cycle, or in the next
+when the port accepted a vertex in the cycle before, is loaded into the park register (128-bit data and
+7-bit slot) rather than the pipeline. Its acceptance still reaches the cache,
+so the slot's pending count covers it. In the opening cycle the stage also
+stores ``state_queued``, the number of writes ahead of the vertex, and counts
+it down on each ``state_valid``. The parked vertex is left out of ``empty``
+while that count is above zero, so the writes ahead of it are applied without
+waiting for it. When the count reaches zero, ``vtx_ready`` is held low and the
+vertex enters the input register in the next cycle that the port's spacing
+allows, as if it were accepted then. From that cycle ``empty`` waits for it
+like any other vertex, so later writes see it written first. The clipper's
+vertices pass into the pipeline while the vertex is parked. A reset clears the
+park register's valid bit and loses the vertex, as it loses every vertex in
+flight.
+
 =====================  ====  =====  =============================================
 Signal                 Dir   Width  Meaning
 =====================  ====  =====  =============================================
@@ -62,8 +79,13 @@ Signal                 Dir   Width  Meaning
 ``write_entry``        out   128    cache entry (screen or clip layout)
 ``write_clip``         out   1      1: clip layout
 ``write_outcode``      out   6
-``empty``              out   1      no accepted vertex is still unwritten
+``empty``              out   1      no accepted vertex is still unwritten, a
+                                    parked one counting only once the writes
+                                    ahead of it are applied
 ``hold``               in    1      from setup: keep ``vtx_ready`` low
+``park_open``          in    1      from setup: park the vertex accepted now
+``state_queued``       in    4      from setup: vertex-state writes accepted
+                                    and not yet applied
 ``state_valid``        in    1      from config: apply a vertex-state write
 ``state_address``      in    3      0 to 5, as the register map
 ``state_value``        in    32
@@ -173,7 +195,13 @@ ports within three gates of the register.
 ``vertex_hold`` is a register. It is high from the cycle after a vertex-state
 write is accepted until the cycle after the last such write is applied, and
 low in the piece phase. Its next value is picked from candidates in the same
-way.
+way. ``vertex_park`` (the vertex stage's ``park_open``) is high in the cycle
+after a clipped triangle is issued when a vertex-state write has been
+accepted and not applied, counting one accepted in the issue cycle. It comes
+from the ``clip_opening`` register and the count, so the vertex port sees
+only registered decisions. ``state_queued`` is ``state_pending`` plus a write
+accepted in the cycle before. None of these writes can be applied during the
+clip, because they wait behind the clipped triangle.
 
 The math pipeline works on the vertices moved to the box's first group
 corner ``(2^14 (tx_lo / 2), 2^14 (ty_lo / 2))``. The corner is zero or no

@@ -56,17 +56,17 @@ class Builder:
 
     # Items
 
-    def vertex(self, x, y, z, w, slot=None, exclude=(), item=caseio.VERTEX):
+    def vertex(self, x, y, z, w, slot=None, exclude=(), item=caseio.VERTEX, early=False):
         data = vertex.vertex_data(x, y, z, w)
-        return self.vertex_bits(data, slot, exclude, item)
+        return self.vertex_bits(data, slot, exclude, item, early)
 
-    def vertex_bits(self, data, slot=None, exclude=(), item=caseio.VERTEX):
+    def vertex_bits(self, data, slot=None, exclude=(), item=caseio.VERTEX, early=False):
         if slot is None:
             slot = self.allocate(exclude)
         handle = Vertex(slot, data)
         self.owner[slot] = handle
         self.touch(slot)
-        self.items.append((item, slot, data))
+        self.items.append((item, slot | (caseio.EARLY_VERTEX if early else 0), data))
         self.model.vertex(slot, data)
         return handle
 
@@ -162,8 +162,8 @@ class Builder:
                 single((depth - offset_z) / scale_z * w),
                 single(w))
 
-    def screen_vertex(self, px, py, depth=0.5, w=1.0, slot=None):
-        return self.vertex(*self.point(px, py, depth, w), slot=slot)
+    def screen_vertex(self, px, py, depth=0.5, w=1.0, slot=None, early=False):
+        return self.vertex(*self.point(px, py, depth, w), slot=slot, early=early)
 
     def screen_triangle(self, corners, depth=0.5, w=1.0):
         handles = [self.screen_vertex(px, py, depth, w) for px, py in corners]

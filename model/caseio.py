@@ -4,6 +4,9 @@ import os
 
 END, VERTEX, PACKET, CLIP_VERTEX, CLIP_PACKET, CLIP_BEAT, IDLE, PHASE = range(8)
 
+# Vertex aux flag: presented while the clipped triangle ahead waits for clip_valid
+EARLY_VERTEX = 1 << 8
+
 ITEM_DIGITS = 36
 IMAGE_DIGITS = 84
 GENERATOR = "model/gen_cases.py"

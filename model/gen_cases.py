@@ -7,9 +7,9 @@ import random
 import sys
 import time
 
-from . import caseio
+from . import caseio, vertex
 from .builder import Builder, bases
-from .tiler_model import StimulusError, LANE_COUNTS, group_shape
+from .tiler_model import StimulusError, LANE_COUNTS, group_shape, walk_tiles
 from .vertex import GUARD_BAND
 
 TILE = 32
@@ -178,6 +178,11 @@ def tile_pool(builder, tx, ty, count=5, depth=0.5):
     offsets = [(-12, -13), (11, -12), (13, 8), (0, 13), (-13, 6)][:count]
     return [builder.screen_vertex(TILE * tx + TILE / 2 + dx, TILE * ty + TILE / 2 + dy, depth)
             for dx, dy in offsets]
+
+
+def tiles_of(builder, records):
+    coverage = builder.model.setup(records)
+    return [] if coverage is None else [tile_number(tx, ty) for tx, ty in walk_tiles(*coverage, builder.lanes)]
 
 
 def eye_vertex(builder, x, y, distance, slot=None):
@@ -460,6 +465,20 @@ def case_clip(lanes):
     builder.triangle(eye(-0.3, -0.3, 1.5), eye(0.5, -0.2, 1.5), eye(0.1, 0.6, 1.5))
     standard_view(builder)
 
+    # Present a vertex behind a viewport write while the clipped triangle
+    # ahead of the write waits for its last vertex in the vertex stage. The
+    # vertex is still waiting when clip_valid rises, and the clipper's
+    # vertices follow it, but only it takes the new viewport. Its triangle
+    # lists other tiles under the old viewport.
+    builder.triangle(eye(-0.5, -0.4, 1.8), eye(0.6, -0.5, 2.4), eye(0.1, 0.5, 0.2))
+    old_state = builder.model.signed_state()
+    builder.viewport(1024.0, 1300.0, -1024.0, 1024.0)
+    late = builder.screen_vertex(1030, 1400, 0.4, early=True)
+    builder.triangle(early[0], late, early[1])
+    records = [builder.model.cache[handle.slot].entry for handle in (early[0], late, early[1])]
+    late_tiles = builder.model.appended
+    standard_view(builder)
+
     # Leave nothing, with one vertex on the plane and two behind it
     builder.triangle(eye(0.1, 0.1, NEAR_PLANE), eye(0.5, 0.0, 0.25), eye(0.0, 0.5, 0.3))
 
@@ -481,11 +500,18 @@ def case_clip(lanes):
     builder.end_pass()
 
     require(builder.model.statistics.markers == 1, "one marker")
+    stale = vertex.screen_record(late.data, old_state)
+    stale_tiles = tiles_of(builder, [records[0], stale, records[2]])
+    require(vertex.record_position(stale) != vertex.record_position(records[1]),
+            "the late vertex moves with the viewport")
+    require(late_tiles and sorted(late_tiles) != sorted(stale_tiles),
+            "the late vertex's triangle lists other tiles under the old viewport")
     require(builder.model.completions[0][5] >= 2, "pieces dropped for clip layout")
     return builder, [
         "Clipped triangles: pieces on shared tiles with packets presented",
-        "behind them, a viewport change after a clip, a marker, pieces dropped",
-        "for clip layout, pass end right after a clip.",
+        "behind them, a viewport change after a clip, a vertex waiting behind",
+        "a viewport change as clip_valid rises, a marker, pieces dropped for",
+        "clip layout, pass end right after a clip.",
     ]
 
 

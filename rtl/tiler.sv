@@ -302,6 +302,8 @@ module tiler #(
 
     // Vertex stage and cache
     logic         vertex_hold;
+    logic         vertex_park;
+    logic [3:0]   state_queued;
     logic         accept_valid;
     logic [6:0]   accept_slot;
     logic         write_valid;
@@ -334,6 +336,8 @@ module tiler #(
         .vtx_data      (vtx_data),
         .vtx_slot      (vtx_slot),
         .hold          (vertex_hold || !functional_enable),
+        .park_open     (vertex_park),
+        .state_queued  (state_queued),
         .state_valid   (state_valid),
         .state_address (state_address),
         .state_value   (state_value),
@@ -433,6 +437,8 @@ module tiler #(
         .write_valid          (write_valid),
         .write_slot           (write_slot),
         .vertex_hold          (vertex_hold),
+        .vertex_park          (vertex_park),
+        .state_queued         (state_queued),
         .lookup_slot          (lookup_slot),
         .lookup_pending       (lookup_pending),
         .read_valid           (read_valid),

@@ -26,6 +26,8 @@ module tiler_setup (
     input  logic         write_valid,
     input  logic [6:0]   write_slot,
     output logic         vertex_hold,
+    output logic         vertex_park,
+    output logic [3:0]   state_queued,
 
     // vertex cache
     output logic [20:0]  lookup_slot,
@@ -256,6 +258,7 @@ module tiler_setup (
     // consumer
     logic         clip_mode;
     logic         piece_phase;
+    logic         clip_opening;
     logic         phase_next;
     logic         issue_triangle;
     logic         issue_piece;
@@ -694,10 +697,12 @@ module tiler_setup (
         if (rst) begin
             clip_mode    <= 1'b0;
             piece_phase  <= 1'b0;
+            clip_opening <= 1'b0;
             clip_release <= 1'b0;
         end else begin
             clip_mode    <= (clip_mode || clip_entry) && !clip_exit;
             piece_phase  <= phase_next;
+            clip_opening <= clip_entry;
             clip_release <= clip_done;
         end
 
@@ -877,6 +882,13 @@ module tiler_setup (
 
     always_ff @(posedge clk)
         vertex_hold <= hold_next;
+
+    // park a waiting vertex as the hold is lifted for a clip
+    // The hold drops in the first cycle of clip_valid. A vertex that the
+    // front end presents up to then is its own, and it follows the writes
+    // counted here, none of which can be applied before the clip ends.
+    assign state_queued = state_pending + {3'd0, packet_state};
+    assign vertex_park  = clip_opening && (state_pending != 4'd0 || packet_state);
 
     // stage 0, move the vertices to the first group corner
     // The corner (2^14 gx, 2^14 gy) is zero or no higher than the smallest

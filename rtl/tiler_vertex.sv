@@ -12,6 +12,8 @@ module tiler_vertex (
 
     // setup and configuration
     input  logic         hold,
+    input  logic         park_open,
+    input  logic [3:0]   state_queued,
     input  logic         state_valid,
     input  logic [2:0]   state_address,
     input  logic [31:0]  state_value,
@@ -72,6 +74,17 @@ module tiler_vertex (
     logic         input_valid;
     logic [127:0] input_data;
     logic [6:0]   input_slot;
+
+    // vertex parked behind a vertex-state write
+    logic         park_window;
+    logic         park_take;
+    logic         park_release;
+    logic         parked;
+    logic         park_waiting;
+    logic         park_due;
+    logic [3:0]   park_ahead;
+    logic [127:0] park_data;
+    logic [6:0]   park_slot;
 
     // vertex at each step, odd steps stored inverted
     logic [STEPS:1] step_valid;
@@ -170,7 +183,7 @@ module tiler_vertex (
             endcase
 
     // accept at most every second cycle
-    assign vtx_ready    = ready && !hold;
+    assign vtx_ready    = ready && !hold && !park_due;
     assign accept_valid = vtx_valid && vtx_ready;
     assign accept_slot  = vtx_slot;
 
@@ -180,9 +193,9 @@ module tiler_vertex (
             phase       <= 1'b0;
             input_valid <= 1'b0;
         end else begin
-            ready       <= !accept_valid;
+            ready       <= !accept_valid && !park_release;
             phase       <= !phase;
-            input_valid <= accept_valid || (input_valid && !phase);
+            input_valid <= (accept_valid && !park_window) || park_release || (input_valid && !phase);
         end
 
     // A vertex accepted with phase high waits here one cycle.
@@ -190,7 +203,51 @@ module tiler_vertex (
         if (accept_valid) begin
             input_data <= vtx_data;
             input_slot <= vtx_slot;
+        end else if (park_release) begin
+            input_data <= park_data;
+            input_slot <= park_slot;
         end
+
+    // park the front end's vertex as a clip begins
+    // A vertex that waits behind a vertex-state write when the hold is lifted
+    // for a clip cannot be withdrawn, and it needs the new state. It is
+    // accepted here in the clip's first cycle, or in the next one when the
+    // port accepted a vertex in the cycle before, and counts as accepted for
+    // the cache.
+    assign park_window  = (park_open || park_waiting) && !parked;
+    assign park_take    = accept_valid && park_window;
+    assign park_release = park_due && ready;
+
+    always_ff @(posedge clk)
+        if (rst) begin
+            parked       <= 1'b0;
+            park_waiting <= 1'b0;
+            park_due     <= 1'b0;
+        end else begin
+            parked       <= park_take || (parked && !park_release);
+            park_waiting <= park_window && vtx_valid && !vtx_ready;
+            park_due     <= parked && !park_release && park_ahead == {3'd0, state_valid};
+        end
+
+    // Load the data throughout the window, so that vtx_valid reaches only
+    // the valid bit. A vertex that is not taken stays on the port unchanged.
+    always_ff @(posedge clk)
+        if (park_window) begin
+            park_data <= vtx_data;
+            park_slot <= vtx_slot;
+        end
+
+    // count the writes accepted ahead of the parked vertex
+    // The count is taken as the clip opens. A vertex taken one cycle later
+    // was already on the port then, so a write accepted in that cycle follows
+    // it.
+    always_ff @(posedge clk)
+        if (rst)
+            park_ahead <= 4'd0;
+        else if (park_open && !parked)
+            park_ahead <= state_queued;
+        else if (parked && state_valid)
+            park_ahead <= park_ahead - 4'd1;
 
     // carry the vertex along
     always_ff @(posedge clk)
@@ -213,7 +270,8 @@ module tiler_vertex (
         assign {step_slot[step], step_data[step]} = step % 2 == 1 ? ~step_store[step] : step_store[step];
     end
 
-    assign empty = !input_valid && step_valid == '0;
+    // The parked vertex holds back only the writes that follow it.
+    assign empty = !input_valid && step_valid == '0 && !park_due;
 
     // look up the seed
     always_ff @(posedge clk) begin

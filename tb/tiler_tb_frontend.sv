@@ -66,6 +66,13 @@ module tiler_tb_frontend
   int     state_item = -1;
   bit     state_crowded = 0;
 
+  // Watch each early vertex behind its clipped triangle
+  int     early_item = -1;
+  longint early_shown = -1;
+  longint early_rise = -1;
+  longint early_taken = -1;
+  int     early_met = 0;
+
   function automatic int next_of_type(int from, int kind, int limit);
     for (int i = from; i < limit; i++)
       if (item_type(i) == kind) return i;
@@ -93,6 +100,11 @@ module tiler_tb_frontend
     vertex_times.delete();
     state_item = -1;
     clip_behind = 0;
+    early_item = -1;
+    early_shown = -1;
+    early_rise = -1;
+    early_taken = -1;
+    early_met = 0;
     probe_vertex = probe;
     probe_packet = probe;
   endfunction
@@ -127,6 +139,48 @@ module tiler_tb_frontend
     clip_behind = 0;
   endfunction
 
+  // Check the ports as clip_valid rises for a triangle with an early vertex.
+  // The vertex must be waiting at the port from the cycle after the state
+  // write's acceptance, since vtx_ready stays low until the write is applied.
+  // The block may take it in the cycle in which clip_valid rises.
+  function automatic void check_early(int head);
+    int v = early_vertex[head];
+    int write;
+    string state;
+    if (v < 0) return;
+    write = third_wait[v];
+    early_rise = cycle;
+    if (accepted_at[write] < 0 || accepted_at[write] < accepted_at[head])
+      state = $sformatf("vertex-state write item %0d not accepted", write);
+    else if (!vtx_valid || vtx_slot != item_aux(v)[6:0] || vtx_data != items[v][127:0] ||
+             (vertex_item != v && early_taken != cycle))
+      state = $sformatf("vertex item %0d not presented", v);
+    else if (early_shown != accepted_at[write] + 1)
+      state = $sformatf("vertex item %0d presented from cycle %0d, not from the cycle after write item %0d was accepted in cycle %0d",
+                        v, early_shown, write, accepted_at[write]);
+    if (state.len() > 0) begin
+      fail($sformatf("cycle %0d: clip_valid rose for triangle item %0d with %0s; the early vertex missed its timing",
+                     cycle, head, state));
+      return;
+    end
+    $display("[%0d] clip_valid for item %0d (accepted in cycle %0d): vertex-state write item %0d accepted in cycle %0d, early vertex item %0d presented from cycle %0d and %0s",
+             cycle, head, accepted_at[head], write, accepted_at[write], v, early_shown,
+             early_taken == cycle ? "accepted in this cycle" : "waiting");
+    early_met++;
+  endfunction
+
+  // Time an early vertex's acceptance from the rise of clip_valid
+  function automatic void accept_early(int i);
+    int head = early_clip[i];
+    early_taken = cycle;
+    if (early_rise >= 0)
+      $display("[%0d] early vertex item %0d accepted, %0d cycles after clip_valid rose for item %0d",
+               cycle, i, cycle - early_rise, head);
+    else if (!clip_valid)
+      fail($sformatf("cycle %0d: early vertex item %0d accepted before clip_valid rose for triangle item %0d; the early vertex missed its timing",
+                     cycle, i, head));
+  endfunction
+
   // Record an accepted item
   function automatic void accept(int i);
     if (item_type(i) == TYPE_PACKET) watch_clip(i);
@@ -140,6 +194,7 @@ module tiler_tb_frontend
         if (cycle - vertex_times[k] <= VERTEX_STEPS) state_in_flight++;
       state_item = i;
     end
+    if (early_clip[i] >= 0) accept_early(i);
     accepted_at[i] = cycle;
     accepted_count++;
     if (clip_queue.size() > 0 && i > clip_queue[0] && i <= response_end[clip_queue[0]]) begin
@@ -163,6 +218,7 @@ module tiler_tb_frontend
     end
     head = clip_queue[0];
     if (!clip_started) begin
+      check_early(head);
       $display("[%0d] clip_valid for item %0d: its last vertex accepted %0d cycles before it, %0d packets accepted behind it, %0s",
                cycle, head, clip_vertex_lead, clip_behind,
                packet_item >= 0 ? "one presented and waiting" : packet_taken ? "one presented and accepted" : "none presented");
@@ -197,7 +253,7 @@ module tiler_tb_frontend
     while (first_open < end_index && (!sendable(first_open) || accepted_at[first_open] >= 0))
       first_open++;
     while (first_open_vertex < end_index &&
-           (!is_vertex(first_open_vertex) || accepted_at[first_open_vertex] >= 0))
+           (item_type(first_open_vertex) != TYPE_VERTEX || accepted_at[first_open_vertex] >= 0))
       first_open_vertex++;
 
     while (idle_next < idle_items.size()) begin
@@ -222,7 +278,9 @@ module tiler_tb_frontend
 
   // Apply the front-end rules to item i.
   // A recycled slot's vertex goes out in the fourth cycle after the packet that last named the slot,
-  // and a vertex-state write also waits for every earlier vertex, which would otherwise take the new state.
+  // and a vertex-state write also waits for every earlier vertex of the front end's own, which would
+  // otherwise take the new state. It need not wait for a clipper's vertex, which uses the state of its
+  // clipped triangle.
   function automatic bit may_present(int i);
     if (idle_next < idle_items.size() && i > idle_items[idle_next]) return 0;
 
@@ -238,8 +296,13 @@ module tiler_tb_frontend
 
   // Hold new vertices while a clipped triangle is accepted and not answered: a vertex still
   // waiting when clip_valid rises could not be withdrawn and would block the clipper's vertices.
+  // An early vertex of the head triangle is the exception, and goes out before clip_valid rises.
   function automatic int vertex_candidate();
-    if (clip_queue.size() > 0) return clip_beats == 3 ? clip_vertex : -1;
+    if (clip_queue.size() > 0) begin
+      if (clip_beats == 3) return clip_vertex;
+      if (!clip_started && next_vertex >= 0 && early_clip[next_vertex] == clip_queue[0]) return next_vertex;
+      return -1;
+    end
     return next_vertex;
   endfunction
 
@@ -263,6 +326,14 @@ module tiler_tb_frontend
       clip_ready <= 1'b0;
     end else begin
       int candidate;
+
+      // Note the first cycle that shows an early vertex
+      if (vtx_valid && vertex_item >= 0 && early_clip[vertex_item] >= 0 && vertex_item != early_item) begin
+        early_item = vertex_item;
+        early_shown = cycle;
+        early_rise = -1;
+        early_taken = -1;
+      end
 
       // Take the cycle's transfers
       if (probe_vertex && vtx_valid && vtx_ready) begin

@@ -12,6 +12,9 @@ package tiler_tb_pkg;
   localparam int TYPE_IDLE        = 6;
   localparam int TYPE_MARKER      = 7;
 
+  // Vertex aux flag: presented while the clipped triangle ahead waits for clip_valid
+  localparam int AUX_EARLY = 8;
+
   // Name the packet kinds
   localparam int KIND_TRIANGLE  = 0;
   localparam int KIND_LAST      = 2;
@@ -41,6 +44,8 @@ package tiler_tb_pkg;
   int second_wait[$];
   int third_wait[$];
   int response_end[$];
+  int early_clip[$];
+  int early_vertex[$];
   int idle_items[$];
   int phase_item[1:PHASES] = '{default: -1};
   longint accepted_at[$];
@@ -49,6 +54,7 @@ package tiler_tb_pkg;
   int vertex_count = 0;
   int packet_count = 0;
   int clipped_count = 0;
+  int early_count = 0;
 
   // Shape the slave and front end
   int     aw_gap = 0;
@@ -238,6 +244,8 @@ package tiler_tb_pkg;
       second_wait.push_back(-1);
       third_wait.push_back(-1);
       response_end.push_back(-1);
+      early_clip.push_back(-1);
+      early_vertex.push_back(-1);
       accepted_at.push_back(-1);
 
       // Check the three clip beats
@@ -292,6 +300,18 @@ package tiler_tb_pkg;
           third_wait[i] = last_state;
           last_vertex[s] = i;
           vertex_count++;
+
+          // Tie an early vertex to the clipped triangle and the state write ahead of it
+          if (item_aux(i)[AUX_EARLY]) begin
+            if (t != TYPE_VERTEX || response_of < 0 || last_state < response_end[response_of] ||
+                early_vertex[response_of] >= 0) begin
+              fail($sformatf("stim item %0d: early vertex without its own clipped triangle and a vertex-state write after its answer", i));
+              return;
+            end
+            early_clip[i] = response_of;
+            early_vertex[response_of] = i;
+            early_count++;
+          end
         end
 
         TYPE_PACKET, TYPE_CLIP_PACKET: begin
@@ -409,9 +429,9 @@ package tiler_tb_pkg;
       if (!beat_of.exists(done_address[p] >> 5))
         fail($sformatf("the image has no completion record for pass %0d at 0x%0h", p, done_address[p]));
 
-    $display("case %s loaded: %0d items (%0d vertices, %0d packets, %0d clipped triangles, %0d idles), %0d beats, %0d passes",
+    $display("case %s loaded: %0d items (%0d vertices, %0d packets, %0d clipped triangles, %0d idles, %0d early vertices), %0d beats, %0d passes",
              name, end_index, vertex_count, packet_count, clipped_count, idle_items.size(),
-             beats.size() - 1, passes);
+             early_count, beats.size() - 1, passes);
   endfunction
 
 endpackage
