@@ -82,18 +82,29 @@ foreach lib $cell_libs {
 # with generated names too. Each pattern therefore takes the named nets' whole input cone of generic
 # gates, which stops at the flops since no flop output port is followed. The area mapping after
 # this one takes only the gates still generic.
+# A unit synthesised on its own (make unit-timing) takes each pattern below its top instance, and
+# may match none of them.
+set unit_run [expr {$top ne "tiler"}]
 set speed_selection {}
 foreach pattern $speed_nets {
+  if {$unit_run} {
+    set pattern [join [lrange [split $pattern .] 1 end] .]
+  }
   set selection [list w:$pattern %ci*:+\[A,B,C,D,S,Y\] t:\$_*_ %i]
   set count [lindex [tee -q -s result.string select -count {*}$selection] 0]
   puts "synth: $count generic gates in the cone of $pattern"
   if {$count == 0} {
+    if {$unit_run} {
+      continue
+    }
     error "synth: no generic gate drives a net named $pattern"
   }
   lappend speed_selection {*}$selection
 }
-puts "synth: [lindex [tee -q -s result.string select -count {*}$speed_selection] 0] generic gates mapped for speed"
-abc -script $speed_script {*}$lib_args {*}$dont_use_args -constr $constraint_file -D $synth_period_ps {*}$speed_selection
+if {[llength $speed_selection] > 0} {
+  puts "synth: [lindex [tee -q -s result.string select -count {*}$speed_selection] 0] generic gates mapped for speed"
+  abc -script $speed_script {*}$lib_args {*}$dont_use_args -constr $constraint_file -D $synth_period_ps {*}$speed_selection
+}
 
 # Map the rest for area
 abc -script $abc_script {*}$lib_args {*}$dont_use_args -constr $constraint_file -D $synth_period_ps
