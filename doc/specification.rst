@@ -257,6 +257,9 @@ cf01d66  The units accept two and eight lanes, with the   Bench at two and eight
          four-lane design unchanged (proved equal to      (``make lanes``) on e62bba4: every run at
          e62bba4 in Yosys)                                two lanes hung, and eight lanes wrote link
                                                           0x1002 where 0x1006 was expected
+c38d838  A vertex that waits behind a vertex-state write  Bench ``clip`` with its new case on
+         when a clip begins is parked in the vertex       bac1b6f: a head block listed the vertex
+         stage and enters with the new state              in its old-viewport tiles (DR15)
 =======  ===============================================  ==========================================
 
 The outline is fixed from the synthesis of the frozen RTL (``make synth``,

@@ -55,8 +55,8 @@ the clipper's vertices enter with the old state.
 A vertex that waits behind a vertex-state write when a clip begins is parked
 instead. Setup raises ``park_open`` in the first cycle of ``clip_valid`` while
 such a write is pending, and the vertex accepted in that cycle, or in the next
-when the port accepted a vertex in the cycle before, is loaded into the park register (128-bit data and
-7-bit slot) rather than the pipeline. Its acceptance still reaches the cache,
+when the port accepted a vertex in the cycle before, is loaded into the park
+register (128-bit data and 7-bit slot) rather than the pipeline. Its acceptance still reaches the cache,
 so the slot's pending count covers it. In the opening cycle the stage also
 stores ``state_queued``, the number of writes ahead of the vertex, and counts
 it down on each ``state_valid``. The parked vertex is left out of ``empty``

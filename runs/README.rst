@@ -73,6 +73,8 @@ Record                         Design           Reached  WNS (ps)  TNS (ns)  Hol
                                                 failed
 ``fifth_signoff.rst``          cf01d66 RTL,     GDS      +8.7      0         +4.1       0         0    26,067 / 68,788
                                flow ab1bd75
+``sixth_signoff.rst``          bac1b6f, one     GDS      +8.7      0         +4.1       0         0    26,067 / 68,788
+                               clean build
 =============================  ===============  =======  ========  ========  =========  ========  ===  ================
 
 ============================  ===============  ==================================================
@@ -108,4 +110,6 @@ route's estimate after repair. Run 9's row gives the same figures as run 7's, an
 run 10's row the eco stage's extraction of the routed block before its
 repair, which the ECO route then failed to complete. Run 11's row gives
 sign-off's setup in func at SS, hold in func at FF and the routed cell area
-from sign-off's figures; it continued run 10's build.
+from sign-off's figures; it continued run 10's build. Run 12's row gives the
+same figures for one clean ``make signoff`` of bac1b6f, whose netlist and DEF
+are byte for byte run 11's.

@@ -12,7 +12,8 @@ record to the L2 over one AXI4 write port. It is built flat in ASAP7 for
 The picture is the GDS of run 11 in `runs/fifth_signoff.rst` (RTL cf01d66,
 flow ab1bd75), every layer in the kit's colours (`make layout-picture`);
 the SRAM macros are the pale blocks along the north edge, on the west side
-and in the south-east corner.
+and in the south-east corner. Run 12's GDS differs from it only in the date
+fields of its headers.
 
 The specification is [doc/specification.rst](doc/specification.rst), with
 every port, packet and memory format in [doc/interface.rst](doc/interface.rst),
@@ -22,19 +23,10 @@ the units in [doc/units.rst](doc/units.rst), the review findings in
 
 ## Status
 
-Signed off on run 11's GDS, which holds the current RTL (cf01d66) and was
-built by the current flow (ab1bd75), with one gap: that build continued run
-10's, so no single clean `make signoff` of the current commit has been run.
-
-Run 11 (`runs/fifth_signoff.rst`) took run 10's build of cf01d66 on from
-its failed ECO route at 14 threads. Make found the stages from synthesis to
-the ECO up to date (their inputs and settings unchanged) and ran the ECO
-route, finish, GDS and views again. The ECO route now routes every net again
-from the stored global routes when pins lose their access points (DRT-1231),
-and ended with 0 violations. A first sign-off found 7 pins up to 6.9 ps over
-the 320 ps slew limit at SS, so the finish stage now swaps such pins'
-drivers for their SLVT twins, which keeps the wires (two cells here). The
-complete `signoff run signoff/tiler.toml` on that build, at ab1bd75, gave
+Signed off on run 12 (`runs/sixth_signoff.rst`): one clean `make signoff
+THREADS=14` of commit bac1b6f, from an empty build folder through synthesis,
+layout, GDS and the hand-off views to the complete `signoff run
+signoff/tiler.toml` and the own checks, in 4 hours 35 minutes. Sign-off gave
 `SIGNOFF PASS tiler: 29 passed; not applicable: frozen, antenna, rebuilt,
 levels, faults`. Its rtl check proved the final netlist equal to the RTL, and
 gatesim passed the bench on it. Every check that sign-off makes passed:
@@ -43,17 +35,26 @@ and bist at SS, TT and FF, IR drop, DRC, LVS, equivalence, gate-level
 simulation, crossings, structure, power, routing, the size check, the
 constraint checks and the record. The own checks passed on the same build:
 `make xreset`, `make scan-sim`, `make check-routed` and `make check-scan`.
+Run 12's netlist and DEF are byte for byte those of run 11
+(`runs/fifth_signoff.rst`), which had continued run 10's build.
 
-Run 9 (`runs/fourth_signoff.rst`), a clean `make signoff` of e62bba4 whose
-RTL is proved equal to the current one at four lanes, had earlier given
-SIGNOFF PASS on its own netlist.
+The current commit is not signed off. After bac1b6f, c38d838 changed the RTL
+for the last open case of DR15 (`doc/design_review.rst`): a vertex that
+waits behind a vertex-state write when a clip begins now goes into a
+one-entry park register and takes the new state. The bench with the new
+case, coverage (99.50% of lines, 99.37% of branches), the mutants (29 of 30,
+19 of 20, the same survivors) and the lane-count runs pass on it, and its
+synthesis has 822 more cells (143 more flops). It has not been through layout.
+c7b2569 lets `make unit-timing` synthesise units whose names the speed
+mapping lists; the block's synthesis of bac1b6f is byte for byte the same
+with it.
 
 The RTL is complete at full size and frozen at commit be0219c
 (`doc/specification.rst`, RTL freeze), with later changes whose reasons are
 clock-tree, resize and size-check reports and a failing test, listed there.
-The last of them (cf01d66) lets the units accept two and eight lanes. Its
-four-lane RTL is proved equal to e62bba4's by `tests/lanes/equiv_rtl.sh
-e62bba4`.
+cf01d66 lets the units accept two and eight lanes, and its four-lane RTL is
+proved equal to e62bba4's by `tests/lanes/equiv_rtl.sh e62bba4`. The last of
+them is c38d838's park register.
 
 The margins are thin: setup +8.7 ps at SS, hold +4.1 ps in func at FF and
 +2.8 ps on the `bist_pass` outputs in shift at FF, and the clock pin slew at TT
@@ -63,18 +64,16 @@ is not part of the flow.
 
 Open, beside the sign-off:
 
-- a clean `make signoff` of the current commit, start to end; run 11 reused
-  run 10's stages up to the ECO, and the ECO route's incremental first try,
-  which a clean build runs before the full route, was not run at the current
-  flow;
-- a vertex presented behind a pending vertex-state write when a clip
-  begins (`doc/interface.rst`, Vertex port), which the testbench does not
-  generate;
+- layout and sign-off of c38d838's RTL, the first netlist with the park
+  register;
+- the park register holds one vertex. A front-end rule (`doc/interface.rst`,
+  Vertex port) keeps a second vertex of the front end's own off the port
+  until the clips ahead of the pending writes have been answered; the block
+  does not check that rule, and the testbench's front end never breaks it;
 - clock gates for the vertex stage and setup;
-- the DRC deck runs on a sample of 146 of the die's 726 windows. On run 11's
-  GDS the default draw and a second one (`--seed 3`, 146 windows) passed, as
-  two draws did on run 7's; the windows that neither draw took are
-  unchecked. Macro figures rest on the typical-only macro views.
+- the DRC deck runs on a sample of 146 of the die's 726 windows in each draw.
+  On the layout of runs 11 and 12 the default draw, `--seed 3` and `--seed 5`
+  passed; the windows that no draw took are unchecked. Macro figures rest on the typical-only macro views.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -84,34 +83,33 @@ Open, beside the sign-off:
 | Large triangles, 32 tiles filling in step | at least 4.0 tiles per clock | 4.00 (walker's limit) | bench `workload`, phases 7 and 8 |
 | Large triangles, fresh tiles | no limit | 1.03 tiles per clock | bench `workload` |
 | BIST, all 18 macros | under 25,000 cycles | 20,597 | bench `bist` |
-| Mutants | 85% of 30, 70% of 20 | 96.7%, 95% | sign-off, run 11 |
-| Line and branch coverage | 90% each | 99.49%, 99.37% | sign-off, run 11 |
-| Cells | 150,000 allowed (planned 100,000), buffers and ties aside | 143,089 (156,757 with buffers) | sign-off, run 11 |
-| Setup at SS, routed | 0 | +8.7 ps | sign-off, run 11 |
-| Hold, routed | 0 | +4.1 ps (func, shift and bist at FF), +12.2 ps at SS; +2.8 ps on the `bist_pass` outputs in shift at FF | sign-off, run 11 |
-| Port registers about the mean arrival | within 5% of the period (46.9 ps) | 28.5 ps (func and bist at SS) | sign-off, run 11 |
-| Clock pin slew at TT | at most 60 ps | 57.9 ps | sign-off, run 11 |
-| Signal slew at SS | at most 320 ps | 307.9 ps | sign-off, run 11 |
-| Static IR drop | at most 3% per rail | VDD 1.51%, VSS 1.77% | sign-off, run 11 |
-| Scan | 16 chains within 10 flops | 16 chains of 1,782 to 1,783, one lockup latch; shift simulation passes | run 11, `make scan-sim` |
-| Global-route overflow | 0 | 0 | run 10 (stages reused by run 11) |
-| Detailed route, DRC, LVS | clean | 0 violations, DRC and LVS pass | run 11 |
-| Macro path setup slack | at least 30 ps | +416.6 ps in, +490.9 ps out (extracted) | run 11, `make check-routed` |
-| SLVT share | at most 35% | 0.0% (13 of 181,284 cells) | run 11, `make check-routed` |
-| Utilization | 56% | 54.9% routed | run 11, `make check-routed` |
-| Power on the workload, TT | no limit | 115.8 mW | sign-off, run 11 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | run 11 |
+| Mutants | 85% of 30, 70% of 20 | 96.7%, 95% | sign-off, run 12 |
+| Line and branch coverage | 90% each | 99.49%, 99.37% | sign-off, run 12 |
+| Cells | 150,000 allowed (planned 100,000), buffers and ties aside | 143,089 (156,757 with buffers) | sign-off, run 12 |
+| Setup at SS, routed | 0 | +8.7 ps | sign-off, run 12 |
+| Hold, routed | 0 | +4.1 ps (func, shift and bist at FF), +12.2 ps at SS; +2.8 ps on the `bist_pass` outputs in shift at FF | sign-off, run 12 |
+| Port registers about the mean arrival | within 5% of the period (46.9 ps) | 28.5 ps (func and bist at SS) | sign-off, run 12 |
+| Clock pin slew at TT | at most 60 ps | 57.9 ps | sign-off, run 12 |
+| Signal slew at SS | at most 320 ps | 307.9 ps | sign-off, run 12 |
+| Static IR drop | at most 3% per rail | VDD 1.51%, VSS 1.77% | sign-off, run 12 |
+| Scan | 16 chains within 10 flops | 16 chains of 1,782 to 1,783, one lockup latch; shift simulation passes | run 12, `make scan-sim` |
+| Global-route overflow | 0 | 0 | run 12 |
+| Detailed route, DRC, LVS | clean | 0 violations, DRC and LVS pass | run 12 |
+| Macro path setup slack | at least 30 ps | +416.6 ps in, +490.9 ps out (extracted) | run 12, `make check-routed` |
+| SLVT share | at most 35% | 0.0% (13 of 181,284 cells) | run 12, `make check-routed` |
+| Utilization | 56% | 54.9% routed | run 12, `make check-routed` |
+| Power on the workload, TT | no limit | 115.8 mW | sign-off, run 12 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | run 12 (bac1b6f) |
 
-Every figure is sign-off's or an own check's from the sign-off at commit
-ab1bd75 on run 11's build (`runs/fifth_signoff.rst`), except the bench's,
-which every sign-off run repeats, and the global route's, which is run 10's.
-Macro figures rest on the typical-only macro views and are estimates. The
-surviving mutants are listed in `tb/README.rst`. `make views` gathers the
-hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC and the
-scan description), and `make signoff` runs it too; `flow/views.tcl` wrote
-the LEF and both Liberty models of run 11's build, each corner in a session
-of its own. `.ci/run` with an empty home passed on a clean clone of 5adb8de
-in 13 minutes.
+Every figure is sign-off's or an own check's from run 12, the `make signoff`
+of bac1b6f (`runs/sixth_signoff.rst`), except the bench's, which every
+sign-off run repeats. Macro figures rest on the typical-only macro views and
+are estimates. The surviving mutants are listed in `tb/README.rst`. `make
+views` gathers the hand-off views (GDS, LEF, Liberty at SS and FF, netlist,
+SPEF, SDC and the scan description), and `make signoff` runs it too;
+`flow/views.tcl` wrote the LEF and both Liberty models of run 12's build,
+each corner in a session of its own. `.ci/run` with an empty home passed on a
+clean clone of c38d838 in 14 minutes.
 
 ## Tools
 
