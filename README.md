@@ -109,7 +109,7 @@ views` gathers the hand-off views (GDS, LEF, Liberty at SS and FF, netlist,
 SPEF, SDC and the scan description), and `make signoff` runs it too;
 `flow/views.tcl` wrote the LEF and both Liberty models of run 12's build,
 each corner in a session of its own. `.ci/run` with an empty home passed on a
-clean clone of c38d838 in 14 minutes.
+clean clone of 4be0d9a in 13 minutes.
 
 ## Tools
 
