@@ -75,6 +75,8 @@ Record                         Design           Reached  WNS (ps)  TNS (ns)  Hol
                                flow ab1bd75
 ``sixth_signoff.rst``          bac1b6f, one     GDS      +8.7      0         +4.1       0         0    26,067 / 68,788
                                clean build
+``park_register.rst``          4be0d9a, park    groute   -29.8     -0.400    +6.5       0         --   23,955 / 68,788
+                               register RTL
 =============================  ===============  =======  ========  ========  =========  ========  ===  ================
 
 ============================  ===============  ==================================================
@@ -112,4 +114,5 @@ repair, which the ECO route then failed to complete. Run 11's row gives
 sign-off's setup in func at SS, hold in func at FF and the routed cell area
 from sign-off's figures; it continued run 10's build. Run 12's row gives the
 same figures for one clean ``make signoff`` of bac1b6f, whose netlist and DEF
-are byte for byte run 11's.
+are byte for byte run 11's. Run 13's row gives the global route's estimate
+after repair and the resized cell area.

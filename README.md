@@ -65,7 +65,9 @@ is not part of the flow.
 Open, beside the sign-off:
 
 - layout and sign-off of c38d838's RTL, the first netlist with the park
-  register;
+  register. Its first build (run 13, `runs/park_register.rst`) reached the
+  global route at -29.8 ps of setup at SS, against run 12's -16.4 ps, with
+  no worst path through the new logic; its later stages are not recorded;
 - the park register holds one vertex. A front-end rule (`doc/interface.rst`,
   Vertex port) keeps a second vertex of the front end's own off the port
   until the clips ahead of the pending writes have been answered; the block
