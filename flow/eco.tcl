@@ -107,14 +107,17 @@ est::set_parasitics_src placement
 remove_fillers
 global_route -start_incremental
 
-# Repair slew with test_mode free, then setup by sizing, with buffering only where sizing falls short
+# Repair slew with test_mode free, then setup by sizing, with buffering only where sizing falls short.
+# Buffer removal stays off: on the routed block of 4be0d9a its first move stopped the repair with
+# GRT-0703 (no routed segment at a pin of the merged net), while sizing and threshold swaps alone
+# took setup from -38.7 to +10.3 ps.
 set setup_margin 10
 set hold_margin 10
 repair_design_all -slew_margin 10 -cap_margin 10
-repair_on_estimates -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_last_gasp
+repair_on_estimates -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_last_gasp -skip_buffer_removal
 if {[sta::worst_slack_cmd max] < $setup_margin * 1e-12} {
   puts [format "eco: setup %.1f ps after sizing, buffering allowed" [expr {[sta::worst_slack_cmd max] * 1e12}]]
-  repair_on_estimates -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -skip_last_gasp
+  repair_on_estimates -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -skip_last_gasp -skip_buffer_removal
 }
 
 # Repair hold in func, then with the test registers on clk as in shift
