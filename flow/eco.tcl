@@ -111,7 +111,11 @@ global_route -start_incremental
 # Buffer removal stays off: on the routed block of 4be0d9a its first move stopped the repair with
 # GRT-0703 (no routed segment at a pin of the merged net), while sizing and threshold swaps alone
 # took setup from -38.7 to +10.3 ps.
-set setup_margin 10
+# The setup margin covers the route after the repair. When the incremental route stops on a pin
+# without access point (DRT-1231), every net is routed again from the stored guides, and the worst
+# setup slack moved from the estimate by -1.7 ps in run 12 and by -21.8 ps in run 14
+# (+10.3 to -11.5 ps, all four misses from triangle_slot to u_primblock.entry_index).
+set setup_margin 30
 set hold_margin 10
 repair_design_all -slew_margin 10 -cap_margin 10
 repair_on_estimates -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_last_gasp -skip_buffer_removal
