@@ -1,12 +1,12 @@
-Park register through the global route
-=======================================
+Park register through layout
+============================
 
 Run 13 is ``make signoff THREADS=14`` of 4be0d9a, the first build of the
 RTL with the vertex stage's park register (c38d838, DR15 in
 ``doc/design_review.rst``). It started from an empty build folder after run
-12 (``sixth_signoff.rst``) had been recorded. This record was written when
-the global route had ended; the detailed route was then running, and the
-later stages of this run are not recorded.
+12 (``sixth_signoff.rst``) had been recorded, and a session's end stopped it
+in the detailed route. Run 14 continued its build folder from the detailed
+route on.
 
 Against run 12
 --------------
@@ -53,9 +53,56 @@ route and +8.7 ps after the ECO. Run 13 starts its ECO 13.4 ps further back,
 so whether the ECO closes it is open until a complete ``make signoff`` of the
 park-register RTL has run.
 
+Run 14: the ECO and the rest of run 13
+--------------------------------------
+
+Run 14 continued run 13's build folder at 23d2eb8, whose flow and RTL are
+4be0d9a's, so every stage up to the global route was up to date and the
+detailed route ran from run 13's global route. It routed in 2,997 s with 0
+violations and 0 antenna nets. Extracted, the routed block read -38.7 ps
+of setup at SS (run 12: -2.2 ps), with 17 endpoints failing, all from
+``triangle_slot`` to ``u_primblock.entry_index`` (the slot-to-index table
+lookup in the primitive block writer, the path that was also run 12's worst
+at sign-off). The launch register's clock arrives at 556.2 ps and the
+capture register's at 477.6 ps, so the path loses 78.6 ps to skew before its
+logic::
+
+    eco: eco_routed SS max worst slack -38.7 ps, total negative slack -185.8 ps, FF min worst slack -5.4 ps, total negative slack -7.7 ps, shift min worst slack 1.6 ps at SS, -5.4 ps at FF, slew violations 3, setup endpoints 12, hold endpoints 2
+
+The ECO stage stopped in its first setup move::
+
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+    Error: eco.tcl, 114 GRT-0703
+
+The repair's move sequence began with buffer removal
+(``UnbufferMove VTSwapSpeed SizeUpMove SwapPinsMove``). Two trial sessions
+on the same routed database and its extraction ran the stage up to the end
+of setup repair: with ``-verbose`` it stopped in the same place, and with
+``-skip_buffer_removal`` it swapped 36 cells to SLVT and reached +10.3 ps
+of setup. 133c33a makes the ECO's setup repair skip buffer removal.
+
+With that, the ECO changed 451 cells and marked 1,916 nets to route again
+(estimate: setup +10.3 ps, hold +10.0 ps in func and shift, 0 slew misses).
+The ECO route's incremental try stopped on a pin without access point
+(DRT-1231) after 1,391 s, and the second try routed every net again from
+the stored global routes, with 0 violations and 0 antenna nets (stage 4,356
+s). The finish stage then read::
+
+    SS max worst slack -11.5 ps, total negative slack -27.0 ps
+    FF min worst slack 6.7 ps, total negative slack 0.0 ps
+    shift min worst slack 9.7 ps at SS, 6.7 ps at FF
+    slew violations 0
+
+Four endpoints missed setup, all from ``triangle_slot`` to
+``u_primblock.entry_index``. The route of every net moved the worst slack
+by -21.8 ps from the ECO's estimate, where run 12's full reroute had moved it
+by -1.7 ps. 9ab3bf2 raises the ECO's setup margin from 10 to 30 ps to
+cover that move. The sign-off was not run on run 14's GDS, since the
+finish stage's own timing already showed the setup misses.
+
 What was not checked
 --------------------
 
-- The detailed route, ECO, finish, GDS, views and sign-off of run 13.
+- The sign-off of run 14's GDS.
 - Whether a placement change alone (a different start) moves the worst
   paths by as much as the RTL change did; no such trial was run.

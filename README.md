@@ -65,9 +65,11 @@ is not part of the flow.
 Open, beside the sign-off:
 
 - layout and sign-off of c38d838's RTL, the first netlist with the park
-  register. Its first build (run 13, `runs/park_register.rst`) reached the
-  global route at -29.8 ps of setup at SS, against run 12's -16.4 ps, with
-  no worst path through the new logic; its later stages are not recorded;
+  register (`runs/park_register.rst`). Its first build (runs 13 and 14)
+  reached the GDS with -11.5 ps of setup at SS in the finish stage (four
+  paths from `triangle_slot` to `u_primblock.entry_index`), hold +6.7 ps,
+  0 routing violations; sign-off was not run on it. The ECO now skips
+  buffer removal (GRT-0703 stopped it) and repairs setup to a 30 ps margin;
 - the park register holds one vertex. A front-end rule (`doc/interface.rst`,
   Vertex port) keeps a second vertex of the front end's own off the port
   until the clips ahead of the pending writes have been answered; the block
