@@ -77,7 +77,7 @@ Record                         Design           Reached  WNS (ps)  TNS (ns)  Hol
                                clean build
 ``park_register.rst``          4be0d9a, park    groute   -29.8     -0.400    +6.5       0         --   23,955 / 68,788
                                register RTL
-``park_register.rst``          run 13's route,  GDS      -11.5     -0.027    +6.7       0         0    --
+``park_register.rst``          run 13's route,  GDS      -11.5     -0.027    +6.7       0         0    26,121 / 68,874
                                ECO at 133c33a
 =============================  ===============  =======  ========  ========  =========  ========  ===  ================
 

@@ -97,12 +97,63 @@ Four endpoints missed setup, all from ``triangle_slot`` to
 ``u_primblock.entry_index``. The route of every net moved the worst slack
 by -21.8 ps from the ECO's estimate, where run 12's full reroute had moved it
 by -1.7 ps. 9ab3bf2 raises the ECO's setup margin from 10 to 30 ps to
-cover that move. The sign-off was not run on run 14's GDS, since the
-finish stage's own timing already showed the setup misses.
+cover that move.
+
+The sign-off of run 14's GDS, ``signoff run signoff/tiler.toml -j 14 --out
+build/signoff/full``, ran from the same build folder while run 15's ECO
+stage (below) wrote only its own database beside it, and ended in 57
+minutes with ``SIGNOFF FAIL tiler (not signed off): 26 passed; failed:
+slack, clocks, record; not applicable: frozen, antenna, rebuilt, levels,
+faults``::
+
+    fail setup/func/SS : -0.011493 ns (at least 0), triangle_slot[2]/QN to u_primblock.entry_index[1]/D; 4 of 58878 endpoints miss, by 0.02695 ns in all
+    pass hold/func/FF : 0.006747 ns (at least 0), u_primblock.u_stage0.macro_write_data[58]/QN to u_primblock.u_stage0.u_macro/wd_in[58]
+    pass output_hold/shift/FF : 0.005065 ns (at least 0), bist_pass_reg[0]/QN to bist_pass[0]
+    pass port_skew/func/SS/clk : 0.041257 ns (at most 0.046875), gen_bank[0].u_bank.tail_read_entry[31]/CLK at 0.4761, mean 0.5174; 0 of 836 port registers over
+    fail slew/func/TT : 67.522 ps (at most 60), gen_bank[0].u_bank.u_data.macro_read_enable/CLK; 1 of 28661 pins over
+    pass slew/func/SS : 0 pins over; worst _238415_/A2 0.2878 ns (at most 0.32)
+    pass drop/VDD : 1.8771 % (at most 3), 13.1 mV at wire14009 (17.982, 155.79)
+    pass drop/VSS : 1.6811 % (at most 3), 11.8 mV at clkbuf_7_66_0_clk_regs (17.82, 155.52)
+    pass cells : 1.439e+05 cells (at most 1.5e+05), buffers and ties aside; 100000 planned
+    pass total : 115.9 mW on the run test=workload,case=workload, mode func, corner TT
+    fail excepted_endpoints : 4290, recorded as 4274 (within 0.02)
+
+DRC, LVS, equivalence, gate-level simulation, crossings, IR drop, power and
+the rest passed. The clock-pin slew miss is new with this layout; run 12's
+worst clock pin was 57.9 ps. The flop ``gen_bank[0].u_bank.u_data.
+macro_read_enable`` hangs directly on the branch net
+``clknet_4_5_0_gen_bank[0].bank_clock`` (a BUFx12 driving eleven leaf
+buffers, an inverter, the flop and two macro leaf buffers), about 63 um of
+wire from its driver at the west edge beside the bank's data macro. A
+session of its own on run 14's final database and extraction with the
+typical Liberty read the same 67.52 ps at the pin; the next worst clock pin
+was ``gen_bank[1].u_bank.append_valid/CLK`` at 56.8 ps. Swapping the
+branch's driver there for its SLVT twin gave 65.75 ps, and a BUFx16f 64.0
+ps, so the wire, not the driver, sets the slew: the flop needs a leaf of
+its own nearby, such as the macro's leaf buffer ``macro_clock_buffer_1``
+placed beside it. The flow's stages check clock-pin slew only through
+sign-off, at TT; none was changed for it in this session. The record miss
+is the exceptions' reach: the park register's flops add 16 endpoints to
+those under exceptions, and ``runs/signoff.csv`` holds run 7's figures.
+
+Run 15: the ECO at a 30 ps margin
+---------------------------------
+
+Run 15 continued the same build folder at 9ab3bf2 from the ECO on. The
+ECO's estimate was setup +30.0 ps with 118 SLVT cells, hold +10.0 ps in
+func and shift, 0 slew misses (454 cells changed, 1,946 nets to route
+again). A first ECO route was stopped by the kernel's memory limit (exit
+137) while run 14's sign-off and a CI check ran beside it; the second
+started at 13:49. Its incremental try stopped again on a pin without access
+point after 1,374 s, and the route of every net from the stored guides was
+still running when this record was written.
+
 
 What was not checked
 --------------------
 
-- The sign-off of run 14's GDS.
+- The finish, GDS and sign-off of run 15.
+- A fix for the clock-pin slew miss; the flow's stages do not measure
+  clock-pin slew at TT.
 - Whether a placement change alone (a different start) moves the worst
   paths by as much as the RTL change did; no such trial was run.

@@ -44,10 +44,20 @@ waits behind a vertex-state write when a clip begins now goes into a
 one-entry park register and takes the new state. The bench with the new
 case, coverage (99.50% of lines, 99.37% of branches), the mutants (29 of 30,
 19 of 20, the same survivors) and the lane-count runs pass on it, and its
-synthesis has 822 more cells (143 more flops). It has not been through layout.
-c7b2569 lets `make unit-timing` synthesise units whose names the speed
-mapping lists; the block's synthesis of bac1b6f is byte for byte the same
-with it.
+synthesis has 822 more cells (143 more flops). Its layout (runs 13 to 15,
+`runs/park_register.rst`) reached sign-off once: run 14's GDS gave `SIGNOFF
+FAIL tiler (not signed off): 26 passed; failed: slack, clocks, record`, with
+setup -11.5 ps at SS on four paths from `triangle_slot` into
+`u_primblock.entry_index`, clock-pin slew at TT 67.5 ps on one flop against
+60, and the exceptions' endpoint count 4,290 against the recorded 4,274.
+These three stand in `signoff/pending`. Every other check passed on it,
+DRC, LVS, equivalence, gate-level simulation, hold (+6.7 ps) and IR drop
+included. 133c33a and 9ab3bf2 changed the ECO stage (no buffer removal,
+which stopped it with GRT-0703, and a 30 ps setup margin); run 15 with them
+had not finished when these figures were committed. c7b2569 lets `make
+unit-timing` synthesise units whose names the speed mapping lists; the
+block's synthesis of bac1b6f is byte for byte the same with it. The ECO
+changes have not been run on bac1b6f's layout.
 
 The RTL is complete at full size and frozen at commit be0219c
 (`doc/specification.rst`, RTL freeze), with later changes whose reasons are
@@ -64,12 +74,9 @@ is not part of the flow.
 
 Open, beside the sign-off:
 
-- layout and sign-off of c38d838's RTL, the first netlist with the park
-  register (`runs/park_register.rst`). Its first build (runs 13 and 14)
-  reached the GDS with -11.5 ps of setup at SS in the finish stage (four
-  paths from `triangle_slot` to `u_primblock.entry_index`), hold +6.7 ps,
-  0 routing violations; sign-off was not run on it. The ECO now skips
-  buffer removal (GRT-0703 stopped it) and repairs setup to a 30 ps margin;
+- sign-off of c38d838's RTL: setup (-11.5 ps) and one clock pin's slew
+  (67.5 ps at TT) on run 14's layout, listed in `signoff/pending`; the flow
+  has no fix for the clock pin yet (`runs/park_register.rst`);
 - the park register holds one vertex. A front-end rule (`doc/interface.rst`,
   Vertex port) keeps a second vertex of the front end's own off the port
   until the clips ahead of the pending writes have been answered; the block
