@@ -53,9 +53,59 @@ proc report_misses {stage} {
 }
 lassign [report_misses eco_routed] setup_slack hold_slack shift_slack slews
 
+# Find register clock pins far from the driver of a clock net that also drives clock buffers.
+# The tree builder can leave a register on a branch net among the next level's buffers. In run 14
+# a flop 63 um of wire from its branch's BUFx12 read 67.5 ps of clock pin slew at TT at sign-off,
+# against 60, and a stronger driver alone gave 64.0 ps: the wire sets the slew. Each such register
+# gets a leaf buffer of its own beside it on the same branch, as the macros do in the clock tree
+# stage. Hanging it on the macro's leaf buffer beside it instead raised its estimated slew at SS
+# from 83.9 to 91.3 ps, since that buffer drives the macro's two clock pins. Timing repair below
+# then sees the new latency.
+set clock_pin_reach 25
+proc cell_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc far_clock_pins {block reach_um} {
+  set dbu [$block getDbUnitsPerMicron]
+  set far {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[string match BUF* $master]} {
+        # Dummy loads from the tree builder drive nothing and leave a leaf net a leaf
+        if {[[$inst findITerm Y] getNet] ne "NULL"} {
+          incr buffers
+        }
+      } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} $master]} {
+        lappend registers $iterm
+      }
+    }
+    if {$driver eq "" || !$buffers} continue
+    lassign [cell_centre $driver] driver_x driver_y
+    foreach iterm $registers {
+      lassign [cell_centre [$iterm getInst]] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance > $reach_um * $dbu} {
+        lappend far [list $iterm [expr {double($distance) / $dbu}]]
+      }
+    }
+  }
+  return $far
+}
+set clock_moves [far_clock_pins $block $clock_pin_reach]
+puts "eco: [llength $clock_moves] register clock pins more than $clock_pin_reach um from a branch driver"
+
 # Pass the routed database on unchanged when nothing fails
 set state_file $report_dir/eco_state.txt
-if {$setup_slack >= 0 && $hold_slack >= 0 && $shift_slack >= 0 && $slews == 0} {
+if {$setup_slack >= 0 && $hold_slack >= 0 && $shift_slack >= 0 && $slews == 0 && ![llength $clock_moves]} {
   puts "eco: nothing to repair"
   exec cp $out_dir/9_route.odb $out_dir/10_eco_placed.odb
   exec echo unchanged > $state_file
@@ -86,6 +136,27 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 puts "eco: noted [dict size $cells_before] cells and [dict size $pins_before] nets"
+
+# Give each far register clock pin a leaf buffer of its own, placed at the register and
+# legalised with the repair's cells
+set clock_pin_buffers 0
+foreach move $clock_moves {
+  lassign $move iterm distance
+  set branch [$iterm getNet]
+  set register [$iterm getInst]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt] clock_pin_buffer_[incr clock_pin_buffers]]
+  lassign [$register getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block clock_pin_buffer_${clock_pin_buffers}_net]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $leaf
+  $iterm disconnect
+  $iterm connect $leaf
+  puts [format "eco: %s/CLK on %s, %.1f um from its driver, given leaf buffer %s" [$register getName] \
+    [$branch getName] $distance [$buffer getName]]
+}
 
 # Keep the resizer on placement estimates for the nets it changes. On a routed block repair_timing
 # asks the incremental global router for them, which stopped on RSZ-0074 where a net's stored
