@@ -16,13 +16,16 @@ read_db $out_dir/10_eco_placed.odb
 set block [ord::get_db_block]
 set stage_start [clock seconds]
 
-# A try after one that found pins without access points (DRT-1231) routes every net again from
-# the global routes stored in the database. Removing only the nets of those pins did not serve:
-# the third of three such tries of one ECO still stopped, each time on other pins, none of them on
-# a net that the ECO had touched. A route without any old wires starts as the detailed route stage
-# does, which found access to every pin.
+# Route every net again from the global routes stored in the database. The incremental route of
+# the changed nets alone served the early ECOs, but stopped on pins without access points (DRT-1231) in runs 10, 12, 14 and
+# 15, in runs 14 and 15 after about 1,380 s, each time on nets that the ECO had not touched, and
+# the try after it then routed every net clean. Removing only the nets of those pins did not serve
+# either: the third of three such tries of one ECO still stopped, each time on other pins. A route
+# without any old wires starts as the detailed route stage does, which found access to every pin.
+# TILER_ECO_ROUTE_INCREMENTAL=1 tries the incremental route first, as before.
 set access_file $report_dir/eco_access_nets.txt
-set full_route [file exists $access_file]
+set full_route [expr {[file exists $access_file] || !([info exists ::env(TILER_ECO_ROUTE_INCREMENTAL)] && \
+  $::env(TILER_ECO_ROUTE_INCREMENTAL) eq "1")}]
 if {$full_route} {
   set destroyed 0
   foreach net [$block getNets] {
