@@ -50,6 +50,54 @@ filler_placement $fill_masters
 check_placement -verbose -report_file_name $report_dir/eco_placement.txt
 connect_supplies
 
+# Give guides to each net with two pins or more that has none. In run 16 the ECO's incremental
+# global route left one new net without guides, clock_pin_buffer_2_net, from a clock buffer to the
+# flop that abuts it, whose two pins lie in neighbouring cells of the global-route grid; the
+# detailed router then left it without wires and the finish stage stopped. Such a net gets
+# guides on M1 and M2 over the grid cells that hold its pins, as the global router gives a net
+# inside one cell.
+proc grid_span {lines low high} {
+  set from [lindex $lines 0]
+  set to [lindex $lines end]
+  foreach line $lines {
+    if {$line <= $low} {
+      set from $line
+    }
+  }
+  foreach line [lreverse $lines] {
+    if {$line >= $high} {
+      set to $line
+    }
+  }
+  return [list $from $to]
+}
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set tech [[ord::get_db] getTech]
+set guide_layers [list [$tech findLayer M1] [$tech findLayer M2]]
+set guided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getITermCount] + [$net getBTermCount] < 2 || [llength [$net getGuides]]} continue
+  set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
+  lappend boxes {*}[lmap bterm [$net getBTerms] {$bterm getBBox}]
+  set x_low [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set y_low [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set x_high [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y_high [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  lassign [grid_span $grid_x $x_low $x_high] x_from x_to
+  lassign [grid_span $grid_y $y_low $y_high] y_from y_to
+  set rect [odb::new_Rect $x_from $y_from $x_to $y_to]
+  odb::dbGuide_create $net [lindex $guide_layers 0] [lindex $guide_layers 1] $rect 0
+  odb::dbGuide_create $net [lindex $guide_layers 1] [lindex $guide_layers 0] $rect 0
+  puts [format "eco: %s had no guides, given guides on M1 and M2 over (%.3f %.3f) (%.3f %.3f)" [$net getName] \
+    [expr {double($x_from) / [$block getDbUnitsPerMicron]}] [expr {double($y_from) / [$block getDbUnitsPerMicron]}] \
+    [expr {double($x_to) / [$block getDbUnitsPerMicron]}] [expr {double($y_to) / [$block getDbUnitsPerMicron]}]]
+  incr guided
+}
+puts "eco: $guided nets given guides"
+
 # Route what has no wires and repair around it. In the first try the other nets keep their wires:
 # the router takes them as its starting point (incremental mode).
 set_routing_layers -signal $signal_layers -clock $clock_layers
