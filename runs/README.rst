@@ -79,6 +79,8 @@ Record                         Design           Reached  WNS (ps)  TNS (ns)  Hol
                                register RTL
 ``park_register.rst``          run 13's route,  GDS      -11.5     -0.027    +6.7       0         0    26,121 / 68,874
                                ECO at 133c33a
+``park_register.rst``          RTL c38d838,     GDS      +2.4      0         +6.3       0         0    26,120 / 68,874
+                               flow 7316423
 =============================  ===============  =======  ========  ========  =========  ========  ===  ================
 
 ============================  ===============  ==================================================
@@ -98,7 +100,7 @@ the finish stage's own extraction of the routed block and the detailed
 router's final count, except that the second and third rows (runs 2 and 3)
 give sign-off's own setup and hold in func mode and the routed cell area
 that ``make check-routed`` reports. ``signoff.csv`` holds the figures that
-``signoff run signoff/tiler.toml --record`` wrote in run 7, for sign-off's
+``signoff run signoff/tiler.toml --record`` wrote in run 16 (run 7 before it), for sign-off's
 record check.
 
 ``power_grid.rst`` records a drop trial on run 3's routed layout, with the
@@ -117,4 +119,7 @@ sign-off's setup in func at SS, hold in func at FF and the routed cell area
 from sign-off's figures; it continued run 10's build. Run 12's row gives the
 same figures for one clean ``make signoff`` of bac1b6f, whose netlist and DEF
 are byte for byte run 11's. Run 13's row gives the global route's estimate
-after repair and the resized cell area.
+after repair and the resized cell area. Run 14's row gives the finish stage's
+figures and the routed cell area. Run 16's row gives sign-off's setup in func
+at SS, hold in func at FF and the routed cell area. Its figures are in
+``signoff.csv``, which ``--record`` rewrote in run 16.

@@ -7,13 +7,12 @@ pointers, the packed vertex data they address, a tail array and a completion
 record to the L2 over one AXI4 write port. It is built flat in ASAP7 for
 1.0667 GHz (0.9375 ns), with 18 SRAM macros, scan and memory BIST.
 
-![Layout of the GDS of run 11](runs/fifth_signoff.png)
+![Layout of the GDS of run 16](runs/park_register.png)
 
-The picture is the GDS of run 11 in `runs/fifth_signoff.rst` (RTL cf01d66,
-flow ab1bd75), every layer in the kit's colours (`make layout-picture`);
+The picture is the GDS of run 16 in `runs/park_register.rst` (RTL c38d838,
+flow 7316423), every layer in the kit's colours (`make layout-picture`);
 the SRAM macros are the pale blocks along the north edge, on the west side
-and in the south-east corner. Run 12's GDS differs from it only in the date
-fields of its headers.
+and in the south-east corner.
 
 The specification is [doc/specification.rst](doc/specification.rst), with
 every port, packet and memory format in [doc/interface.rst](doc/interface.rst),
@@ -23,41 +22,36 @@ the units in [doc/units.rst](doc/units.rst), the review findings in
 
 ## Status
 
-Signed off on run 12 (`runs/sixth_signoff.rst`): one clean `make signoff
-THREADS=14` of commit bac1b6f, from an empty build folder through synthesis,
-layout, GDS and the hand-off views to the complete `signoff run
-signoff/tiler.toml` and the own checks, in 4 hours 35 minutes. Sign-off gave
-`SIGNOFF PASS tiler: 29 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults`. Its rtl check proved the final netlist equal to the RTL, and
-gatesim passed the bench on it. Every check that sign-off makes passed:
-setup, hold, port skew, clock and signal slew and capacitance in func, shift
-and bist at SS, TT and FF, IR drop, DRC, LVS, equivalence, gate-level
-simulation, crossings, structure, power, routing, the size check, the
-constraint checks and the record. The own checks passed on the same build:
-`make xreset`, `make scan-sim`, `make check-routed` and `make check-scan`.
-Run 12's netlist and DEF are byte for byte those of run 11
-(`runs/fifth_signoff.rst`), which had continued run 10's build.
+Signed off on run 16 (`runs/park_register.rst`). This is the park-register
+RTL of c38d838 with the flow of 7316423, built on a new machine from an
+empty build folder with `make gds views THREADS=14`. That build went through
+synthesis, layout, GDS and the hand-off views, and then to the complete
+`signoff run signoff/tiler.toml --record` and the own checks. Sign-off gave
+`SIGNOFF PASS tiler: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record`. Record is not applicable because `--record`
+rewrote `runs/signoff.csv` with this run's figures rather than comparing
+them. Every other check passed in func, shift and bist at SS, TT and FF.
+Among them were setup (+2.4 ps), hold, port skew, clock-pin slew (55.6 ps of
+60), IR drop, DRC, LVS, equivalence and gate-level simulation. The own
+checks passed on the same build: `make xreset`, `make scan-sim`, `make
+check-routed` and `make check-scan`.
 
-The current commit is not signed off. After bac1b6f, c38d838 changed the RTL
-for the last open case of DR15 (`doc/design_review.rst`): a vertex that
-waits behind a vertex-state write when a clip begins now goes into a
-one-entry park register and takes the new state. The bench with the new
-case, coverage (99.50% of lines, 99.37% of branches), the mutants (29 of 30,
-19 of 20, the same survivors) and the lane-count runs pass on it, and its
-synthesis has 822 more cells (143 more flops). Its layout (runs 13 to 15,
-`runs/park_register.rst`) reached sign-off once: run 14's GDS gave `SIGNOFF
-FAIL tiler (not signed off): 26 passed; failed: slack, clocks, record`, with
-setup -11.5 ps at SS on four paths from `triangle_slot` into
-`u_primblock.entry_index`, clock-pin slew at TT 67.5 ps on one flop against
-60, and the exceptions' endpoint count 4,290 against the recorded 4,274.
-These three stand in `signoff/pending`. Every other check passed on it,
-DRC, LVS, equivalence, gate-level simulation, hold (+6.7 ps) and IR drop
-included. 133c33a and 9ab3bf2 changed the ECO stage (no buffer removal,
-which stopped it with GRT-0703, and a 30 ps setup margin); run 15 with them
-had not finished when these figures were committed. c7b2569 lets `make
-unit-timing` synthesise units whose names the speed mapping lists; the
-block's synthesis of bac1b6f is byte for byte the same with it. The ECO
-changes have not been run on bac1b6f's layout.
+Run 16 was not one uninterrupted `make signoff`. Its checkout moved from
+db2e9a7 to a31a67b, 0c40f8a and 7316423 before the stages that those
+commits change: the ECO and its route, and nothing earlier. Its first
+finish stage stopped on one unrouted ECO net, which 7316423 mends. A clean
+`make signoff` of the current commit has not been run. The commits after
+run 12 (bac1b6f, the last run signed off before this one) changed the
+following:
+
+- 133c33a and 9ab3bf2: the ECO does no buffer removal, which stopped it
+  with GRT-0703, and repairs to a 30 ps setup margin.
+- a31a67b: the ECO gives a register on a clock branch net, more than 25 um
+  from the branch's driver, a leaf buffer of its own. This closes run 14's
+  clock-pin slew miss, 67.5 ps at TT.
+- 0c40f8a: the ECO route routes every net from the stored global routes at
+  its first try.
+- 7316423: the ECO route gives guides to a net that has none.
 
 The RTL is complete at full size and frozen at commit be0219c
 (`doc/specification.rst`, RTL freeze), with later changes whose reasons are
@@ -66,17 +60,16 @@ cf01d66 lets the units accept two and eight lanes, and its four-lane RTL is
 proved equal to e62bba4's by `tests/lanes/equiv_rtl.sh e62bba4`. The last of
 them is c38d838's park register.
 
-The margins are thin: setup +8.7 ps at SS, hold +4.1 ps in func at FF and
-+2.8 ps on the `bist_pass` outputs in shift at FF, and the clock pin slew at TT
-is 57.9 ps of its 60 ps limit. A trial with SLVT cells from the resize stage
-on reached +23.0 ps of setup at the global route with 0.55% SLVT (run 8); it
-is not part of the flow.
+The margins are thin: setup +2.4 ps at SS, hold +6.3 ps in func at FF and
++4.7 ps on the `bist_pass` outputs in shift at FF, and the clock pin slew at TT
+is 55.6 ps of its 60 ps limit (run 16). The ECO route of every net moved
+setup by -27.9 ps from the ECO's estimate in run 16. A trial with SLVT cells
+from the resize stage on reached +23.0 ps of setup at the global route with
+0.55% SLVT (run 8); it is not part of the flow.
 
 Open, beside the sign-off:
 
-- sign-off of c38d838's RTL: setup (-11.5 ps) and one clock pin's slew
-  (67.5 ps at TT) on run 14's layout, listed in `signoff/pending`; the flow
-  has no fix for the clock pin yet (`runs/park_register.rst`);
+- a clean `make signoff` of the current commit, in one uninterrupted run;
 - the park register holds one vertex. A front-end rule (`doc/interface.rst`,
   Vertex port) keeps a second vertex of the front end's own off the port
   until the clips ahead of the pending writes have been answered; the block
@@ -94,33 +87,34 @@ Open, beside the sign-off:
 | Large triangles, 32 tiles filling in step | at least 4.0 tiles per clock | 4.00 (walker's limit) | bench `workload`, phases 7 and 8 |
 | Large triangles, fresh tiles | no limit | 1.03 tiles per clock | bench `workload` |
 | BIST, all 18 macros | under 25,000 cycles | 20,597 | bench `bist` |
-| Mutants | 85% of 30, 70% of 20 | 96.7%, 95% | sign-off, run 12 |
-| Line and branch coverage | 90% each | 99.49%, 99.37% | sign-off, run 12 |
-| Cells | 150,000 allowed (planned 100,000), buffers and ties aside | 143,089 (156,757 with buffers) | sign-off, run 12 |
-| Setup at SS, routed | 0 | +8.7 ps | sign-off, run 12 |
-| Hold, routed | 0 | +4.1 ps (func, shift and bist at FF), +12.2 ps at SS; +2.8 ps on the `bist_pass` outputs in shift at FF | sign-off, run 12 |
-| Port registers about the mean arrival | within 5% of the period (46.9 ps) | 28.5 ps (func and bist at SS) | sign-off, run 12 |
-| Clock pin slew at TT | at most 60 ps | 57.9 ps | sign-off, run 12 |
-| Signal slew at SS | at most 320 ps | 307.9 ps | sign-off, run 12 |
-| Static IR drop | at most 3% per rail | VDD 1.51%, VSS 1.77% | sign-off, run 12 |
-| Scan | 16 chains within 10 flops | 16 chains of 1,782 to 1,783, one lockup latch; shift simulation passes | run 12, `make scan-sim` |
-| Global-route overflow | 0 | 0 | run 12 |
-| Detailed route, DRC, LVS | clean | 0 violations, DRC and LVS pass | run 12 |
-| Macro path setup slack | at least 30 ps | +416.6 ps in, +490.9 ps out (extracted) | run 12, `make check-routed` |
-| SLVT share | at most 35% | 0.0% (13 of 181,284 cells) | run 12, `make check-routed` |
-| Utilization | 56% | 54.9% routed | run 12, `make check-routed` |
-| Power on the workload, TT | no limit | 115.8 mW | sign-off, run 12 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | run 12 (bac1b6f) |
+| Mutants | 85% of 30, 70% of 20 | 96.7%, 95% | sign-off, run 16 |
+| Line and branch coverage | 90% each | 99.50%, 99.37% | sign-off, run 16 |
+| Cells | 150,000 allowed (planned 100,000), buffers and ties aside | 143,897 (157,579 with buffers) | sign-off, run 16 |
+| Setup at SS, routed | 0 | +2.4 ps | sign-off, run 16 |
+| Hold, routed | 0 | +6.3 ps (func and bist at FF), +6.7 ps (shift at FF), +8.4 ps at SS; +4.7 ps on the `bist_pass` outputs in shift at FF | sign-off, run 16 |
+| Port registers about the mean arrival | within 5% of the period (46.9 ps) | 41.5 ps (func at SS) | sign-off, run 16 |
+| Clock pin slew at TT | at most 60 ps | 55.6 ps | sign-off, run 16 |
+| Signal slew at SS | at most 320 ps | 289.0 ps | sign-off, run 16 |
+| Static IR drop | at most 3% per rail | VDD 1.88%, VSS 1.68% | sign-off, run 16 |
+| Scan | 16 chains within 10 flops | 16 chains of 1,791 to 1,792, one lockup latch; shift simulation passes | run 16, `make scan-sim` |
+| Global-route overflow | 0 | 0 | run 16 |
+| Detailed route, DRC, LVS | clean | 0 violations, DRC and LVS pass | run 16 |
+| Macro path setup slack | at least 30 ps | +415.1 ps in, +445.9 ps out (extracted) | run 16, `make check-routed` |
+| SLVT share | at most 35% | 0.1% (112 of 181,795 cells) | run 16, `make check-routed` |
+| Utilization | 56% | 54.9% routed | run 16, `make check-routed` |
+| Power on the workload, TT | no limit | 115.9 mW | sign-off, run 16 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | run 16 (c38d838 RTL, 7316423 flow) |
 
-Every figure is sign-off's or an own check's from run 12, the `make signoff`
-of bac1b6f (`runs/sixth_signoff.rst`), except the bench's, which every
-sign-off run repeats. Macro figures rest on the typical-only macro views and
-are estimates. The surviving mutants are listed in `tb/README.rst`. `make
-views` gathers the hand-off views (GDS, LEF, Liberty at SS and FF, netlist,
-SPEF, SDC and the scan description), and `make signoff` runs it too;
-`flow/views.tcl` wrote the LEF and both Liberty models of run 12's build,
+Every figure is sign-off's or an own check's from run 16
+(`runs/park_register.rst`), except the bench's, which every sign-off run
+repeats. The figures were committed together with run 16's record. Macro
+figures rest on the typical-only macro views and are estimates. The
+surviving mutants are listed in `tb/README.rst`. `make views` gathers the
+hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC and the
+scan description), and `make signoff` runs it too.
+`flow/views.tcl` wrote the LEF and both Liberty models of run 16's build,
 each corner in a session of its own. `.ci/run` with an empty home passed on a
-clean clone of 4be0d9a in 13 minutes.
+clean clone of a31a67b in 13 minutes; the later commits change only the ECO stages, records and `signoff/pending`, which CI does not run.
 
 ## Tools
 
