@@ -24,7 +24,8 @@ the units in [doc/units.rst](doc/units.rst), the review findings in
 
 Signed off on run 16 (`runs/park_register.rst`). This is the park-register
 RTL of c38d838 with the flow of 7316423, built on a new machine from an
-empty build folder with `make gds views THREADS=14`. That build went through
+empty build folder with `TILER_DROUTE_KEEP_DIRTY=1 make gds views
+THREADS=14`, as `make signoff` runs it. That build went through
 synthesis, layout, GDS and the hand-off views, and then to the complete
 `signoff run signoff/tiler.toml --record` and the own checks. Sign-off gave
 `SIGNOFF PASS tiler: 28 passed; not applicable: frozen, antenna, rebuilt,
@@ -35,6 +36,11 @@ Among them were setup (+2.4 ps), hold, port skew, clock-pin slew (55.6 ps of
 60), IR drop, DRC, LVS, equivalence and gate-level simulation. The own
 checks passed on the same build: `make xreset`, `make scan-sim`, `make
 check-routed` and `make check-scan`.
+
+c38d838 changed the RTL after run 12 for the last open case of DR15
+(`doc/design_review.rst`). A vertex that waits behind a vertex-state write
+when a clip begins now goes into a one-entry park register and takes the
+new state. Its synthesis has 822 more cells (143 more flops) than bac1b6f's.
 
 Run 16 was not one uninterrupted `make signoff`. Its checkout moved from
 db2e9a7 to a31a67b, 0c40f8a and 7316423 before the stages that those
