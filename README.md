@@ -120,7 +120,7 @@ hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC and the
 scan description), and `make signoff` runs it too.
 `flow/views.tcl` wrote the LEF and both Liberty models of run 16's build,
 each corner in a session of its own. `.ci/run` with an empty home passed on a
-clean clone of a31a67b in 13 minutes; the later commits change only the ECO stages, records and `signoff/pending`, which CI does not run.
+clean clone of 93f168c in 14 minutes.
 
 ## Tools
 
