@@ -343,6 +343,9 @@ Front end   Recycle a slot no earlier than four cycles after the acceptance
 Front end   Present a vertex that follows a vertex-state write in the front
             end's own order only after that write has been accepted (Vertex
             port).
+Front end   Present a vertex-state write only once every vertex that
+            precedes it in the front end's order has been accepted
+            (Configuration registers).
 Front end   While a triangle is with the clipper, carry only the clipper's
             vertices on the vertex port, with the state that was in force
             for the clipped triangle (Vertex port).
@@ -358,7 +361,7 @@ Front end   Once ``clip_valid`` has risen, present only pieces, a last piece
             was already being presented (Primitive port).
 Front end   Write ``PRIM_BASE``, ``LIST_BASE``, ``TAIL_BASE`` and
             ``DONE_ADDR`` only outside a pass, and ``LIST_LINKS`` at most
-            15,360 (Configuration registers).
+            15,360 at four lanes (Configuration registers).
 Front end   Start BIST only between passes, with no packet or vertex in
             flight, and afterwards resend every vertex that a later triangle
             names (Memory BIST).

@@ -213,9 +213,13 @@ Configuration registers
 -----------------------
 
 All registers are 32 bits and reset to zero. A vertex-state write is applied
-once every vertex accepted before it has been written to the cache. A
-binning-state write is applied once every earlier triangle has left the list
-writer. Writes are applied in packet order. Addresses not listed are
+once every vertex accepted before it has been written to the cache. A vertex
+accepted in the same cycle as a vertex-state write, or earlier, uses the old
+state, and one accepted later uses the new state. Present a vertex-state
+write only once every vertex that precedes it in your order has been
+accepted. A binning-state write is applied once every earlier triangle has
+left the list writer. Writes are applied in packet order. Addresses not
+listed are ignored. Bits of a value outside the register's fields are
 ignored.
 
 =====  ==============  ========  ===============================================
@@ -233,7 +237,8 @@ Addr   Name            State     Field
 0x12   ``PRIM_BASE``   binning   Primitive block base, address bits [39:8]
 0x13   ``LIST_BASE``   binning   List base, address bits [39:8]
 0x14   ``LIST_LINKS``  binning   Link blocks per bank [13:0], at most
-                                 61,440 / ``LANES`` (15,360 at four lanes)
+                                 61,440 / ``LANES`` and 16,383 (15,360 at
+                                 four lanes, 7,680 at eight, 16,383 at two)
 0x15   ``TAIL_BASE``   binning   Tail array base, address bits [39:8]
 0x16   ``DONE_ADDR``   binning   Completion record address, bits [39:8]
 0x17   ``PASS_START``  binning   Starts a pass (value ignored)
@@ -447,20 +452,21 @@ Appends to a tile are in triangle order. When a block receives its seventh
 pointer (word 6), the next block is allocated at once and its index is
 written into word 7. Each bank allocates its own link blocks: bank ``k``
 gives its j-th link block of the pass the index ``4096 + LANES j + k``, in the
-order in which its tiles fill (triangle order, then walk order). When ``j`` reaches ``LIST_LINKS``, the
+order in which its tiles fill (triangle order, then walk order). When ``j`` is ``LIST_LINKS`` or more, the
 list overflow flag is set, the full block keeps word 7 unwritten, and later
 appends to that tile in the pass are dropped.
 
 Only the words listed above are written: pointers, link words and the head
 block's empty markers. The words after the last pointer of a list are never
-written.
+written. A tile with no append in the pass has no list, and nothing is
+written to its head block.
 
 Tail array
 ----------
 
 At ``PASS_END`` the tail array is written at ``TAIL_BASE * 256``, 8 bytes per
 tile, tile t at byte ``8 t``, for all 4,096 tiles, four tiles per beat in
-tile order.
+tile order, with all strobes.
 
 =========  ======  ========================================================
 Bits       Field   Meaning
@@ -525,6 +531,10 @@ Where requests meet
   triangles in consecutive cycles on one tile take consecutive words.
 * Same slot: a triangle reads the latest vertex accepted before it. A vertex
   accepted in the same cycle as the triangle is not seen by it.
+* Vertex state: a vertex accepted in the same cycle as a vertex-state write,
+  or earlier, uses the old state, and one accepted later uses the new state.
+  Present a vertex-state write only once every vertex that precedes it in
+  your order has been accepted.
 * Same list block: each word is written once per pass with its final value.
   A block still open when its tile is evicted from the write-combining store
   is written again later with only the words added since.
