@@ -74,23 +74,29 @@ class Builder:
         self.items.append((item, 0, data))
         return self.model.packet(data)
 
-    def triangle(self, first, second, third, kind=TRIANGLE, item=caseio.PACKET):
+    def triangle(self, first, second, third, kind=TRIANGLE, item=caseio.PACKET,
+                 held=(), answer_slots=()):
         handles = (first, second, third)
         for handle in handles:
             if self.owner[handle.slot] is not handle:
                 raise StimulusError("slot %d no longer holds the vertex" % handle.slot)
             self.touch(handle.slot)
 
-        # Follow a clipped triangle with its beats and the clipper's answer
+        # Follow a clipped triangle with its beats, the triangles held behind
+        # it and the clipper's answer
         slots = [handle.slot for handle in handles]
         beats = self.packet(triangle_packet(kind, slots), item)
         if beats:
             for entry, layout, last in beats:
                 self.items.append((caseio.CLIP_BEAT, layout | last << 1, entry))
-            self.respond(handles)
+            for triple in held:
+                self.triangle(*triple)
+            self.respond(handles, list(answer_slots))
+        elif held or answer_slots:
+            raise StimulusError("held triangles behind a triangle that is not clipped")
         return beats
 
-    def respond(self, handles):
+    def respond(self, handles, answer_slots=()):
         polygon = clipper.clip_near([vertex.split(handle.data) for handle in handles])
         if not polygon:
             self.packet(MARKER << 61, caseio.CLIP_PACKET)
@@ -104,7 +110,8 @@ class Builder:
                 points.append(handles[value])
                 continue
             data = sum(bits << (32 * lane) for lane, bits in enumerate(value))
-            point = self.vertex_bits(data, exclude=exclude, item=caseio.CLIP_VERTEX)
+            slot = answer_slots.pop(0) if answer_slots else None
+            point = self.vertex_bits(data, slot, exclude, caseio.CLIP_VERTEX)
             exclude.add(point.slot)
             points.append(point)
 

@@ -515,6 +515,66 @@ def case_clip(lanes):
     ]
 
 
+def held_behind_clip(builder, origin, first_reader, cull=0):
+    # Hold a triangle behind a clip whose clipper rewrites one of its slots.
+    # The first piece reads the new vertex first and reaches the block writer
+    # ahead of the held triangle, which must still list the old vertex.
+    x0, y0 = origin
+    old, left, right = [builder.screen_vertex(x0 + dx, y0 + dy, 0.4)
+                        for dx, dy in ((40, 10), (10, 70), (90, 60))]
+    if first_reader == "binned":
+        builder.triangle(old, left, right)
+    elif first_reader == "culled":
+        builder.triangle(old, left, old)
+
+    # Delay the clip behind a large triangle, so that the held triangle is
+    # accepted before clip_valid rises
+    builder.screen_triangle([(x0 - 200, y0 - 300), (x0 + 300, y0 - 300), (x0 - 200, y0 + 200)], 0.7)
+    behind = eye_vertex(builder, (x0 + 60 - 1024) / 1024 * 0.3, (1024 - y0 - 200) / 1024 * 0.3, 0.3)
+    builder.config("CULL", cull)
+    log_start = len(builder.model.log)
+    builder.triangle(left, right, behind, held=[(right, old, left)], answer_slots=[old.slot])
+
+    # Read the clipper's vertex again after the answer
+    newer = builder.owner[old.slot]
+    later = (newer, left, right)
+    if builder.model.setup([builder.model.cache[handle.slot].entry for handle in later]) is None:
+        later = (left, newer, right)
+    builder.triangle(*later)
+    builder.config("CULL", 0)
+
+    # Check that the held triangle appends the old vertex and the later
+    # reader reuses the piece's record of the new one
+    entries = builder.model.log[log_start:]
+    outcomes = [(kind, outcome) for kind, slots, fresh, outcome, pointer, tiles in entries]
+    pieces = [entry for entry in entries if entry[0] != 0]
+    held, reader = entries[-2], entries[-1]
+    require(held[1] == [right.slot, old.slot, left.slot] and held[3] == "binned"
+            and reader[3] == "binned", "held triangle and later reader binned: %s" % outcomes)
+    require(pieces[0][2][pieces[0][1].index(old.slot)], "first piece reads the new vertex first")
+    require(held[2][1] == (first_reader == "none"), "held triangle reads the old vertex first")
+
+    def index(entry, slot):
+        return entry[4] >> 7 * entry[1].index(slot) & 0x7F
+
+    appended = index(held, old.slot)
+    require(appended not in [index(entry, old.slot) for entry in entries[:-2] if entry[4] is not None],
+            "held triangle appends the old vertex")
+    if pieces[0][4] is not None:
+        require(index(reader, old.slot) == index(pieces[0], old.slot),
+                "later reader reuses the first piece's record")
+    return outcomes
+
+
+def held_triangles(builder):
+    # Triangles held behind clips in a pass of their own on the 64x64 grid
+    builder.start_pass(bases(4, 1), grid=(64, 64))
+    for number, (first_reader, cull) in enumerate((("binned", 0), ("culled", 0), ("none", 0),
+                                                   ("binned", CULL_FRONT))):
+        held_behind_clip(builder, (300 + 400 * number, 1200), first_reader, cull)
+    builder.end_pass()
+
+
 def case_hazards(lanes):
     builder = Builder("hazards", lanes)
     builder.model.log = []
@@ -625,6 +685,7 @@ def case_hazards(lanes):
     builder.triangle(last, tile_a[1], tile_a[2])
 
     builder.end_pass()
+    held_triangles(builder)
 
     # Check that each new vertex of the recycled slot takes a new record
     slot = recycled.slot
@@ -649,7 +710,9 @@ def case_hazards(lanes):
     return builder, [
         "List writer hazards: appends to one tile 1 to 4 cycles apart, T-U-T and",
         "T-culled-T in one bank, evict and reopen, double miss, two tiles of one",
-        "bank filling back to back, slots recycled behind a full-grid triangle.",
+        "bank filling back to back, slots recycled behind a full-grid triangle,",
+        "a second pass with triangles held behind clips whose clipper rewrites",
+        "one of their slots.",
     ]
 
 

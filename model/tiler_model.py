@@ -1,5 +1,7 @@
 # Tile binner functional model
 
+import copy
+
 from . import vertex
 
 SLOTS = 128
@@ -153,6 +155,8 @@ class TilerModel:
         self.passes = 0
         self.current = None
         self.clipping = False
+        self.answering = False
+        self.held = []
         self.unnamed_vertex = None
         self.statistics = Statistics()
         self.log = None
@@ -168,6 +172,8 @@ class TilerModel:
         cached.code = code
         cached.clip = code != 0
         cached.fresh = True
+        if self.clipping:
+            self.answering = True
         if cached.clip:
             cached.entry = data
         else:
@@ -183,7 +189,8 @@ class TilerModel:
 
     def packet(self, data):
         kind = data >> 61
-        if self.clipping and kind not in (PIECE, LAST_PIECE, MARKER):
+        held = self.clipping and kind == TRIANGLE and not self.answering
+        if self.clipping and kind not in (PIECE, LAST_PIECE, MARKER) and not held:
             raise StimulusError("packet kind %d during a clip episode" % kind)
         if kind in (TRIANGLE, PIECE, LAST_PIECE):
             slots = [(data >> (7 * index)) & 0x7F for index in range(3)]
@@ -191,11 +198,11 @@ class TilerModel:
                 self.unnamed_vertex = None
             beats = self.triangle(kind, slots)
             if kind == LAST_PIECE:
-                self.clipping = False
+                self.end_clip()
             return beats
         if kind == MARKER:
             self.statistics.markers += 1
-            self.clipping = False
+            self.end_clip()
         elif kind == CONFIG:
             self.configure((data >> 48) & 0xFF, data & 0xFFFFFFFF)
         return []
@@ -226,12 +233,38 @@ class TilerModel:
 
     def triangle(self, kind, slots):
         # Read the slots and clear their fresh bits
-        entries = [self.cache[slot] for slot in slots]
+        entries = [copy.copy(self.cache[slot]) for slot in slots]
         fresh = [entry.fresh for entry in entries]
-        self.appended = []
-        for entry in entries:
-            entry.fresh = False
+        for slot in slots:
+            self.cache[slot].fresh = False
 
+        # Hold a triangle accepted behind a clipped one until the answer ends
+        if self.clipping and kind == TRIANGLE:
+            if not entries[0].code & entries[1].code & entries[2].code and \
+                    any(entry.clip for entry in entries):
+                raise StimulusError("triangle held behind a clip goes to the clipper")
+            self.held.append((slots, entries, fresh, [False] * 3))
+            return []
+
+        # A piece that reads a new vertex first makes a held reader of the
+        # slot's older vertex stale
+        if kind != TRIANGLE:
+            for held_slots, held_entries, held_fresh, stale in self.held:
+                for index, slot in enumerate(held_slots):
+                    if any(first_read and slot == other
+                           for other, first_read in zip(slots, fresh)):
+                        stale[index] = True
+        return self.process(kind, slots, entries, fresh)
+
+    def end_clip(self):
+        self.clipping = False
+        self.answering = False
+        held, self.held = self.held, []
+        for slots, entries, fresh, stale in held:
+            self.process(TRIANGLE, slots, entries, fresh, stale)
+
+    def process(self, kind, slots, entries, fresh, stale=(False, False, False)):
+        self.appended = []
         state = self.current
         if state is not None:
             state.received += 1
@@ -261,7 +294,7 @@ class TilerModel:
 
         pointer = None
         if state is not None:
-            pointer = self.block_writer(state, slots, fresh, entries, coverage)
+            pointer = self.block_writer(state, slots, fresh, stale, entries, coverage)
         if self.log is not None:
             self.log.append((kind, slots, fresh, outcome, pointer, self.appended))
         return beats
@@ -274,10 +307,11 @@ class TilerModel:
 
     # Primitive block writer
 
-    def block_writer(self, state, slots, fresh, entries, coverage):
-        # End the reuse of every slot that this triangle reads first
-        for slot, first_read in zip(slots, fresh):
-            if first_read:
+    def block_writer(self, state, slots, fresh, stale, entries, coverage):
+        # End the reuse of every slot that this triangle reads first. A stale
+        # vertex leaves the slot table to the newer one.
+        for slot, first_read, old in zip(slots, fresh, stale):
+            if first_read and not old:
                 state.slot_table.pop(slot, None)
         if coverage is None or state.prim_overflow:
             return None
@@ -286,7 +320,8 @@ class TilerModel:
             raise AssertionError("binned triangle with a repeated slot")
 
         # Close the block when the new records do not fit
-        new = [slot for slot in slots if slot not in state.slot_table]
+        new = [slot for slot, old in zip(slots, stale)
+               if old or slot not in state.slot_table]
         if state.records is not None and \
                 len(state.records) + len(new) > BLOCK_RECORDS:
             self.close_block(state)
@@ -299,7 +334,11 @@ class TilerModel:
             state.slot_table = {}
 
         indices = []
-        for slot, entry in zip(slots, entries):
+        for slot, entry, old in zip(slots, entries, stale):
+            if old:
+                indices.append(len(state.records))
+                state.records.append(entry.entry)
+                continue
             if slot not in state.slot_table:
                 state.slot_table[slot] = len(state.records)
                 state.records.append(entry.entry)

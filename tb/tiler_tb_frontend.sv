@@ -179,6 +179,21 @@ module tiler_tb_frontend
     early_met++;
   endfunction
 
+  // Check that the triangles held behind a clipped triangle in the case were
+  // accepted, or are presented, as clip_valid rises, so that the clipper's
+  // vertices come after their reads
+  function automatic void check_held(int head);
+    for (int i = head + 4; i < answer_start[head]; i++) begin
+      if (accepted_at[i] < 0 && packet_item != i) begin
+        fail($sformatf("cycle %0d: clip_valid rose for triangle item %0d before held packet item %0d was presented; the case missed its timing",
+                       cycle, head, i));
+        return;
+      end
+      $display("[%0d] clip_valid for item %0d: held packet item %0d %0s", cycle, head, i,
+               accepted_at[i] >= 0 ? $sformatf("accepted in cycle %0d", accepted_at[i]) : "presented");
+    end
+  endfunction
+
   // Time an early vertex's acceptance from the rise of clip_valid
   function automatic void accept_early(int i);
     int head = early_clip[i];
@@ -213,7 +228,7 @@ module tiler_tb_frontend
     if (early_clip[i] >= 0) accept_early(i);
     accepted_at[i] = cycle;
     accepted_count++;
-    if (clip_queue.size() > 0 && i > clip_queue[0] && i <= response_end[clip_queue[0]]) begin
+    if (clip_queue.size() > 0 && i >= answer_start[clip_queue[0]] && i <= response_end[clip_queue[0]]) begin
       clip_left--;
       if (clip_left == 0) begin
         void'(clip_queue.pop_front());
@@ -235,6 +250,7 @@ module tiler_tb_frontend
     head = clip_queue[0];
     if (!clip_started) begin
       check_early(head);
+      check_held(head);
       $display("[%0d] clip_valid for item %0d: its last vertex accepted %0d cycles before it, %0d packets accepted behind it, %0s",
                cycle, head, clip_vertex_lead, clip_behind,
                packet_item >= 0 ? "one presented and waiting" : packet_taken ? "one presented and accepted" : "none presented");
@@ -258,9 +274,9 @@ module tiler_tb_frontend
 
     // Start the answer after three beats
     if (clip_beats == 3) begin
-      clip_vertex = next_of_type(head + 4, TYPE_CLIP_VERTEX, response_end[head] + 1);
-      clip_packet = next_of_type(head + 4, TYPE_CLIP_PACKET, response_end[head] + 1);
-      clip_left = response_end[head] - head - 3;
+      clip_vertex = next_of_type(answer_start[head], TYPE_CLIP_VERTEX, response_end[head] + 1);
+      clip_packet = next_of_type(answer_start[head], TYPE_CLIP_PACKET, response_end[head] + 1);
+      clip_left = response_end[head] - answer_start[head] + 1;
     end
   endfunction
 

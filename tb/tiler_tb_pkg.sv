@@ -44,6 +44,7 @@ package tiler_tb_pkg;
   int second_wait[$];
   int third_wait[$];
   int response_end[$];
+  int answer_start[$];
   int early_clip[$];
   int early_vertex[$];
   int idle_items[$];
@@ -244,6 +245,7 @@ package tiler_tb_pkg;
       second_wait.push_back(-1);
       third_wait.push_back(-1);
       response_end.push_back(-1);
+      answer_start.push_back(-1);
       early_clip.push_back(-1);
       early_vertex.push_back(-1);
       accepted_at.push_back(-1);
@@ -276,9 +278,11 @@ package tiler_tb_pkg;
         continue;
       end
 
-      // Check the clip response
+      // Check the clip response, which triangles held behind the clipped one may precede
       if (response_of >= 0 && response_end[response_of] == -2) begin
-        if (t != TYPE_CLIP_VERTEX && t != TYPE_CLIP_PACKET) begin
+        if (t == TYPE_CLIP_VERTEX || t == TYPE_CLIP_PACKET) begin
+          if (answer_start[response_of] < 0) answer_start[response_of] = i;
+        end else if (t != TYPE_PACKET || packet_kind(packet) != KIND_TRIANGLE || answer_start[response_of] >= 0) begin
           fail($sformatf("stim item %0d: triangle %0d has no last piece or marker", i, response_of));
           return;
         end
