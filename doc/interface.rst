@@ -418,6 +418,13 @@ block writer, binned or not, first ends the reuse of any slot whose new vertex
 it is the first to read, so a recycled slot is never matched to its old
 vertex. The block open at ``PASS_END`` is closed.
 
+A triangle held behind a clip reaches the block writer after the clip's
+pieces (see Primitive port), although it read its vertices before them. When
+one of those pieces is the first to read a new vertex of a slot that the held
+triangle names, the held triangle's vertex of that slot is stale. A stale
+vertex is appended as a new record, even when a record of it is still in the
+open block, and it leaves the slot's reuse to the newer vertex.
+
 A closed block with n records is written as ``ceil(12 n / 32)`` beats, beat m
 at byte ``32 m`` of the block, with strobes on the bytes below ``12 n``. A
 pass that needs a block 2,048 sets the primitive overflow flag, and that

@@ -174,6 +174,12 @@ write enables and pointers wait for no consumer signal. In clip mode the same
 head is loaded with pieces from the piece buffer once the clipped triangle
 has left it, and the post-read queue waits.
 
+A piece that arrives with the first read of a slot marks that slot stale in
+every queued packet that names it. Each of those packets was read before the
+piece, so it holds an older vertex of the slot, and it reaches the block
+writer after the piece. Pieces arrive only in clip mode, so a queued packet is
+never taken to the head in a cycle that marks it.
+
 Every triangle and piece at the head is issued into the math pipeline, one
 per clock. A configuration packet is handed to ``tiler_config`` instead (see
 Configuration and pass control) and leaves on ``apply_done``. A triangle with
@@ -238,8 +244,8 @@ The stall is registered a cycle ahead, in seven copies (issue and stage 0,
 stages 1 to 3, and one for each cross product), so that ``triangle_ready``
 reaches no stage enable. A triangle that the writer does not take in stage 4
 waits in a spare register, and the stages stall while both the spare and
-stage 3 hold one. The offered triangle's slots and fresh bits come from
-registers of their own, loaded from the next spare and stage 3 values,
+stage 3 hold one. The offered triangle's slots, fresh and stale bits come
+from registers of their own, loaded from the next spare and stage 3 values,
 because the writer looks them up in the same cycle.
 
 ======================  =====  ====================================================
@@ -263,6 +269,8 @@ Field                Width  Meaning
 ===================  =====  ========================================================
 ``bin``              1      bin this triangle; 0: only apply ``fresh``
 ``fresh``            3      per vertex, the first read of a new vertex
+``stale``            3      per vertex, a piece ahead of this triangle read a
+                            newer vertex of the slot first
 ``slot``             3x7    v0, v1, v2
 ``record``           3x96   screen records, v0, v1, v2
 ``box``              4x6    tx_lo, tx_hi, ty_lo, ty_hi
@@ -427,16 +435,18 @@ Slot table
 ~~~~~~~~~~
 
 The slot table holds a valid bit and the 7-bit record index of each of the
-128 slots. A vertex is reused when its slot is valid and it is not fresh.
+128 slots. A vertex is reused when its slot is valid and the vertex is
+neither fresh nor stale. A stale vertex is appended, and its slot's entry is
+written back with the index that the table holds.
 
 The lookup runs as a triangle is loaded. It registers the raw table result
 for each vertex, and which slots of the triangle committing in that cycle it
-matches. A commit is written into the table in the following cycle, from
-registers, and a lookup in that cycle takes the committed slots and a block
-opening from those registers instead of the table. At the commit, a vertex
-that matched the previous triangle's slots is resolved from that triangle's
-outcome and takes the index that it carried, and a block that it opened hides
-every other table entry.
+matches, leaving out that triangle's stale slots. A commit is written into
+the table in the following cycle, from registers, and a lookup in that cycle
+takes the touched slots and a block opening from those registers instead of
+the table. At the commit, a vertex that matched the previous triangle's slots
+is resolved from that triangle's outcome and takes the index that it carried,
+and a block that it opened hides every other table entry.
 
 Records are numbered v0 first from the open block's record count, or 0 to 2
 in a new block. The pointer is ``{block, index v2, index v1, index v0}``.

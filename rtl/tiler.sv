@@ -411,6 +411,7 @@ module tiler #(
     logic         triangle_ready;
     logic         triangle_bin;
     logic [2:0]   triangle_fresh;
+    logic [2:0]   triangle_stale;
     logic [20:0]  triangle_slot;
     logic [287:0] triangle_record;
     logic [23:0]  triangle_box;
@@ -464,6 +465,7 @@ module tiler #(
         .triangle_ready       (triangle_ready),
         .triangle_bin         (triangle_bin),
         .triangle_fresh       (triangle_fresh),
+        .triangle_stale       (triangle_stale),
         .triangle_slot        (triangle_slot),
         .triangle_record      (triangle_record),
         .triangle_box         (triangle_box),
@@ -498,6 +500,7 @@ module tiler #(
         .setup_ready       (triangle_ready),
         .setup_bin         (triangle_bin),
         .setup_fresh       (triangle_fresh),
+        .setup_stale       (triangle_stale),
         .setup_slot        (triangle_slot),
         .setup_record      (triangle_record),
         .setup_box         (triangle_box),

@@ -10,6 +10,7 @@ module tiler_primblock #(
     output logic                         setup_ready,
     input  logic                         setup_bin,
     input  logic [2:0]                   setup_fresh,
+    input  logic [2:0]                   setup_stale,
     input  logic [2:0][6:0]              setup_slot,
     input  logic [2:0][95:0]             setup_record,
     input  logic [3:0][5:0]              setup_box,
@@ -66,6 +67,8 @@ module tiler_primblock #(
     logic                         entry_valid;
     logic                         entry_bin;
     logic [2:0]                   entry_fresh;
+    logic [2:0]                   entry_stale;
+    logic [2:0]                   entry_new;
     logic [2:0][6:0]              entry_slot;
     logic [2:0][95:0]             entry_record;
     logic [3:0][5:0]              entry_box;
@@ -210,10 +213,10 @@ module tiler_primblock #(
     assign commit = entry_valid && !spare_valid && (queue_count <= 4'(DEPTH - 3));
 
     // resolve the lookup against the last commit
-    // The lookup ran while the previous entry committed. A slot that commit
-    // touched is found only when it was binned, and a block that it opened
-    // holds none of the looked-up records. A matched slot takes the index that
-    // the commit carried.
+    // The lookup ran while the previous entry committed. A slot of that commit
+    // is found only when it was binned, unless the commit held a stale vertex
+    // of it, and a block that it opened holds none of the looked-up records.
+    // A matched slot takes the index that the commit carried.
     always_comb
         for (int vertex = 0; vertex < 3; vertex++) begin
             found_index[vertex] = entry_index[vertex];
@@ -222,9 +225,9 @@ module tiler_primblock #(
                     found_index[vertex] = last_index[other];
 
             if (entry_matched[vertex])
-                found[vertex] = !entry_fresh[vertex] && (last_take || (entry_present[vertex] && !entry_cleared[vertex]));
+                found[vertex] = !entry_new[vertex] && (last_take || (entry_present[vertex] && !entry_cleared[vertex]));
             else
-                found[vertex] = !entry_fresh[vertex] && entry_present[vertex] && !(entry_follows && last_opens);
+                found[vertex] = !entry_new[vertex] && entry_present[vertex] && !(entry_follows && last_opens);
         end
 
     assign binning   = entry_bin && !overflow;
@@ -237,7 +240,7 @@ module tiler_primblock #(
     assign opens        = take && block_change;
 
     assign append = {3{take}} & ({3{block_change}} | ~found);
-    assign touch  = {3{take}} | entry_fresh;
+    assign touch  = ({3{take}} & ~entry_stale) | entry_fresh;
 
     // number the appended records, v0 first
     // The sums for the open block use registers only and are picked once
@@ -276,7 +279,7 @@ module tiler_primblock #(
                     lookup_present[vertex] = last_take;
                     lookup_index[vertex]   = last_index[other];
                 end
-                lookup_match[vertex][other] = commit && (setup_slot[vertex] == entry_slot[other]);
+                lookup_match[vertex][other] = commit && !entry_stale[other] && (setup_slot[vertex] == entry_slot[other]);
                 lookup_cleared[vertex]      = lookup_cleared[vertex] || (lookup_match[vertex][other] && entry_fresh[other]);
             end
         end
@@ -300,11 +303,15 @@ module tiler_primblock #(
 
     // load the entry
     // Config changes pass_active only while every unit is idle, so its value
-    // at the load holds until the commit.
+    // at the load holds until the commit. A stale vertex was read before a
+    // piece that overtook its triangle with a newer vertex of the slot, so it
+    // takes a new record and leaves the slot table to the newer vertex.
     always_ff @(posedge clk)
         if (load) begin
             entry_bin         <= setup_bin && pass_active;
-            entry_fresh       <= setup_fresh;
+            entry_fresh       <= setup_fresh & ~setup_stale;
+            entry_stale       <= setup_stale;
+            entry_new         <= setup_fresh | setup_stale;
             entry_slot        <= setup_slot;
             entry_record      <= setup_record;
             entry_box         <= setup_box;
@@ -326,10 +333,12 @@ module tiler_primblock #(
         else
             last_pending <= commit;
 
+    // A stale slot keeps the index that the table holds.
     always_ff @(posedge clk)
         if (commit) begin
             last_slot  <= entry_slot;
-            last_index <= index;
+            for (int vertex = 0; vertex < 3; vertex++)
+                last_index[vertex] <= entry_stale[vertex] ? found_index[vertex] : index[vertex];
             last_touch <= touch;
             last_take  <= take;
             last_opens <= opens;

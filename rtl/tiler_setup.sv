@@ -59,6 +59,7 @@ module tiler_setup (
     input  logic         triangle_ready,
     output logic         triangle_bin,
     output logic [2:0]   triangle_fresh,
+    output logic [2:0]   triangle_stale,
     output logic [20:0]  triangle_slot,
     output logic [287:0] triangle_record,
     output logic [23:0]  triangle_box,
@@ -212,6 +213,7 @@ module tiler_setup (
     logic         arrive_config;
     logic         arrive_post;
     logic         arrive_piece;
+    logic         arrive_first;
     logic         arrive_reject;
     logic [32:0]  arrive_tiles_x;
     logic [32:0]  arrive_tiles_y;
@@ -228,6 +230,8 @@ module tiler_setup (
     logic         queue_empty;
     logic         queue_take;
     logic         post_pop;
+    logic [2:0]   queue_stale [QUEUE_DEPTH];
+    logic [2:0]   overtaken [QUEUE_DEPTH];
 
     // piece buffer
     piece_t       pieces [PIECE_DEPTH];
@@ -244,6 +248,7 @@ module tiler_setup (
     // piece
     logic         head_valid;
     post_t        head;
+    logic [2:0]   head_stale;
     logic [1:0]   head_kind;
     logic         head_piece;
     logic         head_clip;
@@ -322,6 +327,7 @@ module tiler_setup (
     logic         m0_valid;
     logic         m0_bin;
     logic [2:0]   m0_fresh;
+    logic [2:0]   m0_stale;
     logic [20:0]  m0_slot;
     logic [287:0] m0_record;
     logic [9:0]   m0_low_x;
@@ -336,6 +342,7 @@ module tiler_setup (
     logic         m1_valid;
     logic         m1_bin;
     logic [2:0]   m1_fresh;
+    logic [2:0]   m1_stale;
     logic [20:0]  m1_slot;
     logic [287:0] m1_record;
     logic [74:0]  m1_dx;
@@ -357,6 +364,7 @@ module tiler_setup (
     logic         m2_valid;
     logic         m2_bin;
     logic [2:0]   m2_fresh;
+    logic [2:0]   m2_stale;
     logic [20:0]  m2_slot;
     logic [287:0] m2_record;
     logic [74:0]  m2_dx;
@@ -376,6 +384,7 @@ module tiler_setup (
     logic         m3_valid;
     logic         m3_bin;
     logic [2:0]   m3_fresh;
+    logic [2:0]   m3_stale;
     logic [20:0]  m3_slot;
     logic [287:0] m3_record;
     logic [74:0]  m3_dx;
@@ -588,6 +597,29 @@ module tiler_setup (
             if (arrive_post && queue_write == 3'(i))
                 queue[i] <= arrive_word;
 
+    // mark the queued packets that a piece overtakes with a newer vertex
+    // A piece that reads a slot first was read after every queued packet, so
+    // a queued packet that names the slot holds an older vertex, and the block
+    // writer must neither reuse the slot's record for it nor let it change the
+    // slot table. Pieces arrive only in clip mode, while the queue waits.
+    assign arrive_first = arrive_piece && arrive_kind != KIND_MARKER && |read_fresh;
+
+    always_ff @(posedge clk)
+        for (int i = 0; i < QUEUE_DEPTH; i++)
+            if (arrive_post && queue_write == 3'(i))
+                queue_stale[i] <= '0;
+            else if (arrive_first)
+                queue_stale[i] <= queue_stale[i] | overtaken[i];
+
+    always_comb
+        for (int i = 0; i < QUEUE_DEPTH; i++)
+            for (int v = 0; v < 3; v++) begin
+                overtaken[i][v] = 1'b0;
+                for (int p = 0; p < 3; p++)
+                    overtaken[i][v] = overtaken[i][v]
+                                   || (read_fresh[p] && queue[i].slot[7*v +: 7] == arrive_payload[7*p +: 7]);
+            end
+
     always_ff @(posedge clk)
         if (arrive_piece)
             pieces[piece_write] <= arrive_piece_word;
@@ -619,6 +651,7 @@ module tiler_setup (
                 head <= queue[queue_read];
             else
                 head <= arrive_word;
+            head_stale <= !head_side && !queue_empty ? queue_stale[queue_read] : '0;
         end
 
     // widen the oldest piece to the head's layout
@@ -934,6 +967,7 @@ module tiler_setup (
         if (advance[0]) begin
             m0_bin    <= pass_active && !head.reject && !(|head.clip);
             m0_fresh  <= head.fresh;
+            m0_stale  <= head_stale;
             m0_slot   <= head.slot;
             m0_record <= source_record;
             m0_low_x  <= head.low_x;
@@ -980,6 +1014,7 @@ module tiler_setup (
         if (advance[1]) begin
             m1_bin       <= m0_bin;
             m1_fresh     <= m0_fresh;
+            m1_stale     <= m0_stale;
             m1_slot      <= m0_slot;
             m1_record    <= m0_record;
             m1_dx        <= delta_x;
@@ -1036,6 +1071,7 @@ module tiler_setup (
         if (advance[2]) begin
             m2_bin    <= m1_bin && !box_empty;
             m2_fresh  <= m1_fresh;
+            m2_stale  <= m1_stale;
             m2_slot   <= m1_slot;
             m2_record <= m1_record;
             m2_dx     <= m1_dx;
@@ -1090,6 +1126,7 @@ module tiler_setup (
         if (advance[3]) begin
             m3_bin      <= m2_bin;
             m3_fresh    <= m2_fresh;
+            m3_stale    <= m2_stale;
             m3_slot     <= m2_slot;
             m3_record   <= m2_record;
             m3_dx       <= m2_dx;
@@ -1181,20 +1218,24 @@ module tiler_setup (
         else
             spare_valid <= spare_valid_next;
 
-    // Register the slots and fresh bits that the writer looks up in the same
-    // cycle, from the next spare and stage 3 values, so that its lookup
-    // starts at a flip-flop. They hold the spare's triangle while it waits.
+    // Register the slots, fresh and stale bits that the writer looks up in
+    // the same cycle, from the next spare and stage 3 values, so that its
+    // lookup starts at a flip-flop. They hold the spare's triangle while it
+    // waits.
     always_ff @(posedge clk)
         if (spare_valid_next) begin
             if (!spare_valid) begin
                 triangle_fresh <= m3_fresh;
+                triangle_stale <= m3_stale;
                 triangle_slot  <= m3_slot;
             end
         end else if (advance[3]) begin
             triangle_fresh <= m2_fresh;
+            triangle_stale <= m2_stale;
             triangle_slot  <= m2_slot;
         end else begin
             triangle_fresh <= m3_fresh;
+            triangle_stale <= m3_stale;
             triangle_slot  <= m3_slot;
         end
 
