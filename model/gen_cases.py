@@ -780,11 +780,20 @@ def case_reset(lanes):
     standard_view(builder)
     builder.start_pass(bases(8), cull=CULL_BACK)
     mesh(builder, 10, 10, (200, 300), 24, weight=perspective_weight)
+
+    # Clip one vertex of each, so that a reset can meet a clip beat
+    for index in range(3):
+        x = 0.2 * index - 0.2
+        builder.triangle(eye_vertex(builder, x - 0.05, -0.03, 2.0), eye_vertex(builder, x + 0.06, -0.02, 3.0),
+                         eye_vertex(builder, x, 0.05, 0.2))
+
     random_triangles(builder, source, 60, (0, 0, 2048, 2048), 120, weights=(1.0, 0.5))
     region_pair(builder, 1024, 256, 8, flip=0)
     builder.end_pass()
+    require(builder.model.statistics.clipped == 3, "three clipped triangles")
     return builder, [
-        "Ordinary pass, replayed from its start after a reset in mid-traffic.",
+        "Ordinary pass with three clipped triangles, replayed from its start",
+        "after each reset in mid-traffic.",
     ]
 
 

@@ -296,6 +296,24 @@ module tiler_tb;
 
   bit was_in_reset = 1'b0;
 
+  // Watch every ready and valid output with its partner's signal
+  logic [5:0] handshake;
+  logic [5:0] partner;
+  logic [5:0] handshake_last = '0;
+  logic [5:0] partner_last = '0;
+  logic [5:0] exposed = '0;
+
+  assign handshake = {vtx_ready, prim_ready, clip_valid, axi_awvalid, axi_wvalid, axi_bready};
+  assign partner = {vtx_valid, prim_valid, clip_ready, axi_awready, axi_wready, axi_bvalid};
+
+  function automatic string handshake_names(logic [5:0] bits);
+    string names[6] = '{"vtx_ready", "prim_ready", "clip_valid", "axi_awvalid", "axi_wvalid", "axi_bready"};
+    string text = "";
+    for (int i = 0; i < 6; i++)
+      if (bits[5 - i]) text = text.len() == 0 ? names[i] : {text, " ", names[i]};
+    return text.len() == 0 ? "none" : text;
+  endfunction
+
   always @(posedge clk) begin
     bit in_reset;
     longint origin;
@@ -303,11 +321,19 @@ module tiler_tb;
     // Test mode bypasses the reset synchroniser
     in_reset = cycle >= 2 && (test_mode ? !rst_n : !rst_sync);
 
-    // Check outputs in reset; allow one cycle at each end for registered outputs
+    // Note the outputs that were high with no transfer as the reset took effect
+    if (in_reset && !was_in_reset) begin
+      exposed <= exposed | (handshake_last & ~partner_last);
+      $display("[%0d] reset in effect; high with no transfer in the cycle before: %s", cycle,
+               handshake_names(handshake_last & ~partner_last));
+    end
+
+    // Check outputs in reset, from the second edge after rst_n falls
     if (in_reset) begin
-      if (was_in_reset && (vtx_ready || prim_ready || clip_valid || axi_awvalid || axi_wvalid || axi_bready))
-        fail($sformatf("cycle %0d: in reset, vtx_ready %b prim_ready %b clip_valid %b awvalid %b wvalid %b bready %b",
-                       cycle, vtx_ready, prim_ready, clip_valid, axi_awvalid, axi_wvalid, axi_bready));
+      if (handshake != 0)
+        fail($sformatf("cycle %0d: in reset, vtx_ready %b prim_ready %b clip_valid %b awvalid %b wvalid %b bready %b%s",
+                       cycle, vtx_ready, prim_ready, clip_valid, axi_awvalid, axi_wvalid, axi_bready,
+                       (handshake & partner) != 0 ? {", a transfer on ", handshake_names(handshake & partner)} : ""));
       ready_state <= READY_HELD;
       reset_end <= -1;
       ready_earliest <= -1;
@@ -375,6 +401,8 @@ module tiler_tb;
     end
     start_seen <= bist_start;
     was_in_reset <= in_reset;
+    handshake_last <= handshake;
+    partner_last <= partner;
 
     // Run the watchdog
     if (vtx_valid && vtx_ready) last_vertex <= cycle;
@@ -488,10 +516,65 @@ module tiler_tb;
     note("resets released, waiting for the sweep");
   endtask
 
-  task automatic pulse_clk_reset();
-    @(negedge clk) rst_n = 1'b0;
-    repeat (6) @(negedge clk);
-    rst_n = 1'b1;
+  // Drop rst_n for length cycles, at the given fraction of a cycle after an edge
+  /* verilator lint_off ZERODLY */
+  task automatic pulse_clk_reset(int length = 6, real phase = 0.5);
+    @(posedge clk);
+    #(phase * clk_period) rst_n = 1'b0;
+    repeat (length) @(posedge clk);
+    #(phase * clk_period) rst_n = 1'b1;
+  endtask
+  /* verilator lint_on ZERODLY */
+
+  // Reset in mid-traffic once the condition of the step holds
+  task automatic reset_in_traffic(int step, int length, real phase);
+    string condition;
+    bit finished;
+    wait (frontend_accepted >= 50 || frontend_finished && completions == passes);
+    case (step)
+      0: begin
+        condition = "writes and vertices in flight together";
+        wait (axi_awvalid && writes_seen >= 4 && last_vertex >= 0 && cycle - last_vertex <= 8 ||
+              frontend_finished && completions == passes);
+      end
+      1: begin
+        condition = "a write held by the L2";
+        aw_gap = 100;
+        w_gap = 100;
+        wait (axi_awvalid && axi_wvalid && !axi_awready && !axi_wready || frontend_finished && completions == passes);
+      end
+      2: begin
+        condition = "a clip beat held by the clipper";
+        clip_gap = 100;
+        wait (clip_valid && !clip_ready || frontend_finished && completions == passes);
+      end
+      3: begin
+        condition = "a vertex and a packet presented";
+        wait (vtx_valid && prim_valid && vtx_ready || frontend_finished && completions == passes);
+      end
+      4: begin
+        condition = "the vertex port idle with writes outstanding";
+        wait (!vtx_valid && vtx_ready && !memory_idle || frontend_finished && completions == passes);
+      end
+      default: begin
+        condition = "a packet presented and a write offered";
+        wait (prim_valid && prim_ready && axi_awvalid || frontend_finished && completions == passes);
+      end
+    endcase
+    finished = frontend_finished && completions == passes;
+    if (finished) begin
+      fail($sformatf("the case ended before %0s", condition));
+      return;
+    end
+    note($sformatf("clk reset of %0d cycles with %0s, after %0d items", length, condition, frontend_accepted));
+    pulse_clk_reset(length, phase);
+    aw_gap = 0;
+    w_gap = 0;
+    clip_gap = 0;
+    note("clk reset released, replaying the case");
+    wait_readies();
+    if (!presented_from_start || !rise_with_both)
+      fail("the probe packet and vertex were not accepted as the readies rose");
   endtask
 
   task automatic wait_readies();
@@ -661,21 +744,16 @@ module tiler_tb;
         release_resets();
         wait_readies();
 
-        // Reset with traffic in flight
-        note("waiting for writes and vertices in flight together");
-        wait (axi_awvalid && writes_seen >= 4 && last_vertex >= 0 && cycle - last_vertex <= 8 ||
-              frontend_finished && completions == passes);
-        if (frontend_finished && completions == passes) begin
-          fail("the case never had writes and vertices in flight together");
-          return;
-        end
-        note($sformatf("clk reset in mid-traffic after %0d writes and %0d items", writes_seen, frontend_accepted));
+        // Reset six times with traffic in flight, for 4 to 9 cycles
         frontend_probe = 1'b1;
-        pulse_clk_reset();
-        note("clk reset released, replaying the case");
-        wait_readies();
-        if (!presented_from_start || !rise_with_both)
-          fail("the probe packet and vertex were not accepted as the readies rose");
+        reset_in_traffic(0, 6, 0.5);
+        reset_in_traffic(1, 4, 0.2);
+        reset_in_traffic(2, 9, 0.8);
+        reset_in_traffic(3, 5, 0.35);
+        reset_in_traffic(4, 7, 0.65);
+        reset_in_traffic(5, 8, 0.5);
+        if (exposed != '1)
+          fail($sformatf("no reset followed a cycle with %0s high and no transfer", handshake_names(~exposed)));
         wait_traffic();
         check_memory();
         pass_run();

@@ -184,9 +184,11 @@ module tiler_tb_l2
 
   always @(posedge clk) begin
     if (reset) begin
+      // Keep the readies high through reset when there are no gaps, as AXI
+      // allows, so that a valid left high in reset makes a transfer
       restart();
-      axi_awready <= 1'b0;
-      axi_wready <= 1'b0;
+      axi_awready <= aw_gap == 0;
+      axi_wready <= w_gap == 0;
       axi_bvalid <= 1'b0;
       axi_bresp <= OKAY;
       completions <= 0;
