@@ -246,7 +246,9 @@ two-flop synchroniser (``u_reset_sync`` and ``u_test_reset_sync``,
 synchronously from their domain's synchroniser. The internal reset is
 asserted at the second edge of its clock after the pin falls, the registers
 take their reset values at the third, and the internal reset ends at the
-second edge after the pin rises. Hold each
+second edge after the pin rises. The ready and valid outputs of the ``clk``
+domain are gated by the internal reset, so they are low from the second
+edge. Hold each
 reset low for at least four cycles of its clock (*Tile binner interface*,
 "Clocks and resets"). In test mode both synchronisers are bypassed and the
 pins act directly.
@@ -288,6 +290,11 @@ the input to the pin, and an output budget is the time that they may take
 from the pin to the partner's register, setup included. The block meets
 timing in the rest of the period, with 28 ps of setup and 8 ps of hold
 uncertainty. Every minimum delay is 0.
+
+``vtx_ready``, ``prim_ready``, ``clip_valid``, ``axi_awvalid``,
+``axi_wvalid`` and ``axi_bready`` each pass one gate after their register,
+which the reset synchroniser near the middle of the die holds low in reset.
+Their output paths therefore also start at ``u_reset_sync.second_stage``.
 
 =================================  =====================  ==========  ==========  ====
 Ports                              Mode and clock         Input max   Output max  Load

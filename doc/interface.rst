@@ -48,8 +48,11 @@ A reset of one domain alone does the following.
   untouched.
 
 No ready or valid output is asserted while its domain is in reset, so no port
-accepts a transfer while the logic behind it is in reset. After ``rst_n``
-rises, ``prim_ready`` and ``vtx_ready`` stay low for the sweep, and rise
+accepts a transfer while the logic behind it is in reset. ``vtx_ready``,
+``prim_ready``, ``clip_valid``, ``axi_awvalid``, ``axi_wvalid`` and
+``axi_bready`` are low from the second ``clk`` edge after ``rst_n`` falls, in
+the cycle in which the reset takes effect, and ``axi_bready`` rises one cycle
+after the reset ends. After ``rst_n`` rises, ``prim_ready`` and ``vtx_ready`` stay low for the sweep, and rise
 together in the same cycle. The first packet and the first vertex can be
 accepted in that cycle.
 
@@ -76,7 +79,7 @@ Port                Dir  Width  Edge    Description
 ``vtx_data``        in   128    west    FP32 x [31:0], y [63:32], z [95:64], w [127:96]
 ``vtx_slot``        in   7      west    Vertex cache slot
 ``prim_valid``      in   1      west    Packet valid
-``prim_ready``      out  1      west    Packet ready (register output)
+``prim_ready``      out  1      west    Packet ready (register output, gated in reset)
 ``prim_data``       in   64     west    Triangle, piece, marker or configuration packet
 ``clip_valid``      out  1      west    Clip beat valid
 ``clip_ready``      in   1      west    Clip beat ready
@@ -197,8 +200,8 @@ Kind   Name            Fields
 5-7    reserved        accepted and ignored
 =====  ==============  ========================================================
 
-Fields not listed must be zero. ``prim_ready`` is a register output and never
-depends on ``prim_data`` in the same cycle.
+Fields not listed must be zero. ``prim_ready`` is a register output, gated
+only by the reset, and never depends on ``prim_data`` in the same cycle.
 
 Packets are processed in the order of acceptance, with one exception. When a
 triangle is sent to the clipper, the packets accepted after it are held, the

@@ -129,8 +129,10 @@ kit's scan flip-flops have no asynchronous reset.
 
 The reset synchroniser's second stage drives the clock-gate enables through
 a buffer of its own, apart from the reset tree, so that no enable waits for
-that tree. The first stage feeds the second stage alone, as a synchroniser
-must.
+that tree. A third buffer drives one gate after the register of each ready
+and valid output. The registers take the reset one edge after it is
+asserted, and the gate holds their outputs low in that cycle. The first
+stage feeds the second stage alone, as a synchroniser must.
 
 Floorplan
 ---------

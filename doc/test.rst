@@ -89,6 +89,12 @@ in capture a low reset pin resets them at the capture edge. In shift
 the reset logic sits behind the scan mux and does not disturb the shift, but
 the shift check held both resets high, and so must the tester.
 
+The six ready and valid outputs of the ``clk`` domain each pass one gate
+between their register and the pin, which another branch of ``rst_n`` drives
+in test mode. A low ``rst_n`` holds these pins low, so hold it high in
+capture to observe them. The gates lie outside the chains and never affect
+the shift.
+
 Scan chains
 -----------
 

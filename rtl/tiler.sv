@@ -55,6 +55,7 @@ module tiler #(
     // Resets and test clock
     logic rst;
     logic gate_rst;
+    logic port_rst;
     logic test_clock;
     logic test_rst;
 
@@ -63,7 +64,8 @@ module tiler #(
         .rst_n_in  (rst_n),
         .test_mode (test_mode),
         .rst       (rst),
-        .rst_gate  (gate_rst)
+        .rst_gate  (gate_rst),
+        .rst_port  (port_rst)
     );
 
     tiler_clock_mux u_test_clock_mux (
@@ -74,14 +76,35 @@ module tiler #(
     );
 
     tiler_reset_sync #(
-        .GATE_BRANCH (1'b0)
+        .GATE_BRANCH (1'b0),
+        .PORT_BRANCH (1'b0)
     ) u_test_reset_sync (
         .clk       (test_clock),
         .rst_n_in  (test_rst_n),
         .test_mode (test_mode),
         .rst       (test_rst),
-        .rst_gate  ()
+        .rst_gate  (),
+        .rst_port  ()
     );
+
+    // Hold every ready and valid output low while the reset is asserted.
+    // The registers behind them take the reset one edge later, so without
+    // the gate they would offer a transfer in the reset's first cycle. The
+    // units still see their own ungated signals there, and the reset
+    // discards whatever they take.
+    logic vertex_ready;
+    logic packet_ready;
+    logic clip_offer;
+    logic address_valid;
+    logic data_valid;
+    logic response_ready;
+
+    assign vtx_ready   = vertex_ready && !port_rst;
+    assign prim_ready  = packet_ready && !port_rst;
+    assign clip_valid  = clip_offer && !port_rst;
+    assign axi_awvalid = address_valid && !port_rst;
+    assign axi_wvalid  = data_valid && !port_rst;
+    assign axi_bready  = response_ready && !port_rst;
 
     // Scan chains are stitched in the layout
     assign scan_out = '0;
@@ -332,7 +355,7 @@ module tiler #(
         .clk           (clk),
         .rst           (rst),
         .vtx_valid     (vtx_valid),
-        .vtx_ready     (vtx_ready),
+        .vtx_ready     (vertex_ready),
         .vtx_data      (vtx_data),
         .vtx_slot      (vtx_slot),
         .hold          (vertex_hold || !functional_enable),
@@ -425,9 +448,9 @@ module tiler #(
         .rst                  (rst),
         .enable               (functional_enable_next),
         .prim_valid           (prim_valid),
-        .prim_ready           (prim_ready),
+        .prim_ready           (packet_ready),
         .prim_data            (prim_data),
-        .clip_valid           (clip_valid),
+        .clip_valid           (clip_offer),
         .clip_ready           (clip_ready),
         .clip_data            (clip_data),
         .clip_format          (clip_format),
@@ -761,15 +784,15 @@ module tiler #(
         .source_address   (source_address),
         .source_data      (source_data),
         .source_strobe    (source_strobe),
-        .axi_awvalid      (axi_awvalid),
+        .axi_awvalid      (address_valid),
         .axi_awready      (axi_awready),
         .axi_awaddr       (axi_awaddr),
-        .axi_wvalid       (axi_wvalid),
+        .axi_wvalid       (data_valid),
         .axi_wready       (axi_wready),
         .axi_wdata        (axi_wdata),
         .axi_wstrb        (axi_wstrb),
         .axi_bvalid       (axi_bvalid),
-        .axi_bready       (axi_bready),
+        .axi_bready       (response_ready),
         .axi_bresp        (axi_bresp),
         .pass_start       (pass_start),
         .pass_wake        (pass_wake),

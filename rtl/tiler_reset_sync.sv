@@ -1,13 +1,15 @@
 // Reset synchroniser
 
 module tiler_reset_sync #(
-    parameter bit GATE_BRANCH = 1'b1
+    parameter bit GATE_BRANCH = 1'b1,
+    parameter bit PORT_BRANCH = 1'b1
 ) (
     input  logic clk,
     input  logic rst_n_in,
     input  logic test_mode,
     output logic rst,
-    output logic rst_gate
+    output logic rst_gate,
+    output logic rst_port
 );
     logic first_stage;
     logic second_stage;
@@ -36,5 +38,20 @@ module tiler_reset_sync #(
         assign rst_gate = test_mode ? !rst_n_in : !second_stage_gate;
     end else begin : gen_no_gate_branch
         assign rst_gate = rst;
+    end
+
+    // Give the port gates a branch of their own as well. It runs from the
+    // middle of the die to both edges, and the reset tree's load would slow it.
+    if (PORT_BRANCH) begin : gen_port_branch
+        logic second_stage_port;
+
+        BUFx2_ASAP7_75t_R u_port_buffer (
+            .A (second_stage),
+            .Y (second_stage_port)
+        );
+
+        assign rst_port = test_mode ? !rst_n_in : !second_stage_port;
+    end else begin : gen_no_port_branch
+        assign rst_port = rst;
     end
 endmodule
