@@ -507,11 +507,14 @@ def case_clip(lanes):
     require(late_tiles and sorted(late_tiles) != sorted(stale_tiles),
             "the late vertex's triangle lists other tiles under the old viewport")
     require(builder.model.completions[0][5] >= 2, "pieces dropped for clip layout")
+
+    early_reader_between_clips(builder)
     return builder, [
         "Clipped triangles: pieces on shared tiles with packets presented",
         "behind them, a viewport change after a clip, a vertex waiting behind",
         "a viewport change as clip_valid rises, a marker, pieces dropped for",
-        "clip layout, pass end right after a clip.",
+        "clip layout, pass end right after a clip, an early vertex's reader",
+        "between two clips.",
     ]
 
 
@@ -646,11 +649,63 @@ def case_hazards(lanes):
     tiles = builder.model.pass_tiles[0]
     require(tiles[tile_number(partner, 2)][0] == tiles[tile_number(10, 2)][0] + lanes,
             "two tiles of one bank filling back to back")
+
+    early_readers_then_recycle(builder)
     return builder, [
         "List writer hazards: appends to one tile 1 to 4 cycles apart, T-U-T and",
         "T-culled-T in one bank, evict and reopen, double miss, two tiles of one",
-        "bank filling back to back, slots recycled behind a full-grid triangle.",
+        "bank filling back to back, slots recycled behind a full-grid triangle,",
+        "a slot recycled behind the readers of an early vertex.",
     ]
+
+
+def early_reader_between_clips(builder):
+    builder.start_pass(bases(3, 1), grid=(48, 48))
+    markers = builder.model.statistics.markers
+
+    # Clip two triangles with a marker each, both accepted ahead of a
+    # viewport write. Their vertex behind the plane comes last, so that the
+    # first waits for it in the vertex stage while the write and the early
+    # vertex are presented. The early vertex is taken as the first clip
+    # begins, and its reader follows the first marker, ahead of the answer
+    # to the second clip.
+    near = [builder.screen_vertex(px, py, 0.0) for px, py in ((200, 180), (300, 190))]
+    behind = builder.vertex(-0.7, -0.6, -0.5, 1.0)
+    builder.triangle(near[0], near[1], behind)
+    builder.triangle(behind, near[0], near[1])
+    builder.viewport(1024.0, 1090.0, -1024.0, 1024.0)
+    early = builder.screen_vertex(1250, 1300, 0.6, early=True)
+    builder.triangle(early, near[0], near[1])
+    require(builder.model.appended, "the early vertex's reader is binned")
+    standard_view(builder)
+    builder.end_pass()
+    require(builder.model.statistics.markers == markers + 2, "two markers ahead of the early vertex's reader")
+
+
+def early_readers_then_recycle(builder):
+    builder.start_pass(bases(4, 1), cull=CULL_BACK)
+
+    # Hold a depth write behind a full-grid triangle's walk with a binning
+    # write, and park an early vertex as the clipped triangle ahead of them
+    # begins. Two readers of the early vertex follow the last piece, then a
+    # reader of the same other slots, whose slot is recycled long before
+    # the depth write is applied.
+    pool = [builder.screen_vertex(px, py, 0.4) for px, py in ((610, 600), (700, 640), (640, 700))]
+    builder.screen_triangle([(-600, -600), (4800, -600), (-600, 4800)], depth=0.9)
+    corners = [builder.vertex(x, y, z, 1.0)
+               for x, y, z in ((-0.4, -0.3, 0.5), (0.3, -0.4, 0.5), (0.0, 0.4, -0.5))]
+    builder.triangle(*corners)
+    builder.config("CULL", CULL_BACK)
+    builder.viewport(1024.0, 1024.0, -1024.0, 1024.0, offset_z=0.125)
+    early = builder.screen_vertex(560, 650, 0.5, early=True)
+    builder.triangle(early, pool[0], pool[1])
+    require(builder.model.appended, "the early vertex's first reader is binned")
+    builder.triangle(early, pool[1], pool[0])
+    builder.triangle(pool[2], pool[0], pool[1])
+    recycled = builder.screen_vertex(720, 560, 0.45, slot=pool[1].slot)
+    builder.triangle(recycled, pool[2], pool[0])
+    standard_view(builder)
+    builder.end_pass()
 
 
 def case_overflow(lanes):

@@ -752,6 +752,10 @@ module tiler_tb;
           fail("no clipped triangle waited for a vertex in the vertex stage with five packets accepted behind it and one presented as clip_valid rose");
         if (test_name == "config" && !u_frontend.state_crowded)
           fail("no vertex followed a vertex-state write in the next cycle with seven vertices in the vertex stage");
+        if (test_name == "clip" && !u_frontend.park_crossed)
+          fail("no reader of a parked vertex was accepted after the first clip's answer and ahead of the answer to a second clipped triangle");
+        if (test_name == "hazards" && !u_frontend.park_recycled)
+          fail("no slot of a packet behind a reader of a parked vertex was recycled by a vertex that waited at the port");
         if (u_frontend.early_met != early_count)
           fail($sformatf("%0d of %0d early vertices waited at the port behind their vertex-state write as clip_valid rose",
                          u_frontend.early_met, early_count));

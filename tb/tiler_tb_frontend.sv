@@ -83,6 +83,13 @@ module tiler_tb_frontend
   longint early_taken = -1;
   int     early_met = 0;
 
+  // Watch the readers of a parked vertex until the next vertex of the front end's own
+  int     park_vertex = -1;
+  longint park_reader = -1;
+  longint vertex_shown = -1;
+  bit     park_crossed = 0;
+  bit     park_recycled = 0;
+
   function automatic int next_of_type(int from, int kind, int limit);
     for (int i = from; i < limit; i++)
       if (item_type(i) == kind) return i;
@@ -115,6 +122,9 @@ module tiler_tb_frontend
     early_rise = -1;
     early_taken = -1;
     early_met = 0;
+    park_vertex = -1;
+    park_reader = -1;
+    vertex_shown = -1;
     probe_vertex = probe;
     probe_packet = probe;
   endfunction
@@ -183,6 +193,8 @@ module tiler_tb_frontend
   function automatic void accept_early(int i);
     int head = early_clip[i];
     early_taken = cycle;
+    park_vertex = i;
+    park_reader = -1;
     if (early_rise >= 0)
       $display("[%0d] early vertex item %0d accepted, %0d cycles after clip_valid rose for item %0d",
                cycle, i, cycle - early_rise, head);
@@ -197,9 +209,42 @@ module tiler_tb_frontend
     end
   endfunction
 
+  // Note a reader of the parked vertex that is accepted after the first clip's answer, while
+  // another clipped triangle accepted ahead of the state write is still unanswered
+  function automatic void watch_park_reader(int i);
+    logic [63:0] packet = item_packet(i);
+    int slot = int'(item_aux(park_vertex)[6:0]);
+    int write = third_wait[park_vertex];
+    if (!names_slots(packet) || (packet[6:0] != 7'(slot) && packet[13:7] != 7'(slot) && packet[20:14] != 7'(slot)))
+      return;
+    if (park_reader < 0) park_reader = cycle;
+    if (accepted_at[response_end[early_clip[park_vertex]]] < 0) return;
+    foreach (clip_queue[k])
+      if (accepted_at[clip_queue[k]] < accepted_at[write] && !park_crossed) begin
+        park_crossed = 1;
+        $display("[%0d] packet item %0d reads parked vertex item %0d after the answer to triangle item %0d, ahead of the answer to triangle item %0d",
+                 cycle, i, park_vertex, early_clip[park_vertex], clip_queue[k]);
+      end
+  endfunction
+
+  // Note the front end's first vertex after a park when it recycles the slot of a packet accepted
+  // behind a reader of the parked vertex, and had to wait at the port
+  function automatic void watch_park_recycle(int i);
+    int reader = second_wait[i];
+    if (park_reader >= 0 && reader >= 0 && accepted_at[reader] > park_reader && cycle - vertex_shown >= 2 &&
+        !park_recycled) begin
+      park_recycled = 1;
+      $display("[%0d] vertex item %0d recycles slot %0d after %0d cycles at the port, %0d cycles after packet item %0d, which follows a reader of parked vertex item %0d",
+               cycle, i, item_aux(i)[6:0], cycle - vertex_shown, cycle - accepted_at[reader], reader, park_vertex);
+    end
+    park_vertex = -1;
+  endfunction
+
   // Record an accepted item
   function automatic void accept(int i);
     if (item_type(i) == TYPE_PACKET) watch_clip(i);
+    if (item_type(i) == TYPE_PACKET && park_vertex >= 0) watch_park_reader(i);
+    if (item_type(i) == TYPE_VERTEX && park_vertex >= 0 && early_clip[i] < 0) watch_park_recycle(i);
     if (is_vertex(i)) begin
       vertex_times.push_back(cycle);
       if (vertex_times.size() > 8) void'(vertex_times.pop_front());
@@ -377,6 +422,7 @@ module tiler_tb_frontend
       candidate = go && vertex_item < 0 && !probe_vertex ? vertex_candidate() : -1;
       if (candidate >= 0 && may_present(candidate)) begin
         vertex_item = candidate;
+        vertex_shown = cycle + 1;
         if (item_type(candidate) == TYPE_VERTEX)
           next_vertex = next_of_type(candidate + 1, TYPE_VERTEX, end_index);
         else

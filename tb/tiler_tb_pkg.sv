@@ -220,6 +220,7 @@ package tiler_tb_pkg;
     int last_packet[128];
     int last_state;
     int response_of;
+    int first_clip;
     int beats_seen;
     bit in_pass;
     longint unsigned done_register;
@@ -230,6 +231,7 @@ package tiler_tb_pkg;
     end
     last_state = -1;
     response_of = -1;
+    first_clip = -1;
     beats_seen = 3;
     in_pass = 0;
     done_register = 0;
@@ -268,6 +270,7 @@ package tiler_tb_pkg;
         end
         response_of = i - 1;
         response_end[response_of] = -2;
+        if (first_clip < 0) first_clip = response_of;
         beats_seen = 1;
         if (item_aux(i)[1]) begin
           fail($sformatf("stim item %0d: clip_last on the first beat", i));
@@ -301,17 +304,19 @@ package tiler_tb_pkg;
           last_vertex[s] = i;
           vertex_count++;
 
-          // Tie an early vertex to the clipped triangle and the state write ahead of it
+          // Tie an early vertex to the first clipped triangle since the front end's previous vertex,
+          // with a state write after the last one's answer
           if (item_aux(i)[AUX_EARLY]) begin
-            if (t != TYPE_VERTEX || response_of < 0 || last_state < response_end[response_of] ||
-                early_vertex[response_of] >= 0) begin
+            if (t != TYPE_VERTEX || first_clip < 0 || last_state < response_end[response_of] ||
+                early_vertex[first_clip] >= 0) begin
               fail($sformatf("stim item %0d: early vertex without its own clipped triangle and a vertex-state write after its answer", i));
               return;
             end
-            early_clip[i] = response_of;
-            early_vertex[response_of] = i;
+            early_clip[i] = first_clip;
+            early_vertex[first_clip] = i;
             early_count++;
           end
+          if (t == TYPE_VERTEX) first_clip = -1;
         end
 
         TYPE_PACKET, TYPE_CLIP_PACKET: begin
