@@ -88,8 +88,8 @@ that covers it. Bench runs are named as in ``tb/README.rst``.
    * - DR15
      - Vertices sent after an accepted viewport write use the old viewport, and at full rate the write is never applied. A vertex already presented behind such a write when a clip begins is accepted during the clip with the old state.
      - serious
-     - ``vtx_ready`` is held low from the cycle after a vertex-state write is accepted until it is applied. A vertex presented behind the write when a clip begins goes into a one-entry park register in the vertex stage. It counts as accepted for the cache, is left out of the condition that applies the writes ahead of it, and enters the pipeline with the new state once they are applied.
-     - Bench ``config`` (a viewport write accepted with seven vertices in the vertex stage, and the next vertex presented in the following cycle). Bench ``clip`` (a vertex presented in the cycle after a viewport write's acceptance and still waiting when ``clip_valid`` rises for the clipped triangle ahead of the write). The runs fail when their cases no longer reach that timing.
+     - ``vtx_ready`` is held low from the cycle after a vertex-state write is accepted until it is applied. A vertex presented behind the write when a clip begins is accepted as the clip begins and runs through the vertex stage at once on a copy of the state that every write accepted before the clip gives, so that no packet waits for the writes to be applied.
+     - Bench ``config`` (a viewport write accepted with seven vertices in the vertex stage, and the next vertex presented in the following cycle). Bench ``clip`` (a vertex presented in the cycle after a viewport write's acceptance and still waiting when ``clip_valid`` rises for the clipped triangle ahead of the write, and a reader of such a vertex accepted between the answers to two clipped triangles ahead of the write). Bench ``hazards`` (a slot recycled behind the readers of such a vertex while the depth write ahead of it waits). The runs fail when their cases no longer reach that timing.
    * - DR16
      - The three-edge test passes tiles outside the triangle's box and outside the grid.
      - serious

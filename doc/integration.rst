@@ -346,10 +346,10 @@ Front end   Present a vertex that follows a vertex-state write in the front
 Front end   While a triangle is with the clipper, carry only the clipper's
             vertices on the vertex port, with the state that was in force
             for the clipped triangle (Vertex port).
-Front end   Once a vertex has been taken into the park register, present no
-            vertex of the front end's own until the clipper has answered
-            every clipped triangle accepted ahead of the writes that the
-            parked vertex waits for (Vertex port).
+Front end   Once a vertex has been parked, present no vertex of the front
+            end's own until the clipper has answered every clipped triangle
+            accepted ahead of the writes that the parked vertex uses (Vertex
+            port).
 Front end   Send no infinity or NaN (Vertex port).
 Front end   Keep every packet bit outside the fields of its kind at zero
             (Primitive port).
@@ -370,10 +370,10 @@ L2 side     Let no reader depend on the order of writes from different
             earlier response (Where requests meet).
 ==========  ==================================================================
 
-The park register holds one vertex. A second vertex of the front end's own,
-presented before the clipper has answered the clipped triangles ahead of the
-pending writes, would be accepted with the old state, and the block would not
-notice. The module ``tiler_vertex_rule`` (``verif/tiler_vertex_rule.sv``)
+Only the parked vertex takes the new state during a clip. A second vertex of
+the front end's own, presented before the clipper has answered the clipped
+triangles ahead of the pending writes, would be accepted with the old state,
+and the block would not notice. The module ``tiler_vertex_rule`` (``verif/tiler_vertex_rule.sv``)
 watches this rule at the ports. Bind it into your simulation of the front end
 and the block together, with ``bind tiler tiler_vertex_rule u_vertex_rule
 (...)``, connect its ports to the block's ports of the same names, and drive

@@ -128,19 +128,18 @@ The front end must follow these rules.
   force for the clipped triangle.
 * A vertex that the front end was already presenting when ``clip_valid``
   rose cannot be withdrawn. If it waits behind a vertex-state write, the
-  block takes it into a one-entry buffer in the first cycle of
-  ``clip_valid``, or in the next one when the port accepted a vertex in the
-  cycle before, and the clipper's vertices follow it. It counts as accepted
-  in that cycle, so a later triangle that names its slot waits for it. It
-  uses the new state. It enters the vertex stage once every vertex-state
-  write accepted before the first cycle of ``clip_valid`` has been applied,
-  and ``vtx_ready`` stays low outside the clip until it has entered, and in
-  the cycle after.
-* The buffer holds one vertex. Once a vertex has been taken into it, the
-  front end presents no vertex of its own until the clipper has answered
-  every clipped triangle accepted ahead of the writes that the buffered
-  vertex waits for. A vertex still waiting when the next of those clips
-  begins would be accepted with the old state.
+  block accepts it in the first cycle of ``clip_valid``, or in the next one
+  when the port accepted a vertex in the cycle before, and the clipper's
+  vertices follow it. Such a vertex is parked. It uses the state that every
+  vertex-state write accepted before the first cycle of ``clip_valid``
+  gives, although those writes are applied only after the clip, and no
+  later write. It is written to the cache as early as any vertex accepted in
+  the same cycle, so a triangle that names its slot waits for it no longer
+  than for any other vertex.
+* Once a vertex has been parked, the front end presents no vertex of its own
+  until the clipper has answered every clipped triangle accepted ahead of
+  the writes that the parked vertex uses. A vertex still waiting when the
+  next of those clips begins would be accepted with the old state.
 
 Denormal inputs are read as zero. Infinities and NaNs must not be sent.
 

@@ -53,21 +53,22 @@ acceptance. Setup drops ``hold`` while a triangle is with the clipper, so that
 the clipper's vertices enter with the old state.
 
 A vertex that waits behind a vertex-state write when a clip begins is parked
-instead. Setup raises ``park_open`` in the first cycle of ``clip_valid`` while
-such a write is pending, and the vertex accepted in that cycle, or in the next
-when the port accepted a vertex in the cycle before, is loaded into the park
-register (128-bit data and 7-bit slot) rather than the pipeline. Its acceptance still reaches the cache,
-so the slot's pending count covers it. In the opening cycle the stage also
-stores ``state_queued``, the number of writes ahead of the vertex, and counts
-it down on each ``state_valid``. The parked vertex is left out of ``empty``
-while that count is above zero, so the writes ahead of it are applied without
-waiting for it. When the count reaches zero, ``vtx_ready`` is held low and the
-vertex enters the input register in the next cycle that the port's spacing
-allows, as if it were accepted then. From that cycle ``empty`` waits for it
-like any other vertex, so later writes see it written first. The clipper's
-vertices pass into the pipeline while the vertex is parked. A reset clears the
-park register's valid bit and loses the vertex, as it loses every vertex in
-flight.
+instead. It cannot wait for the writes, because they are applied only after
+the clip, and a triangle that names its slot could hold the pre-read queue
+and with it the clipper's answer. The stage keeps two copies of the six state
+registers for it. The queued copy takes each vertex-state write in the cycle
+after its acceptance (``queued_valid``), so it holds the state that every
+accepted write gives. Setup raises ``park_open`` in the first cycle of
+``clip_valid`` while such a write is pending, and in the next cycle the park
+copy takes the queued copy, which then holds every write accepted before the
+clip began and none after. The vertex accepted in the opening cycle, or in
+the next when the port accepted a vertex in the cycle before, enters the
+pipeline at once with a park bit, and the bit selects the park copy where
+the state is read (the X scale and offset at step 11, the Y and Z ones at
+step 12). The window stays shut while a parked vertex is ahead of step 12, so
+that its copy holds. The parked vertex is written like any other, and the
+writes ahead of it are applied to the registers after the clip for the
+vertices that follow.
 
 =====================  ====  =====  =============================================
 Signal                 Dir   Width  Meaning
@@ -79,13 +80,13 @@ Signal                 Dir   Width  Meaning
 ``write_entry``        out   128    cache entry (screen or clip layout)
 ``write_clip``         out   1      1: clip layout
 ``write_outcode``      out   6
-``empty``              out   1      no accepted vertex is still unwritten, a
-                                    parked one counting only once the writes
-                                    ahead of it are applied
+``empty``              out   1      no accepted vertex is still unwritten
 ``hold``               in    1      from setup: keep ``vtx_ready`` low
 ``park_open``          in    1      from setup: park the vertex accepted now
-``state_queued``       in    4      from setup: vertex-state writes accepted
-                                    and not yet applied
+``queued_valid``       in    1      from setup: a vertex-state write was
+                                    accepted in the cycle before
+``queued_address``     in    3      0 to 5, as the register map
+``queued_value``       in    32
 ``state_valid``        in    1      from config: apply a vertex-state write
 ``state_address``      in    3      0 to 5, as the register map
 ``state_value``        in    32
@@ -199,9 +200,11 @@ way. ``vertex_park`` (the vertex stage's ``park_open``) is high in the cycle
 after a clipped triangle is issued when a vertex-state write has been
 accepted and not applied, counting one accepted in the issue cycle. It comes
 from the ``clip_opening`` register and the count, so the vertex port sees
-only registered decisions. ``state_queued`` is ``state_pending`` plus a write
-accepted in the cycle before. None of these writes can be applied during the
-clip, because they wait behind the clipped triangle.
+only registered decisions. None of these writes can be applied during the
+clip, because they wait behind the clipped triangle. ``queued_state_valid``
+is ``packet_state``, and the register and value beside it come from a
+register of their own that ``prim_data`` loads in every cycle, so that the
+slot lookup on ``packet_payload`` keeps its load.
 
 The math pipeline works on the vertices moved to the box's first group
 corner ``(2^14 (tx_lo / 2), 2^14 (ty_lo / 2))``. The corner is zero or no

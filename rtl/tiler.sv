@@ -303,7 +303,9 @@ module tiler #(
     // Vertex stage and cache
     logic         vertex_hold;
     logic         vertex_park;
-    logic [3:0]   state_queued;
+    logic         queued_state_valid;
+    logic [2:0]   queued_state_address;
+    logic [31:0]  queued_state_value;
     logic         accept_valid;
     logic [6:0]   accept_slot;
     logic         write_valid;
@@ -329,26 +331,28 @@ module tiler #(
     // The vertex stage stays on clk. Its phase bit and its inverted step
     // stores change in every cycle, so it has no cycle with nothing to clock.
     tiler_vertex u_vertex (
-        .clk           (clk),
-        .rst           (rst),
-        .vtx_valid     (vtx_valid),
-        .vtx_ready     (vtx_ready),
-        .vtx_data      (vtx_data),
-        .vtx_slot      (vtx_slot),
-        .hold          (vertex_hold || !functional_enable),
-        .park_open     (vertex_park),
-        .state_queued  (state_queued),
-        .state_valid   (state_valid),
-        .state_address (state_address),
-        .state_value   (state_value),
-        .empty         (vertex_empty),
-        .accept_valid  (accept_valid),
-        .accept_slot   (accept_slot),
-        .write_valid   (write_valid),
-        .write_slot    (write_slot),
-        .write_entry   (write_entry),
-        .write_clip    (write_clip),
-        .write_outcode (write_outcode)
+        .clk            (clk),
+        .rst            (rst),
+        .vtx_valid      (vtx_valid),
+        .vtx_ready      (vtx_ready),
+        .vtx_data       (vtx_data),
+        .vtx_slot       (vtx_slot),
+        .hold           (vertex_hold || !functional_enable),
+        .park_open      (vertex_park),
+        .queued_valid   (queued_state_valid),
+        .queued_address (queued_state_address),
+        .queued_value   (queued_state_value),
+        .state_valid    (state_valid),
+        .state_address  (state_address),
+        .state_value    (state_value),
+        .empty          (vertex_empty),
+        .accept_valid   (accept_valid),
+        .accept_slot    (accept_slot),
+        .write_valid    (write_valid),
+        .write_slot     (write_slot),
+        .write_entry    (write_entry),
+        .write_clip     (write_clip),
+        .write_outcode  (write_outcode)
     );
 
     // The cache wrappers finish an access or a BIST read up to three cycles
@@ -438,7 +442,9 @@ module tiler #(
         .write_slot           (write_slot),
         .vertex_hold          (vertex_hold),
         .vertex_park          (vertex_park),
-        .state_queued         (state_queued),
+        .queued_state_valid   (queued_state_valid),
+        .queued_state_address (queued_state_address),
+        .queued_state_value   (queued_state_value),
         .lookup_slot          (lookup_slot),
         .lookup_pending       (lookup_pending),
         .read_valid           (read_valid),

@@ -27,7 +27,9 @@ module tiler_setup (
     input  logic [6:0]   write_slot,
     output logic         vertex_hold,
     output logic         vertex_park,
-    output logic [3:0]   state_queued,
+    output logic         queued_state_valid,
+    output logic [2:0]   queued_state_address,
+    output logic [31:0]  queued_state_value,
 
     // vertex cache
     output logic [20:0]  lookup_slot,
@@ -887,8 +889,18 @@ module tiler_setup (
     // The hold drops in the first cycle of clip_valid. A vertex that the
     // front end presents up to then is its own, and it follows the writes
     // counted here, none of which can be applied before the clip ends.
-    assign state_queued = state_pending + {3'd0, packet_state};
-    assign vertex_park  = clip_opening && (state_pending != 4'd0 || packet_state);
+    assign vertex_park = clip_opening && (state_pending != 4'd0 || packet_state);
+
+    // pass each vertex-state write on as it is accepted, for the parked
+    // vertex's copy of the state
+    // The value has a register of its own, so that the slot lookup on the
+    // packet register keeps its load.
+    always_ff @(posedge clk) begin
+        queued_state_address <= prim_data[50:48];
+        queued_state_value   <= prim_data[31:0];
+    end
+
+    assign queued_state_valid = packet_state;
 
     // stage 0, move the vertices to the first group corner
     // The corner (2^14 gx, 2^14 gy) is zero or no higher than the smallest

@@ -13,7 +13,9 @@ module tiler_vertex (
     // setup and configuration
     input  logic         hold,
     input  logic         park_open,
-    input  logic [3:0]   state_queued,
+    input  logic         queued_valid,
+    input  logic [2:0]   queued_address,
+    input  logic [31:0]  queued_value,
     input  logic         state_valid,
     input  logic [2:0]   state_address,
     input  logic [31:0]  state_value,
@@ -68,6 +70,11 @@ module tiler_vertex (
     logic [31:0]  offset_y;
     logic [31:0]  offset_z;
 
+    // vertex state after every accepted write, and its copy for a parked
+    // vertex, by register address
+    logic [31:0]  queued_state [6];
+    logic [31:0]  park_state [6];
+
     // acceptance and start
     logic         ready;
     logic         phase;
@@ -77,17 +84,14 @@ module tiler_vertex (
 
     // vertex parked behind a vertex-state write
     logic         park_window;
-    logic         park_take;
-    logic         park_release;
-    logic         parked;
     logic         park_waiting;
-    logic         park_due;
-    logic [3:0]   park_ahead;
-    logic [127:0] park_data;
-    logic [6:0]   park_slot;
+    logic         park_opened;
+    logic         park_busy;
+    logic         input_park;
 
     // vertex at each step, odd steps stored inverted
     logic [STEPS:1] step_valid;
+    logic [12:1]    step_park;
     logic [134:0]   step_store [1:STEPS];
     logic [127:0]   step_data [1:STEPS];
     logic [6:0]     step_slot [1:STEPS];
@@ -182,8 +186,18 @@ module tiler_vertex (
                 default: ;
             endcase
 
+    // track the state that every accepted write gives
+    // A write is taken a cycle after its acceptance and applied to the
+    // registers above only once it reaches the head of setup, in order.
+    always_ff @(posedge clk)
+        for (int address = 0; address < 6; address++)
+            if (rst)
+                queued_state[address] <= '0;
+            else if (queued_valid && queued_address == 3'(address))
+                queued_state[address] <= queued_value;
+
     // accept at most every second cycle
-    assign vtx_ready    = ready && !hold && !park_due;
+    assign vtx_ready    = ready && !hold;
     assign accept_valid = vtx_valid && vtx_ready;
     assign accept_slot  = vtx_slot;
 
@@ -193,9 +207,9 @@ module tiler_vertex (
             phase       <= 1'b0;
             input_valid <= 1'b0;
         end else begin
-            ready       <= !accept_valid && !park_release;
+            ready       <= !accept_valid;
             phase       <= !phase;
-            input_valid <= (accept_valid && !park_window) || park_release || (input_valid && !phase);
+            input_valid <= accept_valid || (input_valid && !phase);
         end
 
     // A vertex accepted with phase high waits here one cycle.
@@ -203,58 +217,47 @@ module tiler_vertex (
         if (accept_valid) begin
             input_data <= vtx_data;
             input_slot <= vtx_slot;
-        end else if (park_release) begin
-            input_data <= park_data;
-            input_slot <= park_slot;
+            input_park <= park_window;
         end
 
     // park the front end's vertex as a clip begins
     // A vertex that waits behind a vertex-state write when the hold is lifted
     // for a clip cannot be withdrawn, and it needs the new state. It is
-    // accepted here in the clip's first cycle, or in the next one when the
-    // port accepted a vertex in the cycle before, and counts as accepted for
-    // the cache.
-    assign park_window  = (park_open || park_waiting) && !parked;
-    assign park_take    = accept_valid && park_window;
-    assign park_release = park_due && ready;
+    // accepted in the clip's first cycle, or in the next one when the port
+    // accepted a vertex in the cycle before, and runs through the stage at
+    // once on a copy of that state. It must not wait for the writes, which
+    // can sit behind packets that wait for it.
+    assign park_window = (park_open || park_waiting) && !park_busy;
+    assign park_busy   = (input_valid && input_park) || step_park != '0;
 
     always_ff @(posedge clk)
         if (rst) begin
-            parked       <= 1'b0;
             park_waiting <= 1'b0;
-            park_due     <= 1'b0;
+            park_opened  <= 1'b0;
         end else begin
-            parked       <= park_take || (parked && !park_release);
             park_waiting <= park_window && vtx_valid && !vtx_ready;
-            park_due     <= parked && !park_release && park_ahead == {3'd0, state_valid};
+            park_opened  <= park_open && !park_busy;
         end
 
-    // Load the data throughout the window, so that vtx_valid reaches only
-    // the valid bit. A vertex that is not taken stays on the port unchanged.
+    // copy the state for the parked vertex
+    // The copy is taken in the cycle after the clip opens, when the writes
+    // accepted up to the cycle before it are in and a write accepted as it
+    // opens is not. A vertex taken one cycle later was already on the port
+    // then, so that write follows it too. A window that takes no vertex
+    // leaves a copy that nothing reads.
     always_ff @(posedge clk)
-        if (park_window) begin
-            park_data <= vtx_data;
-            park_slot <= vtx_slot;
-        end
-
-    // count the writes accepted ahead of the parked vertex
-    // The count is taken as the clip opens. A vertex taken one cycle later
-    // was already on the port then, so a write accepted in that cycle follows
-    // it.
-    always_ff @(posedge clk)
-        if (rst)
-            park_ahead <= 4'd0;
-        else if (park_open && !parked)
-            park_ahead <= state_queued;
-        else if (parked && state_valid)
-            park_ahead <= park_ahead - 4'd1;
+        if (park_opened)
+            park_state <= queued_state;
 
     // carry the vertex along
     always_ff @(posedge clk)
-        if (rst)
+        if (rst) begin
             step_valid <= '0;
-        else
+            step_park  <= '0;
+        end else begin
             step_valid <= {step_valid[STEPS-1:1], input_valid && phase};
+            step_park  <= {step_park[11:1], input_valid && phase && input_park};
+        end
 
     // The kit's flip-flop has only an inverted output, so a plain copy from
     // one register to the next costs an inverter per bit. Copies alternate
@@ -270,8 +273,7 @@ module tiler_vertex (
         assign {step_slot[step], step_data[step]} = step % 2 == 1 ? ~step_store[step] : step_store[step];
     end
 
-    // The parked vertex holds back only the writes that follow it.
-    assign empty = !input_valid && step_valid == '0 && !park_due;
+    assign empty = !input_valid && step_valid == '0;
 
     // look up the seed
     always_ff @(posedge clk) begin
@@ -392,11 +394,12 @@ module tiler_vertex (
             quotient <= 27'(divide_product >> {position_shift[4:2], 2'b00});
 
     // divide z by w, then scale it
+    // The state is read at step 12, from the copy for a parked vertex.
     always_ff @(posedge clk)
         if (phase) begin
-            depth_x      <= scale_z;
+            depth_x      <= step_park[12] ? park_state[2] : scale_z;
             depth_y      <= depth_quotient;
-            depth_addend <= offset_z;
+            depth_addend <= step_park[12] ? park_state[5] : offset_z;
         end else begin
             depth_x      <= {9'd1, mantissa_next};
             depth_y      <= {1'b1, step_data[9][86:64]};
@@ -430,14 +433,15 @@ module tiler_vertex (
             depth_quotient <= 24'(depth_product[31:7] >> depth_shift[4:0]);
 
     // scale x and y, the sign of x or y negates the product
+    // The state is read at steps 11 and 12, from the copy for a parked vertex.
     always_ff @(posedge clk)
         if (phase) begin
-            viewport_scale  <= scale_y;
-            viewport_offset <= offset_y;
+            viewport_scale  <= step_park[12] ? park_state[1] : scale_y;
+            viewport_offset <= step_park[12] ? park_state[4] : offset_y;
             viewport_negate <= step_data[12][63];
         end else begin
-            viewport_scale  <= scale_x;
-            viewport_offset <= offset_x;
+            viewport_scale  <= step_park[11] ? park_state[0] : scale_x;
+            viewport_offset <= step_park[11] ? park_state[3] : offset_x;
             viewport_negate <= step_data[11][31];
         end
 

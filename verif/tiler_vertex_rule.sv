@@ -151,7 +151,7 @@ module tiler_vertex_rule (
             reported <= vtx_valid && !vertex_taken && (reported || offence);
 
     park_rule: assert property (@(posedge clk) disable iff (!rst_n) !offence)
-        else $error("tiler_vertex_rule: own vertex for slot %0d presented while the park register holds the vertex for slot %0d, with %0d clipped triangles ahead of its writes unanswered",
+        else $error("tiler_vertex_rule: own vertex for slot %0d presented while the vertex for slot %0d is parked, with %0d clipped triangles ahead of its writes unanswered",
                     vtx_slot, parked_slot, owed_answers - answer_count);
 
     // Fail a clip that opens with no clipped triangle left to answer, since
