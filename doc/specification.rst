@@ -252,8 +252,8 @@ e680679  ``triangles_binned`` and the pass number         Resize report of 09019
          list banks' high base part plus one registered   banks' base addresses
 0a67e00  The block writer's and tail table's write-       Global route of bb82d58 (run 5 of
          address sums named (``beat_address``,            ``runs/second_signoff.rst``): -35.2 ps on
-         ``drain_block``) so that synthesis maps them for  ``prim_base`` and ``tail_base`` into the
-         speed, with no change of function                write addresses
+         ``drain_block``) so that synthesis maps them     ``prim_base`` and ``tail_base`` into the
+         for speed, with no change of function            write addresses
 cf01d66  The units accept two and eight lanes, with the   Bench at two and eight lanes
          four-lane design unchanged (proved equal to      (``make lanes``) on e62bba4: every run at
          e62bba4 in Yosys)                                two lanes hung, and eight lanes wrote link
@@ -261,6 +261,11 @@ cf01d66  The units accept two and eight lanes, with the   Bench at two and eight
 c38d838  A vertex that waits behind a vertex-state write  Bench ``clip`` with its new case on
          when a clip begins is parked in the vertex       bac1b6f: a head block listed the vertex
          stage and enters with the new state              in its old-viewport tiles (DR15)
+fe40540  The parked vertex runs through the vertex stage  Benches ``clip`` and ``hazards`` with
+         at once, on a copy of the state that the writes  their new cases on 8db7e80: both hung at
+         accepted before the clip give, in place of the   two, four and eight lanes, with a reader
+         park register                                    of the parked vertex holding the pre-read
+                                                          queue
 =======  ===============================================  ==========================================
 
 The outline is fixed at RTL freeze. It was sized from the synthesis of the
