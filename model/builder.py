@@ -125,15 +125,18 @@ class Builder:
 
     # Figure phases
 
-    def phase(self, number):
-        self.items.append((caseio.PHASE, number, 0))
+    # A start marker counts the tiles tested for the phase's triangles after
+    # the first, or for all of them with whole set. Bits above 31 of a
+    # marker carry what the bench needs to find the phase's list writes.
+    def phase(self, number, payload=0, whole=False):
+        self.items.append((caseio.PHASE, number, payload))
         if number in (3, 5, 7):
-            self.phase_mark = (len(self.items) - 1, len(self.model.statistics.binned))
+            self.phase_mark = (len(self.items) - 1, len(self.model.statistics.binned), whole)
         elif number in (4, 6, 8):
-            position, first = self.phase_mark
-            groups = self.model.statistics.binned[first + 1:]
+            position, first, whole = self.phase_mark
+            groups = self.model.statistics.binned[first + (0 if whole else 1):]
             kind, aux, payload = self.items[position]
-            self.items[position] = (kind, aux, self.lanes * sum(groups))
+            self.items[position] = (kind, aux, payload | self.lanes * sum(groups))
             self.phase_mark = None
 
     # Viewport and passes

@@ -206,30 +206,43 @@ def case_workload(lanes):
     groups = builder.model.statistics.binned
     require(len(groups) == 960 and max(groups) == 1, "mesh triangles in one tile group")
 
-    # Cover one open set of 32 tiles per bank
+    # Cover one open set of 32 tiles per bank. The first triangle opens
+    # every tile, and the idle lets it finish before the measured ones.
+    # Every triangle covers all of them, and the last one fills the blocks
+    # of its last tile group, so the list writes of that group mark the
+    # phase's last appends.
     source = random.Random(1)
     builder.config("GRID", 7 | 15 << 8)
-    builder.phase(3)
-    for index in range(40):
+    builder.model.log = []
+    for index in range(46):
+        if index == 1:
+            builder.idle(1000)
+            builder.phase(3, payload=bases(0)[1] << 32, whole=True)
         jitter = [source.randint(-40, 40) for _ in range(6)]
         builder.screen_triangle([(-64 + jitter[0], -64 + jitter[1]),
                                  (1112 + jitter[2], -64 + jitter[3]),
                                  (-64 + jitter[4], 1624 + jitter[5])],
                                 depth=0.25 + index / 64)
-    builder.phase(4)
-
-    # Cover fresh tiles
-    builder.config("GRID", 63 | 63 << 8)
-    builder.phase(5)
-    for index in range(8):
-        x0 = 8 * TILE * index
-        y0 = 8 * TILE * (3 + index % 2)
-        builder.screen_triangle([(x0, y0), (x0 + 8 * TILE, y0), (x0, y0 + 8 * TILE)],
-                                depth=0.75)
-    builder.phase(6)
-
+    last = builder.model.log[-1]
+    builder.phase(4, payload=last[4])
+    builder.model.log = None
+    tiles = builder.model.current.tiles
+    require(len(last[5]) == 128 and all(tiles[tile].fill == 0 for tile in last[5][-4:]),
+            "the last large triangle fills the blocks of its last tile group")
     builder.end_pass()
     require(builder.model.completions[0][3] >= 3, "at least three primitive blocks")
+
+    # Cover a whole grid of fresh tiles in a pass of its own, with two
+    # triangles whose corners are given in 1/256 pixel
+    builder.start_pass(bases(0, 2))
+    misses = builder.model.statistics.misses
+    builder.phase(5, payload=bases(0, 2)[1] << 32, whole=True)
+    near, far = -1_700_000 / 256, 2_200_000 / 256
+    builder.screen_triangle([(near, near), (far, near), (near, far)])
+    builder.screen_triangle([(far, near), (far, far), (near, far)])
+    builder.phase(6)
+    builder.end_pass()
+    require(builder.model.statistics.misses - misses >= 4096, "every tile of the grid opened")
 
     # Fill 32 tiles in step, eight per bank, from empty lists in a new pass.
     # Every triangle covers the whole 8x4 grid, so every tile takes the same
@@ -249,10 +262,11 @@ def case_workload(lanes):
     require(marker[2] == 56 * 32, "every measured triangle covers 32 tiles")
     return builder, [
         "Mesh of 16x24 quads in batches of six vertex rows, then a decal mesh",
-        "of 16x6 quads over open tiles (phases 1 and 2), forty large triangles",
-        "over the same 8x16 tiles (phases 3 and 4), eight over fresh tiles",
-        "(phases 5 and 6). A second pass bins triangles that each cover all 32",
-        "tiles of an 8x4 grid (phases 7 and 8).",
+        "of 16x6 quads over open tiles (phases 1 and 2), 45 large triangles",
+        "over the same 8x16 tiles (phases 3 and 4). A second pass covers the",
+        "whole 64x64 grid of fresh tiles with two triangles (phases 5 and 6),",
+        "and a third bins triangles that each cover all 32 tiles of an 8x4",
+        "grid (phases 7 and 8).",
     ]
 
 

@@ -37,9 +37,10 @@ def replay(folder, lanes=4):
         elif kind == caseio.PHASE and aux in (3, 5):
             phase_start = (number, payload, len(model.statistics.binned))
         elif kind == caseio.PHASE and aux in (4, 6) and phase_start is not None:
-            # Check the tiles tested after the phase's first triangle
+            # Check the tiles tested for all of the phase's triangles
             start, stated, first = phase_start
-            tested = lanes * sum(model.statistics.binned[first + 1:])
+            stated &= 0xFFFFFFFF
+            tested = lanes * sum(model.statistics.binned[first:])
             if stated != tested:
                 errors.append("item %d: marker states %d tiles, the model tests %d"
                               % (start, stated, tested))

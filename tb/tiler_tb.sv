@@ -558,9 +558,10 @@ module tiler_tb;
   endfunction
 
   // Measure the workload phases
-  function automatic void phase_span(int phase, bit triangles, output int count, output longint clocks);
-    longint first = -1;
+  function automatic void phase_span(int phase, bit triangles, output int count, output longint clocks,
+                                     output longint first);
     longint last = -1;
+    first = -1;
     count = 0;
     for (int i = phase_item[phase] + 1; i < phase_item[phase + 1]; i++) begin
       bit take = triangles ? item_type(i) == TYPE_PACKET && packet_kind(item_packet(i)) == KIND_TRIANGLE : is_vertex(i);
@@ -574,27 +575,70 @@ module tiler_tb;
     clocks = last - first;
   endfunction
 
+  // Watch the list writes of phases 3 and 5. Their start markers give the
+  // pass's list base above bit 31, and the end marker of phase 3 gives the
+  // pointer of its last triangle, which fills the blocks of its last group.
+  logic [39:0] write_queue[$];
+  longint large_end = -1;
+  longint fresh_first = -1;
+  longint fresh_last = -1;
+  longint fresh_writes = 0;
+
+  function automatic bit list_write(int phase, logic [39:0] address);
+    logic [39:0] base;
+    if (phase_item[phase] < 0) return 0;
+    base = items[phase_item[phase]][71:32];
+    return address >= base && address - base < 40'h20_0000;
+  endfunction
+
+  always @(posedge clk) begin
+    logic [39:0] address;
+    if (!rst_sync) write_queue.delete();
+    else if (test_name == "workload") begin
+      if (axi_awvalid && axi_awready) write_queue.push_back(axi_awaddr);
+      if (axi_wvalid && axi_wready && write_queue.size() > 0) begin
+        address = write_queue.pop_front();
+        if (list_write(3, address) && axi_wstrb[27:24] == 4'hf && axi_wdata[223:192] == items[phase_item[4]][31:0])
+          large_end = cycle;
+        if (list_write(5, address)) begin
+          if (fresh_first < 0) fresh_first = cycle;
+          fresh_last = cycle;
+          fresh_writes++;
+        end
+      end
+    end
+  end
+
   task automatic print_figures();
-    int vertices, small_triangles, large_triangles, fresh_triangles, step_triangles;
+    int vertices, small_triangles, large_triangles, step_triangles;
     longint vertex_clocks, small_clocks, large_clocks, fresh_clocks, step_clocks;
-    longint step_tiles;
+    longint first, large_first;
+    longint large_tiles, fresh_tiles, step_tiles;
     for (int p = 1; p <= PHASES; p++)
       if (phase_item[p] < 0) fail($sformatf("the case has no phase marker %0d", p));
     if (failed) return;
-    phase_span(1, 0, vertices, vertex_clocks);
-    phase_span(1, 1, small_triangles, small_clocks);
-    phase_span(3, 1, large_triangles, large_clocks);
-    phase_span(5, 1, fresh_triangles, fresh_clocks);
-    phase_span(7, 1, step_triangles, step_clocks);
+    phase_span(1, 0, vertices, vertex_clocks, first);
+    phase_span(1, 1, small_triangles, small_clocks, first);
+    phase_span(3, 1, large_triangles, large_clocks, large_first);
+    phase_span(7, 1, step_triangles, step_clocks, first);
+    if (large_end < 0) fail("no list write filled a block with the pointer of the last triangle of phase 3");
+    if (fresh_writes < 2) fail($sformatf("phase 5 made %0d list writes", fresh_writes));
     if (failed) return;
+
+    // Count phase 3 up to the write of its last append, and phase 5 from
+    // its first list write to its last
+    large_tiles = longint'(items[phase_item[3]][31:0]);
+    large_clocks = large_end - large_first;
+    fresh_tiles = fresh_writes - 1;
+    fresh_clocks = fresh_last - fresh_first;
     $display("FIGURE vertices %0d", vertices);
     $display("FIGURE vertex_clocks %0d", vertex_clocks);
     $display("FIGURE small_triangles %0d", small_triangles);
     $display("FIGURE small_triangle_clocks %0d", small_clocks);
-    $display("FIGURE large_tiles %0d", items[phase_item[3]][31:0]);
+    $display("FIGURE large_tiles %0d", large_tiles);
     $display("FIGURE large_triangle_clocks %0d", large_clocks);
-    $display("FIGURE fresh_tiles %0d", items[phase_item[5]][31:0]);
-    $display("FIGURE fresh_triangle_clocks %0d", fresh_clocks);
+    $display("FIGURE fresh_tiles %0d", fresh_tiles);
+    $display("FIGURE fresh_tile_clocks %0d", fresh_clocks);
 
     // Hold the vertex and small-triangle rates of the specification, with
     // half a clock to spare per triangle
@@ -604,9 +648,14 @@ module tiler_tb;
       fail($sformatf("%0d small triangles took %0d clocks, more than 1.5 each", small_triangles, small_clocks));
     $display("vertex rate %0.3f clocks per vertex, small triangle rate %0.3f clocks per triangle",
              real'(vertex_clocks) / real'(vertices), real'(small_clocks) / real'(small_triangles));
-    $display("tile rate %0.3f tiles per clock over open tiles, %0.3f over fresh tiles",
-             real'(items[phase_item[3]][31:0]) / real'(large_clocks),
-             real'(items[phase_item[5]][31:0]) / real'(fresh_clocks));
+    $display("tile rate %0.3f tiles per clock over open tiles (%0d tiles in %0d clocks)",
+             real'(large_tiles) / real'(large_clocks), large_tiles, large_clocks);
+
+    // Hold the fresh-tile rate of the specification
+    $display("tile rate %0.3f tiles per clock over fresh tiles (%0d list writes after the first in %0d clocks)",
+             real'(fresh_tiles) / real'(fresh_clocks), fresh_tiles, fresh_clocks);
+    if (10 * fresh_tiles < 9 * fresh_clocks)
+      fail($sformatf("%0d fresh tiles took %0d clocks, fewer than 0.9 per clock", fresh_tiles, fresh_clocks));
 
     // Hold four tiles per clock over tiles that all take the same appends
     step_tiles = longint'(items[phase_item[7]][31:0]);
