@@ -31,8 +31,8 @@ Traffic                                       Rate
 Vertices                                      one every two clocks
 Triangles whose box stays in one 2x2 group    one per clock
 Large triangles over open tiles               four tiles per clock
-Large triangles over fresh tiles              about one tile per clock (bound by
-                                              the write channel, see below)
+Large triangles over fresh tiles              0.90 tiles per clock (a miss of the
+                                              requirement, see below)
 ============================================  =====================================
 
 The vertex stage shares its multipliers over two cycles, so it takes one
@@ -46,11 +46,23 @@ vertices each and wait in a nine-record queue.
 Four lanes test one aligned 2x2 tile group per clock, and each lane feeds its
 own list bank, so a triangle whose box lies in one group is binned in one
 clock, and a large one at four tiles per clock while its tiles are open in the
-write-combining stores. A tile that is not open costs the eviction of another
-tile (one beat for its partial block and a tail-table write) and a tail-table
-read. Over fresh tiles the single write channel and the two tail macros bound
-the rate near one tile per clock, which no requirement binds and the workload
-run reports.
+write-combining stores. The workload run counts 45 large triangles over open
+tiles from the first one's acceptance to the list write of the last append,
+and reads 5,760 tiles in 1,482 clocks (3.89 tiles per clock). The banks retire
+four appends per clock throughout, and about 42 of those clocks are the
+latency of setup, the walker and the flush at either end.
+
+A tile that is not open costs the eviction of another tile (one beat for its
+partial block and a tail-table write) and a tail-table read. Each bank keeps
+up to four such misses in flight. Over fresh tiles the single write channel
+and the two tail macros, each shared by two banks, bound the rate at one tile
+per clock. The requirement of four tiles per clock for larger triangles names
+no exception for fresh tiles, so this rate is a miss of it. The workload run
+measures 0.90 tiles per clock over a whole 64x64 grid of fresh tiles (4,218
+list writes after the first in 4,695 clocks, counted from the pass's first
+list write to its last), with the write channel busy in about 90% of those
+clocks. At two and eight lanes the same pass, run once on the lane-count
+builds, gives 0.51 and 0.95 tiles per clock.
 
 Memories
 --------

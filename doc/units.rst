@@ -339,14 +339,20 @@ cycle after the tag arrives. Every append compares its entry index with each
 append between its tag read and tag write, and takes the youngest match's
 whole entry, so appends to one tile at any spacing take one cycle each.
 
-On a miss (invalid entry, or another tile), the bank stalls until the new
-tile's tail entry has been read from the tail table. A valid victim with fill
-above ``open`` is flushed (words ``open`` to ``fill - 1``), and its tail entry
-is written back through the same request register as the new tile's read.
-The tail table serves each bank's requests in order. The new entry opens with
-the tail entry's block, fill and count and with ``open`` equal to that fill,
-or for a tile with no tail entry with block t, fill ``o(t)``, count 0 and
-open 0.
+Appends retire in queue order. On a miss (invalid entry, or another tile),
+the bank requests the new tile's tail entry and then writes back the victim's
+tail entry, and keeps the append in a miss record until the read returns.
+Up to four misses are in flight, each on its own entry. A younger append
+that misses starts its own miss behind the older ones, so the tail-table
+round trips of one bank overlap. An append that hits, or whose entry is the
+victim of a miss in flight, waits until the older appends have retired. A
+missed append is issued again ahead of the younger ones once its tail entry
+has arrived, takes that entry in place of the tag, and retires like a hit. The
+tag keeps the victim until then. A valid victim with fill above ``open`` is
+flushed (words ``open`` to ``fill - 1``) when its miss starts. The tail table
+serves each bank's requests in order. The new entry opens with the tail
+entry's block, fill and count and with ``open`` equal to that fill, or for a
+tile with no tail entry with block t, fill ``o(t)``, count 0 and open 0.
 
 When an append makes the fill 7, the bank allocates the next link block,
 flushes the full block (words ``open`` to 6, the link word 7 and, when
@@ -374,7 +380,8 @@ Bank to tail table     Dir   Width  Meaning
 
 ``flush_all`` (from config) makes the bank flush and write back every open
 entry and clear its tags. The bank reports ``idle`` when it holds no append,
-no open entry during a flush-all, no pending beat and no pending tail request. It also reports
+no open entry during a flush-all, no pending beat, no miss in flight and no
+pending tail request. It also reports
 ``link_overflow`` and its ``links_used`` count, and clears both on
 ``pass_start``.
 

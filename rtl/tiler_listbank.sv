@@ -108,6 +108,15 @@ module tiler_listbank #(
     logic [4:0]  tag_read_address;
     logic [45:0] tag_read_data;
     logic        replay;
+    logic        replay_all;
+    logic        replay_walk;
+    logic        delay1_reissue;
+    logic        delay2_reissue;
+    logic        update_reissue;
+    logic        walk;
+    logic        walk_wait;
+    logic        reissue;
+    logic [2:0]  issue_slot;
     logic        delay1_valid;
     logic        delay1_evict;
     logic [2:0]  delay1_slot;
@@ -116,6 +125,10 @@ module tiler_listbank #(
     logic        delay2_evict;
     logic [2:0]  delay2_slot;
     logic [4:0]  delay2_index;
+    logic        delay2_started;
+    logic [TILE_BITS-1:0] delay2_tile;
+    logic [9:0]  delay2_tag_tile;
+    logic [34:0] delay2_install;
     logic        update_valid;
     logic        update_evict;
     logic [2:0]  update_slot;
@@ -153,6 +166,10 @@ module tiler_listbank #(
     logic [12:0] entry_count;
     logic [12:0] count_next;
     logic        hit;
+    logic        started;
+    logic        at_head;
+    logic        conflict;
+    logic        miss_room;
     logic        full;
     logic        dropped;
     logic        victim_words;
@@ -172,14 +189,29 @@ module tiler_listbank #(
     logic        push;
     logic [45:0] updated_entry;
 
-    // miss handling
-    logic        miss_wait;
+    // misses in flight
+    logic [3:0]  queue_miss;
+    logic [3:0]  queue_return;
+    logic [3:0]  queue_request;
+    logic [3:0]  queue_granted;
+    logic [3:0]  queue_response;
+    logic [7:0]  slot_started;
     logic        miss_busy;
-    logic [TILE_BITS-1:0] miss_tile;
-    logic        writeback_pending;
-    logic [TILE_BITS-1:0] writeback_tile;
-    logic [9:0]  miss_tag_tile;
-    logic [45:0] install_entry;
+    logic        miss_record;
+    logic        miss_advance;
+    logic        request_free;
+    logic        request_writeback;
+    logic        request_queued;
+    logic        request_last;
+    logic        request_miss;
+    logic [1:0]  request_record;
+    logic [3:0]  record_pending;
+    logic [3:0]  record_installed;
+    logic [3:0]  record_victim;
+    logic [4:0]  record_index [4];
+    logic [TILE_BITS-1:0] record_tile [4];
+    logic [31:0] record_entry [4];
+    logic [34:0] record_install [4];
 
     // flush descriptors
     logic [1:0]  flush_valid;
@@ -258,13 +290,22 @@ module tiler_listbank #(
             queue_pointer[queue_tail[2:0]] <= append_pointer;
         end
 
-    // Issue tag reads ahead of the entry updates. An append that cannot
-    // complete when its tag arrives makes every younger read stale, so the
-    // queue keeps each append until it retires and the issue pointer
-    // rewinds to the oldest one.
-    assign issue_index = {queue_tile[queue_issue[2:0]][GX_BITS+2:GX_BITS], queue_tile[queue_issue[2:0]][1:0]};
-    assign issue       = queue_issue != queue_tail && !replay && !miss_busy && !flushing;
-    assign inject      = flushing && !flush_wait && !miss_busy;
+    // Issue tag reads ahead of the entry updates. The walk issues the
+    // appends that have not missed, in queue order. A missed append is
+    // issued again ahead of the walk once its tail entry has arrived and
+    // its requests have all been granted, in queue order too. An append
+    // that cannot complete when its tag arrives makes every younger read
+    // stale. A missed append that fails rewinds both pointers. An append
+    // of the walk that fails rewinds the walk alone, since the missed
+    // appends in flight are older, and the walk then waits for a retire or
+    // a free flush descriptor.
+    assign reissue    = queue_return != queue_granted && record_installed[queue_return[1:0]];
+    assign walk       = queue_issue != queue_tail && !walk_wait && !reissue;
+    assign issue      = (reissue && !replay_all || walk && !replay) && !flushing;
+    assign inject     = flushing && !flush_wait && !miss_busy;
+    assign issue_slot = reissue ? queue_return[2:0] : queue_issue[2:0];
+
+    assign issue_index = {queue_tile[issue_slot][GX_BITS+2:GX_BITS], queue_tile[issue_slot][1:0]};
 
     assign tag_read_enable  = issue || inject;
     assign tag_read_address = flushing ? flush_index : issue_index;
@@ -273,9 +314,25 @@ module tiler_listbank #(
         if (rst)
             queue_issue <= '0;
         else if (replay)
-            queue_issue <= queue_head;
-        else if (issue)
+            queue_issue <= queue_miss;
+        else if (issue && !reissue)
             queue_issue <= queue_issue + 4'd1;
+
+    always_ff @(posedge clk)
+        if (rst)
+            queue_return <= '0;
+        else if (replay_all)
+            queue_return <= queue_head;
+        else if (issue && reissue || miss_advance)
+            queue_return <= queue_return + 4'd1;
+
+    always_ff @(posedge clk)
+        if (rst)
+            walk_wait <= 1'b0;
+        else if (retire || pop || queue_head == queue_miss)
+            walk_wait <= 1'b0;
+        else if (operation && !started && !retire && !miss_start)
+            walk_wait <= 1'b1;
 
     always_ff @(posedge clk)
         if (rst)
@@ -284,22 +341,29 @@ module tiler_listbank #(
             queue_head <= queue_head + 4'd1;
 
     // follow the tag read
+    assign replay = replay_all || replay_walk;
+
     always_ff @(posedge clk)
         if (rst) begin
             delay1_valid <= 1'b0;
             delay2_valid <= 1'b0;
             update_valid <= 1'b0;
-            replay       <= 1'b0;
+            replay_all   <= 1'b0;
+            replay_walk  <= 1'b0;
         end else begin
             delay1_valid <= tag_read_enable;
-            delay2_valid <= delay1_valid && !replay;
-            update_valid <= delay2_valid && !replay;
-            replay       <= operation && !retire;
+            delay2_valid <= delay1_valid && !(replay_all || replay_walk && !delay1_reissue);
+            update_valid <= delay2_valid && !(replay_all || replay_walk && !delay2_reissue);
+            replay_all   <= operation && started && !retire;
+            replay_walk  <= operation && !started && !retire && !miss_start;
         end
 
     always_ff @(posedge clk) begin
-        delay1_evict <= inject;
-        delay1_slot  <= queue_issue[2:0];
+        delay1_evict   <= inject;
+        delay1_reissue <= reissue;
+        delay2_reissue <= delay1_reissue;
+        update_reissue <= delay2_reissue;
+        delay1_slot  <= issue_slot;
         delay1_index <= tag_read_address;
         delay2_evict <= delay1_evict;
         delay2_slot  <= delay1_slot;
@@ -309,7 +373,7 @@ module tiler_listbank #(
         update_index <= delay2_index;
     end
 
-    assign update_active  = update_valid && !replay;
+    assign update_active  = update_valid && !(replay_all || replay_walk && !update_reissue);
     assign update_tile    = queue_tile[update_slot];
     assign update_pointer = queue_pointer[update_slot];
 
@@ -317,6 +381,12 @@ module tiler_listbank #(
     // one are known a cycle early, so they are picked before the tag lands.
     // The last one's index is also compared a cycle early, and only its
     // valid, which comes from the append decision, is left to the update stage.
+    // A missed append comes back with the tail entry that its miss fetched,
+    // since the tag still holds the victim until the append retires.
+    assign delay2_started = slot_started[delay2_slot];
+    assign delay2_tile    = queue_tile[delay2_slot];
+    assign delay2_install = record_install[delay2_slot[1:0]];
+
     always_comb begin
         early_forward       = 1'b0;
         early_forward_entry = tag_write_entry;
@@ -329,12 +399,16 @@ module tiler_listbank #(
             early_forward       = 1'b1;
             early_forward_entry = tag_write_entry;
         end
+        if (delay2_started) begin
+            early_forward       = 1'b1;
+            early_forward_entry = {delay2_install, delay2_tag_tile, 1'b1};
+        end
     end
 
     always_ff @(posedge clk) begin
         update_forward       <= early_forward;
         update_forward_entry <= early_forward_entry;
-        update_match         <= tag_write_index_next == delay2_index;
+        update_match         <= tag_write_index_next == delay2_index && !delay2_started;
     end
 
     always_comb begin
@@ -355,13 +429,13 @@ module tiler_listbank #(
     // The tag keeps ten tile bits. An eleven-bit tile leaves out gx[0],
     // which is bit 0 of its entry index.
     if (TILE_BITS > 10) begin : gen_short_tag
-        assign entry_tile     = {entry[10:1], update_index[0]};
-        assign entry_tag_tile = entry_tile[10:1];
-        assign miss_tag_tile  = miss_tile[10:1];
+        assign entry_tile      = {entry[10:1], update_index[0]};
+        assign entry_tag_tile  = entry_tile[10:1];
+        assign delay2_tag_tile = delay2_tile[10:1];
     end else begin : gen_tag
-        assign entry_tile     = entry[TILE_BITS:1];
-        assign entry_tag_tile = 10'(entry_tile);
-        assign miss_tag_tile  = 10'(miss_tile);
+        assign entry_tile      = entry[TILE_BITS:1];
+        assign entry_tag_tile  = 10'(entry_tile);
+        assign delay2_tag_tile = 10'(delay2_tile);
     end
 
     assign hit          = entry_valid && entry_tile == update_tile;
@@ -380,13 +454,22 @@ module tiler_listbank #(
                  || (flush_valid[1] && flush_has_rows[1] && {flush_tile[1][GX_BITS+2:GX_BITS], flush_tile[1][1:0]} == update_index
                      && entry_fill[2:1] >= flush_first_row[1] && entry_fill[2:1] <= flush_last_row[1]);
 
-    // decide the append
+    // Decide the append. Appends retire in queue order, so only the oldest
+    // one retires. A younger append that misses starts its own miss behind
+    // the older ones, unless its entry is the victim of one of them or four
+    // are in flight, and any other append waits for the older ones.
+    assign started    = slot_started[update_slot];
+    assign at_head    = update_slot == queue_head[2:0];
+    assign conflict   = |(record_pending & {record_index[3] == update_index, record_index[2] == update_index,
+                                            record_index[1] == update_index, record_index[0] == update_index});
+    assign miss_room  = queue_miss - queue_head < 4'd4;
+
     assign operation  = update_active && !update_evict;
     assign appending  = !update_evict && hit;
     assign need_flush = hit ? full : victim_words;
     assign blocked    = (need_flush && flush_valid[1]) || (hit && entry_fill < 3'd6 && hazard);
-    assign retire     = operation && hit && !blocked;
-    assign miss_start = operation && !hit && !blocked;
+    assign retire     = operation && hit && at_head && !blocked;
+    assign miss_start = operation && !hit && !started && !conflict && miss_room && !blocked;
 
     assign evict      = update_active && update_evict;
     assign evict_done = evict && !(victim_words && flush_valid[1]);
@@ -417,6 +500,8 @@ module tiler_listbank #(
     always_comb begin
         if (evict)
             updated_entry = '0;
+        else if (dropped)
+            updated_entry = entry;
         else if (full && link_available)
             updated_entry = {count_next, LINK_BITS'(links_current) + LINK_BITS'(LINK_BASE), BANK_BITS, 3'd0, 3'd0, entry_tag_tile, 1'b1};
         else if (full)
@@ -425,31 +510,19 @@ module tiler_listbank #(
             updated_entry = {count_next, entry_block, entry_open, entry_fill + 3'd1, entry_tag_tile, 1'b1};
     end
 
-    // open the missed tile
-    assign install_entry = tail_read_entry[32]
-        ? {tail_read_entry[31:19], tail_read_entry[15:0], tail_read_entry[18:16], tail_read_entry[18:16], miss_tag_tile, 1'b1}
-        : {13'd0, 4'd0, tile_number(miss_tile), 3'd0, head_offset(miss_tile), miss_tag_tile, 1'b1};
-
-    // write the tag
+    // Write the tag. A missed tile's entry goes in when its append retires,
+    // and a dropped append writes its entry back unchanged for that reason.
     always_ff @(posedge clk)
         if (rst)
             tag_write_valid <= 1'b0;
         else
-            tag_write_valid <= sweeping || tail_response || (retire && !dropped) || (evict_done && entry_valid);
+            tag_write_valid <= sweeping || retire || (evict_done && entry_valid);
 
-    always_comb
-        if (sweeping)
-            tag_write_index_next = sweep_index;
-        else if (tail_response)
-            tag_write_index_next = {miss_tile[GX_BITS+2:GX_BITS], miss_tile[1:0]};
-        else
-            tag_write_index_next = update_index;
+    assign tag_write_index_next = sweeping ? sweep_index : update_index;
 
     always_ff @(posedge clk)
         if (sweeping)
             tag_write_entry <= '0;
-        else if (tail_response)
-            tag_write_entry <= install_entry;
         else
             tag_write_entry <= updated_entry;
 
@@ -522,46 +595,111 @@ module tiler_listbank #(
         .bist_fail     (data_bist_fail)
     );
 
-    // request tail entries
+    // track misses in flight
+    assign miss_advance = retire && !started;
+
     always_ff @(posedge clk)
         if (rst) begin
-            tail_request      <= 1'b0;
-            miss_wait         <= 1'b0;
-            writeback_pending <= 1'b0;
-        end else if (miss_start) begin
-            tail_request      <= 1'b1;
-            miss_wait         <= 1'b1;
-            writeback_pending <= entry_valid;
+            queue_miss     <= '0;
+            queue_request  <= '0;
+            queue_granted  <= '0;
+            queue_response <= '0;
+            slot_started   <= '0;
+            record_pending <= '0;
         end else begin
-            if (evict_done && entry_valid)
-                tail_request <= 1'b1;
-            else if (tail_request && tail_ready)
-                tail_request <= writeback_pending;
-            if (tail_request && tail_ready)
-                writeback_pending <= 1'b0;
+            if (miss_start || miss_advance)
+                queue_miss <= queue_miss + 4'd1;
+            if (request_free && !request_writeback && (request_queued || miss_start) || miss_advance)
+                queue_request <= queue_request + 4'd1;
+            if (tail_request && tail_ready && request_miss && request_last || miss_advance)
+                queue_granted <= queue_granted + 4'd1;
+            if (tail_response || miss_advance)
+                queue_response <= queue_response + 4'd1;
+            if (miss_start) begin
+                slot_started[update_slot]        <= 1'b1;
+                record_pending[update_slot[1:0]] <= 1'b1;
+            end
+            if (retire) begin
+                slot_started[update_slot]        <= 1'b0;
+                record_pending[update_slot[1:0]] <= 1'b0;
+            end
+        end
+
+    // Fill the next free record from every append that could start a miss,
+    // which keeps the late miss decision off the enables. A fresh tile opens
+    // with its head block unless the tail entry says otherwise.
+    assign miss_record = update_active && !update_evict && !started && miss_room;
+
+    for (genvar record = 0; record < 4; record++) begin : gen_record
+        logic claim;
+        logic install;
+
+        assign claim   = miss_record && update_slot[1:0] == 2'(record);
+        assign install = tail_response && tail_read_entry[32] && queue_response[1:0] == 2'(record);
+
+        always_ff @(posedge clk)
+            if (claim) begin
+                record_victim[record] <= entry_valid;
+                record_index[record]  <= update_index;
+                record_tile[record]   <= entry_tile;
+                record_entry[record]  <= {entry_count, entry_fill, entry_block};
+            end
+
+        always_ff @(posedge clk)
+            if (claim)
+                record_install[record] <= {13'd0, 4'd0, tile_number(update_tile), 3'd0, head_offset(update_tile)};
+            else if (install)
+                record_install[record] <= {tail_read_entry[31:19], tail_read_entry[15:0],
+                                           tail_read_entry[18:16], tail_read_entry[18:16]};
+    end
+
+    always_ff @(posedge clk)
+        if (rst)
+            record_installed <= '0;
+        else begin
+            if (miss_record)
+                record_installed[update_slot[1:0]] <= 1'b0;
             if (tail_response)
-                miss_wait <= 1'b0;
+                record_installed[queue_response[1:0]] <= 1'b1;
         end
 
-    // No append reaches the entry stage while a request is out, so the
-    // request fields can follow every active append without a late enable.
-    always_ff @(posedge clk)
-        if (update_active) begin
-            tail_write <= update_evict;
-            tail_tile  <= update_evict ? entry_tile : update_tile;
-            tail_entry <= {1'b1, entry_count, entry_fill, entry_block};
-        end else if (tail_request && tail_ready) begin
-            tail_write <= 1'b1;
-            tail_tile  <= writeback_tile;
-        end
+    // Request tail entries in queue order, each read followed by the write
+    // back of its victim. An evicted entry at the pass end is written back
+    // alone, with no miss in flight.
+    assign request_free      = !tail_request || tail_ready;
+    assign request_writeback = tail_request && !tail_write && request_miss && record_victim[request_record];
+    assign request_queued    = queue_request != queue_miss;
 
     always_ff @(posedge clk)
-        if (update_active) begin
-            miss_tile      <= update_tile;
-            writeback_tile <= entry_tile;
+        if (rst)
+            tail_request <= 1'b0;
+        else if (request_free)
+            tail_request <= request_writeback || request_queued || miss_start || (evict_done && entry_valid);
+
+    always_ff @(posedge clk)
+        if (request_free) begin
+            if (request_writeback) begin
+                tail_write   <= 1'b1;
+                tail_tile    <= record_tile[request_record];
+                tail_entry   <= {1'b1, record_entry[request_record]};
+                request_last <= 1'b1;
+            end else if (request_queued) begin
+                tail_write     <= 1'b0;
+                tail_tile      <= queue_tile[queue_request[2:0]];
+                request_last   <= !record_victim[queue_request[1:0]];
+                request_miss   <= 1'b1;
+                request_record <= queue_request[1:0];
+            end else begin
+                tail_write     <= update_evict;
+                tail_tile      <= update_evict ? entry_tile : update_tile;
+                tail_entry     <= {1'b1, entry_count, entry_fill, entry_block};
+                request_last   <= update_evict || !entry_valid;
+                request_miss   <= !update_evict;
+                request_record <= update_slot[1:0];
+            end
         end
 
-    assign miss_busy = tail_request || miss_wait;
+    assign miss_busy = tail_request || queue_head != queue_miss;
 
     // queue flush descriptors
     always_ff @(posedge clk)
@@ -817,7 +955,7 @@ module tiler_listbank #(
                    || append_valid || queue_head != queue_tail || queue_issue != queue_tail
                    || delay1_valid || delay2_valid || update_valid || replay
                    || tag_write_valid || (|history_valid) || data_write_valid || link_taken
-                   || tail_request || miss_wait || writeback_pending || tail_response
+                   || tail_request || tail_response
                    || (|flush_valid) || read_started || (|arrive_valid) || (|slot_busy) || (|slot_done)
                    || tag_bist_enable || tag_bist_clear || data_bist_enable || data_bist_clear
                    || (|macro_history);

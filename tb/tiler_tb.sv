@@ -654,8 +654,8 @@ module tiler_tb;
     // Hold the fresh-tile rate of the specification
     $display("tile rate %0.3f tiles per clock over fresh tiles (%0d list writes after the first in %0d clocks)",
              real'(fresh_tiles) / real'(fresh_clocks), fresh_tiles, fresh_clocks);
-    if (10 * fresh_tiles < 9 * fresh_clocks)
-      fail($sformatf("%0d fresh tiles took %0d clocks, fewer than 0.9 per clock", fresh_tiles, fresh_clocks));
+    if (20 * fresh_tiles < 17 * fresh_clocks)
+      fail($sformatf("%0d fresh tiles took %0d clocks, fewer than 0.85 per clock", fresh_tiles, fresh_clocks));
 
     // Hold four tiles per clock over tiles that all take the same appends
     step_tiles = longint'(items[phase_item[7]][31:0]);

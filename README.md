@@ -57,13 +57,21 @@ Open:
   draw, and the windows that no draw took are unchecked;
 - every macro figure rests on the typical-only SRAM views and is an
   estimate;
-- the surviving mutants (`tb/README.rst`).
+- the surviving mutants (`tb/README.rst`);
+- large triangles over open tiles bin at 3.89 tiles per clock, counted up to
+  the list write of the last append. The banks retire four appends per
+  clock, and the walker's one group per clock leaves no room for the
+  pipeline's latency at either end of the phase;
+- large triangles over fresh tiles bin at 0.90 tiles per clock, a miss of
+  the requirement of four tiles per clock. The write channel and the two
+  tail macros bound this rate at one tile per clock.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Vertex interval | at most 2.0 clocks | 2.000 | bench `workload` |
 | Small-triangle interval | at most 1.0 clock | 1.000 | bench `workload` |
-| Large triangles, open tiles | at least 4.0 tiles per clock | 5.21 | bench `workload` |
+| Large triangles, open tiles, from the first acceptance to the list write of the last append | at least 4.0 tiles per clock | 3.89, not met (5,760 tiles in 1,482 clocks) | bench `workload`, phases 3 and 4 |
+| Large triangles, fresh tiles, over a 64x64 grid from the first list write to the last | at least 4.0 tiles per clock | 0.90, a miss (4,218 writes in 4,695 clocks) | bench `workload`, phases 5 and 6 |
 | Large triangles, 32 tiles filling in step | at least 4.0 tiles per clock | 4.00 | bench `workload`, phases 7 and 8 |
 | BIST, all 18 macros | under 25,000 cycles | 20,597 | bench `bist` |
 | Mutants | 85% of 30, 70% of 20 | 96.7%, 95% | sign-off, run 16 |
