@@ -80,7 +80,7 @@
       "+test=passes +case=passes",
       "+test=backpressure +case=backpressure",
       "+test=reset_clk +case=reset",
-      "+test=reset_test +case=bist +upset_fakeregfile_32x46=gen_bank[0] +upset_fakeram_256x64=u_primblock",
+      "+test=reset_test +case=bist +upset_fakeregfile_32x46=gen_bank[0] +upset_fakeram_256x64=u_primblock +leak_fakeregfile_128x64=gen_bank[1]",
       "+test=bist +case=bist +late_select=10110 +late_pass=01101"
     ]
   },

@@ -288,9 +288,12 @@ module tiler_tb;
   logic [327:0] payload_last = '0;
 
   // Time BIST at the pins
+  typedef enum int {BIST_LOW, BIST_RUN, BIST_HELD, BIST_CLEARING} bist_state_e;
+  bist_state_e bist_state = BIST_LOW;
   longint bist_begin = -1;
   longint bist_end = -1;
   longint group_done[5];
+  int     bist_runs = 0;
   logic   start_seen = 1'b0;
   logic [4:0] done_last = '0;
 
@@ -357,15 +360,23 @@ module tiler_tb;
       if (bist_start && !start_seen) begin
         bist_begin <= cycle;
         bist_end <= -1;
+        bist_runs <= bist_runs + 1;
         foreach (group_done[g]) group_done[g] <= -1;
         ready_state <= READY_BIST;
         ready_earliest <= -1;
         ready_latest <= -1;
         if (sweep_quiet_from < 0) sweep_quiet_from <= cycle;
       end
-      if (ready_state == READY_BIST && bist_end < 0) begin
+      // The pins show the previous result until the first test_clk edge
+      // that sees start, where the test watcher enters BIST_RUN
+      if (ready_state == READY_BIST && bist_end < 0 && bist_state == BIST_RUN) begin
         for (int g = 0; g < 5; g++)
-          if (bist_done[g] && group_done[g] < 0) group_done[g] <= cycle;
+          if (bist_done[g] && group_done[g] < 0) begin
+            group_done[g] <= cycle;
+            if (cycle - bist_begin < group_least(g))
+              fail($sformatf("cycle %0d: bist_done %b shows %0d cycles after bist_start, before group %0d can finish: the previous run's result",
+                             cycle, bist_done, cycle - bist_begin, g));
+          end
         if (bist_done == bist_select && bist_select != 0) begin
           bist_end <= cycle;
           ready_earliest <= cycle + SWEEP_CYCLES - longint'(5.0 * test_period / clk_period);
@@ -411,8 +422,6 @@ module tiler_tb;
   always @(negedge rst_n) clk_resets++;
 
   // Watch the test domain
-  typedef enum int {BIST_LOW, BIST_RUN, BIST_HELD, BIST_CLEARING} bist_state_e;
-  bist_state_e bist_state = BIST_LOW;
   logic [4:0] run_select = '0;
   logic [4:0] done_before = '0;
   logic [4:0] pass_before = '0;
@@ -432,6 +441,14 @@ module tiler_tb;
           if (bist_done != 0 || bist_pass != 0)
             fail($sformatf("test cycle %0d: bist_done %b bist_pass %b with no BIST started", test_cycle, bist_done, bist_pass));
         BIST_RUN: begin
+          // Read the pins themselves here, because a start clears them with
+          // no synchroniser on the way
+          for (int g = 0; g < 5; g++)
+            if ((bist_done[g] || bist_pass[g]) && cycle - bist_begin < group_least(g))
+              fail($sformatf("test cycle %0d: bist_done %b bist_pass %b %0d cycles after bist_start, before group %0d can finish: the previous run's result",
+                             test_cycle, bist_done, bist_pass, cycle - bist_begin, g));
+          if ((bist_pass & ~run_select) != 0)
+            fail($sformatf("test cycle %0d: bist_pass %b for groups not selected (%b)", test_cycle, bist_pass, run_select));
           if ((bist_done & ~run_select) != 0)
             fail($sformatf("test cycle %0d: bist_done %b for groups not selected (%b)", test_cycle, bist_done, run_select));
           if ((done_before & ~bist_done) != 0)
@@ -458,14 +475,14 @@ module tiler_tb;
         default: ;
       endcase
 
-      // Begin a run on start
+      // Begin a run on start, which clears the previous result
       if (bist_start && !start_before) begin
         bist_state <= BIST_RUN;
         run_select <= bist_select;
       end
     end
-    done_before <= bist_done;
-    pass_before <= pass_seen;
+    done_before <= bist_start && !start_before ? '0 : bist_done;
+    pass_before <= bist_start && !start_before ? '0 : pass_seen;
     start_before <= bist_start;
   end
 
@@ -520,13 +537,15 @@ module tiler_tb;
 
   // Run and check BIST
   task automatic run_bist(logic [4:0] groups, logic [4:0] failing, output longint cycles);
+    int runs_before;
     if (failing != 0)
-      note($sformatf("running BIST on groups %b, with a read upset in groups %b", groups, failing));
+      note($sformatf("running BIST on groups %b, with a macro fault in groups %b", groups, failing));
     else
       note($sformatf("running BIST on groups %b", groups));
+    runs_before = bist_runs;
     request_select = groups;
     request_start = 1'b1;
-    wait (ready_state == READY_BIST);
+    wait (bist_runs != runs_before);
     wait (bist_end >= 0 || cycle > bist_begin + BIST_LIMIT);
     if (bist_end < 0) begin
       fail($sformatf("BIST on groups %b not done after %0d cycles, bist_done %b", groups, BIST_LIMIT, bist_done));
@@ -537,15 +556,23 @@ module tiler_tb;
       fail($sformatf("BIST on groups %b: bist_pass %b, expected %b", groups, pass_seen, groups & ~failing));
     for (int g = 0; g < 5; g++)
       if (groups[g]) begin
-        longint least = longint'(g >= 3 ? 10 : 5) * longint'(group_words(g));
+        longint least = group_least(g);
         $display("[%0d] BIST group %0d done after %0d cycles, pass %b", cycle, g, group_done[g] - bist_begin, pass_seen[g]);
         if (group_done[g] - bist_begin < least)
           fail($sformatf("BIST group %0d done after %0d cycles, fewer than the %0d its %0d words need",
                          g, group_done[g] - bist_begin, least, group_words(g)));
       end
+    // Hold start low for one test_clk cycle before any next start
     request_start = 1'b0;
     @(posedge test_clk);
+    #1;
   endtask
+
+  // Bound a group's run from below, at ten cycles per word (five for the
+  // register-file groups)
+  function automatic longint group_least(int g);
+    return longint'(g >= 3 ? 10 : 5) * longint'(group_words(g));
+  endfunction
 
   function automatic int group_words(int g);
     case (g)
@@ -621,6 +648,7 @@ module tiler_tb;
     string case_name;
     string case_dir;
     longint bist_cycles;
+    longint rerun_cycles;
     logic [4:0] upset_groups;
 
     case_dir = "tests/cases";
@@ -643,15 +671,16 @@ module tiler_tb;
     end
     $display("test %s: clk period %0.4f ns, test_clk period %0.1f ns", test_name, clk_period, test_period);
 
-    // Find the read upsets that the tag and staging models take. Each lands
-    // on the fifth read of the macro's last row once every row has been
-    // written, which is the final read of the first BIST only in the
-    // reset_test run.
+    // Find the macro faults. A read upset lands on the fifth read of a tag
+    // or staging macro's last row once every row has been written, and a
+    // write leak on the first write that masks bit 0 of a data macro. Only
+    // in the reset_test run is that the first BIST.
     upset_groups = '0;
+    upset_groups[1] = $test$plusargs("leak_fakeregfile_128x64=");
     upset_groups[2] = $test$plusargs("upset_fakeregfile_32x46=");
     upset_groups[4] = $test$plusargs("upset_fakeram_256x64=");
     if (upset_groups != 0 && test_name != "reset_test") begin
-      fail($sformatf("test %s takes no read upset", test_name));
+      fail($sformatf("test %s takes no macro fault", test_name));
       return;
     end
 
@@ -684,7 +713,7 @@ module tiler_tb;
       "reset_test": begin
         release_resets();
         wait_readies();
-        run_bist(5'b10101, upset_groups, bist_cycles);
+        run_bist(5'b10111, upset_groups, bist_cycles);
         wait_readies();
 
         // Hold the test reset from mid-traffic to the end, since BIST may start only between passes
@@ -711,6 +740,10 @@ module tiler_tb;
         wait_readies();
         run_bist(BIST_ALL, 5'b00000, bist_cycles);
         $display("FIGURE bist_cycles %0d", bist_cycles);
+
+        // Start again at once, on another group and then on the same one
+        run_bist(5'b00100, 5'b00000, rerun_cycles);
+        run_bist(5'b00100, 5'b00000, rerun_cycles);
         frontend_go = 1'b1;
         wait_readies();
         wait_traffic();

@@ -13,10 +13,38 @@ module fakeregfile_128x64 (
 );
     logic [63:0] memory [128];
 
+    // Let the first write that masks bit 0 write that bit all the same, in an
+    // instance whose path contains the text of +leak_fakeregfile_128x64. The
+    // mask elements of BIST group 1 make the first such write of a run that
+    // starts with BIST, and every later write is masked as it should be.
+    bit leak;
+    bit leaked = 1'b0;
+    logic [63:0] mask;
+
+    // match the instance path
+    function automatic bit leak_named();
+        string place;
+        string path;
+        if (!$value$plusargs("leak_fakeregfile_128x64=%s", place) || place.len() == 0)
+            return 1'b0;
+        path = $sformatf("%m");
+        for (int i = 0; i + place.len() <= path.len(); i++)
+            if (path.substr(i, i + place.len() - 1) == place)
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    initial leak = leak_named();
+
+    assign mask = wmask_in | 64'(leak && !leaked);
+
     // write masked bits
     always_ff @(posedge wclk)
-        if (wen_in)
-            memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+        if (wen_in) begin
+            memory[waddr_in] <= (memory[waddr_in] & ~mask) | (wdata_in & mask);
+            if (!wmask_in[0])
+                leaked <= 1'b1;
+        end
 
     // read, hold when idle
     always_ff @(posedge rclk)
