@@ -294,6 +294,7 @@ module tiler_tb;
   longint bist_end = -1;
   longint group_done[5];
   int     bist_runs = 0;
+  int     runs_taken = 0;
   logic   start_seen = 1'b0;
   logic [4:0] done_last = '0;
 
@@ -368,8 +369,8 @@ module tiler_tb;
         if (sweep_quiet_from < 0) sweep_quiet_from <= cycle;
       end
       // The pins show the previous result until the first test_clk edge
-      // that sees start, where the test watcher enters BIST_RUN
-      if (ready_state == READY_BIST && bist_end < 0 && bist_state == BIST_RUN) begin
+      // that sees start
+      if (ready_state == READY_BIST && bist_end < 0 && runs_taken == bist_runs) begin
         for (int g = 0; g < 5; g++)
           if (bist_done[g] && group_done[g] < 0) begin
             group_done[g] <= cycle;
@@ -483,6 +484,7 @@ module tiler_tb;
     end
     done_before <= bist_start && !start_before ? '0 : bist_done;
     pass_before <= bist_start && !start_before ? '0 : pass_seen;
+    if (bist_start && !start_before) runs_taken <= runs_taken + 1;
     start_before <= bist_start;
   end
 
