@@ -222,7 +222,7 @@ of 5% of the period (46.9 ps). The farthest from the mean is
 ``gen_bank[0].u_bank.tail_read_entry[31]`` at 476.4 ps (run 16). In scan
 shift the same pin carries a 5 ns clock.
 
-``test_clk`` (20 ns, asynchronous to ``clk``) clocks only the 42 test
+``test_clk`` (20 ns, asynchronous to ``clk``) clocks only the 44 test
 registers, which talk to the chip test controller: the results side of the
 BIST handshake and the test reset synchroniser. It reaches them through
 ``u_test_clock_mux`` (``rtl/tiler_clock_mux.sv``), one ``AO22x1`` cell with
@@ -304,9 +304,15 @@ Ports                              Mode and clock         Input max   Output max
 ``rst_n``, ``test_rst_n``, ``bist_start`` and ``bist_select`` are
 asynchronous. They are bounded to one ``clk`` period from the pin to their
 first synchroniser stage, with no hold check, and need no timing from the
-chip. Sign-off drove every input, clocks and resets included, from a
-``BUFx2_ASAP7_75t_R``. When you replace ``at_mean_arrival`` in the delivered
-SDC, use the mean register arrival from the table under Clocks.
+chip. The test registers also sample ``bist_start`` directly, so that its
+rising edge clears the results at the first ``test_clk`` edge, under the same
+bound. Drive it from a ``test_clk`` register of the test controller and change
+it well away from the ``test_clk`` edge at the pin. A change close to an edge
+can leave the previous results on the pins until the ``clk`` domain has
+cleared them (*Tile binner test*, "Handshake"). Sign-off drove every input,
+clocks and resets included, from a ``BUFx2_ASAP7_75t_R``. When you replace
+``at_mean_arrival`` in the delivered SDC, use the mean register arrival from
+the table under Clocks.
 
 The two Liberty models were written by ``flow/views.tcl`` with OpenSTA's
 ``write_timing_model`` from the final database and its SPEF, with the clocks

@@ -544,9 +544,12 @@ The chip test controller sets ``bist_select`` and raises ``bist_start`` in the
 ``test_clk`` domain, and holds select stable while start is high. Start is
 seen on its synchronised rising edge, and select is sampled four ``clk``
 cycles later. All selected groups run March C- (10 operations per word) at
-once, at speed on ``clk``. ``bist_done[g]`` rises once group g has finished
-and ``bist_pass[g]`` has settled, and both hold until the next start. A group
-that was not selected reports done low.
+once, at speed on ``clk``, and group 1 then tests the write mask of its
+macros (10 more operations per word). ``bist_done[g]`` rises once group g has
+finished and ``bist_pass[g]`` has settled, and both hold until the next
+start. A rising edge of ``bist_start`` clears ``bist_done`` and ``bist_pass``
+at the first ``test_clk`` edge that sees it. A group that was not selected
+reports done and pass low.
 
 =====  ===========================  ======  ======
 Group  Memory                       Macros  Words

@@ -183,10 +183,13 @@ chains that are balanced within 10 flip-flops. The scan chain description is
 delivered with the block.
 
 Memory BIST runs March C- on every selected macro group at once, at speed on
-``clk``. The 2048x39 macros set the time at 20,480 cycles, under the
-25,000-cycle limit. Each SRAM wrapper holds its macro, the BIST input mux and
-a local data generator and comparator, so only the address, the operation and
-one fail bit per macro cross the block.
+``clk``. Every append writes one 32-bit half of a write-combining data row
+with the other half masked, so those macros also take a mask test that
+writes each half under the mask of the other. The
+2048x39 macros set the time at 20,480 cycles, under the 25,000-cycle limit.
+Each SRAM wrapper holds its macro, the BIST input mux and a local data
+generator and comparator, so only the address, the operation and one fail
+bit per macro cross the block.
 
 Sizing
 ------

@@ -21,7 +21,7 @@ Pin                 Dir  Width  Function
                                 every clock gate
 ``scan_in``         in   16     Chain inputs, one buffer each at the pin
 ``scan_out``        out  16     Chain outputs, each driven by its port buffer
-``test_clk``        in   1      Clock of the 42 test registers outside test mode, 20 ns
+``test_clk``        in   1      Clock of the 44 test registers outside test mode, 20 ns
 ``test_rst_n``      in   1      Reset of the test registers, active low
 ``bist_start``      in   1      Starts a BIST run on its rising edge (``test_clk`` domain)
 ``bist_select``     in   5      Groups to test, bit g for group g (``test_clk`` domain)
@@ -50,7 +50,7 @@ BIST at speed     0           0          937.5 ps                ``test_clk`` at
 Test clock mux and reset bypass
 -------------------------------
 
-The 42 test registers hold the results side of the BIST handshake and the
+The 44 test registers hold the results side of the BIST handshake and the
 test reset synchroniser. They are clocked by ``u_test_clock_mux``
 (``rtl/tiler_clock_mux.sv``), which selects ``test_clk`` while ``test_mode``
 is low and ``clk`` while it is high, so that scan shifts them with every
@@ -71,6 +71,8 @@ Role                          Count  Netlist names (g = 0 to 4)
                                      ``u_testctl.gen_result[g].u_pass_sync.q``
 ``done`` held back            10     ``u_testctl.done_history[g][0]``,
                                      ``u_testctl.done_history[g][1]``
+``bist_start`` last value     1      ``u_testctl.start_last``
+Results held clear            1      ``u_testctl.clearing``
 ``bist_done`` outputs         5      ``bist_done_reg[g]``
 ``bist_pass`` outputs         5      ``bist_pass_reg[g]``
 ============================  =====  ======================================================
@@ -121,7 +123,7 @@ The order follows the placement.
 #. Each chain runs up the west half of its strip and down the east half, in
    bands of eight rows (2.16 um) whose direction alternates from band to
    band.
-#. The 42 test registers open the chain whose strip holds their median x,
+#. The 44 test registers open the chain whose strip holds their median x,
    in nearest-neighbour order from its ``scan_in`` pin, and one lockup latch
    follows them. That strip takes fewer clk flops, so the chain keeps its
    length.
@@ -130,7 +132,8 @@ The order follows the placement.
 
 Run 16's record does not name the chain that holds the test registers. In
 the chain description it is the one chain with a lockup latch, and its first
-42 flops are the test registers listed above.
+flops are the test registers listed above (42 in run 16, 44 in the current
+RTL).
 
 In shift the test registers run on ``clk`` through the mux, which is another
 branch of the tree than the one that clocks the other flops. The lockup latch
@@ -207,12 +210,32 @@ Element  Operations             Direction                                      C
 5        read 0                 up, from the address where element 4 ended     N
 =======  =====================  =============================================  ======
 
-Here N is the group's word count, and every operation takes one ``clk``
-cycle, so a group's march takes exactly 10 N cycles. A wrapper compares each
-read at its output register and holds a fail flag until the next start. The
-controller waits four cycles after the last operation, for the last read to
-pass the three wrapper stages and the fail flag, and then sets the group's
-done bit, with pass set when no macro of the group failed.
+Every append writes one 32-bit half of a write-combining data row with the
+other half masked, so group 1 goes on after element 4 with five elements of
+masked writes, and its final read becomes element 10. Each read compares
+both halves of the row, given below as upper and lower. Every mask bit is
+tested against a write of 1 over a stored 0 (elements 5 and 9) and of 0 over
+a stored 1 (elements 6 and 8), and the read that follows finds a bit that
+the mask let through.
+
+=======  ===============================================  =========  ======
+Element  Operations on group 1 (upper and lower half)     Direction  Cycles
+=======  ===============================================  =========  ======
+5        read 0 0, write 1 to the lower half              up         2N
+6        read 0 1, write 0 to the upper half              up         2N
+7        read 0 1, write 1 to both halves                 up         2N
+8        read 1 1, write 0 to the lower half              up         2N
+9        read 1 0, write 1 to the upper half              up         2N
+10       read 1 0                                         up         N
+=======  ===============================================  =========  ======
+
+Here N is the group's word count, and every operation takes one ``clk`` cycle,
+so a group's march takes exactly 10 N cycles, and group 1's march and mask
+test take 20 N. A wrapper compares each read at its output register and holds
+a fail flag until the next start. The controller waits four cycles after the
+last operation, for the last read to pass the three wrapper stages and the
+fail flag, and then sets the group's done bit, with pass set when no macro of
+the group failed.
 
 =====  ===========================  =======================================  =====  ======
 Group  Memory                       Macro instances (``.u_macro`` under)     Words  Select
@@ -234,7 +257,9 @@ Handshake
 
 ``rtl/tiler_testctl.sv`` takes ``bist_start`` and each ``bist_select`` bit
 into ``clk`` through two-flop synchronisers of their own, and returns each
-group's done and pass bits to ``test_clk`` the same way. Run BIST with
+group's done and pass bits to ``test_clk`` the same way. The test registers
+also take ``bist_start`` directly, since the tester drives it from
+``test_clk``, and clear the results on its rising edge. Run BIST with
 ``test_mode`` and ``scan_en`` low, ``clk`` at 937.5 ps and ``test_clk`` at
 20 ns, which is the ``bist`` sign-off mode. The counts below were derived from
 the RTL and then simulated (see Sources of the figures).
@@ -242,12 +267,16 @@ the RTL and then simulated (see Sources of the figures).
 #. Set ``bist_select`` and raise ``bist_start`` at a ``test_clk`` edge, and
    hold select steady while start is high. Select may change with start at
    the same edge.
+#. The first ``test_clk`` edge that sees ``bist_start`` high clears
+   ``bist_done`` and ``bist_pass``. Both stay low until the new run's
+   results arrive, also while the previous run's results are still on their
+   way out of the ``clk`` domain.
 #. The first ``clk`` edge that sees ``bist_start`` high begins the count.
    Start's synchronised rising edge is delayed four cycles, select is taken
    at the sixth edge after the first, and every selected group makes its
    first operation 7 ``clk`` cycles after the first edge.
-#. Each selected group runs its 10 N cycles, and its done bit is set in
-   ``clk`` 4 cycles after its last operation.
+#. Each selected group runs its 10 N cycles (20 N for group 1), and its done
+   bit is set in ``clk`` 4 cycles after its last operation.
 #. ``bist_pass[g]`` shows the result at the third ``test_clk`` edge after
    that, and ``bist_done[g]`` rises at the fifth, two cycles after pass has
    settled.
@@ -265,18 +294,18 @@ Group  Words  March        First operation to      ``bist_start`` to
                                                    cycles)
 =====  =====  ===========  ======================  =========================
 0      128    1,280        1,284                   65
-1      128    1,280        1,284                   65
+1      128    2,560        2,564                   125
 2      32     320          324                     20
 3      2,048  20,480       20,484                  965
 4      256    2,560        2,564                   125
 All    --     --           --                      965, set by group 3
 =====  =====  ===========  ======================  =========================
 
-The last column counts from the ``test_clk`` edge that raises
-``bist_start`` to the edge at which ``bist_done`` is first high, at exactly
-1.0667 GHz and 50 MHz. It is the sum of up to one ``clk`` cycle to first see
-start, 7 cycles to the first operation, 10 N + 4 cycles of the run, and 4 to
-5 ``test_clk`` cycles back to the pin. With these frequencies the sum does
+The last column counts from the ``test_clk`` edge that raises ``bist_start``
+to the edge at which ``bist_done`` is first high, at exactly 1.0667 GHz and
+50 MHz. It is the sum of up to one ``clk`` cycle to first see start, 7 cycles to
+the first operation, the run's 10 N + 4 cycles (20 N + 4 for group 1), and 4
+to 5 ``test_clk`` cycles back to the pin. With these frequencies the sum does
 not depend on the phase of the two clocks. With other frequencies, poll
 ``bist_done`` instead of waiting a fixed count. The whole run of all groups
 takes about 19.3 us.
@@ -291,9 +320,13 @@ Figure                                      Value           Source
 ==========================================  ==============  ===============================
 All groups, ``bist_start`` to all done      20,597 cycles   run 16, bench ``bist``
 All groups, the same count                  20,587 cycles   BIST unit simulation
+Group 1, ``bist_start`` to its done         2,665 cycles    bench ``bist``
 Every group, clean macros                   pass            run 16, bench ``bist``
 Read upsets in groups 2 and 4               both fail       run 16, bench ``reset_test``
 Upset on the final read of a tag macro      group 2 fails   BIST unit simulation
+Write leak on bit 0 of a data macro         group 1 fails   bench ``reset_test``
+Start right after a run, on another group   results low     bench ``bist``
+and then on the same one                    until new done
 ==========================================  ==============  ===============================
 
 While a run is in progress, ``prim_ready`` and ``vtx_ready`` are low. When the
@@ -344,20 +377,26 @@ Sources of the figures
 
 The cycle counts were derived from ``rtl/tiler_bist.sv``,
 ``rtl/tiler_testctl.sv``, ``rtl/tiler_reset_sync.sv`` and ``rtl/tiler.sv``.
-Every count in the BIST tables above, and every edge in Resets during a
-test, was then confirmed by a simulation of the BIST unit alone in Icarus
-Verilog 13 (``iverilog -g2012``). Its bench instantiated the test part of
-``rtl/tiler.sv`` (both reset synchronisers, the test clock mux, the test
-controller, the BIST clock gate and the BIST controller) with one tag macro's
-wrapper and model, and ran ``clk`` at 0.9375 ns and ``test_clk`` at 20 ns
-with a 3.7 ns offset, as the project's bench does. Icarus cannot read the
+Every count in the BIST tables above apart from group 1's, and every edge in
+Resets during a test, was then confirmed by a simulation of the BIST unit
+alone in Icarus Verilog 13 (``iverilog -g2012``). Its bench instantiated the
+test part of ``rtl/tiler.sv`` (both reset synchronisers, the test clock mux,
+the test controller, the BIST clock gate and the BIST controller) with one tag
+macro's wrapper and model, and ran ``clk`` at 0.9375 ns and ``test_clk`` at 20
+ns with a 3.7 ns offset, as the project's bench does. Icarus cannot read the
 unpacked array parameter of ``tiler_bist.sv``, so that module was simulated
 from its Yosys elaboration (``read_slang``, ``proc -noopt``), as ``make
 xreset`` does. The simulation ran each group alone, all groups together, a
 ``rst_n`` pulse in mid-run with start held, a ``rst_n`` and a ``test_rst_n``
 after a finished run, a ``test_rst_n`` in mid-run, a run in test mode, and a
 run with the macro model's read upset on the final read. Every group made
-exactly 5 N reads and 5 N writes. That bench is not part of the project.
+exactly 5 N reads and 5 N writes. That bench is not part of the project, and
+it ran before the mask test and the clear on a new start were added.
+
+Group 1's counts with the mask test were derived, and the bench's ``bist``
+run measures 2,665 ``clk`` cycles from start to its done at the pins, the
+same as group 4, which has the same count. The clear on a new start is
+simulated by the bench's ``bist`` run only.
 
 The select sampling edge, the restart by a second start and the 20,577 to
 20,598 cycle range were derived only. The bench figure of 20,597 cycles is

@@ -99,6 +99,8 @@ module tiler #(
     logic [4:0]       bist_data;
     logic [4:0]       bist_expect;
     logic [4:0]       bist_clear;
+    logic [1:0]       bist_data_halves;
+    logic             bist_data_upper;
     logic [5:0]       fail_vcache;
     logic [LANES-1:0] fail_wc_data;
     logic [LANES-1:0] fail_wc_tag;
@@ -146,6 +148,8 @@ module tiler #(
         .bist_data    (bist_data),
         .bist_expect  (bist_expect),
         .bist_clear   (bist_clear),
+        .data_halves  (bist_data_halves),
+        .data_upper   (bist_data_upper),
         .fail_vcache  (fail_vcache),
         .fail_wc_data (fail_wc_data),
         .fail_wc_tag  (fail_wc_tag),
@@ -678,7 +682,9 @@ module tiler #(
             .data_bist_write   (bist_write[1]),
             .data_bist_read    (bist_read[1]),
             .data_bist_data    (bist_data[1]),
+            .data_bist_halves  (bist_data_halves),
             .data_bist_expect  (bist_expect[1]),
+            .data_bist_upper   (bist_data_upper),
             .data_bist_clear   (bist_clear[1]),
             .data_bist_fail    (fail_wc_data[bank]),
             .tag_bist_enable   (bist_enable[2]),

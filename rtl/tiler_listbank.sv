@@ -47,7 +47,9 @@ module tiler_listbank #(
     input  logic         data_bist_write,
     input  logic         data_bist_read,
     input  logic         data_bist_data,
+    input  logic [1:0]   data_bist_halves,
     input  logic         data_bist_expect,
+    input  logic         data_bist_upper,
     input  logic         data_bist_clear,
     output logic         data_bist_fail,
 
@@ -517,7 +519,9 @@ module tiler_listbank #(
         .bist_write    (data_bist_write),
         .bist_read     (data_bist_read),
         .bist_data     (data_bist_data),
+        .bist_halves   (data_bist_halves),
         .bist_expect   (data_bist_expect),
+        .bist_upper    (data_bist_upper),
         .bist_clear    (data_bist_clear),
         .bist_fail     (data_bist_fail)
     );

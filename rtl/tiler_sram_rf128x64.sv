@@ -21,7 +21,12 @@ module tiler_sram_rf128x64 (
     input  logic        bist_write,
     input  logic        bist_read,
     input  logic        bist_data,
+    // Halves that a BIST write reaches, {upper, lower}, and the value
+    // expected in the upper half. Only the mask test of the write-combining
+    // data group splits the row.
+    input  logic [1:0]  bist_halves,
     input  logic        bist_expect,
+    input  logic        bist_upper,
     input  logic        bist_clear,
     output logic        bist_fail
 );
@@ -35,6 +40,7 @@ module tiler_sram_rf128x64 (
 
     logic [2:0]  check_valid;
     logic [2:0]  check_expect;
+    logic [2:0]  check_upper;
     logic        mismatch;
 
     // register macro enables
@@ -52,7 +58,7 @@ module tiler_sram_rf128x64 (
         macro_read_address  <= bist_enable ? bist_address[6:0] : read_address;
         macro_write_address <= bist_enable ? bist_address[6:0] : write_address;
         macro_write_data    <= bist_enable ? {64{bist_data}} : write_data;
-        macro_write_mask    <= bist_enable ? {64{1'b1}} : write_mask;
+        macro_write_mask    <= bist_enable ? {{32{bist_halves[1]}}, {32{bist_halves[0]}}} : write_mask;
     end
 
     fakeregfile_128x64 u_macro (
@@ -78,11 +84,13 @@ module tiler_sram_rf128x64 (
         else
             check_valid <= {check_valid[1:0], bist_read};
 
-    always_ff @(posedge clk)
+    always_ff @(posedge clk) begin
         check_expect <= {check_expect[1:0], bist_expect};
+        check_upper  <= {check_upper[1:0], bist_upper};
+    end
 
     // compare and hold the fail flag
-    assign mismatch = |(read_data ^ {64{check_expect[2]}});
+    assign mismatch = |(read_data ^ {{32{check_upper[2]}}, {32{check_expect[2]}}});
 
     always_ff @(posedge clk)
         if (rst || bist_clear)

@@ -23,6 +23,9 @@ module tiler_testctl (
     logic [4:0] done_synced;
     logic [4:0] pass_synced;
     logic [1:0] done_history [5];
+    logic       start_last;
+    logic       start_rise;
+    logic       clearing;
 
     // synchronise start and select into clk
     tiler_sync u_start_sync (
@@ -59,6 +62,21 @@ module tiler_testctl (
         if (start_delay[3])
             select <= select_synced;
 
+    // Clear the results on the first test_clk edge that sees start rise, and
+    // keep them clear until the previous run's done and pass have left the
+    // synchronisers. The tester drives start from test_clk, so the test
+    // registers take the pin without a synchroniser.
+    assign start_rise = bist_start_in && !start_last;
+
+    always_ff @(posedge test_clk)
+        if (test_rst) begin
+            start_last <= 1'b0;
+            clearing   <= 1'b0;
+        end else begin
+            start_last <= bist_start_in;
+            clearing   <= start_rise || (clearing && (|{done_synced, pass_synced}));
+        end
+
     // synchronise results into test_clk
     for (genvar group = 0; group < 5; group++) begin : gen_result
         tiler_sync u_done_sync (
@@ -78,12 +96,16 @@ module tiler_testctl (
         // Hold done back two cycles so that pass, which crosses on its own
         // synchroniser, has settled before the tester sees done.
         always_ff @(posedge test_clk)
-            if (test_rst) begin
-                done_history[group]  <= '0;
+            if (test_rst || clearing)
+                done_history[group] <= '0;
+            else
+                done_history[group] <= {done_history[group][0], done_synced[group]};
+
+        always_ff @(posedge test_clk)
+            if (test_rst || start_rise || clearing) begin
                 bist_done_out[group] <= 1'b0;
                 bist_pass_out[group] <= 1'b0;
             end else begin
-                done_history[group]  <= {done_history[group][0], done_synced[group]};
                 bist_done_out[group] <= done_synced[group] && done_history[group][1];
                 bist_pass_out[group] <= pass_synced[group];
             end

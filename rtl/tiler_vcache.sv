@@ -174,7 +174,9 @@ module tiler_vcache (
         .bist_write    (bist_write),
         .bist_read     (bist_read),
         .bist_data     (bist_data),
+        .bist_halves   (2'b11),
         .bist_expect   (bist_expect),
+        .bist_upper    (bist_expect),
         .bist_clear    (bist_clear),
         .bist_fail     (bist_fail[0])
     );
@@ -194,7 +196,9 @@ module tiler_vcache (
         .bist_write    (bist_write),
         .bist_read     (bist_read),
         .bist_data     (bist_data),
+        .bist_halves   (2'b11),
         .bist_expect   (bist_expect),
+        .bist_upper    (bist_expect),
         .bist_clear    (bist_clear),
         .bist_fail     (bist_fail[1])
     );
@@ -214,7 +218,9 @@ module tiler_vcache (
         .bist_write    (bist_write),
         .bist_read     (bist_read),
         .bist_data     (bist_data),
+        .bist_halves   (2'b11),
         .bist_expect   (bist_expect),
+        .bist_upper    (bist_expect),
         .bist_clear    (bist_clear),
         .bist_fail     (bist_fail[2])
     );
@@ -234,7 +240,9 @@ module tiler_vcache (
         .bist_write    (bist_write),
         .bist_read     (bist_read),
         .bist_data     (bist_data),
+        .bist_halves   (2'b11),
         .bist_expect   (bist_expect),
+        .bist_upper    (bist_expect),
         .bist_clear    (bist_clear),
         .bist_fail     (bist_fail[3])
     );
@@ -254,7 +262,9 @@ module tiler_vcache (
         .bist_write    (bist_write),
         .bist_read     (bist_read),
         .bist_data     (bist_data),
+        .bist_halves   (2'b11),
         .bist_expect   (bist_expect),
+        .bist_upper    (bist_expect),
         .bist_clear    (bist_clear),
         .bist_fail     (bist_fail[4])
     );
@@ -274,7 +284,9 @@ module tiler_vcache (
         .bist_write    (bist_write),
         .bist_read     (bist_read),
         .bist_data     (bist_data),
+        .bist_halves   (2'b11),
         .bist_expect   (bist_expect),
+        .bist_upper    (bist_expect),
         .bist_clear    (bist_clear),
         .bist_fail     (bist_fail[5])
     );

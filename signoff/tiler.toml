@@ -80,6 +80,12 @@ from = ["test_rst_n"]
 reason = "outside reset pin, sampled into the test clock by the two stages of u_test_reset_sync"
 
 [[crossing]]
+scheme = "other"
+from = ["bist_start"]
+to = ["u_testctl.start_last", "u_testctl.clearing", "bist_done_reg*", "bist_pass_reg*"]
+reason = "the tester drives bist_start from test_clk, and these test registers take the pin directly so that its rising edge clears bist_done and bist_pass at the first test_clk edge; the path is bounded to one clk period like the synchroniser inputs, and a change close to the edge only leaves the previous results on the pins until the clk domain clears them"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["bist_start", "bist_select"]
 reason = "tester inputs, each bit sampled into clk by its own two-stage synchroniser in u_testctl; select is read four cycles after the start edge"
