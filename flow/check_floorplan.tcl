@@ -23,9 +23,9 @@ proc um {value} {
 }
 
 # Outline and utilisation. The outline is the fixed one of config.tcl, and the band is its
-# utilization_band, 50% to 58%. The frozen design fills the fixed core to 51.8% placed and 54.9%
-# routed. The top leaves the placed block about 1,400 um2 to grow, and the bottom catches a
-# design that lost more than 3.5% of its area, for which the fixed outline would be too large.
+# utilization_band, 52% to 61%. The design is estimated at 58.2% of the fixed core from
+# synthesis. The top leaves the placed block about 1,500 um2 to grow, and the bottom catches a
+# design that lost more than 4% of its area, for which the fixed outline would be too large.
 set core_width [um [expr {[$core xMax] - [$core xMin]}]]
 set core_height [um [expr {[$core yMax] - [$core yMin]}]]
 if {abs($core_width - $fixed_core_width) > 0.001 || abs($core_height - $fixed_core_height) > 0.001} {

@@ -68,11 +68,12 @@ set target_utilization 0.56
 set aspect_height 3.0
 set aspect_width 2.0
 # Utilization band of the floorplan check on the placed block, and of the floorplan stage's
-# estimate from synthesis. On the fixed outline the frozen design reads 55.8% as estimated, 51.8%
-# placed and 54.9% routed (run 16). The top leaves about 1,400 um2 (5%) of growth over the
-# estimate, and the bottom catches a design that lost more than 3.5% of its placed area, for
-# which the outline would be set too large.
-set utilization_band {0.50 0.58}
+# estimate from synthesis. On the fixed outline the design with the miss records of the list
+# banks reads 58.2% as estimated, about 2.4 points above the RTL of run 16 (55.8% estimated, 51.8%
+# placed, 54.9% routed). The top leaves about 1,500 um2 (5%) of growth over the estimate, and the
+# bottom catches a design that lost more than 4% of its placed area, for which the outline would
+# be set too large.
+set utilization_band {0.52 0.61}
 set scan_area_per_flop 0.0729
 set growth_after_scan 1.15
 set macro_halo 2.0
