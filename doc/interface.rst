@@ -40,7 +40,8 @@ A reset of one domain alone does the following.
   ``vtx_ready`` rise. A BIST run in progress is abandoned, and its done and
   pass bits are cleared in the ``clk`` domain, so the test domain sees done
   fall after its synchronisers. If ``bist_start`` is still high when the
-  reset ends, its synchronised rising edge starts a new run. ``test_clk`` registers are untouched.
+  reset ends, its synchronised rising edge starts a new run. ``test_clk``
+  registers are untouched.
 * ``test_rst_n`` alone: ``bist_done`` and ``bist_pass`` go low while it is
   asserted. The synchronisers into ``clk`` and the BIST run itself belong to
   the ``clk`` domain and are untouched, so the pass bits held there reappear
@@ -52,9 +53,9 @@ accepts a transfer while the logic behind it is in reset. ``vtx_ready``,
 ``prim_ready``, ``clip_valid``, ``axi_awvalid``, ``axi_wvalid`` and
 ``axi_bready`` are low from the second ``clk`` edge after ``rst_n`` falls, in
 the cycle in which the reset takes effect, and ``axi_bready`` rises one cycle
-after the reset ends. After ``rst_n`` rises, ``prim_ready`` and ``vtx_ready`` stay low for the sweep, and rise
-together in the same cycle. The first packet and the first vertex can be
-accepted in that cycle.
+after the reset ends. After ``rst_n`` rises, ``prim_ready`` and ``vtx_ready``
+stay low for the sweep, and rise together 2,050 cycles after the reset ends.
+The first packet and the first vertex can be accepted in that cycle.
 
 Ports
 -----
@@ -124,7 +125,9 @@ The front end must follow these rules.
 * A vertex that follows a vertex-state configuration write in the front end's
   own order is presented only after that write has been accepted. The block
   holds ``vtx_ready`` low from the cycle after such a write is accepted until
-  the write has been applied, so that the vertex uses the new state.
+  the write has been applied, so that the vertex uses the new state, except
+  from the first cycle of ``clip_valid`` until the clipper's last piece or
+  marker has been accepted.
 * While a triangle is with the clipper (from the first ``clip_valid`` until
   the clipper's last piece or marker has been accepted), the vertex port
   carries only the clipper's vertices, and they use the state that was in
@@ -568,7 +571,8 @@ macros (10 more operations per word). ``bist_done[g]`` rises once group g has
 finished and ``bist_pass[g]`` has settled, and both hold until the next
 start. A rising edge of ``bist_start`` clears ``bist_done`` and ``bist_pass``
 at the first ``test_clk`` edge that sees it. A group that was not selected
-reports done and pass low.
+reports done and pass low. A start with ``bist_select`` zero tests no group
+and raises no done bit.
 
 =====  ===========================  ======  ======
 Group  Memory                       Macros  Words
@@ -583,7 +587,8 @@ Group  Memory                       Macros  Words
 Groups 1 and 2 have one macro per lane. The table gives them at four lanes.
 
 BIST must be started only between passes, with no packet or vertex in
-flight. While it runs, ``prim_ready`` and ``vtx_ready`` are low. When the
+flight. BIST can also be started during the sweep that follows a reset or a
+BIST run. While it runs, ``prim_ready`` and ``vtx_ready`` are low. When the
 last selected group is done, the tag and tail macros are swept to empty
 (2,048 cycles) before the ready outputs rise again. The vertex cache contents
 are lost, so the front end must resend every vertex that a later triangle

@@ -31,8 +31,8 @@ Traffic                                       Rate
 Vertices                                      one every two clocks
 Triangles whose box stays in one 2x2 group    one per clock
 Large triangles over open tiles               four tiles per clock
-Large triangles over fresh tiles              0.90 tiles per clock (a miss of the
-                                              requirement, see below)
+Large triangles over fresh tiles              at least 0.85 tiles per clock (a
+                                              miss of the requirement, see below)
 ============================================  =====================================
 
 The vertex stage shares its multipliers over two cycles, so it takes one
@@ -57,11 +57,12 @@ partial block and a tail-table write) and a tail-table read. Each bank keeps
 up to four such misses in flight. Over fresh tiles the single write channel
 and the two tail macros, each shared by two banks, bound the rate at one tile
 per clock. The requirement of four tiles per clock for larger triangles names
-no exception for fresh tiles, so this rate is a miss of it. The workload run
-measures 0.90 tiles per clock over a whole 64x64 grid of fresh tiles (4,218
-list writes after the first in 4,695 clocks, counted from the pass's first
-list write to its last), with the write channel busy in about 90% of those
-clocks. At two and eight lanes the same pass, run once on the lane-count
+no exception for fresh tiles, so this rate is a miss of it. The rate is
+measured over a whole 64x64 grid of fresh tiles with an L2 that never
+stalls, from the pass's first list write to its last, and the workload run
+fails below 0.85 tiles per clock. It measures 0.90 (4,218 list writes after
+the first in 4,695 clocks), with the write channel busy in about 90% of
+those clocks. At two and eight lanes the same pass, run once on the lane-count
 builds, gives 0.51 and 0.95 tiles per clock.
 
 Memories

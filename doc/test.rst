@@ -338,14 +338,15 @@ and then on the same one                    until new done
 While a run is in progress, ``prim_ready`` and ``vtx_ready`` are low. When the
 last selected group is done, the tag and tail macros are swept to empty
 (2,048 cycles) before the readies rise again, and the vertex cache contents
-are lost. Start BIST only between passes, with no packet or vertex in flight
-(*Tile binner interface*, "Memory BIST"). The bench always starts BIST after
-the readies have risen, and a start during the sweep after a reset was not
-run.
+are lost. Start BIST only between passes, with no packet or vertex in flight,
+or during the sweep that follows a reset or a BIST run (*Tile binner
+interface*, "Memory BIST"). The bench always starts BIST after the readies
+have risen, so a start during a sweep was not run.
 
 In test mode the test registers run on ``clk``, so the handshake counts in
 ``clk`` cycles. A run of group 2 took 337 ``clk`` cycles from the first edge
-that saw ``bist_start`` to ``bist_done`` in simulation, and the bench's
+that saw ``bist_start`` to the first edge that saw ``bist_done`` high in
+simulation, and the bench's
 ``bist`` run tests group 2 this way. Only the ``bist`` mode, with
 ``test_mode`` low, is timed at speed.
 
