@@ -284,24 +284,39 @@ fe40540  The parked vertex runs through the vertex stage  Benches ``clip`` and `
          accepted before the clip give, in place of the   two, four and eight lanes, with a reader
          park register                                    of the parked vertex holding the pre-read
                                                           queue
+5e60449  A triangle read before the clipper rewrote one   Bench ``hazards`` with its new case on
+         of its slots carries a stale bit for it, and     3a6f8bd: a triangle held behind a clip
+         the block writer appends its vertex as a new     took the record of the clipper's vertex
+         record                                           for its slot
+570854d  ``vtx_ready``, ``prim_ready``, ``clip_valid``,   Benches ``reset_clk`` and ``bist`` with
+         ``axi_awvalid``, ``axi_wvalid`` and              their new check on 92ffabf: readies and
+         ``axi_bready`` gated by a port branch of the     valids high in the first cycle of a
+         reset synchroniser                               ``rst_n`` reset
+f24bbb0  Up to four tail-table misses in flight per list  Bench ``workload`` with its new pass on
+         bank                                             1249cd1: 0.424 tiles per clock over fresh
+                                                          tiles against about one
+09374cf  A ``bist_start`` edge clears the results in the  Benches ``bist`` and ``reset_test`` with
+         test domain, and group 1 tests the write mask    their new checks on 888e988: the previous
+                                                          run's results shown after a new start,
+                                                          and a leaking write mask passed group 1
 =======  ===============================================  ==========================================
 
 The outline is fixed at RTL freeze. It was sized from the synthesis of the
 frozen RTL in run 16 and is now a fixed figure of the flow
 (``fixed_core_width`` and ``fixed_core_height`` in ``flow/config.tcl``), so the
 floorplan no longer follows the synthesised area. The synthesis figures below
-are those of ``make synth`` on c38d838 (``reports/synth_stat.txt`` and
-``reports/floorplan.txt`` of run 17):
+are those of ``make synth`` on the repaired RTL (944fc2a) with the band of
+7e77aa7 (``reports/synth_stat.txt`` and ``reports/floorplan.txt`` of run 19):
 
 =========================================  ===============
 Figure                                     Value
 =========================================  ===============
-Cells, all                                 157,597
-Cells without buffers and ties             143,915
-Flip-flops                                 28,660
-Standard-cell area at synthesis            21,449 um2
+Cells, all                                 166,637
+Cells without buffers and ties             151,847
+Flip-flops                                 30,405
+Standard-cell area at synthesis            22,733 um2
 Macro area (18 macros, LEF outlines)       11,396 um2
-Estimated placed cell area                 27,069 um2
+Estimated placed cell area                 28,692 um2
 Core, 3:2 portrait                         214.002 x 321.840 um
 Die, with a 2.16 um margin                 218.322 x 326.160 um
 Die area                                   71,207.9 um2
@@ -310,6 +325,7 @@ Die area                                   71,207.9 um2
 The estimated placed area adds the scan swap (0.0729 um2 per flip-flop) and
 15% for repair buffers, ties and the clock tree to the synthesised area, as
 the floorplan formula in ``flow/README.rst`` does. With the macros it fills
-55.8% of the fixed core, and the placed block fills 51.8% (run 17). The
-floorplan stage stops when the estimate leaves the band of 50% to 58% that
+58.2% of the fixed core (run 19). Before the repairs of fe40540 to 09374cf
+the estimate was 55.8%, and the placed block filled 51.8% (run 17). The
+floorplan stage stops when the estimate leaves the band of 52% to 61% that
 the floorplan check holds the placed block to.
