@@ -842,7 +842,12 @@ module tiler_tb;
       "reset_test": begin
         release_resets();
         wait_readies();
-        run_bist(5'b10111, upset_groups, bist_cycles);
+        run_bist(5'b10101, upset_groups & 5'b10101, bist_cycles);
+        wait_readies();
+
+        // Test the data macros alone, so that no longer group keeps the
+        // banks' clocks running past the tag groups' last reads above
+        run_bist(5'b00010, upset_groups & 5'b00010, bist_cycles);
         wait_readies();
 
         // Hold the test reset from mid-traffic to the end, since BIST may start only between passes
