@@ -93,6 +93,7 @@ module tiler_config #(
     logic        binning_apply;
     logic [31:0] done_base;
     logic [31:0] pass_number;
+    logic [15:0] links_sum;
     logic [15:0] links_total;
 
     // classify the packet at the head
@@ -254,12 +255,22 @@ module tiler_config #(
         else
             pass_wake <= state_next == START;
 
-    // present the completion record
+    // Sum the banks' link counts into a register. The record is written long
+    // after the last link of the pass is taken, and the sum across the banks
+    // is too long a path to reach the write port in the same cycle.
     always_comb begin
-        links_total = {2'd0, links_used[13:0]};
+        links_sum = {2'd0, links_used[13:0]};
         for (int bank = 1; bank < LANES; bank++)
-            links_total = links_total + {2'd0, links_used[14*bank +: 14]};
+            links_sum = links_sum + {2'd0, links_used[14*bank +: 14]};
     end
+
+    always_ff @(posedge clk)
+        if (rst)
+            links_total <= '0;
+        else
+            links_total <= links_sum;
+
+    // present the completion record
 
     assign done_address = {done_base, 8'd0};
     assign done_strobe  = 32'hffff_ffff;
