@@ -299,7 +299,7 @@ f24bbb0  Up to four tail-table misses in flight per list  Bench ``workload`` wit
          test domain, and group 1 tests the write mask    their new checks on 888e988: the previous
                                                           run's results shown after a new start,
                                                           and a leaking write mask passed group 1
-e4e0000  The completion record's link count summed over   Clock tree of 16257c5 (run 19):
+ae78a8d  The completion record's link count summed over   Clock tree of 16257c5 (run 19):
          the banks into a register a cycle ahead          ``links_used`` to ``axi_wdata_reg[143]``
                                                           missed setup by 93.4 ps after repair
 =======  ===============================================  ==========================================
