@@ -15,10 +15,13 @@ module fakeregfile_128x64 (
 
     // Let the first write that masks bit 0 write that bit all the same, in an
     // instance whose path contains the text of +leak_fakeregfile_128x64. The
-    // mask elements of BIST group 1 make the first such write of a run that
-    // starts with BIST, and every later write is masked as it should be.
+    // fault is armed once every row has been written, so that writes from a
+    // random start before reset cannot use it up. The mask elements of BIST
+    // group 1 then make the first such write of a run that starts with BIST,
+    // and every later write is masked as it should be.
     bit leak;
     bit leaked = 1'b0;
+    bit [127:0] written = '0;
     logic [63:0] mask;
 
     // match the instance path
@@ -36,13 +39,14 @@ module fakeregfile_128x64 (
 
     initial leak = leak_named();
 
-    assign mask = wmask_in | 64'(leak && !leaked);
+    assign mask = wmask_in | 64'(leak && !leaked && (&written));
 
     // write masked bits
     always_ff @(posedge wclk)
         if (wen_in) begin
-            memory[waddr_in] <= (memory[waddr_in] & ~mask) | (wdata_in & mask);
-            if (!wmask_in[0])
+            memory[waddr_in]  <= (memory[waddr_in] & ~mask) | (wdata_in & mask);
+            written[waddr_in] <= 1'b1;
+            if (!wmask_in[0] && (&written))
                 leaked <= 1'b1;
         end
 
