@@ -72,7 +72,18 @@ proc macros_behind {net} {
   return $macros
 }
 
-# Trace each group from its bist_pass port, which reports the fail flags of exactly its macros
+# Trace each group from its pass register in u_bist, which holds the fail flags of exactly its
+# macros. The pins' own registers are cleared from every group's synchronised result, so a trace
+# from the bist_pass port would reach every macro.
+proc pass_register {block group} {
+  foreach name [list "u_testctl.gen_result\\\[$group\\\].u_pass_sync.d" "u_testctl.gen_result\[$group\].u_pass_sync.d"] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  error "views: no pass register u_testctl.gen_result\[$group\].u_pass_sync.d for BIST group $group"
+}
 set group_count 0
 while {[$block findBTerm "bist_pass\[$group_count\]"] ne "NULL"} {
   incr group_count
@@ -83,8 +94,9 @@ if {$group_count != [dict size $documented]} {
 set groups {}
 set group_of [dict create]
 for {set group 0} {$group < $group_count} {incr group} {
-  set port [$block findBTerm "bist_pass\[$group\]"]
-  set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [macros_behind [$port getNet]]]
+  set register [pass_register $block $group]
+  set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+    [macros_behind [[$register findITerm D] getNet]]]
   set cells [lsort -unique [lmap macro $macros {[$macro getMaster] getName}]]
   if {[llength $cells] != 1} {
     error "views: BIST group $group holds the macro cells $cells, not one kind"
@@ -132,14 +144,14 @@ foreach group $groups {
     "      \"cell\": \"[dict get $group cell]\"," \
     "      \"words\": [dict get $group words]," \
     "      \"bits\": [dict get $group bits]," \
-    "      \"march_clk_cycles\": [expr {10 * [dict get $group words]}]," \
+    "      \"march_clk_cycles\": [expr {([dict get $group index] == 1 ? 20 : 10) * [dict get $group words]}]," \
     "      \"macros\": \[" \
     [join [lmap name [dict get $group macros] {string cat "        " [quoted $name]}] ",\n"] \
     "      \]" \
     "    \}"] "\n"]
 }
 set handshake {
-  {bist_start "test_clk" "Rising edge starts a run. It passes a two-flop synchroniser into clk, and the run starts on its synchronised rising edge."}
+  {bist_start "test_clk" "Rising edge starts a run and clears bist_done and bist_pass at the first test_clk edge that sees it. It passes a two-flop synchroniser into clk, and the run starts on its synchronised rising edge."}
   {bist_select "test_clk" "One bit for each group. Set it before bist_start rises and hold it while bist_start is high, because it is sampled four clk cycles after the synchronised start edge."}
   {bist_done "test_clk" "Bit g rises once group g has finished and bist_pass[g] has settled, and holds until the next start. A group that was not selected reports done low."}
   {bist_pass "test_clk" "Bit g is high when group g found no mismatch. Read it once bist_done[g] is high."}
@@ -152,10 +164,10 @@ set handshake_entries [lmap entry $handshake {
 }]
 set view_file $view_dir/${top}_bist.json
 set handle [open $view_file w]
-puts $handle "\{\"source\": \"groups traced on [file tail $db_file] by flow/views_bist.tcl, from each bist_pass port back through the fail flags to the macros, and checked against the Memory BIST table of $interface_doc; handshake from rtl/tiler_testctl.sv, rtl/tiler_bist.sv and $interface_doc\","
+puts $handle "\{\"source\": \"groups traced on [file tail $db_file] by flow/views_bist.tcl, from each group's pass register back through the fail flags to the macros, and checked against the Memory BIST table of $interface_doc; handshake from rtl/tiler_testctl.sv, rtl/tiler_bist.sv and $interface_doc\","
 puts $handle " \"design\": \"$top\","
-puts $handle " \"algorithm\": \"March C-, 10 operations per word, every selected group at once, at speed on clk\","
-puts $handle " \"march_clk_cycles\": \"10 x words for each group, and the longest selected group sets the run\","
+puts $handle " \"algorithm\": \"March C-, 10 operations per word, every selected group at once, at speed on clk; group 1 then tests the write mask of its macros, 10 more operations per word\","
+puts $handle " \"march_clk_cycles\": \"10 x words for each group (20 x words for group 1), and the longest selected group sets the run\","
 puts $handle " \"conditions\": \"Start only between passes, with no packet or vertex in flight. prim_ready and vtx_ready stay low during the run and while the tag and tail macros are swept to empty after it (2,048 clk cycles). The vertex cache contents are lost.\","
 puts $handle " \"handshake\": \["
 puts $handle [join $handshake_entries ",\n"]

@@ -16,55 +16,45 @@ blocks along the north edge, on the west side and in the south-east corner.
 
 ## Status
 
-The last sign-off is run 16: `SIGNOFF PASS tiler: 28 passed` on the
-park-register RTL (c38d838) with flow 7316423, built from an empty folder
-but not as one uninterrupted `make signoff`. Every target below was met on
-it. The table's figures come from that run and were committed with its
-record at 1260df8.
+The RTL was repaired for six design faults seen at the ports, each with a
+bench test that failed before its repair (`runs/repaired_rtl.rst`, and the
+RTL freeze table of the specification):
 
-Closed since then, and not yet signed off by a clean run:
+- a triangle that names a parked vertex's slot could hang the pre-read
+  queue. The parked vertex now runs at once on its own copy of the state;
+- a triangle held behind a clip could take the record of the vertex that
+  the clipper wrote into its slot. It now carries a stale bit, and its
+  vertex is appended as a new record;
+- ready and valid outputs stayed high in the first cycle of a `rst_n`
+  reset. They are now gated by a port branch of the reset synchroniser;
+- fresh tiles binned at 0.42 tiles per clock. Each list bank now keeps up to
+  four tail-table misses in flight (0.90);
+- a new BIST start showed the previous result for two `test_clk` edges;
+- BIST never tested the write mask of the write-combining data macros.
 
-- the outline is fixed at run 16's core (die_area_um2 71,207.9 of at most
-  71,210), and the floorplan stops when the design no longer fits it;
-- setup repair is bounded by rounds, not minutes. The clock tree stage gave
-  byte-identical databases twice from one input, and the global route
-  ended at run 16's figures on another machine (run 17,
-  `runs/repeatable_flow.rst`);
-- `make signoff` pins 14 threads;
-- the ECO scales its wire estimate for setup to the extraction (19% more
-  wire capacitance on the nets of the failing paths in run 17), and repairs
-  hold on the kit's values. The route still moved setup by -16.7 ps (run 17)
-  and -27.2 ps (run 18) from the ECO's estimate, so the gap is not closed;
-  run 18's finish read setup +3.0 ps and hold +2.7 ps;
-- the hand-off views: standalone SDC for each mode, scan and BIST
-  descriptions, clock latency, and `make read-views`, which read every view
-  of run 17's GDS without a failure (its timing equals the finish stage's,
-  setup +13.5 ps and hold +0.2 ps, with no sign-off run on that build);
-- the vertex port's front-end rule as a bindable assertion module
-  (`verif/tiler_vertex_rule.sv`, `make vertex-rule`).
+The completion record's link count also goes through a register now, since
+it was the worst path of the repaired RTL's clock tree (-93.4 ps). The
+floorplan band moved to 52% to 61% for the larger design, on the same fixed
+outline. The bench, coverage, mutants and lane-count figures below come from
+the repaired RTL (cf54e6c). RUN19_STATUS
 
 Open:
 
-- release 1.0. It will be the commit whose clean `make signoff` passes, and
-  that run has not been made;
-- the worst setup path (`triangle_slot` to `u_primblock.entry_index`) loses
-  about 69 ps to the 5% derates on the unshared parts of two deep clock
-  paths. Its nominal skew is about 10 ps. Setup was +2.4 ps in run 16, and
-  the detailed route differed between runs 16 and 17 from the same global
-  route (`runs/repeatable_flow.rst`);
+- large triangles over open tiles bin at 3.89 tiles per clock, counted up to
+  the list write of the last append, against at least 4.0
+  (`signoff/pending`). The banks retire four appends per clock, and the
+  walker's one group per clock leaves no room for the pipeline's latency at
+  either end of the phase;
+- large triangles over fresh tiles bin at 0.90 tiles per clock, a miss of
+  the requirement of four tiles per clock (`signoff/pending`). The write
+  channel and the two tail macros bound this rate at one tile per clock;
+- release 1.0 and one uninterrupted `make signoff` of the final commit;
 - clock gates for the vertex stage and setup;
 - the DRC deck runs on a sample of 146 of the die's 726 windows in each
   draw, and the windows that no draw took are unchecked;
 - every macro figure rests on the typical-only SRAM views and is an
   estimate;
-- the surviving mutants (`tb/README.rst`);
-- large triangles over open tiles bin at 3.89 tiles per clock, counted up to
-  the list write of the last append. The banks retire four appends per
-  clock, and the walker's one group per clock leaves no room for the
-  pipeline's latency at either end of the phase;
-- large triangles over fresh tiles bin at 0.90 tiles per clock, a miss of
-  the requirement of four tiles per clock. The write channel and the two
-  tail macros bound this rate at one tile per clock.
+- the surviving mutants (`tb/README.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -73,9 +63,9 @@ Open:
 | Large triangles, open tiles, from the first acceptance to the list write of the last append | at least 4.0 tiles per clock | 3.89, not met (5,760 tiles in 1,482 clocks) | bench `workload`, phases 3 and 4 |
 | Large triangles, fresh tiles, over a 64x64 grid from the first list write to the last | at least 4.0 tiles per clock | 0.90, a miss (4,218 writes in 4,695 clocks) | bench `workload`, phases 5 and 6 |
 | Large triangles, 32 tiles filling in step | at least 4.0 tiles per clock | 4.00 | bench `workload`, phases 7 and 8 |
-| BIST, all 18 macros | under 25,000 cycles | 20,597 | bench `bist` |
-| Mutants | 85% of 30, 70% of 20 | 96.7%, 95% | sign-off, run 16 |
-| Line and branch coverage | 90% each | 99.50%, 99.37% | sign-off, run 16 |
+| BIST, all 18 macros | under 25,000 cycles | 20,597 | bench `bist`, cf54e6c |
+| Mutants | 85% of 30, 70% of 20 | 96.7%, 95% | `make mutants`, cf54e6c |
+| Line and branch coverage | 90% each | 99.53%, 99.30% | `make bench`, ae78a8d |
 | Cells, buffers and ties aside | planned 144,000 | 143,897 | sign-off, run 16 |
 | Die area | at most 71,210 um2 | 71,207.9 um2 | sign-off, run 16 |
 | Setup at SS, routed | 0 | +2.4 ps | sign-off, run 16 |
