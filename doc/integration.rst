@@ -202,24 +202,21 @@ cluster on the west, the L2 on the east). Deliver ``clk`` to the pin of the
 block earlier than to the partners' registers by the latency below.
 
 ==========  ==============================  ==========================================
-Corner      Pin to mean register arrival    Range over the 28,618 registers
+Corner      Pin to mean register arrival    Range over the 30,377 registers
 ==========  ==============================  ==========================================
-SS          492.5 ps                        442.7 to 537.2 ps
-TT          373.7 ps                        335.6 to 406.5 ps
-FF          305.3 ps                        273.8 to 332.1 ps
+SS          495.9 ps                        457.7 to 541.3 ps
+TT          377.4 ps                        346.6 to 413.4 ps
+FF          309.1 ps                        282.0 to 339.9 ps
 ==========  ==============================  ==========================================
 
-The figures are those of ``clock_latency.txt`` among run 17's views, from an
+The figures are those of ``clock_latency.txt`` among run 19's views, from an
 ideal edge at the pin, each register counted midway between its early and
 late arrival. With the ``BUFx2_ASAP7_75t_R`` driver that sign-off puts on the
-pin, the mean at SS was 517.6 ps in run 17 and 517.9 ps in run 16. Run 17 is
-no sign-off run (*Fixed outline and a repeatable flow*). ``test_clk``
-reaches its 43 registers at a mean of 103.4 ps at SS, 77.4 ps at TT and 62.4
-ps at FF.
+pin, the mean at SS was 518.4 ps. ``test_clk`` reaches its 45 registers at a
+mean of 177.8 ps at SS, 135.8 ps at TT and 111.9 ps at FF.
 
-The 836 port registers lie within 41.5 ps of the mean at SS, against a limit
-of 5% of the period (46.9 ps). The farthest from the mean is
-``gen_bank[0].u_bank.tail_read_entry[31]`` at 476.4 ps (run 16). In scan
+The port registers lie within 42.9 ps of the mean at SS in run 19's sign-off,
+against a limit of 5% of the period (46.9 ps). In scan
 shift the same pin carries a 5 ns clock.
 
 ``test_clk`` (20 ns, asynchronous to ``clk``) clocks only the 44 test
@@ -451,6 +448,7 @@ run 16, What was not checked    The flow's stages do not measure clock pin slew 
                                 sign-off does, and the ECO's clock leaf rule acts on distance
                                 from the driver.
 README, open items              The vertex stage and setup have no clock gates yet.
-run 17                          The clock latencies above come from a build that was not
-                                signed off.
+run 19                          The clock latencies above come from a build whose sign-off
+                                failed on the bench model's gate simulation and the record
+                                of figures, not on timing.
 ==============================  ==============================================================

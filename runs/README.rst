@@ -85,6 +85,10 @@ Record                         Design           Reached  WNS (ps)  TNS (ns)  Hol
                                flow 4207a99
 ``repeatable_flow.rst``        run 17's route,  finish   +3.0      0         +2.7       0         0    --
                                ECO at 06318d4
+``repaired_rtl.rst``           repaired RTL     cts      -93.4     -0.517    -29.0      0         --   --
+                               16257c5
+``repaired_rtl.rst``           repaired RTL     GDS      +19.4     0         +5.0       0         0    27,719 / 68,874
+                               cf54e6c
 =============================  ===============  =======  ========  ========  =========  ========  ===  ================
 
 ============================  ===============  ==================================================
@@ -127,4 +131,7 @@ after repair and the resized cell area. Run 14's row gives the finish stage's
 figures and the routed cell area. Run 16's row gives sign-off's setup in func
 at SS, hold in func at FF and the routed cell area. Its figures are in
 ``signoff.csv``, which ``--record`` rewrote in run 16. Run 17's and run 18's rows give the finish
-stage's extraction of the routed block, without a sign-off run.
+stage's extraction of the routed block, without a sign-off run. Run 19's
+first row gives the clock tree stage's estimate after repair, and its second
+row sign-off's setup in func at SS, hold in func at FF and the routed cell
+area.

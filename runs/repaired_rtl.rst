@@ -124,3 +124,64 @@ Extracted before the ECO           -38.3 ps             -6.0 ps
 Finish, setup at SS                +13.5 ps             +19.4 ps
 Finish, hold at FF                 +0.2 ps              +5.0 ps
 =================================  ===================  ===================
+
+Sign-off
+--------
+
+``signoff run signoff/tiler.toml -j 12`` on the GDS took 66 minutes::
+
+    PASS  slack        54 of 54 items passed, 1697 s
+    PASS  clocks       21 of 21 items passed, 3080 s
+    PASS  drc          3 of 3 items passed, 920 s
+    PASS  lvs          7 of 7 items passed, 1095 s
+    FAIL  gatesim      20 of 22 items passed, 409 s
+            fail synth/test=reset_test,...: fails from seed3: BENCH FAIL: BIST on groups 00010: bist_pass 00010, expected 00000
+            fail final/test=reset_test,...: fails from seed2, seed3: BENCH FAIL: BIST on groups 00010: bist_pass 00010, expected 00000
+    OPEN  goals        4 of 5 items passed, 0 s
+    FAIL  record       14 of 26 items passed, 0 s
+    SIGNOFF FAIL tiler (not signed off): 25 passed; failed: gatesim, record; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every layout and timing check passed: setup +19.4 ps at SS, hold +5.0 ps at
+FF in each mode, port registers within 42.9 ps of the mean arrival (window
+46.9 ps), clock-pin slew 52.7 ps at TT, static drop 1.89%, and DRC and LVS
+clean on the sampled windows. The three misses:
+
+* gatesim. Gate simulation starts from random register states, and the
+  write-leak fault of the bench's ``fakeregfile_128x64`` model fired on the
+  first write that masked bit 0. Writes before reset had used it up, so group
+  1 passed. The model now arms the fault once every row has been written
+  (463b529), which leaves the RTL and the netlists as they are.
+  ``signoff run --only gatesim`` on run 19's two netlists with that model
+  passed 22 of 22 items.
+* record. The figures of ``runs/signoff.csv`` are run 16's. The repaired RTL
+  moved the size, area, wire length, power and endpoint counts, and the
+  workload run now measures large triangles to their last append and fresh
+  tiles over a whole grid. The row stands in ``signoff/pending`` until a full
+  run renews the file with ``--record``.
+* goals. ``large_tiles_per_clock`` reads 3.89 against at least 4.0 and is
+  listed in ``signoff/pending``.
+
+Own checks
+----------
+
+``make xreset``, ``scan-sim`` (16 chains of 1,901 to 1,902 flops),
+``check-routed`` (utilisation 57.2%, SLVT 60 cells, macro paths at least
+435.3 ps in and 473.8 ps out, estimates), ``check-scan`` and ``read-views``
+passed. The views were written after two stops:
+
+* ``make views`` was started without ``TILER_DROUTE_KEEP_DIRTY=1``, which the
+  stage stamps record, so make began the flow again from synthesis in the
+  same folder while sign-off was reading it. It was stopped at global
+  placement. Synthesis had rewritten ``1_synth.v`` with the same content (its
+  SHA-256 equals that of CI's synthesis of the same RTL), and the routed
+  files were not touched. The views were then made with ``make -o gds
+  views``. ``make signoff`` sets the variable for both steps, so it does not
+  meet this.
+* ``flow/views_bist.tcl`` traced each group from its ``bist_pass`` pin and
+  found every macro kind behind group 0, since the pins' registers are now
+  cleared from every group's result. It traces from each group's pass
+  register in ``u_bist`` now (3021b80), and the BIST view gives group 1's
+  20 operations per word.
+
+Not run: one uninterrupted ``make signoff``, ``--record`` and the
+``--release`` bars.

@@ -5,12 +5,12 @@ and triangles from the front end, bins every visible triangle into 32x32-pixel
 tiles on a grid of up to 64x64, and writes per-tile lists of primitive
 pointers, the packed vertex data they address, a tail array and a completion
 record to the L2 over one AXI4 write port. It is a flat ASAP7 block for
-1.0667 GHz (0.9375 ns) with about 144,000 cells, 18 SRAM macros, full scan in
+1.0667 GHz (0.9375 ns) with about 152,000 cells, 18 SRAM macros, full scan in
 16 chains and memory BIST, on a fixed 218.322 x 326.160 um die.
 
-![Layout of the GDS of run 16](runs/park_register.png)
+![Layout of the GDS of run 19](runs/repaired_rtl.png)
 
-The picture is the GDS of run 16 (`runs/park_register.rst`), every layer in
+The picture is the GDS of run 19 (`runs/repaired_rtl.rst`), every layer in
 the kit's colours (`make layout-picture`). The SRAM macros are the pale
 blocks along the north edge, on the west side and in the south-east corner.
 
@@ -36,7 +36,27 @@ The completion record's link count also goes through a register now, since
 it was the worst path of the repaired RTL's clock tree (-93.4 ps). The
 floorplan band moved to 52% to 61% for the larger design, on the same fixed
 outline. The bench, coverage, mutants and lane-count figures below come from
-the repaired RTL (cf54e6c). RUN19_STATUS
+the repaired RTL (cf54e6c).
+
+Run 19 laid out the repaired RTL (cf54e6c) to GDS at 14 threads and ran
+sign-off on it (`runs/repaired_rtl.rst`). Every layout, timing, DRC, LVS,
+power and drop check passed, with setup +19.4 ps at SS and hold +5.0 ps at
+FF, and the own checks passed. The verdict was `SIGNOFF FAIL tiler (not
+signed off): 25 passed; failed: gatesim, record; open: goals`, so the block
+is not signed off:
+
+- gatesim failed in `reset_test` from two random starts, because writes
+  before reset used up the write-leak fault of the bench's macro model.
+  The model now arms the fault only once every row has been written
+  (463b529), and `signoff run --only gatesim` on run 19's netlists then
+  passed 22 of 22 items;
+- record failed because the repaired RTL and the new bench measures moved
+  the figures of `runs/signoff.csv` (run 16). They are to be renewed with
+  `--record` in the next full run (`signoff/pending`);
+- the large-triangle goal stays open (`signoff/pending`).
+
+The layout rows of the table come from run 19 and its sign-off, at
+cf54e6c.
 
 Open:
 
@@ -66,20 +86,20 @@ Open:
 | BIST, all 18 macros | under 25,000 cycles | 20,597 | bench `bist`, cf54e6c |
 | Mutants | 85% of 30, 70% of 20 | 96.7%, 95% | `make mutants`, cf54e6c |
 | Line and branch coverage | 90% each | 99.53%, 99.30% | `make bench`, ae78a8d |
-| Cells, buffers and ties aside | planned 144,000 | 143,897 | sign-off, run 16 |
-| Die area | at most 71,210 um2 | 71,207.9 um2 | sign-off, run 16 |
-| Setup at SS, routed | 0 | +2.4 ps | sign-off, run 16 |
-| Hold, routed | 0 | +6.3 ps in func at FF, +4.7 ps on `bist_pass` in shift at FF | sign-off, run 16 |
-| Port registers about the mean arrival | within 46.9 ps | 41.5 ps | sign-off, run 16 |
-| Clock pin slew at TT | at most 60 ps | 55.6 ps | sign-off, run 16 |
-| Signal slew at SS | at most 320 ps | 289.0 ps | sign-off, run 16 |
-| Static IR drop | at most 3% per rail | VDD 1.88%, VSS 1.68% | sign-off, run 16 |
-| Scan | 16 chains within 10 flops | 1,791 to 1,792 flops, shift simulation passes | run 16, `make scan-sim` |
-| Detailed route, DRC, LVS | clean | 0 violations, DRC and LVS pass | sign-off, run 16 |
-| Macro path setup slack | at least 30 ps | +415.1 ps in, +445.9 ps out (estimate) | run 16, `make check-routed` |
-| SLVT share | at most 35% | 0.1% | run 16, `make check-routed` |
-| Power on the workload, TT | no limit | 115.9 mW | sign-off, run 16 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | run 16 |
+| Cells, buffers and ties aside | planned 144,000 | 151,827 | sign-off, run 19 |
+| Die area | at most 71,210 um2 | 71,207.9 um2 | sign-off, run 19 |
+| Setup at SS, routed | 0 | +19.4 ps | sign-off, run 19 |
+| Hold, routed | 0 | +5.0 ps in func, shift and bist at FF | sign-off, run 19 |
+| Port registers about the mean arrival | within 46.9 ps | 42.9 ps | sign-off, run 19 |
+| Clock pin slew at TT | at most 60 ps | 52.7 ps | sign-off, run 19 |
+| Signal slew at SS | at most 320 ps | met (electrical, 19 of 19 items) | sign-off, run 19 |
+| Static IR drop | at most 3% per rail | 1.89% on the worse rail | sign-off, run 19 |
+| Scan | 16 chains within 10 flops | 1,901 to 1,902 flops, shift simulation passes | run 19, `make scan-sim` |
+| Detailed route, DRC, LVS | clean | 0 violations, DRC and LVS pass | sign-off, run 19 |
+| Macro path setup slack | at least 30 ps | +435.3 ps in, +473.8 ps out (estimate) | run 19, `make check-routed` |
+| SLVT share | at most 35% | 0.03% (60 cells) | run 19, `make check-routed` |
+| Power on the workload, TT | no limit | 122.2 mW (estimate) | sign-off, run 19 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (gatesim, record), goals open | run 19 |
 
 ## Documents
 
@@ -135,4 +155,4 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME`. The Debian package
 | `make cases`, `make cases-check`, `make model` | Test cases from the reference model; the Murphi protocol models |
 
 `build/` holds every generated file and is not committed. `.ci/run` with an
-empty home passed on a clean clone of 4207a99 in 12 minutes.
+empty home passed on a clean clone of f1209a3 in 26 minutes.
