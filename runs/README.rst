@@ -89,6 +89,8 @@ Record                         Design           Reached  WNS (ps)  TNS (ns)  Hol
                                16257c5
 ``repaired_rtl.rst``           repaired RTL     GDS      +19.4     0         +5.0       0         0    27,719 / 68,874
                                cf54e6c
+``repaired_rtl.rst``           run 19's GDS,    GDS      +19.4     0         +5.0       0         0    27,719 / 68,874
+                               dbddb6e
 =============================  ===============  =======  ========  ========  =========  ========  ===  ================
 
 ============================  ===============  ==================================================
@@ -108,8 +110,8 @@ the finish stage's own extraction of the routed block and the detailed
 router's final count, except that the second and third rows (runs 2 and 3)
 give sign-off's own setup and hold in func mode and the routed cell area
 that ``make check-routed`` reports. ``signoff.csv`` holds the figures that
-``signoff run signoff/tiler.toml --record`` wrote in run 16 (run 7 before it), for sign-off's
-record check.
+``signoff run signoff/tiler.toml --record`` wrote in run 20 (runs 16 and 7 before it), for
+sign-off's record check.
 
 ``power_grid.rst`` records a drop trial on run 3's routed layout, with the
 grid rebuilt and sign-off's drop script, that chose the grid of 45a3e33.
@@ -129,9 +131,9 @@ same figures for one clean ``make signoff`` of bac1b6f, whose netlist and DEF
 are byte for byte run 11's. Run 13's row gives the global route's estimate
 after repair and the resized cell area. Run 14's row gives the finish stage's
 figures and the routed cell area. Run 16's row gives sign-off's setup in func
-at SS, hold in func at FF and the routed cell area. Its figures are in
-``signoff.csv``, which ``--record`` rewrote in run 16. Run 17's and run 18's rows give the finish
+at SS, hold in func at FF and the routed cell area. Run 17's and run 18's rows give the finish
 stage's extraction of the routed block, without a sign-off run. Run 19's
 first row gives the clock tree stage's estimate after repair, and its second
 row sign-off's setup in func at SS, hold in func at FF and the routed cell
-area.
+area. Run 20 is sign-off again on run 19's layout, at dbddb6e. Its row gives the
+same figures, and ``signoff.csv`` holds its figures, which ``--record`` wrote.

@@ -185,3 +185,40 @@ passed. The views were written after two stops:
 
 Not run: one uninterrupted ``make signoff``, ``--record`` and the
 ``--release`` bars.
+
+Run 20: sign-off at dbddb6e
+---------------------------
+
+Run 20 is the sign-off of run 19's layout at dbddb6e, which changes only the
+bench's macro model and the BIST view script against cf54e6c. It ran in run
+19's build folder, where every stage from synthesis to the GDS was up to date
+by its stamp, so only the views were written again (``TILER_DROUTE_KEEP_DIRTY=1
+make gds views THREADS=14``). Synthesis and the stages up to the scan stitch
+ran once more first, because the stopped ``make views`` of run 19 had left
+their stamps without the variable. They gave the same stamps, and placement
+and every later stage were not run again. Sign-off then ran with
+``--record``::
+
+    PASS  gatesim      22 of 22 items passed, 616 s
+    PASS  lvs          7 of 7 items passed, 1110 s
+    PASS  drc          3 of 3 items passed, 1315 s
+    PASS  slack        54 of 54 items passed, 1976 s
+    PASS  clocks       21 of 21 items passed, 3549 s
+    PASS  routing      6 of 6 items passed, 4421 s
+    OPEN  goals        4 of 5 items passed, 0 s
+            fail large_tiles_per_clock: 3.8866 (at least 4)
+    N/A   record       25 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN tiler (not signed off): 26 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every check that sign-off judged passed except the large-triangle goal, which
+stays in ``signoff/pending``. The figures are run 19's: setup +19.4 ps at SS
+and hold +5.0 ps at FF in every mode, port registers within 42.9 ps of the
+mean, clock-pin slew 52.7 ps, drop 1.89%, 122.2 mW on the workload. The new
+``runs/signoff.csv`` holds them, so the record row left ``signoff/pending``.
+The lock check had nothing to compare in that build folder, which lies
+outside the project's own tree, and CI runs it on every landing. The
+``--release`` bars were not run, because the goal is open.
+
+``make xreset``, ``scan-sim`` (16 chains of 1,901 to 1,902 flops),
+``check-routed`` (utilisation 57.2%), ``check-scan`` and ``read-views``
+passed.

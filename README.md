@@ -38,25 +38,20 @@ floorplan band moved to 52% to 61% for the larger design, on the same fixed
 outline. The bench, coverage, mutants and lane-count figures below come from
 the repaired RTL (cf54e6c).
 
-Run 19 laid out the repaired RTL (cf54e6c) to GDS at 14 threads and ran
-sign-off on it (`runs/repaired_rtl.rst`). Every layout, timing, DRC, LVS,
-power and drop check passed, with setup +19.4 ps at SS and hold +5.0 ps at
-FF, and the own checks passed. The verdict was `SIGNOFF FAIL tiler (not
-signed off): 25 passed; failed: gatesim, record; open: goals`, so the block
-is not signed off:
+Run 19 laid out the repaired RTL (cf54e6c) to GDS at 14 threads
+(`runs/repaired_rtl.rst`). Run 20 ran sign-off on that layout at dbddb6e,
+whose changes against cf54e6c are the bench's macro model and the BIST view
+script, with `--record`. Every check that sign-off judged passed: the bench,
+coverage, mutants, gate simulation, equivalence, crossings, setup +19.4 ps
+at SS and hold +5.0 ps at FF in every mode, port skew, slew, IR drop, power,
+routing, DRC and LVS. The verdict is `SIGNOFF OPEN tiler (not signed off):
+26 passed; open: goals`, because the large-triangle goal stands in
+`signoff/pending`, so the block is not signed off. The own checks passed
+(`make xreset`, `scan-sim`, `check-routed`, `check-scan`, `read-views`).
+`runs/signoff.csv` now holds run 20's figures.
 
-- gatesim failed in `reset_test` from two random starts, because writes
-  before reset used up the write-leak fault of the bench's macro model.
-  The model now arms the fault only once every row has been written
-  (463b529), and `signoff run --only gatesim` on run 19's netlists then
-  passed 22 of 22 items;
-- record failed because the repaired RTL and the new bench measures moved
-  the figures of `runs/signoff.csv` (run 16). They are to be renewed with
-  `--record` in the next full run (`signoff/pending`);
-- the large-triangle goal stays open (`signoff/pending`).
-
-The layout rows of the table come from run 19 and its sign-off, at
-cf54e6c.
+The layout rows of the table come from run 19's layout and run 20's
+sign-off, at dbddb6e.
 
 Open:
 
@@ -68,7 +63,8 @@ Open:
 - large triangles over fresh tiles bin at 0.90 tiles per clock, a miss of
   the requirement of four tiles per clock (`signoff/pending`). The write
   channel and the two tail macros bound this rate at one tile per clock;
-- release 1.0 and one uninterrupted `make signoff` of the final commit;
+- release 1.0, and one uninterrupted `make signoff` of the final commit
+  (run 20 continued run 19's build folder);
 - clock gates for the vertex stage and setup;
 - the DRC deck runs on a sample of 146 of the die's 726 windows in each
   draw, and the windows that no draw took are unchecked;
@@ -86,20 +82,20 @@ Open:
 | BIST, all 18 macros | under 25,000 cycles | 20,597 | bench `bist`, cf54e6c |
 | Mutants | 85% of 30, 70% of 20 | 96.7%, 95% | `make mutants`, cf54e6c |
 | Line and branch coverage | 90% each | 99.53%, 99.30% | `make bench`, ae78a8d |
-| Cells, buffers and ties aside | planned 144,000 | 151,827 | sign-off, run 19 |
-| Die area | at most 71,210 um2 | 71,207.9 um2 | sign-off, run 19 |
-| Setup at SS, routed | 0 | +19.4 ps | sign-off, run 19 |
-| Hold, routed | 0 | +5.0 ps in func, shift and bist at FF | sign-off, run 19 |
-| Port registers about the mean arrival | within 46.9 ps | 42.9 ps | sign-off, run 19 |
-| Clock pin slew at TT | at most 60 ps | 52.7 ps | sign-off, run 19 |
-| Signal slew at SS | at most 320 ps | met (electrical, 19 of 19 items) | sign-off, run 19 |
-| Static IR drop | at most 3% per rail | 1.89% on the worse rail | sign-off, run 19 |
+| Cells, buffers and ties aside | planned 144,000 | 151,827 | sign-off, run 20 |
+| Die area | at most 71,210 um2 | 71,207.9 um2 | sign-off, run 20 |
+| Setup at SS, routed | 0 | +19.4 ps | sign-off, run 20 |
+| Hold, routed | 0 | +5.0 ps in func, shift and bist at FF | sign-off, run 20 |
+| Port registers about the mean arrival | within 46.9 ps | 42.9 ps | sign-off, run 20 |
+| Clock pin slew at TT | at most 60 ps | 52.7 ps | sign-off, run 20 |
+| Signal slew at SS | at most 320 ps | met (electrical, 19 of 19 items) | sign-off, run 20 |
+| Static IR drop | at most 3% per rail | 1.89% on the worse rail | sign-off, run 20 |
 | Scan | 16 chains within 10 flops | 1,901 to 1,902 flops, shift simulation passes | run 19, `make scan-sim` |
-| Detailed route, DRC, LVS | clean | 0 violations, DRC and LVS pass | sign-off, run 19 |
+| Detailed route, DRC, LVS | clean | 0 violations, DRC and LVS pass | sign-off, run 20 |
 | Macro path setup slack | at least 30 ps | +435.3 ps in, +473.8 ps out (estimate) | run 19, `make check-routed` |
 | SLVT share | at most 35% | 0.03% (60 cells) | run 19, `make check-routed` |
-| Power on the workload, TT | no limit | 122.2 mW (estimate) | sign-off, run 19 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (gatesim, record), goals open | run 19 |
+| Power on the workload, TT | no limit | 122.2 mW (estimate) | sign-off, run 20 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (goal `large_tiles_per_clock`) | run 20 |
 
 ## Documents
 
