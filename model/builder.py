@@ -75,7 +75,7 @@ class Builder:
         return self.model.packet(data)
 
     def triangle(self, first, second, third, kind=TRIANGLE, item=caseio.PACKET,
-                 held=(), answer_slots=()):
+                 held=(), answer_slots=(), answer=None):
         handles = (first, second, third)
         for handle in handles:
             if self.owner[handle.slot] is not handle:
@@ -91,8 +91,11 @@ class Builder:
                 self.items.append((caseio.CLIP_BEAT, layout | last << 1, entry))
             for triple in held:
                 self.triangle(*triple)
-            self.respond(handles, list(answer_slots))
-        elif held or answer_slots:
+            if answer is None:
+                self.respond(handles, list(answer_slots))
+            else:
+                answer()
+        elif held or answer_slots or answer:
             raise StimulusError("held triangles behind a triangle that is not clipped")
         return beats
 
@@ -120,6 +123,14 @@ class Builder:
         for index, piece in enumerate(pieces):
             kind = LAST_PIECE if index == len(pieces) - 1 else PIECE
             self.triangle(*piece, kind=kind, item=caseio.CLIP_PACKET)
+
+    # Answer with chosen vertices and pieces rather than the clipper's own
+    def clip_vertex(self, point, slot):
+        return self.vertex_bits(vertex.vertex_data(*point), slot, item=caseio.CLIP_VERTEX)
+
+    def piece(self, first, second, third, last=False):
+        self.triangle(first, second, third, kind=LAST_PIECE if last else PIECE,
+                      item=caseio.CLIP_PACKET)
 
     def config(self, name, value):
         self.packet(config_packet(ADDRESS[name], value))

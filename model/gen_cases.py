@@ -532,10 +532,70 @@ def case_clip(lanes):
     ]
 
 
+def record_index(entry, slot):
+    return entry[4] >> 7 * entry[1].index(slot) & 0x7F
+
+
+def record_indices(entry):
+    return tuple(entry[4] >> 7 * index & 0x7F for index in range(3))
+
+
+def delay_clip(builder, x0, y0, slots=(None, None, None)):
+    # Delay the clip behind a large triangle, so that the triangles held
+    # behind it are accepted before clip_valid rises
+    corners = ((x0 - 200, y0 - 300), (x0 + 300, y0 - 300), (x0 - 200, y0 + 200))
+    builder.triangle(*[builder.screen_vertex(px, py, 0.7, slot=slot)
+                       for (px, py), slot in zip(corners, slots)])
+
+
+def behind_vertex(builder, x0, y0, slot=None):
+    return eye_vertex(builder, (x0 + 60 - 1024) / 1024 * 0.3, (1024 - y0 - 200) / 1024 * 0.3, 0.3, slot)
+
+
+def reported_reuse(builder, origin, culled):
+    # Replay the reported case with its own slots. The clipper writes its
+    # first vertex into V's slot, and its only piece reads it first.
+    x0, y0 = origin
+    old, left, right = [builder.screen_vertex(x0 + dx, y0 + dy, 0.4, slot=slot)
+                        for (dx, dy), slot in (((40, 10), 103), ((10, 70), 43), ((90, 60), 37))]
+    if culled:
+        builder.triangle(old, left, old)
+    else:
+        builder.triangle(old, left, right)
+    first = builder.model.log[-1]
+    delay_clip(builder, x0, y0, (93, 42, 11))
+    behind = behind_vertex(builder, x0, y0, 68)
+
+    def answer():
+        points = [builder.clip_vertex(builder.point(x0 + dx, y0 + dy, 0.3), slot)
+                  for (dx, dy), slot in (((70, 40), 103), ((120, 30), 120), ((100, 90), 121))]
+        builder.piece(*points, last=True)
+
+    held = [(right, old, left)] + ([(left, right, old)] if culled else [])
+    start = len(builder.model.log)
+    builder.triangle(left, right, behind, held=held, answer=answer)
+    entries = builder.model.log[start:]
+    piece, stored = entries[1], entries[2:]
+    require([entry[3] for entry in entries] == ["clipped", "binned"] + ["binned"] * len(held),
+            "reported case binned: %s" % [entry[3] for entry in entries])
+    require(piece[1] == [103, 120, 121] and piece[2][0], "the piece reads the clipper's vertex first")
+    if culled:
+        require(first[3] == "culled", "zero-area first triangle culled")
+        require(record_index(stored[0], 103) > record_index(piece, 121),
+                "held triangle appends V")
+        require(record_index(stored[1], 103) == record_index(stored[0], 103),
+                "second held triangle reuses V's record")
+    else:
+        require(record_indices(first) == (0, 1, 2) and record_indices(piece) == (6, 7, 8),
+                "records 0 to 2 for the first triangle and 6 to 8 for the piece")
+        require(record_indices(stored[0]) == (2, 0, 1), "held triangle lists (2, 0, 1)")
+
+
 def held_behind_clip(builder, origin, first_reader, cull=0):
-    # Hold a triangle behind a clip whose clipper rewrites one of its slots.
-    # The first piece reads the new vertex first and reaches the block writer
-    # ahead of the held triangle, which must still list the old vertex.
+    # Hold two triangles behind a clip whose clipper rewrites one of their
+    # slots. The first piece reads the new vertex first and reaches the block
+    # writer ahead of the held triangles, which must still list the old
+    # vertex, from its first reader's record when there is one.
     x0, y0 = origin
     old, left, right = [builder.screen_vertex(x0 + dx, y0 + dy, 0.4)
                         for dx, dy in ((40, 10), (10, 70), (90, 60))]
@@ -543,14 +603,14 @@ def held_behind_clip(builder, origin, first_reader, cull=0):
         builder.triangle(old, left, right)
     elif first_reader == "culled":
         builder.triangle(old, left, old)
-
-    # Delay the clip behind a large triangle, so that the held triangle is
-    # accepted before clip_valid rises
-    builder.screen_triangle([(x0 - 200, y0 - 300), (x0 + 300, y0 - 300), (x0 - 200, y0 + 200)], 0.7)
-    behind = eye_vertex(builder, (x0 + 60 - 1024) / 1024 * 0.3, (1024 - y0 - 200) / 1024 * 0.3, 0.3)
+    first = builder.model.log[-1]
+    delay_clip(builder, x0, y0)
+    behind = behind_vertex(builder, x0, y0)
     builder.config("CULL", cull)
     log_start = len(builder.model.log)
-    builder.triangle(left, right, behind, held=[(right, old, left)], answer_slots=[old.slot])
+    earlier = len(builder.model.current.records)
+    builder.triangle(left, right, behind, held=[(right, old, left), (left, right, old)],
+                     answer_slots=[old.slot])
 
     # Read the clipper's vertex again after the answer
     newer = builder.owner[old.slot]
@@ -560,35 +620,134 @@ def held_behind_clip(builder, origin, first_reader, cull=0):
     builder.triangle(*later)
     builder.config("CULL", 0)
 
-    # Check that the held triangle appends the old vertex and the later
-    # reader reuses the piece's record of the new one
+    # Check that the held triangles share the old vertex's record and the
+    # later reader reuses the piece's record of the new one
     entries = builder.model.log[log_start:]
     outcomes = [(kind, outcome) for kind, slots, fresh, outcome, pointer, tiles in entries]
     pieces = [entry for entry in entries if entry[0] != 0]
-    held, reader = entries[-2], entries[-1]
+    held, second, reader = entries[-3:]
     require(held[1] == [right.slot, old.slot, left.slot] and held[3] == "binned"
-            and reader[3] == "binned", "held triangle and later reader binned: %s" % outcomes)
+            and second[3] == "binned" and reader[3] == "binned",
+            "held triangles and later reader binned: %s" % outcomes)
     require(pieces[0][2][pieces[0][1].index(old.slot)], "first piece reads the new vertex first")
     require(held[2][1] == (first_reader == "none"), "held triangle reads the old vertex first")
-
-    def index(entry, slot):
-        return entry[4] >> 7 * entry[1].index(slot) & 0x7F
-
-    appended = index(held, old.slot)
-    require(appended not in [index(entry, old.slot) for entry in entries[:-2] if entry[4] is not None],
-            "held triangle appends the old vertex")
+    kept = record_index(held, old.slot)
+    if first_reader == "binned":
+        require(kept == record_index(first, old.slot), "held triangle reuses the first reader's record")
+    else:
+        require(kept >= earlier and all(kept != record_index(piece, old.slot)
+                                        for piece in pieces if piece[4] is not None),
+                "held triangle appends the old vertex")
+    require(record_index(second, old.slot) == kept, "second held triangle reuses the old vertex's record")
     if pieces[0][4] is not None:
-        require(index(reader, old.slot) == index(pieces[0], old.slot),
+        require(record_index(reader, old.slot) == record_index(pieces[0], old.slot),
                 "later reader reuses the first piece's record")
     return outcomes
+
+
+def rewritten_twice(builder, origin):
+    # The clipper writes the held triangle's slot twice, each vertex read
+    # first by a piece
+    x0, y0 = origin
+    old, left, right = [builder.screen_vertex(x0 + dx, y0 + dy, 0.4)
+                        for dx, dy in ((40, 10), (10, 70), (90, 60))]
+    builder.triangle(old, left, right)
+    first = builder.model.log[-1]
+    delay_clip(builder, x0, y0)
+    behind = behind_vertex(builder, x0, y0)
+
+    def answer():
+        newer = builder.clip_vertex(builder.point(x0 + 70, y0 + 40, 0.3), old.slot)
+        extra = builder.clip_vertex(builder.point(x0 + 120, y0 + 30, 0.3), None)
+        builder.piece(newer, extra, left)
+        newest = builder.clip_vertex(builder.point(x0 + 60, y0 + 100, 0.3), old.slot)
+        builder.piece(newest, right, extra, last=True)
+
+    start = len(builder.model.log)
+    builder.triangle(left, right, behind, held=[(right, old, left)], answer=answer)
+    entries = builder.model.log[start:]
+    require([entry[3] for entry in entries] == ["clipped", "binned", "binned", "binned"],
+            "slot rewritten twice, all binned: %s" % [entry[3] for entry in entries])
+    first_piece, second_piece, held = entries[1:]
+    require(first_piece[2][0] and second_piece[2][0], "each piece reads its vertex first")
+    require(len({record_index(first, old.slot), record_index(first_piece, old.slot),
+                 record_index(second_piece, old.slot)}) == 3, "three records of the slot")
+    require(record_index(held, old.slot) == record_index(first, old.slot),
+            "held triangle reuses the first reader's record")
+
+
+def piece_reads_held(builder, origin):
+    # A piece names a front-end vertex that a held triangle read first, in a
+    # slot whose older vertex has a record in the open block
+    x0, y0 = origin
+    old, left, right = [builder.screen_vertex(x0 + dx, y0 + dy, 0.4)
+                        for dx, dy in ((40, 10), (10, 70), (90, 60))]
+    builder.triangle(old, left, right)
+    first = builder.model.log[-1]
+    delay_clip(builder, x0, y0)
+    newer = builder.screen_vertex(x0 + 50, y0 + 20, 0.45, slot=old.slot)
+    behind = behind_vertex(builder, x0, y0)
+
+    def answer():
+        extra = builder.clip_vertex(builder.point(x0 + 120, y0 + 30, 0.3), None)
+        builder.piece(newer, extra, left, last=True)
+
+    start = len(builder.model.log)
+    builder.triangle(left, right, behind, held=[(right, newer, left)], answer=answer)
+    entries = builder.model.log[start:]
+    require([entry[3] for entry in entries] == ["clipped", "binned", "binned"],
+            "piece and held triangle binned: %s" % [entry[3] for entry in entries])
+    piece, held = entries[1:]
+    require(held[2][1] and not piece[2][0], "the held triangle reads the vertex first")
+    require(record_index(piece, old.slot) != record_index(first, old.slot),
+            "the piece appends the newer vertex")
+    require(record_index(held, old.slot) == record_index(piece, old.slot),
+            "the held triangle reuses the piece's record")
+
+
+def piece_opens_block(builder, origin):
+    # Fill the open block so that the piece opens the next one, and the held
+    # triangles must append the old vertex there
+    x0, y0 = origin
+    old, left, right = [builder.screen_vertex(x0 + dx, y0 + dy, 0.4)
+                        for dx, dy in ((40, 10), (10, 70), (90, 60))]
+    room = 128 - 6 - len(builder.model.current.records)
+    while room > 0:
+        corners = [builder.screen_vertex(x0 + dx, y0 + dy, 0.5) for dx, dy in ((4, 4), (20, 6), (8, 24))]
+        if room < 3:
+            corners[room:] = filler[room:]
+        builder.triangle(*corners)
+        filler = corners
+        room -= 3
+    builder.triangle(old, left, right)
+    delay_clip(builder, x0, y0)
+    require(len(builder.model.current.records) == 128, "block full after the first reader")
+    behind = behind_vertex(builder, x0, y0)
+    start = len(builder.model.log)
+    builder.triangle(left, right, behind, held=[(right, old, left), (left, right, old)],
+                     answer_slots=[old.slot])
+    entries = builder.model.log[start:]
+    pieces = [entry for entry in entries if entry[0] != 0]
+    held, second = entries[-2:]
+    block = pieces[0][4] >> 21
+    require(record_indices(pieces[0]) == (0, 1, 2) and held[4] >> 21 == block,
+            "the first piece opens a block, and the held triangles list in it")
+    require(record_index(held, old.slot) not in [record_index(piece, old.slot) for piece in pieces]
+            and record_index(second, old.slot) == record_index(held, old.slot),
+            "held triangles append the old vertex in the new block")
 
 
 def held_triangles(builder):
     # Triangles held behind clips in a pass of their own on the 64x64 grid
     builder.start_pass(bases(4, 1), grid=(64, 64))
+    reported_reuse(builder, (300, 400), False)
+    reported_reuse(builder, (700, 400), True)
     for number, (first_reader, cull) in enumerate((("binned", 0), ("culled", 0), ("none", 0),
                                                    ("binned", CULL_FRONT))):
         held_behind_clip(builder, (300 + 400 * number, 1200), first_reader, cull)
+    rewritten_twice(builder, (1100, 400))
+    piece_reads_held(builder, (1500, 400))
+    piece_opens_block(builder, (1500, 1600))
     builder.end_pass()
 
 
@@ -731,8 +890,9 @@ def case_hazards(lanes):
         "T-culled-T in one bank, evict and reopen, double miss, two tiles of one",
         "bank filling back to back, slots recycled behind a full-grid triangle,",
         "a second pass with triangles held behind clips whose clipper rewrites",
-        "one of their slots, a slot recycled behind the readers of an early",
-        "vertex.",
+        "one of their slots once or twice, or whose piece reads a held",
+        "triangle's vertex or opens a block, a slot recycled behind the",
+        "readers of an early vertex.",
     ]
 
 

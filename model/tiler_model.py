@@ -108,6 +108,7 @@ class CacheSlot:
         self.clip = True
         self.code = 0
         self.fresh = False
+        self.version = 0
 
 
 class TileList:
@@ -130,7 +131,7 @@ class PassState:
         self.links = [0] * lanes
         self.block_number = 0
         self.records = None
-        self.slot_table = {}
+        self.placed = {}
         self.tiles = {}
         self.open_tiles = [[None] * WC_ENTRIES for bank in range(lanes)]
 
@@ -151,6 +152,7 @@ class TilerModel:
         self.lanes = lanes
         self.registers = {name: 0 for name in REGISTERS.values()}
         self.cache = [CacheSlot() for slot in range(SLOTS)]
+        self.writes = 0
         self.memory = Memory()
         self.passes = 0
         self.current = None
@@ -172,6 +174,8 @@ class TilerModel:
         cached.code = code
         cached.clip = code != 0
         cached.fresh = True
+        self.writes += 1
+        cached.version = self.writes
         if self.clipping:
             self.answering = True
         if cached.clip:
@@ -243,27 +247,18 @@ class TilerModel:
             if not entries[0].code & entries[1].code & entries[2].code and \
                     any(entry.clip for entry in entries):
                 raise StimulusError("triangle held behind a clip goes to the clipper")
-            self.held.append((slots, entries, fresh, [False] * 3))
+            self.held.append((slots, entries, fresh))
             return []
-
-        # A piece that reads a new vertex first makes a held reader of the
-        # slot's older vertex stale
-        if kind != TRIANGLE:
-            for held_slots, held_entries, held_fresh, stale in self.held:
-                for index, slot in enumerate(held_slots):
-                    if any(first_read and slot == other
-                           for other, first_read in zip(slots, fresh)):
-                        stale[index] = True
         return self.process(kind, slots, entries, fresh)
 
     def end_clip(self):
         self.clipping = False
         self.answering = False
         held, self.held = self.held, []
-        for slots, entries, fresh, stale in held:
-            self.process(TRIANGLE, slots, entries, fresh, stale)
+        for slots, entries, fresh in held:
+            self.process(TRIANGLE, slots, entries, fresh)
 
-    def process(self, kind, slots, entries, fresh, stale=(False, False, False)):
+    def process(self, kind, slots, entries, fresh):
         self.appended = []
         state = self.current
         if state is not None:
@@ -294,7 +289,7 @@ class TilerModel:
 
         pointer = None
         if state is not None:
-            pointer = self.block_writer(state, slots, fresh, stale, entries, coverage)
+            pointer = self.block_writer(state, slots, entries, coverage)
         if self.log is not None:
             self.log.append((kind, slots, fresh, outcome, pointer, self.appended))
         return beats
@@ -307,21 +302,18 @@ class TilerModel:
 
     # Primitive block writer
 
-    def block_writer(self, state, slots, fresh, stale, entries, coverage):
-        # End the reuse of every slot that this triangle reads first. A stale
-        # vertex leaves the slot table to the newer one.
-        for slot, first_read, old in zip(slots, fresh, stale):
-            if first_read and not old:
-                state.slot_table.pop(slot, None)
+    def block_writer(self, state, slots, entries, coverage):
         if coverage is None or state.prim_overflow:
             return None
 
         if len(set(slots)) != 3:
             raise AssertionError("binned triangle with a repeated slot")
 
-        # Close the block when the new records do not fit
-        new = [slot for slot, old in zip(slots, stale)
-               if old or slot not in state.slot_table]
+        # Close the block when the new records do not fit. A vertex is found
+        # by the cache write that it came from, so a triangle held behind a
+        # clip finds the vertex that it read, whatever the pieces read since.
+        versions = [entry.version for entry in entries]
+        new = [version for version in versions if version not in state.placed]
         if state.records is not None and \
                 len(state.records) + len(new) > BLOCK_RECORDS:
             self.close_block(state)
@@ -331,18 +323,14 @@ class TilerModel:
                 state.prim_overflow = True
                 return None
             state.records = []
-            state.slot_table = {}
+            state.placed = {}
 
         indices = []
-        for slot, entry, old in zip(slots, entries, stale):
-            if old:
-                indices.append(len(state.records))
+        for version, entry in zip(versions, entries):
+            if version not in state.placed:
+                state.placed[version] = len(state.records)
                 state.records.append(entry.entry)
-                continue
-            if slot not in state.slot_table:
-                state.slot_table[slot] = len(state.records)
-                state.records.append(entry.entry)
-            indices.append(state.slot_table[slot])
+            indices.append(state.placed[version])
         pointer = (state.block_number << 21 | indices[2] << 14
                    | indices[1] << 7 | indices[0])
         state.binned += 1
@@ -355,7 +343,7 @@ class TilerModel:
             self.memory.write(base + 12 * index, record, 12)
         state.blocks_written += 1
         state.records = None
-        state.slot_table = {}
+        state.placed = {}
 
     # Walker and lanes
 
