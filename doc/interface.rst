@@ -418,22 +418,19 @@ The indices follow the triangle's own vertex order, before any exchange for
 the edges. Blocks are filled in triangle order. For each binned triangle, a
 vertex already written into the open block since its slot last received a new
 vertex is reused. Every other vertex is appended as a new record, v0 first.
+A triangle held behind a clip (see Primitive port) reuses the record of the
+vertex that it read, even when a piece binned ahead of it has read a newer
+vertex of the same slot. This holds whether or not the vertex's first readers
+are binned, so a recycled slot is never matched to the record of its old
+vertex.
+
 Only records of the open block are reused, so a vertex in a closed block or
 from an earlier pass is written again. A block opens with its first record,
 so a pass that bins nothing writes no primitive block. A binned triangle
 whose box holds no passing tile still gets its pointer and records.
 When the new records do not fit in the 128 of the block, the block is closed
-and all three vertices go into a new block. Each triangle that reaches the
-block writer, binned or not, first ends the reuse of any slot whose new vertex
-it is the first to read, so a recycled slot is never matched to its old
-vertex. The block open at ``PASS_END`` is closed.
-
-A triangle held behind a clip reaches the block writer after the clip's
-pieces (see Primitive port), although it read its vertices before them. When
-one of those pieces is the first to read a new vertex of a slot that the held
-triangle names, the held triangle's vertex of that slot is stale. A stale
-vertex is appended as a new record, even when a record of it is still in the
-open block, and it leaves the slot's reuse to the newer vertex.
+and all three vertices go into a new block. The block open at ``PASS_END``
+is closed.
 
 A closed block with n records is written as ``ceil(12 n / 32)`` beats, beat m
 at byte ``32 m`` of the block, with strobes on the bytes below ``12 n``. A

@@ -181,6 +181,16 @@ piece, so it holds an older vertex of the slot, and it reaches the block
 writer after the piece. Pieces arrive only in clip mode, so a queued packet is
 never taken to the head in a cycle that marks it.
 
+A piece can also name a vertex that a queued packet read first. The piece
+reaches the block writer ahead of that packet, so it takes over the first
+read, and the packet leaves the queue with its fresh bit clear. Every packet
+queued ahead of that first reader holds an older vertex of the slot, so the
+piece marks it stale as well. To find those packets, a packet that arrives
+with the first read of a slot marks the slot as older in every queued packet
+that names it. The piece that first makes a queued packet's slot stale
+carries a copy bit for that vertex, which tells the block writer to keep the
+slot's record for the held table (see Primitive block writer).
+
 Every triangle and piece at the head is issued into the math pipeline, one
 per clock. A configuration packet is handed to ``tiler_config`` instead (see
 Configuration and pass control) and leaves on ``apply_done``. A triangle with
@@ -247,9 +257,9 @@ The stall is registered a cycle ahead, in seven copies (issue and stage 0,
 stages 1 to 3, and one for each cross product), so that ``triangle_ready``
 reaches no stage enable. A triangle that the writer does not take in stage 4
 waits in a spare register, and the stages stall while both the spare and
-stage 3 hold one. The offered triangle's slots, fresh and stale bits come
-from registers of their own, loaded from the next spare and stage 3 values,
-because the writer looks them up in the same cycle.
+stage 3 hold one. The offered triangle's slots and its fresh, stale, piece
+and copy bits come from registers of their own, loaded from the next spare
+and stage 3 values, because the writer looks them up in the same cycle.
 
 ======================  =====  ====================================================
 Signal                  Width  Meaning
@@ -274,6 +284,9 @@ Field                Width  Meaning
 ``fresh``            3      per vertex, the first read of a new vertex
 ``stale``            3      per vertex, a piece ahead of this triangle read a
                             newer vertex of the slot first
+``piece``            1      a piece or last piece
+``copy``             3      per vertex of a piece, the first to make queued
+                            packets stale in the slot
 ``slot``             3x7    v0, v1, v2
 ``record``           3x96   screen records, v0, v1, v2
 ``box``              4x6    tx_lo, tx_hi, ty_lo, ty_hi
@@ -428,8 +441,8 @@ Signal                  Dir   Width  Meaning
 ======================  ====  =====  ==============================================
 ``prim_base``           in    32     ``PRIM_BASE``
 ``pass_active``         in    1      ANDed into the entry's ``bin`` at load
-``pass_start``          in    1      clears the slot table, the block and the
-                                     counts
+``pass_start``          in    1      clears the slot and held tables, the block
+                                     and the counts
 ``close``               in    1      close the open block (pass end)
 ``close_done``          out   1      the open block is closed and drained
 ``overflow``            out   1      a block 2,048 was needed
@@ -445,9 +458,9 @@ Slot table
 ~~~~~~~~~~
 
 The slot table holds a valid bit and the 7-bit record index of each of the
-128 slots. A vertex is reused when its slot is valid and the vertex is
-neither fresh nor stale. A stale vertex is appended, and its slot's entry is
-written back with the index that the table holds.
+128 slots. A vertex that is not stale is reused when its slot is valid and
+the vertex is not fresh. A stale vertex is looked up in the held table
+instead, and it never changes the slot table.
 
 The lookup runs as a triangle is loaded. It registers the raw table result
 for each vertex, and which slots of the triangle committing in that cycle it
@@ -460,6 +473,34 @@ and a block that it opened hides every other table entry.
 
 Records are numbered v0 first from the open block's record count, or 0 to 2
 in a new block. The pointer is ``{block, index v2, index v1, index v0}``.
+
+Held table
+~~~~~~~~~~
+
+The held table keeps the records of the older vertices that a clip's pieces
+overtake, for the triangles held behind the clip. It has 21 entries, each a
+slot, a valid bit and a 7-bit record index. The first piece of each answer
+empties it. A piece appends an entry for each vertex with a copy bit, holding
+what the slot table kept for that slot before the piece. The commit has that
+from its own lookup, so the held table needs no read port on the slot table,
+and a piece that opens a block appends its entries as not valid. Setup
+queues at most seven packets behind a clip and sets a copy bit only when a
+queued vertex is marked stale for the first time, so an answer never needs
+more than 21 entries.
+
+A triangle with a stale vertex is held in the entry register for five
+cycles, with ``setup_ready`` low. In the first, the last commit reaches both
+tables. In the next three, v0, v1 and v2 in turn compare their slot with the
+21 entries into a register, and in the cycle after its compare each stale
+vertex takes the latest matching entry into registers of its own, which the
+commit uses in place of the slot table's result. The stale vertex is then
+found or appended by the rules of the slot table, and its entry is updated in
+the cycle after the commit, as the slot table is for an ordinary vertex.
+Opening a block clears the valid bits of both tables. The held table is read
+only from registers, in cycles of their own, so the lookup path from setup's
+slots to the entry register gains no logic and no bypass. The places of a
+piece's new entries are counted at its commit, so that the write in the next
+cycle only decodes them.
 
 Record queue
 ~~~~~~~~~~~~

@@ -443,6 +443,8 @@ module tiler #(
     logic         triangle_bin;
     logic [2:0]   triangle_fresh;
     logic [2:0]   triangle_stale;
+    logic         triangle_piece;
+    logic [2:0]   triangle_copy;
     logic [20:0]  triangle_slot;
     logic [287:0] triangle_record;
     logic [23:0]  triangle_box;
@@ -499,6 +501,8 @@ module tiler #(
         .triangle_bin         (triangle_bin),
         .triangle_fresh       (triangle_fresh),
         .triangle_stale       (triangle_stale),
+        .triangle_piece       (triangle_piece),
+        .triangle_copy        (triangle_copy),
         .triangle_slot        (triangle_slot),
         .triangle_record      (triangle_record),
         .triangle_box         (triangle_box),
@@ -534,6 +538,8 @@ module tiler #(
         .setup_bin         (triangle_bin),
         .setup_fresh       (triangle_fresh),
         .setup_stale       (triangle_stale),
+        .setup_piece       (triangle_piece),
+        .setup_copy        (triangle_copy),
         .setup_slot        (triangle_slot),
         .setup_record      (triangle_record),
         .setup_box         (triangle_box),

@@ -62,6 +62,8 @@ module tiler_setup (
     output logic         triangle_bin,
     output logic [2:0]   triangle_fresh,
     output logic [2:0]   triangle_stale,
+    output logic         triangle_piece,
+    output logic [2:0]   triangle_copy,
     output logic [20:0]  triangle_slot,
     output logic [287:0] triangle_record,
     output logic [23:0]  triangle_box,
@@ -99,6 +101,7 @@ module tiler_setup (
     typedef struct packed {
         logic [287:0] record;
         logic [2:0]   fresh;
+        logic [2:0]   copy;
         logic [20:0]  slot;
         logic         reject;
         logic         clip;
@@ -215,7 +218,9 @@ module tiler_setup (
     logic         arrive_config;
     logic         arrive_post;
     logic         arrive_piece;
-    logic         arrive_first;
+    logic         arrive_reader;
+    logic [2:0]   arrive_taken;
+    logic [2:0]   arrive_copy;
     logic         arrive_reject;
     logic [32:0]  arrive_tiles_x;
     logic [32:0]  arrive_tiles_y;
@@ -233,7 +238,12 @@ module tiler_setup (
     logic         queue_take;
     logic         post_pop;
     logic [2:0]   queue_stale [QUEUE_DEPTH];
+    logic [2:0]   queue_older [QUEUE_DEPTH];
+    logic [2:0]   queue_given [QUEUE_DEPTH];
+    logic         queue_live [QUEUE_DEPTH];
     logic [2:0]   overtaken [QUEUE_DEPTH];
+    logic [2:0]   superseded [QUEUE_DEPTH];
+    logic [2:0]   handed [QUEUE_DEPTH];
 
     // piece buffer
     piece_t       pieces [PIECE_DEPTH];
@@ -253,6 +263,7 @@ module tiler_setup (
     logic [2:0]   head_stale;
     logic [1:0]   head_kind;
     logic         head_piece;
+    logic [2:0]   head_copy;
     logic         head_clip;
     logic         head_marker;
     logic         head_used;
@@ -330,6 +341,8 @@ module tiler_setup (
     logic         m0_bin;
     logic [2:0]   m0_fresh;
     logic [2:0]   m0_stale;
+    logic         m0_piece;
+    logic [2:0]   m0_copy;
     logic [20:0]  m0_slot;
     logic [287:0] m0_record;
     logic [9:0]   m0_low_x;
@@ -345,6 +358,8 @@ module tiler_setup (
     logic         m1_bin;
     logic [2:0]   m1_fresh;
     logic [2:0]   m1_stale;
+    logic         m1_piece;
+    logic [2:0]   m1_copy;
     logic [20:0]  m1_slot;
     logic [287:0] m1_record;
     logic [74:0]  m1_dx;
@@ -367,6 +382,8 @@ module tiler_setup (
     logic         m2_bin;
     logic [2:0]   m2_fresh;
     logic [2:0]   m2_stale;
+    logic         m2_piece;
+    logic [2:0]   m2_copy;
     logic [20:0]  m2_slot;
     logic [287:0] m2_record;
     logic [74:0]  m2_dx;
@@ -387,6 +404,8 @@ module tiler_setup (
     logic         m3_bin;
     logic [2:0]   m3_fresh;
     logic [2:0]   m3_stale;
+    logic         m3_piece;
+    logic [2:0]   m3_copy;
     logic [20:0]  m3_slot;
     logic [287:0] m3_record;
     logic [74:0]  m3_dx;
@@ -572,7 +591,7 @@ module tiler_setup (
         arrive_word.entry         = {read_entry[383:40], arrive_config ? arrive_payload : read_entry[39:0]};
         arrive_word.clip          = read_clip;
         arrive_word.reject        = arrive_reject;
-        arrive_word.fresh         = read_fresh;
+        arrive_word.fresh         = read_fresh | arrive_taken;
         arrive_word.slot          = arrive_payload[20:0];
         arrive_word.configuration = arrive_config;
         arrive_word.low_x         = arrive_first_x[10] ? 10'd0 : arrive_first_x[9:0];
@@ -581,7 +600,8 @@ module tiler_setup (
 
     always_comb begin
         arrive_piece_word.record = {read_entry[351:256], read_entry[223:128], read_entry[95:0]};
-        arrive_piece_word.fresh  = read_fresh;
+        arrive_piece_word.fresh  = read_fresh | arrive_taken;
+        arrive_piece_word.copy   = arrive_copy;
         arrive_piece_word.slot   = arrive_payload[20:0];
         arrive_piece_word.reject = arrive_reject;
         arrive_piece_word.clip   = |read_clip;
@@ -604,23 +624,56 @@ module tiler_setup (
     // a queued packet that names the slot holds an older vertex, and the block
     // writer must neither reuse the slot's record for it nor let it change the
     // slot table. Pieces arrive only in clip mode, while the queue waits.
-    assign arrive_first = arrive_piece && arrive_kind != KIND_MARKER && |read_fresh;
+    // A piece that reads a vertex that a queued packet read first reaches the
+    // block writer ahead of that packet, so it takes over the first read, and
+    // the packets queued ahead of the first reader hold an older vertex. The
+    // piece that first makes a slot stale tells the block writer to keep the
+    // slot's record for the held table.
+    assign arrive_reader = arrive_piece && arrive_kind != KIND_MARKER;
+
+    always_comb begin
+        arrive_taken = '0;
+        arrive_copy  = '0;
+        for (int i = 0; i < QUEUE_DEPTH; i++)
+            for (int v = 0; v < 3; v++) begin
+                overtaken[i][v]  = 1'b0;
+                superseded[i][v] = 1'b0;
+                handed[i][v]     = 1'b0;
+                for (int p = 0; p < 3; p++)
+                    if (queue[i].slot[7*v +: 7] == arrive_payload[7*p +: 7]) begin
+                        overtaken[i][v]  = overtaken[i][v] || read_fresh[p] || queue_older[i][v];
+                        superseded[i][v] = superseded[i][v] || read_fresh[p];
+                        if (queue_live[i] && !read_fresh[p] && queue[i].fresh[v]
+                                && !(queue_older[i][v] || queue_stale[i][v] || queue_given[i][v])) begin
+                            handed[i][v]    = 1'b1;
+                            arrive_taken[p] = arrive_reader;
+                        end
+                        if (queue_live[i] && !queue_stale[i][v] && (read_fresh[p] || queue_older[i][v]))
+                            arrive_copy[p] = arrive_reader;
+                    end
+            end
+    end
 
     always_ff @(posedge clk)
         for (int i = 0; i < QUEUE_DEPTH; i++)
-            if (arrive_post && queue_write == 3'(i))
+            if (arrive_post && queue_write == 3'(i)) begin
                 queue_stale[i] <= '0;
-            else if (arrive_first)
+                queue_older[i] <= '0;
+                queue_given[i] <= '0;
+            end else if (arrive_reader) begin
                 queue_stale[i] <= queue_stale[i] | overtaken[i];
+                queue_given[i] <= queue_given[i] | handed[i];
+            end else if (arrive_post)
+                queue_older[i] <= queue_older[i] | superseded[i];
 
-    always_comb
+    // A packet that passes through the queue in the cycle of its arrival
+    // never becomes live there.
+    always_ff @(posedge clk)
         for (int i = 0; i < QUEUE_DEPTH; i++)
-            for (int v = 0; v < 3; v++) begin
-                overtaken[i][v] = 1'b0;
-                for (int p = 0; p < 3; p++)
-                    overtaken[i][v] = overtaken[i][v]
-                                   || (read_fresh[p] && queue[i].slot[7*v +: 7] == arrive_payload[7*p +: 7]);
-            end
+            if (rst || (queue_take && queue_read == 3'(i)))
+                queue_live[i] <= 1'b0;
+            else if (arrive_post && queue_write == 3'(i))
+                queue_live[i] <= 1'b1;
 
     always_ff @(posedge clk)
         if (arrive_piece)
@@ -647,11 +700,13 @@ module tiler_setup (
         if (head_free) begin
             head_piece <= head_side;
             head_kind  <= head_side && !pieces_empty ? piece_first.kind : arrive_kind[1:0];
+            head_copy  <= !head_side ? '0 : !pieces_empty ? piece_first.copy : arrive_copy;
             if (head_side && !pieces_empty)
                 head <= piece_word;
-            else if (!head_side && !queue_empty)
-                head <= queue[queue_read];
-            else
+            else if (!head_side && !queue_empty) begin
+                head       <= queue[queue_read];
+                head.fresh <= queue[queue_read].fresh & ~queue_given[queue_read];
+            end else
                 head <= arrive_word;
             head_stale <= !head_side && !queue_empty ? queue_stale[queue_read] : '0;
         end
@@ -980,6 +1035,8 @@ module tiler_setup (
             m0_bin    <= pass_active && !head.reject && !(|head.clip);
             m0_fresh  <= head.fresh;
             m0_stale  <= head_stale;
+            m0_piece  <= head_piece;
+            m0_copy   <= head_copy;
             m0_slot   <= head.slot;
             m0_record <= source_record;
             m0_low_x  <= head.low_x;
@@ -1027,6 +1084,8 @@ module tiler_setup (
             m1_bin       <= m0_bin;
             m1_fresh     <= m0_fresh;
             m1_stale     <= m0_stale;
+            m1_piece     <= m0_piece;
+            m1_copy      <= m0_copy;
             m1_slot      <= m0_slot;
             m1_record    <= m0_record;
             m1_dx        <= delta_x;
@@ -1084,6 +1143,8 @@ module tiler_setup (
             m2_bin    <= m1_bin && !box_empty;
             m2_fresh  <= m1_fresh;
             m2_stale  <= m1_stale;
+            m2_piece  <= m1_piece;
+            m2_copy   <= m1_copy;
             m2_slot   <= m1_slot;
             m2_record <= m1_record;
             m2_dx     <= m1_dx;
@@ -1139,6 +1200,8 @@ module tiler_setup (
             m3_bin      <= m2_bin;
             m3_fresh    <= m2_fresh;
             m3_stale    <= m2_stale;
+            m3_piece    <= m2_piece;
+            m3_copy     <= m2_copy;
             m3_slot     <= m2_slot;
             m3_record   <= m2_record;
             m3_dx       <= m2_dx;
@@ -1230,7 +1293,7 @@ module tiler_setup (
         else
             spare_valid <= spare_valid_next;
 
-    // Register the slots, fresh and stale bits that the writer looks up in
+    // Register the slots, fresh, stale and piece bits that the writer looks up in
     // the same cycle, from the next spare and stage 3 values, so that its
     // lookup starts at a flip-flop. They hold the spare's triangle while it
     // waits.
@@ -1239,15 +1302,21 @@ module tiler_setup (
             if (!spare_valid) begin
                 triangle_fresh <= m3_fresh;
                 triangle_stale <= m3_stale;
+                triangle_piece <= m3_piece;
+                triangle_copy  <= m3_copy;
                 triangle_slot  <= m3_slot;
             end
         end else if (advance[3]) begin
             triangle_fresh <= m2_fresh;
             triangle_stale <= m2_stale;
+            triangle_piece <= m2_piece;
+            triangle_copy  <= m2_copy;
             triangle_slot  <= m2_slot;
         end else begin
             triangle_fresh <= m3_fresh;
             triangle_stale <= m3_stale;
+            triangle_piece <= m3_piece;
+            triangle_copy  <= m3_copy;
             triangle_slot  <= m3_slot;
         end
 

@@ -23,8 +23,9 @@ RTL freeze table of the specification):
 - a triangle that names a parked vertex's slot could hang the pre-read
   queue. The parked vertex now runs at once on its own copy of the state;
 - a triangle held behind a clip could take the record of the vertex that
-  the clipper wrote into its slot. It now carries a stale bit, and its
-  vertex is appended as a new record;
+  the clipper wrote into its slot. It now carries a stale bit, and the
+  block writer finds its vertex in a held table of the records that the
+  clip's pieces overtook, so it reuses the record of the vertex it read;
 - ready and valid outputs stayed high in the first cycle of a `rst_n`
   reset. They are now gated by a port branch of the reset synchroniser;
 - fresh tiles binned at 0.42 tiles per clock. Each list bank now keeps up to
