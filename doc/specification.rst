@@ -302,6 +302,10 @@ f24bbb0  Up to four tail-table misses in flight per list  Bench ``workload`` wit
 ae78a8d  The completion record's link count summed over   Clock tree of 16257c5 (run 19):
          the banks into a register a cycle ahead          ``links_used`` to ``axi_wdata_reg[143]``
                                                           missed setup by 93.4 ps after repair
+2eac363  A stale vertex is looked up in a held table of   Bench ``hazards`` with its new case on
+         the records that the clip's pieces overtook,     12efdfa: a triangle held behind a clip
+         and a piece takes over the first read of a       listed (2, 9, 1) where V's record 0 was
+         vertex that a held triangle read first           still open, (2, 0, 1) expected
 =======  ===============================================  ==========================================
 
 The outline is fixed at RTL freeze. It was sized from the synthesis of the
