@@ -705,13 +705,9 @@ def piece_reads_held(builder, origin):
             "the held triangle reuses the piece's record")
 
 
-def piece_opens_block(builder, origin):
-    # Fill the open block so that the piece opens the next one, and the held
-    # triangles must append the old vertex there
-    x0, y0 = origin
-    old, left, right = [builder.screen_vertex(x0 + dx, y0 + dy, 0.4)
-                        for dx, dy in ((40, 10), (10, 70), (90, 60))]
-    room = 128 - 6 - len(builder.model.current.records)
+def fill_block(builder, x0, y0, room):
+    # Append small triangles until room records are left in the open block
+    room = 128 - room - len(builder.model.current.records)
     while room > 0:
         corners = [builder.screen_vertex(x0 + dx, y0 + dy, 0.5) for dx, dy in ((4, 4), (20, 6), (8, 24))]
         if room < 3:
@@ -719,6 +715,15 @@ def piece_opens_block(builder, origin):
         builder.triangle(*corners)
         filler = corners
         room -= 3
+
+
+def piece_opens_block(builder, origin):
+    # Fill the open block so that the piece opens the next one, and the held
+    # triangles must append the old vertex there
+    x0, y0 = origin
+    old, left, right = [builder.screen_vertex(x0 + dx, y0 + dy, 0.4)
+                        for dx, dy in ((40, 10), (10, 70), (90, 60))]
+    fill_block(builder, x0, y0, 6)
     builder.triangle(old, left, right)
     delay_clip(builder, x0, y0)
     require(len(builder.model.current.records) == 128, "block full after the first reader")
@@ -737,6 +742,111 @@ def piece_opens_block(builder, origin):
             "held triangles append the old vertex in the new block")
 
 
+def later_piece_opens_block(builder, origin):
+    # The first piece makes the held vertex stale in a nearly full block, and
+    # the second opens the next block, so that the held triangles must append
+    # the old vertex there rather than keep its record in the closed block.
+    # A third piece comes between the opening and the held triangles.
+    x0, y0 = origin
+    old, left, right = [builder.screen_vertex(x0 + dx, y0 + dy, 0.4)
+                        for dx, dy in ((40, 10), (10, 70), (90, 60))]
+    fill_block(builder, x0, y0, 8)
+    builder.triangle(old, left, right)
+    first = builder.model.log[-1]
+    delay_clip(builder, x0, y0)
+    behind = behind_vertex(builder, x0, y0)
+
+    def answer():
+        newer = builder.clip_vertex(builder.point(x0 + 70, y0 + 40, 0.3), old.slot)
+        extra = builder.clip_vertex(builder.point(x0 + 120, y0 + 30, 0.3), None)
+        builder.piece(newer, extra, left)
+        require(len(builder.model.current.records) == 128, "block full after the first piece")
+        other = builder.clip_vertex(builder.point(x0 + 60, y0 + 100, 0.3), None)
+        builder.piece(other, extra, left)
+        builder.piece(other, newer, extra, last=True)
+
+    start = len(builder.model.log)
+    builder.triangle(left, right, behind, held=[(right, old, left), (left, right, old)], answer=answer)
+    entries = builder.model.log[start:]
+    require([entry[3] for entry in entries] == ["clipped"] + ["binned"] * 5,
+            "pieces and held triangles binned: %s" % [entry[3] for entry in entries])
+    stale, opening, third, held, second = entries[1:]
+    block = first[4] >> 21
+    require(stale[4] >> 21 == block and stale[2][0], "the first piece reads the new vertex first")
+    require(opening[4] >> 21 == block + 1 and record_indices(opening) == (0, 1, 2)
+            and third[4] >> 21 == block + 1 and held[4] >> 21 == block + 1,
+            "the second piece opens a block, and the third and the held triangles list in it")
+    require(record_index(held, old.slot) > record_index(third, old.slot)
+            and record_index(second, old.slot) == record_index(held, old.slot),
+            "held triangles append the old vertex in the new block")
+
+
+def stale_triple(builder, origin):
+    # The clipper rewrites all three slots of two held triangles, so that its
+    # piece keeps three records in the held table
+    x0, y0 = origin
+    olds = [builder.screen_vertex(x0 + dx, y0 + dy, 0.4) for dx, dy in ((40, 10), (10, 70), (90, 60))]
+    builder.triangle(*olds)
+    first = builder.model.log[-1]
+    delay_clip(builder, x0, y0)
+    behind = behind_vertex(builder, x0, y0)
+
+    def answer():
+        newer = [builder.clip_vertex(builder.point(x0 + dx, y0 + dy, 0.3), handle.slot)
+                 for (dx, dy), handle in zip(((70, 40), (120, 30), (60, 100)), olds)]
+        builder.piece(*newer, last=True)
+
+    held = [(olds[2], olds[0], olds[1]), (olds[1], olds[2], olds[0])]
+    start = len(builder.model.log)
+    builder.triangle(olds[1], olds[2], behind, held=held, answer=answer)
+    entries = builder.model.log[start:]
+    require([entry[3] for entry in entries] == ["clipped", "binned", "binned", "binned"],
+            "piece and held triangles binned: %s" % [entry[3] for entry in entries])
+    piece = entries[1]
+    require(all(piece[2]), "the piece reads all three new vertices first")
+    for entry in entries[2:]:
+        require(all(record_index(entry, handle.slot) == record_index(first, handle.slot)
+                    for handle in olds), "held triangles reuse the first reader's records")
+
+
+def handed_from_buffer(builder, origin):
+    # As piece_reads_held, but the piece that takes over the held triangle's
+    # first read waits in setup's piece buffer. Pieces of 8x8 tiles ahead of
+    # it keep the walker busy and fill setup's pipeline, so that a piece
+    # arriving finds the one before it still at the head of setup.
+    x0, y0 = origin
+    old, left, right = [builder.screen_vertex(x0 + dx, y0 + dy, 0.4)
+                        for dx, dy in ((40, 10), (10, 70), (90, 60))]
+    builder.triangle(old, left, right)
+    first = builder.model.log[-1]
+    delay_clip(builder, x0, y0)
+    newer = builder.screen_vertex(x0 + 50, y0 + 20, 0.45, slot=old.slot)
+    behind = behind_vertex(builder, x0, y0)
+
+    wide_pieces = 10
+
+    def answer():
+        wide = [builder.clip_vertex(builder.point(x0 + dx, y0 + dy, 0.3), None)
+                for dx, dy in ((-250, -250), (6, -250), (-250, 6))]
+        for number in range(wide_pieces):
+            builder.piece(*wide)
+        extra = builder.clip_vertex(builder.point(x0 + 120, y0 + 30, 0.3), None)
+        builder.piece(newer, extra, left)
+        builder.piece(extra, wide[0], left, last=True)
+
+    start = len(builder.model.log)
+    builder.triangle(left, right, behind, held=[(right, newer, left)], answer=answer)
+    entries = builder.model.log[start:]
+    require([entry[3] for entry in entries] == ["clipped"] + ["binned"] * (wide_pieces + 3),
+            "pieces and held triangle binned: %s" % [entry[3] for entry in entries])
+    piece, held = entries[-3], entries[-1]
+    require(held[2][1] and not piece[2][0], "the held triangle reads the vertex first")
+    require(record_index(piece, old.slot) != record_index(first, old.slot),
+            "the piece appends the newer vertex")
+    require(record_index(held, old.slot) == record_index(piece, old.slot),
+            "the held triangle reuses the piece's record")
+
+
 def held_triangles(builder):
     # Triangles held behind clips in a pass of their own on the 64x64 grid
     builder.start_pass(bases(4, 1), grid=(64, 64))
@@ -748,6 +858,15 @@ def held_triangles(builder):
     rewritten_twice(builder, (1100, 400))
     piece_reads_held(builder, (1500, 400))
     piece_opens_block(builder, (1500, 1600))
+    later_piece_opens_block(builder, (300, 1600))
+
+    # Eight answers of three copies each, more in the pass than the held
+    # table's 21 entries, so that only a table emptied for each answer keeps
+    # them all
+    for origin in ((700, 1600), (1100, 1600), (300, 800), (700, 800),
+                   (1100, 800), (1500, 800), (1700, 1200), (1700, 400)):
+        stale_triple(builder, origin)
+    handed_from_buffer(builder, (1700, 1700))
     builder.end_pass()
 
 
@@ -861,7 +980,6 @@ def case_hazards(lanes):
     builder.triangle(last, tile_a[1], tile_a[2])
 
     builder.end_pass()
-    held_triangles(builder)
 
     # Check that each new vertex of the recycled slot takes a new record
     slot = recycled.slot
@@ -884,15 +1002,18 @@ def case_hazards(lanes):
     require(tiles[tile_number(partner, 2)][0] == tiles[tile_number(10, 2)][0] + lanes,
             "two tiles of one bank filling back to back")
 
+    held_triangles(builder)
     early_readers_then_recycle(builder)
     return builder, [
         "List writer hazards: appends to one tile 1 to 4 cycles apart, T-U-T and",
         "T-culled-T in one bank, evict and reopen, double miss, two tiles of one",
         "bank filling back to back, slots recycled behind a full-grid triangle,",
         "a second pass with triangles held behind clips whose clipper rewrites",
-        "one of their slots once or twice, or whose piece reads a held",
-        "triangle's vertex or opens a block, a slot recycled behind the",
-        "readers of an early vertex.",
+        "one of their slots once or twice, or all three in eight answers",
+        "that make more copies than the held table holds, or whose piece",
+        "reads a held triangle's vertex, straight or from setup's piece",
+        "buffer, or opens a block with or after the piece that makes the",
+        "vertex stale, a slot recycled behind the readers of an early vertex.",
     ]
 
 
