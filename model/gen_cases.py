@@ -743,42 +743,52 @@ def piece_opens_block(builder, origin):
 
 
 def later_piece_opens_block(builder, origin):
-    # The first piece makes the held vertex stale in a nearly full block, and
-    # the second opens the next block, so that the held triangles must append
-    # the old vertex there rather than keep its record in the closed block.
-    # A third piece comes between the opening and the held triangles.
+    # Seven pieces each make three held vertices stale, which fills the held
+    # table and the open block, and the eighth piece opens the next block.
+    # The held triangles must append every old vertex there rather than keep
+    # its record in the closed block. A ninth piece comes between the opening
+    # and the held triangles.
     x0, y0 = origin
-    old, left, right = [builder.screen_vertex(x0 + dx, y0 + dy, 0.4)
-                        for dx, dy in ((40, 10), (10, 70), (90, 60))]
-    fill_block(builder, x0, y0, 8)
-    builder.triangle(old, left, right)
-    first = builder.model.log[-1]
+    corners = ((0, 0), (30, 4), (6, 40))
+    olds = [[builder.screen_vertex(x0 + 36 * (number % 4) + dx, y0 + 50 * (number // 4) + dy, 0.4)
+             for dx, dy in corners] for number in range(7)]
+    fill_block(builder, x0, y0, 45)
+    firsts = []
+    for triple in olds:
+        builder.triangle(*triple)
+        firsts.append(builder.model.log[-1])
     delay_clip(builder, x0, y0)
+    clipped = [builder.screen_vertex(x0 + dx, y0 + dy, 0.4) for dx, dy in ((150, 10), (170, 60))]
     behind = behind_vertex(builder, x0, y0)
 
     def answer():
-        newer = builder.clip_vertex(builder.point(x0 + 70, y0 + 40, 0.3), old.slot)
-        extra = builder.clip_vertex(builder.point(x0 + 120, y0 + 30, 0.3), None)
-        builder.piece(newer, extra, left)
-        require(len(builder.model.current.records) == 128, "block full after the first piece")
-        other = builder.clip_vertex(builder.point(x0 + 60, y0 + 100, 0.3), None)
-        builder.piece(other, extra, left)
-        builder.piece(other, newer, extra, last=True)
+        for number, triple in enumerate(olds):
+            builder.piece(*[builder.clip_vertex(builder.point(x0 + 36 * (number % 4) + dx + 2,
+                                                              y0 + 50 * (number // 4) + dy + 2, 0.3),
+                                                handle.slot)
+                            for (dx, dy), handle in zip(corners, triple)])
+        require(len(builder.model.current.records) == 128, "block full after the seventh piece")
+        extra = [builder.clip_vertex(builder.point(x0 + dx, y0 + dy, 0.3), None)
+                 for dx, dy in ((160, 100), (200, 110), (170, 140))]
+        builder.piece(*extra)
+        builder.piece(extra[0], extra[2], extra[1], last=True)
 
+    held = [(triple[2], triple[0], triple[1]) for triple in olds]
     start = len(builder.model.log)
-    builder.triangle(left, right, behind, held=[(right, old, left), (left, right, old)], answer=answer)
+    builder.triangle(clipped[0], clipped[1], behind, held=held, answer=answer)
     entries = builder.model.log[start:]
-    require([entry[3] for entry in entries] == ["clipped"] + ["binned"] * 5,
+    require([entry[3] for entry in entries] == ["clipped"] + ["binned"] * 16,
             "pieces and held triangles binned: %s" % [entry[3] for entry in entries])
-    stale, opening, third, held, second = entries[1:]
-    block = first[4] >> 21
-    require(stale[4] >> 21 == block and stale[2][0], "the first piece reads the new vertex first")
-    require(opening[4] >> 21 == block + 1 and record_indices(opening) == (0, 1, 2)
-            and third[4] >> 21 == block + 1 and held[4] >> 21 == block + 1,
-            "the second piece opens a block, and the third and the held triangles list in it")
-    require(record_index(held, old.slot) > record_index(third, old.slot)
-            and record_index(second, old.slot) == record_index(held, old.slot),
-            "held triangles append the old vertex in the new block")
+    block = firsts[0][4] >> 21
+    stale, opening, held = entries[1:8], entries[8:10], entries[10:]
+    require(all(entry[4] >> 21 == block and all(entry[2]) for entry in stale),
+            "the first seven pieces read their new vertices first in the full block")
+    require(record_indices(opening[0]) == (0, 1, 2)
+            and all(entry[4] >> 21 == block + 1 for entry in opening + held),
+            "the eighth piece opens a block, and the ninth and the held triangles list in it")
+    require(all(min(record_indices(entry)) > 2 for entry in held)
+            and len({index for entry in held for index in record_indices(entry)}) == 21,
+            "held triangles append every old vertex in the new block")
 
 
 def stale_triple(builder, origin):
