@@ -502,6 +502,14 @@ slots to the entry register gains no logic and no bypass. The places of a
 piece's new entries are counted at its commit, so that the write in the next
 cycle only decodes them.
 
+One order is not covered. The front end recycles a slot between the clipped
+triangle's acceptance and ``clip_valid``, so that two held triangles read
+different vertices of it. A piece then names the newer vertex, which takes
+over its first read, and a later piece of the same answer reads a vertex that
+the clipper wrote into the slot. The slot then has two entries, and the older
+held triangle takes the later of them, which holds the newer vertex's record. The
+interface allows this order, and the bench does not produce it.
+
 Record queue
 ~~~~~~~~~~~~
 
