@@ -202,20 +202,20 @@ cluster on the west, the L2 on the east). Deliver ``clk`` to the pin of the
 block earlier than to the partners' registers by the latency below.
 
 ==========  ==============================  ==========================================
-Corner      Pin to mean register arrival    Range over the 30,377 registers
+Corner      Pin to mean register arrival    Range over the 30,911 registers
 ==========  ==============================  ==========================================
-SS          495.9 ps                        457.7 to 541.3 ps
-TT          377.4 ps                        346.6 to 413.4 ps
-FF          309.1 ps                        282.0 to 339.9 ps
+SS          518.8 ps                        478.8 to 561.6 ps
+TT          393.9 ps                        360.7 to 428.3 ps
+FF          322.1 ps                        293.2 to 355.4 ps
 ==========  ==============================  ==========================================
 
-The figures are those of ``clock_latency.txt`` among run 19's views, from an
+The figures are those of ``clock_latency.txt`` among run 21's views, from an
 ideal edge at the pin, each register counted midway between its early and
 late arrival. With the ``BUFx2_ASAP7_75t_R`` driver that sign-off puts on the
-pin, the mean at SS was 518.4 ps. ``test_clk`` reaches its 45 registers at a
-mean of 177.8 ps at SS, 135.8 ps at TT and 111.9 ps at FF.
+pin, the mean at SS was 546.1 ps. ``test_clk`` reaches its 45 registers at a
+mean of 148.0 ps at SS, 110.8 ps at TT and 89.3 ps at FF.
 
-The port registers lie within 42.9 ps of the mean at SS in run 19's sign-off,
+The port registers lie within 39.8 ps of the mean at SS in run 21's sign-off,
 against a limit of 5% of the period (46.9 ps). In scan
 shift the same pin carries a 5 ns clock.
 
@@ -448,7 +448,7 @@ run 16, What was not checked    The flow's stages do not measure clock pin slew 
                                 sign-off does, and the ECO's clock leaf rule acts on distance
                                 from the driver.
 README, open items              The vertex stage and setup have no clock gates yet.
-run 19                          The clock latencies above come from a build whose sign-off
-                                failed on the bench model's gate simulation and the record
-                                of figures, not on timing.
+run 21                          The clock latencies above come from a build whose sign-off
+                                failed on one register clock pin's slew at TT (84.2 ps), on
+                                the ``bist_clock`` leaf of ``u_testctl``.
 ==============================  ==============================================================

@@ -302,24 +302,28 @@ f24bbb0  Up to four tail-table misses in flight per list  Bench ``workload`` wit
 ae78a8d  The completion record's link count summed over   Clock tree of 16257c5 (run 19):
          the banks into a register a cycle ahead          ``links_used`` to ``axi_wdata_reg[143]``
                                                           missed setup by 93.4 ps after repair
+2eac363  A stale vertex is looked up in a held table of   Bench ``hazards`` with its new case on
+         the records that the clip's pieces overtook,     12efdfa: a triangle held behind a clip
+         and a piece takes over the first read of a       listed (2, 9, 1) where V's record 0 was
+         vertex that a held triangle read first           still open, (2, 0, 1) expected
 =======  ===============================================  ==========================================
 
 The outline is fixed at RTL freeze. It was sized from the synthesis of the
 frozen RTL in run 16 and is now a fixed figure of the flow
 (``fixed_core_width`` and ``fixed_core_height`` in ``flow/config.tcl``), so the
 floorplan no longer follows the synthesised area. The synthesis figures below
-are those of ``make synth`` on the repaired RTL (944fc2a) with the band of
-7e77aa7 (``reports/synth_stat.txt`` and ``reports/floorplan.txt`` of run 19):
+are those of the synthesis of the RTL with the held table (2eac363) in run 21
+(``reports/synth_stat.txt`` and ``reports/floorplan.txt``):
 
 =========================================  ===============
 Figure                                     Value
 =========================================  ===============
-Cells, all                                 166,637
-Cells without buffers and ties             151,847
-Flip-flops                                 30,405
-Standard-cell area at synthesis            22,733 um2
+Cells, all                                 171,609
+Cells without buffers and ties             156,312
+Flip-flops                                 30,955
+Standard-cell area at synthesis            23,333 um2
 Macro area (18 macros, LEF outlines)       11,396 um2
-Estimated placed cell area                 28,692 um2
+Estimated placed cell area                 29,428 um2
 Core, 3:2 portrait                         214.002 x 321.840 um
 Die, with a 2.16 um margin                 218.322 x 326.160 um
 Die area                                   71,207.9 um2
@@ -328,7 +332,7 @@ Die area                                   71,207.9 um2
 The estimated placed area adds the scan swap (0.0729 um2 per flip-flop) and
 15% for repair buffers, ties and the clock tree to the synthesised area, as
 the floorplan formula in ``flow/README.rst`` does. With the macros it fills
-58.2% of the fixed core (run 19). Before the repairs of fe40540 to 09374cf
-the estimate was 55.8%, and the placed block filled 51.8% (run 17). The
+59.3% of the fixed core (run 21), against 58.2% before the held table (run
+19) and 55.8% before the repairs of fe40540 to 09374cf (run 17). The
 floorplan stage stops when the estimate leaves the band of 52% to 61% that
 the floorplan check holds the placed block to.

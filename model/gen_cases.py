@@ -532,10 +532,70 @@ def case_clip(lanes):
     ]
 
 
+def record_index(entry, slot):
+    return entry[4] >> 7 * entry[1].index(slot) & 0x7F
+
+
+def record_indices(entry):
+    return tuple(entry[4] >> 7 * index & 0x7F for index in range(3))
+
+
+def delay_clip(builder, x0, y0, slots=(None, None, None)):
+    # Delay the clip behind a large triangle, so that the triangles held
+    # behind it are accepted before clip_valid rises
+    corners = ((x0 - 200, y0 - 300), (x0 + 300, y0 - 300), (x0 - 200, y0 + 200))
+    builder.triangle(*[builder.screen_vertex(px, py, 0.7, slot=slot)
+                       for (px, py), slot in zip(corners, slots)])
+
+
+def behind_vertex(builder, x0, y0, slot=None):
+    return eye_vertex(builder, (x0 + 60 - 1024) / 1024 * 0.3, (1024 - y0 - 200) / 1024 * 0.3, 0.3, slot)
+
+
+def reported_reuse(builder, origin, culled):
+    # Replay the reported case with its own slots. The clipper writes its
+    # first vertex into V's slot, and its only piece reads it first.
+    x0, y0 = origin
+    old, left, right = [builder.screen_vertex(x0 + dx, y0 + dy, 0.4, slot=slot)
+                        for (dx, dy), slot in (((40, 10), 103), ((10, 70), 43), ((90, 60), 37))]
+    if culled:
+        builder.triangle(old, left, old)
+    else:
+        builder.triangle(old, left, right)
+    first = builder.model.log[-1]
+    delay_clip(builder, x0, y0, (93, 42, 11))
+    behind = behind_vertex(builder, x0, y0, 68)
+
+    def answer():
+        points = [builder.clip_vertex(builder.point(x0 + dx, y0 + dy, 0.3), slot)
+                  for (dx, dy), slot in (((70, 40), 103), ((120, 30), 120), ((100, 90), 121))]
+        builder.piece(*points, last=True)
+
+    held = [(right, old, left)] + ([(left, right, old)] if culled else [])
+    start = len(builder.model.log)
+    builder.triangle(left, right, behind, held=held, answer=answer)
+    entries = builder.model.log[start:]
+    piece, stored = entries[1], entries[2:]
+    require([entry[3] for entry in entries] == ["clipped", "binned"] + ["binned"] * len(held),
+            "reported case binned: %s" % [entry[3] for entry in entries])
+    require(piece[1] == [103, 120, 121] and piece[2][0], "the piece reads the clipper's vertex first")
+    if culled:
+        require(first[3] == "culled", "zero-area first triangle culled")
+        require(record_index(stored[0], 103) > record_index(piece, 121),
+                "held triangle appends V")
+        require(record_index(stored[1], 103) == record_index(stored[0], 103),
+                "second held triangle reuses V's record")
+    else:
+        require(record_indices(first) == (0, 1, 2) and record_indices(piece) == (6, 7, 8),
+                "records 0 to 2 for the first triangle and 6 to 8 for the piece")
+        require(record_indices(stored[0]) == (2, 0, 1), "held triangle lists (2, 0, 1)")
+
+
 def held_behind_clip(builder, origin, first_reader, cull=0):
-    # Hold a triangle behind a clip whose clipper rewrites one of its slots.
-    # The first piece reads the new vertex first and reaches the block writer
-    # ahead of the held triangle, which must still list the old vertex.
+    # Hold two triangles behind a clip whose clipper rewrites one of their
+    # slots. The first piece reads the new vertex first and reaches the block
+    # writer ahead of the held triangles, which must still list the old
+    # vertex, from its first reader's record when there is one.
     x0, y0 = origin
     old, left, right = [builder.screen_vertex(x0 + dx, y0 + dy, 0.4)
                         for dx, dy in ((40, 10), (10, 70), (90, 60))]
@@ -543,14 +603,14 @@ def held_behind_clip(builder, origin, first_reader, cull=0):
         builder.triangle(old, left, right)
     elif first_reader == "culled":
         builder.triangle(old, left, old)
-
-    # Delay the clip behind a large triangle, so that the held triangle is
-    # accepted before clip_valid rises
-    builder.screen_triangle([(x0 - 200, y0 - 300), (x0 + 300, y0 - 300), (x0 - 200, y0 + 200)], 0.7)
-    behind = eye_vertex(builder, (x0 + 60 - 1024) / 1024 * 0.3, (1024 - y0 - 200) / 1024 * 0.3, 0.3)
+    first = builder.model.log[-1]
+    delay_clip(builder, x0, y0)
+    behind = behind_vertex(builder, x0, y0)
     builder.config("CULL", cull)
     log_start = len(builder.model.log)
-    builder.triangle(left, right, behind, held=[(right, old, left)], answer_slots=[old.slot])
+    earlier = len(builder.model.current.records)
+    builder.triangle(left, right, behind, held=[(right, old, left), (left, right, old)],
+                     answer_slots=[old.slot])
 
     # Read the clipper's vertex again after the answer
     newer = builder.owner[old.slot]
@@ -560,35 +620,263 @@ def held_behind_clip(builder, origin, first_reader, cull=0):
     builder.triangle(*later)
     builder.config("CULL", 0)
 
-    # Check that the held triangle appends the old vertex and the later
-    # reader reuses the piece's record of the new one
+    # Check that the held triangles share the old vertex's record and the
+    # later reader reuses the piece's record of the new one
     entries = builder.model.log[log_start:]
     outcomes = [(kind, outcome) for kind, slots, fresh, outcome, pointer, tiles in entries]
     pieces = [entry for entry in entries if entry[0] != 0]
-    held, reader = entries[-2], entries[-1]
+    held, second, reader = entries[-3:]
     require(held[1] == [right.slot, old.slot, left.slot] and held[3] == "binned"
-            and reader[3] == "binned", "held triangle and later reader binned: %s" % outcomes)
+            and second[3] == "binned" and reader[3] == "binned",
+            "held triangles and later reader binned: %s" % outcomes)
     require(pieces[0][2][pieces[0][1].index(old.slot)], "first piece reads the new vertex first")
     require(held[2][1] == (first_reader == "none"), "held triangle reads the old vertex first")
-
-    def index(entry, slot):
-        return entry[4] >> 7 * entry[1].index(slot) & 0x7F
-
-    appended = index(held, old.slot)
-    require(appended not in [index(entry, old.slot) for entry in entries[:-2] if entry[4] is not None],
-            "held triangle appends the old vertex")
+    kept = record_index(held, old.slot)
+    if first_reader == "binned":
+        require(kept == record_index(first, old.slot), "held triangle reuses the first reader's record")
+    else:
+        require(kept >= earlier and all(kept != record_index(piece, old.slot)
+                                        for piece in pieces if piece[4] is not None),
+                "held triangle appends the old vertex")
+    require(record_index(second, old.slot) == kept, "second held triangle reuses the old vertex's record")
     if pieces[0][4] is not None:
-        require(index(reader, old.slot) == index(pieces[0], old.slot),
+        require(record_index(reader, old.slot) == record_index(pieces[0], old.slot),
                 "later reader reuses the first piece's record")
     return outcomes
+
+
+def rewritten_twice(builder, origin):
+    # The clipper writes the held triangle's slot twice, each vertex read
+    # first by a piece
+    x0, y0 = origin
+    old, left, right = [builder.screen_vertex(x0 + dx, y0 + dy, 0.4)
+                        for dx, dy in ((40, 10), (10, 70), (90, 60))]
+    builder.triangle(old, left, right)
+    first = builder.model.log[-1]
+    delay_clip(builder, x0, y0)
+    behind = behind_vertex(builder, x0, y0)
+
+    def answer():
+        newer = builder.clip_vertex(builder.point(x0 + 70, y0 + 40, 0.3), old.slot)
+        extra = builder.clip_vertex(builder.point(x0 + 120, y0 + 30, 0.3), None)
+        builder.piece(newer, extra, left)
+        newest = builder.clip_vertex(builder.point(x0 + 60, y0 + 100, 0.3), old.slot)
+        builder.piece(newest, right, extra, last=True)
+
+    start = len(builder.model.log)
+    builder.triangle(left, right, behind, held=[(right, old, left)], answer=answer)
+    entries = builder.model.log[start:]
+    require([entry[3] for entry in entries] == ["clipped", "binned", "binned", "binned"],
+            "slot rewritten twice, all binned: %s" % [entry[3] for entry in entries])
+    first_piece, second_piece, held = entries[1:]
+    require(first_piece[2][0] and second_piece[2][0], "each piece reads its vertex first")
+    require(len({record_index(first, old.slot), record_index(first_piece, old.slot),
+                 record_index(second_piece, old.slot)}) == 3, "three records of the slot")
+    require(record_index(held, old.slot) == record_index(first, old.slot),
+            "held triangle reuses the first reader's record")
+
+
+def piece_reads_held(builder, origin):
+    # A piece names a front-end vertex that a held triangle read first, in a
+    # slot whose older vertex has a record in the open block
+    x0, y0 = origin
+    old, left, right = [builder.screen_vertex(x0 + dx, y0 + dy, 0.4)
+                        for dx, dy in ((40, 10), (10, 70), (90, 60))]
+    builder.triangle(old, left, right)
+    first = builder.model.log[-1]
+    delay_clip(builder, x0, y0)
+    newer = builder.screen_vertex(x0 + 50, y0 + 20, 0.45, slot=old.slot)
+    behind = behind_vertex(builder, x0, y0)
+
+    def answer():
+        extra = builder.clip_vertex(builder.point(x0 + 120, y0 + 30, 0.3), None)
+        builder.piece(newer, extra, left, last=True)
+
+    start = len(builder.model.log)
+    builder.triangle(left, right, behind, held=[(right, newer, left)], answer=answer)
+    entries = builder.model.log[start:]
+    require([entry[3] for entry in entries] == ["clipped", "binned", "binned"],
+            "piece and held triangle binned: %s" % [entry[3] for entry in entries])
+    piece, held = entries[1:]
+    require(held[2][1] and not piece[2][0], "the held triangle reads the vertex first")
+    require(record_index(piece, old.slot) != record_index(first, old.slot),
+            "the piece appends the newer vertex")
+    require(record_index(held, old.slot) == record_index(piece, old.slot),
+            "the held triangle reuses the piece's record")
+
+
+def fill_block(builder, x0, y0, room):
+    # Append small triangles until room records are left in the open block
+    room = 128 - room - len(builder.model.current.records)
+    while room > 0:
+        corners = [builder.screen_vertex(x0 + dx, y0 + dy, 0.5) for dx, dy in ((4, 4), (20, 6), (8, 24))]
+        if room < 3:
+            corners[room:] = filler[room:]
+        builder.triangle(*corners)
+        filler = corners
+        room -= 3
+
+
+def piece_opens_block(builder, origin):
+    # Fill the open block so that the piece opens the next one, and the held
+    # triangles must append the old vertex there
+    x0, y0 = origin
+    old, left, right = [builder.screen_vertex(x0 + dx, y0 + dy, 0.4)
+                        for dx, dy in ((40, 10), (10, 70), (90, 60))]
+    fill_block(builder, x0, y0, 6)
+    builder.triangle(old, left, right)
+    delay_clip(builder, x0, y0)
+    require(len(builder.model.current.records) == 128, "block full after the first reader")
+    behind = behind_vertex(builder, x0, y0)
+    start = len(builder.model.log)
+    builder.triangle(left, right, behind, held=[(right, old, left), (left, right, old)],
+                     answer_slots=[old.slot])
+    entries = builder.model.log[start:]
+    pieces = [entry for entry in entries if entry[0] != 0]
+    held, second = entries[-2:]
+    block = pieces[0][4] >> 21
+    require(record_indices(pieces[0]) == (0, 1, 2) and held[4] >> 21 == block,
+            "the first piece opens a block, and the held triangles list in it")
+    require(record_index(held, old.slot) not in [record_index(piece, old.slot) for piece in pieces]
+            and record_index(second, old.slot) == record_index(held, old.slot),
+            "held triangles append the old vertex in the new block")
+
+
+def later_piece_opens_block(builder, origin):
+    # Seven pieces each make three held vertices stale, which fills the held
+    # table and the open block, and the eighth piece opens the next block.
+    # The held triangles must append every old vertex there rather than keep
+    # its record in the closed block. A ninth piece comes between the opening
+    # and the held triangles.
+    x0, y0 = origin
+    corners = ((0, 0), (30, 4), (6, 40))
+    olds = [[builder.screen_vertex(x0 + 36 * (number % 4) + dx, y0 + 50 * (number // 4) + dy, 0.4)
+             for dx, dy in corners] for number in range(7)]
+    fill_block(builder, x0, y0, 45)
+    firsts = []
+    for triple in olds:
+        builder.triangle(*triple)
+        firsts.append(builder.model.log[-1])
+    delay_clip(builder, x0, y0)
+    clipped = [builder.screen_vertex(x0 + dx, y0 + dy, 0.4) for dx, dy in ((150, 10), (170, 60))]
+    behind = behind_vertex(builder, x0, y0)
+
+    def answer():
+        for number, triple in enumerate(olds):
+            builder.piece(*[builder.clip_vertex(builder.point(x0 + 36 * (number % 4) + dx + 2,
+                                                              y0 + 50 * (number // 4) + dy + 2, 0.3),
+                                                handle.slot)
+                            for (dx, dy), handle in zip(corners, triple)])
+        require(len(builder.model.current.records) == 128, "block full after the seventh piece")
+        extra = [builder.clip_vertex(builder.point(x0 + dx, y0 + dy, 0.3), None)
+                 for dx, dy in ((160, 100), (200, 110), (170, 140))]
+        builder.piece(*extra)
+        builder.piece(extra[0], extra[2], extra[1], last=True)
+
+    held = [(triple[2], triple[0], triple[1]) for triple in olds]
+    start = len(builder.model.log)
+    builder.triangle(clipped[0], clipped[1], behind, held=held, answer=answer)
+    entries = builder.model.log[start:]
+    require([entry[3] for entry in entries] == ["clipped"] + ["binned"] * 16,
+            "pieces and held triangles binned: %s" % [entry[3] for entry in entries])
+    block = firsts[0][4] >> 21
+    stale, opening, held = entries[1:8], entries[8:10], entries[10:]
+    require(all(entry[4] >> 21 == block and all(entry[2]) for entry in stale),
+            "the first seven pieces read their new vertices first in the full block")
+    require(record_indices(opening[0]) == (0, 1, 2)
+            and all(entry[4] >> 21 == block + 1 for entry in opening + held),
+            "the eighth piece opens a block, and the ninth and the held triangles list in it")
+    require(all(min(record_indices(entry)) > 2 for entry in held)
+            and len({index for entry in held for index in record_indices(entry)}) == 21,
+            "held triangles append every old vertex in the new block")
+
+
+def stale_triple(builder, origin):
+    # The clipper rewrites all three slots of two held triangles, so that its
+    # piece keeps three records in the held table
+    x0, y0 = origin
+    olds = [builder.screen_vertex(x0 + dx, y0 + dy, 0.4) for dx, dy in ((40, 10), (10, 70), (90, 60))]
+    builder.triangle(*olds)
+    first = builder.model.log[-1]
+    delay_clip(builder, x0, y0)
+    behind = behind_vertex(builder, x0, y0)
+
+    def answer():
+        newer = [builder.clip_vertex(builder.point(x0 + dx, y0 + dy, 0.3), handle.slot)
+                 for (dx, dy), handle in zip(((70, 40), (120, 30), (60, 100)), olds)]
+        builder.piece(*newer, last=True)
+
+    held = [(olds[2], olds[0], olds[1]), (olds[1], olds[2], olds[0])]
+    start = len(builder.model.log)
+    builder.triangle(olds[1], olds[2], behind, held=held, answer=answer)
+    entries = builder.model.log[start:]
+    require([entry[3] for entry in entries] == ["clipped", "binned", "binned", "binned"],
+            "piece and held triangles binned: %s" % [entry[3] for entry in entries])
+    piece = entries[1]
+    require(all(piece[2]), "the piece reads all three new vertices first")
+    for entry in entries[2:]:
+        require(all(record_index(entry, handle.slot) == record_index(first, handle.slot)
+                    for handle in olds), "held triangles reuse the first reader's records")
+
+
+def handed_from_buffer(builder, origin):
+    # As piece_reads_held, but the piece that takes over the held triangle's
+    # first read waits in setup's piece buffer. Pieces of 8x8 tiles ahead of
+    # it keep the walker busy and fill setup's pipeline, so that a piece
+    # arriving finds the one before it still at the head of setup.
+    x0, y0 = origin
+    old, left, right = [builder.screen_vertex(x0 + dx, y0 + dy, 0.4)
+                        for dx, dy in ((40, 10), (10, 70), (90, 60))]
+    builder.triangle(old, left, right)
+    first = builder.model.log[-1]
+    delay_clip(builder, x0, y0)
+    newer = builder.screen_vertex(x0 + 50, y0 + 20, 0.45, slot=old.slot)
+    behind = behind_vertex(builder, x0, y0)
+
+    wide_pieces = 10
+
+    def answer():
+        wide = [builder.clip_vertex(builder.point(x0 + dx, y0 + dy, 0.3), None)
+                for dx, dy in ((-250, -250), (6, -250), (-250, 6))]
+        for number in range(wide_pieces):
+            builder.piece(*wide)
+        extra = builder.clip_vertex(builder.point(x0 + 120, y0 + 30, 0.3), None)
+        builder.piece(newer, extra, left)
+        builder.piece(extra, wide[0], left, last=True)
+
+    start = len(builder.model.log)
+    builder.triangle(left, right, behind, held=[(right, newer, left)], answer=answer)
+    entries = builder.model.log[start:]
+    require([entry[3] for entry in entries] == ["clipped"] + ["binned"] * (wide_pieces + 3),
+            "pieces and held triangle binned: %s" % [entry[3] for entry in entries])
+    piece, held = entries[-3], entries[-1]
+    require(held[2][1] and not piece[2][0], "the held triangle reads the vertex first")
+    require(record_index(piece, old.slot) != record_index(first, old.slot),
+            "the piece appends the newer vertex")
+    require(record_index(held, old.slot) == record_index(piece, old.slot),
+            "the held triangle reuses the piece's record")
 
 
 def held_triangles(builder):
     # Triangles held behind clips in a pass of their own on the 64x64 grid
     builder.start_pass(bases(4, 1), grid=(64, 64))
+    reported_reuse(builder, (300, 400), False)
+    reported_reuse(builder, (700, 400), True)
     for number, (first_reader, cull) in enumerate((("binned", 0), ("culled", 0), ("none", 0),
                                                    ("binned", CULL_FRONT))):
         held_behind_clip(builder, (300 + 400 * number, 1200), first_reader, cull)
+    rewritten_twice(builder, (1100, 400))
+    piece_reads_held(builder, (1500, 400))
+    piece_opens_block(builder, (1500, 1600))
+    later_piece_opens_block(builder, (300, 1600))
+
+    # Eight answers of three copies each, more in the pass than the held
+    # table's 21 entries, so that only a table emptied for each answer keeps
+    # them all
+    for origin in ((700, 1600), (1100, 1600), (300, 800), (700, 800),
+                   (1100, 800), (1500, 800), (1700, 1200), (1700, 400)):
+        stale_triple(builder, origin)
+    handed_from_buffer(builder, (1700, 1700))
     builder.end_pass()
 
 
@@ -702,7 +990,6 @@ def case_hazards(lanes):
     builder.triangle(last, tile_a[1], tile_a[2])
 
     builder.end_pass()
-    held_triangles(builder)
 
     # Check that each new vertex of the recycled slot takes a new record
     slot = recycled.slot
@@ -725,14 +1012,18 @@ def case_hazards(lanes):
     require(tiles[tile_number(partner, 2)][0] == tiles[tile_number(10, 2)][0] + lanes,
             "two tiles of one bank filling back to back")
 
+    held_triangles(builder)
     early_readers_then_recycle(builder)
     return builder, [
         "List writer hazards: appends to one tile 1 to 4 cycles apart, T-U-T and",
         "T-culled-T in one bank, evict and reopen, double miss, two tiles of one",
         "bank filling back to back, slots recycled behind a full-grid triangle,",
         "a second pass with triangles held behind clips whose clipper rewrites",
-        "one of their slots, a slot recycled behind the readers of an early",
-        "vertex.",
+        "one of their slots once or twice, or all three in eight answers",
+        "that make more copies than the held table holds, or whose piece",
+        "reads a held triangle's vertex, straight or from setup's piece",
+        "buffer, or opens a block with or after the piece that makes the",
+        "vertex stale, a slot recycled behind the readers of an early vertex.",
     ]
 
 

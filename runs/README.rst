@@ -91,6 +91,10 @@ Record                         Design           Reached  WNS (ps)  TNS (ns)  Hol
                                cf54e6c
 ``repaired_rtl.rst``           run 19's GDS,    GDS      +19.4     0         +5.0       0         0    27,719 / 68,874
                                dbddb6e
+``held_table.rst``             held table RTL   groute   -9.0      -0.025    +3.7       0         --   --
+                               2eac363
+``held_table.rst``             held table RTL   GDS      +24.8     0         +5.2       0         0    28,533 / 68,874
+                               2eac363
 =============================  ===============  =======  ========  ========  =========  ========  ===  ================
 
 ============================  ===============  ==================================================
@@ -110,7 +114,7 @@ the finish stage's own extraction of the routed block and the detailed
 router's final count, except that the second and third rows (runs 2 and 3)
 give sign-off's own setup and hold in func mode and the routed cell area
 that ``make check-routed`` reports. ``signoff.csv`` holds the figures that
-``signoff run signoff/tiler.toml --record`` wrote in run 20 (runs 16 and 7 before it), for
+``signoff run signoff/tiler.toml --record`` wrote in run 21 (runs 20, 16 and 7 before it), for
 sign-off's record check.
 
 ``power_grid.rst`` records a drop trial on run 3's routed layout, with the
@@ -136,4 +140,6 @@ stage's extraction of the routed block, without a sign-off run. Run 19's
 first row gives the clock tree stage's estimate after repair, and its second
 row sign-off's setup in func at SS, hold in func at FF and the routed cell
 area. Run 20 is sign-off again on run 19's layout, at dbddb6e. Its row gives the
-same figures, and ``signoff.csv`` holds its figures, which ``--record`` wrote.
+same figures. Run 21's first row gives the global route's estimate after
+repair, and its second row sign-off's setup in func at SS, hold in func at FF
+and the routed cell area.

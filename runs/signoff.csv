@@ -8,19 +8,19 @@ tiler,bench_small_triangle_clocks,191
 tiler,bench_small_triangles,191
 tiler,bench_vertex_clocks,202
 tiler,bench_vertices,101
-tiler,cell_area_um2,27719
+tiler,cell_area_um2,28532.6
 tiler,core_area_um2,68874.4
 tiler,die_area_um2,71207.9
-tiler,excepted_endpoints,5114
+tiler,excepted_endpoints,5192
 tiler,exceptions,11
-tiler,hold_slack_ns,0.004992
+tiler,hold_slack_ns,0.005197
 tiler,large_tiles_per_clock,3.88664
 tiler,max_delays_ns,8.4375
 tiler,period_ns,0.9375
-tiler,power_mw,122.168
-tiler,setup_slack_ns,0.019379
+tiler,power_mw,122.401
+tiler,setup_slack_ns,0.024828
 tiler,small_triangle_interval,1
-tiler,synth_cells,166554
-tiler,timed_endpoints,188653
+tiler,synth_cells,171591
+tiler,timed_endpoints,191857
 tiler,vertex_interval,2
-tiler,wire_length_um,1.5465e+06
+tiler,wire_length_um,1.60266e+06

@@ -5,12 +5,12 @@ and triangles from the front end, bins every visible triangle into 32x32-pixel
 tiles on a grid of up to 64x64, and writes per-tile lists of primitive
 pointers, the packed vertex data they address, a tail array and a completion
 record to the L2 over one AXI4 write port. It is a flat ASAP7 block for
-1.0667 GHz (0.9375 ns) with about 152,000 cells, 18 SRAM macros, full scan in
+1.0667 GHz (0.9375 ns) with about 156,000 cells, 18 SRAM macros, full scan in
 16 chains and memory BIST, on a fixed 218.322 x 326.160 um die.
 
-![Layout of the GDS of run 19](runs/repaired_rtl.png)
+![Layout of the GDS of run 21](runs/held_table.png)
 
-The picture is the GDS of run 19 (`runs/repaired_rtl.rst`), every layer in
+The picture is the GDS of run 21 (`runs/held_table.rst`), every layer in
 the kit's colours (`make layout-picture`). The SRAM macros are the pale
 blocks along the north edge, on the west side and in the south-east corner.
 
@@ -23,8 +23,9 @@ RTL freeze table of the specification):
 - a triangle that names a parked vertex's slot could hang the pre-read
   queue. The parked vertex now runs at once on its own copy of the state;
 - a triangle held behind a clip could take the record of the vertex that
-  the clipper wrote into its slot. It now carries a stale bit, and its
-  vertex is appended as a new record;
+  the clipper wrote into its slot. It now carries a stale bit, and the
+  block writer finds its vertex in a held table of the records that the
+  clip's pieces overtook, so it reuses the record of the vertex it read;
 - ready and valid outputs stayed high in the first cycle of a `rst_n`
   reset. They are now gated by a port branch of the reset synchroniser;
 - fresh tiles binned at 0.42 tiles per clock. Each list bank now keeps up to
@@ -35,23 +36,34 @@ RTL freeze table of the specification):
 The completion record's link count also goes through a register now, since
 it was the worst path of the repaired RTL's clock tree (-93.4 ps). The
 floorplan band moved to 52% to 61% for the larger design, on the same fixed
-outline. The bench, coverage, mutants and lane-count figures below come from
-the repaired RTL (cf54e6c).
+outline. The bench, coverage and lane-count figures below come from the RTL
+with the held table (2eac363, cases of b04e14b), and the mutant draw from
+b04e14b.
 
-Run 19 laid out the repaired RTL (cf54e6c) to GDS at 14 threads
-(`runs/repaired_rtl.rst`). Run 20 ran sign-off on that layout at dbddb6e,
-whose changes against cf54e6c are the bench's macro model and the BIST view
-script, with `--record`. Every check that sign-off judged passed: the bench,
-coverage, mutants, gate simulation, equivalence, crossings, setup +19.4 ps
-at SS and hold +5.0 ps at FF in every mode, port skew, slew, IR drop, power,
-routing, DRC and LVS. The verdict is `SIGNOFF OPEN tiler (not signed off):
-26 passed; open: goals`, because the large-triangle goal stands in
-`signoff/pending`, so the block is not signed off. The own checks passed
-(`make xreset`, `scan-sim`, `check-routed`, `check-scan`, `read-views`).
-`runs/signoff.csv` now holds run 20's figures.
+Run 21 laid out the RTL with the held table (2eac363) from an empty build
+folder at 14 threads with the settings of `make signoff`, and ran sign-off
+with `--record` and the own checks on it (`runs/held_table.rst`). The
+bench, coverage, mutants, gate simulation, equivalence, crossings, setup
++24.8 ps at SS and hold +5.2 ps at FF in every mode, port skew, signal
+slew, IR drop, power, routing, DRC and LVS passed. The verdict is
+`SIGNOFF FAIL tiler (not signed off): 25 passed; failed: clocks; open:
+goals`:
 
-The layout rows of the table come from run 19's layout and run 20's
-sign-off, at dbddb6e.
+- clocks failed on one register clock pin,
+  `u_testctl.gen_result[0].u_pass_sync.d`, whose slew is 84.2 ps at TT against at most 60 ps in each mode. The
+  register sits 87 um from the driver of its `bist_clock` leaf, and the ECO
+  stage's leaf rule skips leaf nets that drive no buffer, so it did not move
+  it. The miss stands in `signoff/pending`;
+- the large-triangle goal stays open (`signoff/pending`).
+
+The block is not signed off. The own checks passed (`make xreset`,
+`scan-sim`, `check-routed`, `check-scan`, `read-views`). `runs/signoff.csv`
+holds run 21's figures. Run 20 had run sign-off on run 19's layout of the
+RTL before the held table, with `SIGNOFF OPEN` on the goal alone
+(`runs/repaired_rtl.rst`).
+
+The layout rows of the table come from run 21 and its sign-off, at the RTL
+of 2eac363.
 
 Open:
 
@@ -64,7 +76,14 @@ Open:
   the requirement of four tiles per clock (`signoff/pending`). The write
   channel and the two tail macros bound this rate at one tile per clock;
 - release 1.0, and one uninterrupted `make signoff` of the final commit
-  (run 20 continued run 19's build folder);
+  (run 21 ran its steps from an empty folder, with sign-off beside the
+  views);
+- one order of a clip answer is not covered by the held table: two held
+  triangles that read different vertices of one slot, a piece that takes
+  over the newer one's first read, and a later piece that reads a vertex
+  that the clipper wrote into that slot. The older held triangle then lists
+  the newer vertex's record. The interface allows the order, and the bench
+  does not produce it (`doc/units.rst`, Held table);
 - clock gates for the vertex stage and setup;
 - the DRC deck runs on a sample of 146 of the die's 726 windows in each
   draw, and the windows that no draw took are unchecked;
@@ -79,23 +98,23 @@ Open:
 | Large triangles, open tiles, from the first acceptance to the list write of the last append | at least 4.0 tiles per clock | 3.89, not met (5,760 tiles in 1,482 clocks) | bench `workload`, phases 3 and 4 |
 | Large triangles, fresh tiles, over a 64x64 grid from the first list write to the last | at least 4.0 tiles per clock | 0.90, a miss (4,218 writes in 4,695 clocks) | bench `workload`, phases 5 and 6 |
 | Large triangles, 32 tiles filling in step | at least 4.0 tiles per clock | 4.00 | bench `workload`, phases 7 and 8 |
-| BIST, all 18 macros | under 25,000 cycles | 20,597 | bench `bist`, cf54e6c |
-| Mutants | 85% of 30, 70% of 20 | 96.7%, 95% | `make mutants`, cf54e6c |
-| Line and branch coverage | 90% each | 99.53%, 99.30% | `make bench`, ae78a8d |
-| Cells, buffers and ties aside | planned 144,000 | 151,827 | sign-off, run 20 |
-| Die area | at most 71,210 um2 | 71,207.9 um2 | sign-off, run 20 |
-| Setup at SS, routed | 0 | +19.4 ps | sign-off, run 20 |
-| Hold, routed | 0 | +5.0 ps in func, shift and bist at FF | sign-off, run 20 |
-| Port registers about the mean arrival | within 46.9 ps | 42.9 ps | sign-off, run 20 |
-| Clock pin slew at TT | at most 60 ps | 52.7 ps | sign-off, run 20 |
-| Signal slew at SS | at most 320 ps | met (electrical, 19 of 19 items) | sign-off, run 20 |
-| Static IR drop | at most 3% per rail | 1.89% on the worse rail | sign-off, run 20 |
-| Scan | 16 chains within 10 flops | 1,901 to 1,902 flops, shift simulation passes | run 19, `make scan-sim` |
-| Detailed route, DRC, LVS | clean | 0 violations, DRC and LVS pass | sign-off, run 20 |
-| Macro path setup slack | at least 30 ps | +435.3 ps in, +473.8 ps out (estimate) | run 19, `make check-routed` |
-| SLVT share | at most 35% | 0.03% (60 cells) | run 19, `make check-routed` |
-| Power on the workload, TT | no limit | 122.2 mW (estimate) | sign-off, run 20 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (goal `large_tiles_per_clock`) | run 20 |
+| BIST, all 18 macros | under 25,000 cycles | 20,597 | bench `bist`, run 21 |
+| Mutants | 85% of 30, 70% of 20 | 96.7%, 90% | sign-off, run 21 |
+| Line and branch coverage | 90% each | 99.56%, 99.12% | sign-off, run 21 |
+| Cells, buffers and ties aside | planned 144,000 | 156,294 | sign-off, run 21 |
+| Die area | at most 71,210 um2 | 71,207.9 um2 | sign-off, run 21 |
+| Setup at SS, routed | 0 | +24.8 ps | sign-off, run 21 |
+| Hold, routed | 0 | +5.2 ps in func, shift and bist at FF | sign-off, run 21 |
+| Port registers about the mean arrival | within 46.9 ps | 39.8 ps in func and bist at SS | sign-off, run 21 |
+| Clock pin slew at TT | at most 60 ps | 84.2 ps, not met on one pin | sign-off, run 21 |
+| Signal slew at SS | at most 320 ps | met (electrical, 19 of 19 items) | sign-off, run 21 |
+| Static IR drop | at most 3% per rail | 1.86% on the worse rail | sign-off, run 21 |
+| Scan | 16 chains within 10 flops | 1,934 to 1,935 flops, shift simulation passes | run 21, `make scan-sim` |
+| Detailed route, DRC, LVS | clean | 0 violations, DRC and LVS pass | sign-off, run 21 |
+| Macro path setup slack | at least 30 ps | +415.4 ps in, +440.6 ps out (estimate) | run 21, `make check-routed` |
+| SLVT share | at most 35% | 0.1% (264 cells) | run 21, `make check-routed` |
+| Power on the workload, TT | no limit | 122.4 mW (estimate) | sign-off, run 21 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (one clock pin's slew), goal `large_tiles_per_clock` open | run 21 |
 
 ## Documents
 
@@ -151,4 +170,6 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME`. The Debian package
 | `make cases`, `make cases-check`, `make model` | Test cases from the reference model; the Murphi protocol models |
 
 `build/` holds every generated file and is not committed. `.ci/run` with an
-empty home passed on a clean clone of f1209a3 in 26 minutes.
+empty home passed on a clean clone of b841896 merged with the held-table
+branch, whose RTL, tests and flow equal this commit's, in 52 minutes at low
+priority beside a detailed route.
