@@ -37,6 +37,7 @@ class Builder:
         self.view = None
         self.phase_mark = None
         self.reserved = set()
+        self.waiting = {}
 
     # Slots
 
@@ -67,12 +68,21 @@ class Builder:
         self.owner[slot] = handle
         self.touch(slot)
         self.items.append((item, slot | (caseio.EARLY_VERTEX if early else 0), data))
-        self.model.vertex(slot, data)
+        self.model.vertex(slot, data, own=item == caseio.VERTEX)
         return handle
 
+    # A last piece or marker can release a held triangle that goes to the
+    # clipper. Flag its line and follow the answer with its clip.
     def packet(self, data, item=caseio.PACKET):
         self.items.append((item, 0, data))
-        return self.model.packet(data)
+        beats = self.model.packet(data)
+        if self.model.released is None:
+            return beats
+        position, handles, held, answer_slots, answer = self.waiting.pop(self.model.released)
+        kind, aux, payload = self.items[position]
+        self.items[position] = (kind, aux | caseio.HELD_CLIP, payload)
+        self.follow_clip(beats, handles, held, answer_slots, answer)
+        return []
 
     def triangle(self, first, second, third, kind=TRIANGLE, item=caseio.PACKET,
                  held=(), answer_slots=(), answer=None):
@@ -82,22 +92,34 @@ class Builder:
                 raise StimulusError("slot %d no longer holds the vertex" % handle.slot)
             self.touch(handle.slot)
 
-        # Follow a clipped triangle with its beats, the triangles held behind
-        # it and the clipper's answer
+        # Keep the held list and answer of a held triangle until its release
         slots = [handle.slot for handle in handles]
+        waits = self.model.clipping and not self.model.answering and kind == TRIANGLE
         beats = self.packet(triangle_packet(kind, slots), item)
-        if beats:
-            for entry, layout, last in beats:
-                self.items.append((caseio.CLIP_BEAT, layout | last << 1, entry))
-            for triple in held:
-                self.triangle(*triple)
-            if answer is None:
-                self.respond(handles, list(answer_slots))
-            else:
-                answer()
+        if waits:
+            self.waiting[self.model.held_number] = (len(self.items) - 1, handles, held,
+                                                     answer_slots, answer)
+        elif beats:
+            self.follow_clip(beats, handles, held, answer_slots, answer)
         elif held or answer_slots or answer:
             raise StimulusError("held triangles behind a triangle that is not clipped")
         return beats
+
+    # Follow a clipped triangle with its beats, the items held behind it and
+    # the clipper's answer. A held item is a triangle or a vertex of the
+    # front end's own, given as a tuple of handles or a function.
+    def follow_clip(self, beats, handles, held, answer_slots, answer):
+        for entry, layout, last in beats:
+            self.items.append((caseio.CLIP_BEAT, layout | last << 1, entry))
+        for step in held:
+            if callable(step):
+                step()
+            else:
+                self.triangle(*step)
+        if answer is None:
+            self.respond(handles, list(answer_slots))
+        else:
+            answer()
 
     def respond(self, handles, answer_slots=()):
         polygon = clipper.clip_near([vertex.split(handle.data) for handle in handles])
@@ -209,6 +231,9 @@ class Builder:
     def write(self, folder, notes):
         if self.model.clipping or self.model.current is not None:
             raise StimulusError("case %s ends inside a pass or a clip episode" % self.name)
+        if any(held or answer_slots or answer
+               for position, handles, held, answer_slots, answer in self.waiting.values()):
+            raise StimulusError("held triangles behind a held triangle that is not clipped")
         beats = self.model.memory.beats()
         items, lines = caseio.write_case(folder, self.items, beats,
                                          self.model.passes, notes, self.lanes)

@@ -7,6 +7,9 @@ END, VERTEX, PACKET, CLIP_VERTEX, CLIP_PACKET, CLIP_BEAT, IDLE, PHASE = range(8)
 # Vertex aux flag: presented while the clipped triangle ahead waits for clip_valid
 EARLY_VERTEX = 1 << 8
 
+# Packet aux flag: a held triangle that goes to the clipper after the answer ahead of it
+HELD_CLIP = 1 << 9
+
 ITEM_DIGITS = 36
 IMAGE_DIGITS = 84
 GENERATOR = "model/gen_cases.py"

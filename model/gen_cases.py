@@ -857,6 +857,115 @@ def handed_from_buffer(builder, origin):
             "the held triangle reuses the piece's record")
 
 
+def two_held_readers(builder, origin, culled):
+    # Hold two triangles that read different vertices of slot 21: A, and B
+    # that the front end writes there four cycles after the first of them.
+    # The first piece reads B first, and the last piece reads C, which the
+    # clipper writes into the slot after it.
+    x0, y0 = origin
+    fill_block(builder, x0, y0, 0)
+    old, left, right = [builder.screen_vertex(x0 + dx, y0 + dy, 0.4, slot=slot)
+                        for (dx, dy), slot in (((40, 10), 21), ((10, 70), 66), ((90, 60), 126))]
+    if culled:
+        builder.triangle(old, left, old)
+    else:
+        builder.triangle(old, left, right)
+    first = builder.model.log[-1]
+    delay_clip(builder, x0, y0, (93, 42, 37))
+    behind = behind_vertex(builder, x0, y0, 68)
+    newer = []
+
+    def recycle():
+        newer.append(builder.screen_vertex(x0 + 50, y0 + 20, 0.45, slot=old.slot))
+
+    def second():
+        builder.triangle(left, right, newer[0])
+
+    def answer():
+        points = [builder.clip_vertex(builder.point(x0 + dx, y0 + dy, 0.3), slot)
+                  for (dx, dy), slot in (((120, 30), 120), ((100, 90), 121))]
+        builder.piece(newer[0], *points)
+        points = [builder.clip_vertex(builder.point(x0 + dx, y0 + dy, 0.3), slot)
+                  for (dx, dy), slot in (((70, 40), 21), ((130, 80), 122), ((60, 110), 123))]
+        builder.piece(*points, last=True)
+
+    start = len(builder.model.log)
+    builder.triangle(left, right, behind, held=[(right, old, left), recycle, second], answer=answer)
+    entries = builder.model.log[start:]
+    require([entry[3] for entry in entries] == ["clipped"] + ["binned"] * 4,
+            "two held readers binned: %s" % [entry[3] for entry in entries])
+    pieces, held = entries[1:3], entries[3:]
+    require(held[1][2][2] and not pieces[0][2][0] and pieces[1][2][0],
+            "H2 reads B first, ahead of the first piece, and the last piece reads C first")
+    if culled:
+        require(first[3] == "culled" and record_indices(pieces[0]) == (3, 4, 5)
+                and record_indices(pieces[1]) == (6, 7, 8),
+                "zero-area first triangle culled, records 3 to 8 for the pieces")
+        require(record_indices(held[0]) == (9, 10, 11), "the first held triangle appends A")
+    else:
+        require(record_indices(first) == (0, 1, 2) and record_indices(pieces[0]) == (6, 7, 8)
+                and record_indices(pieces[1]) == (9, 10, 11),
+                "records 0 to 2 for the first triangle, 6 to 11 for the pieces")
+        require(record_indices(held[0]) == (2, 0, 1), "the first held triangle lists (2, 0, 1)")
+    require(record_index(held[1], old.slot) == record_index(pieces[0], old.slot),
+            "the second held triangle reuses B's record")
+
+
+def held_behind_two_clips(builder, origin, rewritten):
+    # Hold H behind two clipped triangles, T1 and T2. T1's clipper writes W
+    # into H's slot 116, and H2, held behind T2 alone, reads W. T2's clipper
+    # writes the slot again after a piece of its own.
+    x0, y0 = origin
+    fill_block(builder, x0, y0, 0)
+    old, left, right = [builder.screen_vertex(x0 + dx, y0 + dy, 0.4, slot=slot)
+                        for (dx, dy), slot in (((40, 10), 116), ((10, 70), 73), ((90, 60), 11))]
+    if not rewritten:
+        builder.triangle(old, left, right)
+    first = builder.model.log[-1]
+    delay_clip(builder, x0, y0, (81, 57, 21))
+    behind = behind_vertex(builder, x0, y0, 68)
+    newer = []
+
+    # Make T1's piece large, so that H2 is accepted before T2's clip_valid
+    def first_answer():
+        newer.append(builder.clip_vertex(builder.point(x0 + 70, y0 + 40, 0.3), old.slot))
+        points = [builder.clip_vertex(builder.point(x0 + dx, y0 + dy, 0.3), slot)
+                  for (dx, dy), slot in (((600, 30), 120), ((100, 600), 121))]
+        builder.piece(newer[0], *points, last=True)
+
+    def second_answer():
+        points = [builder.clip_vertex(builder.point(x0 + dx, y0 + dy, 0.3), slot)
+                  for (dx, dy), slot in (((130, 20), 122), ((150, 70), 123), ((110, 90), 124))]
+        if rewritten:
+            builder.piece(*points)
+            newest = builder.clip_vertex(builder.point(x0 + 60, y0 + 110, 0.3), old.slot)
+            builder.piece(points[0], points[1], newest, last=True)
+        else:
+            builder.piece(*points, last=True)
+
+    def second_clip():
+        builder.triangle(right, behind, left, answer=second_answer,
+                         held=[lambda: builder.triangle(left, newer[0], right)] if rewritten else [])
+
+    start = len(builder.model.log)
+    builder.triangle(left, right, behind, held=[second_clip, (right, old, left)], answer=first_answer)
+    entries = builder.model.log[start:]
+    count = 2 if rewritten else 1
+    pieces, held = [entries[1]] + entries[3:-count], entries[-count:]
+    require([entry[3] for entry in entries] == ["clipped", "binned", "clipped"] + ["binned"] * (2 * count),
+            "held behind two clips: %s" % [entry[3] for entry in entries])
+    require(held[0][1] == [right.slot, old.slot, left.slot] and held[0][2][1] == rewritten,
+            "H reads A, first unless A has a binned reader")
+    if rewritten:
+        require(min(record_indices(held[0])) > max(record_indices(pieces[-1])),
+                "H appends y, A and x")
+        require(record_index(held[1], old.slot) == record_index(pieces[0], old.slot)
+                and record_indices(held[1])[::2] == (record_indices(held[0])[2], record_indices(held[0])[0]),
+                "H2 reuses W's record and H's records of x and y")
+    else:
+        require(record_indices(held[0]) == (2, 0, 1), "H reuses A's record")
+
+
 def held_triangles(builder):
     # Triangles held behind clips in a pass of their own on the 64x64 grid
     builder.start_pass(bases(4, 1), grid=(64, 64))
@@ -877,6 +986,10 @@ def held_triangles(builder):
                    (1100, 800), (1500, 800), (1700, 1200), (1700, 400)):
         stale_triple(builder, origin)
     handed_from_buffer(builder, (1700, 1700))
+    two_held_readers(builder, (500, 600), False)
+    two_held_readers(builder, (900, 600), True)
+    held_behind_two_clips(builder, (1300, 600), True)
+    held_behind_two_clips(builder, (1700, 600), False)
     builder.end_pass()
 
 
@@ -1023,7 +1136,9 @@ def case_hazards(lanes):
         "that make more copies than the held table holds, or whose piece",
         "reads a held triangle's vertex, straight or from setup's piece",
         "buffer, or opens a block with or after the piece that makes the",
-        "vertex stale, a slot recycled behind the readers of an early vertex.",
+        "vertex stale, two held triangles that read different vertices of one",
+        "slot, a triangle held behind two clips, a slot recycled behind the",
+        "readers of an early vertex.",
     ]
 
 

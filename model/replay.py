@@ -31,7 +31,7 @@ def replay(folder, lanes=4):
             errors.append("item %d: %d clip beats missing" % (number, len(expected_beats)))
             expected_beats = []
         if kind in (caseio.VERTEX, caseio.CLIP_VERTEX):
-            model.vertex(aux & 0x7F, payload)
+            model.vertex(aux & 0x7F, payload, own=kind == caseio.VERTEX)
         elif kind in (caseio.PACKET, caseio.CLIP_PACKET):
             expected_beats = list(model.packet(payload & ((1 << 64) - 1)))
         elif kind == caseio.PHASE and aux in (3, 5):

@@ -159,6 +159,8 @@ class TilerModel:
         self.clipping = False
         self.answering = False
         self.held = []
+        self.held_number = 0
+        self.released = None
         self.unnamed_vertex = None
         self.statistics = Statistics()
         self.log = None
@@ -168,7 +170,9 @@ class TilerModel:
 
     # Vertex port
 
-    def vertex(self, slot, data):
+    def vertex(self, slot, data, own=False):
+        if own and self.answering:
+            raise StimulusError("vertex of the front end's own inside a clip answer")
         code = vertex.outcode(data)
         cached = self.cache[slot]
         cached.code = code
@@ -176,7 +180,7 @@ class TilerModel:
         cached.fresh = True
         self.writes += 1
         cached.version = self.writes
-        if self.clipping:
+        if self.clipping and not own:
             self.answering = True
         if cached.clip:
             cached.entry = data
@@ -192,6 +196,7 @@ class TilerModel:
     # Primitive port
 
     def packet(self, data):
+        self.released = None
         kind = data >> 61
         held = self.clipping and kind == TRIANGLE and not self.answering
         if self.clipping and kind not in (PIECE, LAST_PIECE, MARKER) and not held:
@@ -202,11 +207,11 @@ class TilerModel:
                 self.unnamed_vertex = None
             beats = self.triangle(kind, slots)
             if kind == LAST_PIECE:
-                self.end_clip()
+                beats = self.end_clip()
             return beats
         if kind == MARKER:
             self.statistics.markers += 1
-            self.end_clip()
+            return self.end_clip()
         elif kind == CONFIG:
             self.configure((data >> 48) & 0xFF, data & 0xFFFFFFFF)
         return []
@@ -244,19 +249,23 @@ class TilerModel:
 
         # Hold a triangle accepted behind a clipped one until the answer ends
         if self.clipping and kind == TRIANGLE:
-            if not entries[0].code & entries[1].code & entries[2].code and \
-                    any(entry.clip for entry in entries):
-                raise StimulusError("triangle held behind a clip goes to the clipper")
-            self.held.append((slots, entries, fresh))
+            self.held_number += 1
+            self.held.append((self.held_number, slots, entries, fresh))
             return []
         return self.process(kind, slots, entries, fresh)
 
+    # Release the held triangles in order. One that goes to the clipper
+    # returns its beats, and the rest stay held behind its own clip.
     def end_clip(self):
         self.clipping = False
         self.answering = False
-        held, self.held = self.held, []
-        for slots, entries, fresh in held:
-            self.process(TRIANGLE, slots, entries, fresh)
+        while self.held:
+            number, slots, entries, fresh = self.held.pop(0)
+            beats = self.process(TRIANGLE, slots, entries, fresh)
+            if beats:
+                self.released = number
+                return beats
+        return []
 
     def process(self, kind, slots, entries, fresh):
         self.appended = []

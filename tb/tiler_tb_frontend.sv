@@ -191,15 +191,21 @@ module tiler_tb_frontend
 
   // Check that the triangles held behind a clipped triangle in the case were
   // accepted, or are presented, as clip_valid rises, so that the clipper's
-  // vertices come after their reads
+  // vertices come after their reads. A held vertex must have been accepted.
   function automatic void check_held(int head);
-    for (int i = head + 4; i < answer_start[head]; i++) begin
+    for (int i = beat_start[head] + 3; i < answer_start[head]; i++) begin
+      if (item_type(i) == TYPE_VERTEX && accepted_at[i] < 0) begin
+        fail($sformatf("cycle %0d: clip_valid rose for triangle item %0d before held vertex item %0d was accepted; the case missed its timing",
+                       cycle, head, i));
+        return;
+      end
       if (accepted_at[i] < 0 && packet_item != i) begin
         fail($sformatf("cycle %0d: clip_valid rose for triangle item %0d before held packet item %0d was presented; the case missed its timing",
                        cycle, head, i));
         return;
       end
-      $display("[%0d] clip_valid for item %0d: held packet item %0d %0s", cycle, head, i,
+      $display("[%0d] clip_valid for item %0d: held %0s item %0d %0s", cycle, head,
+               item_type(i) == TYPE_VERTEX ? "vertex" : "packet", i,
                accepted_at[i] >= 0 ? $sformatf("accepted in cycle %0d", accepted_at[i]) : "presented");
     end
   endfunction
@@ -308,7 +314,7 @@ module tiler_tb_frontend
       fail($sformatf("cycle %0d: fourth clip beat before triangle item %0d was answered", cycle, head));
       return;
     end
-    line = head + 1 + clip_beats;
+    line = beat_start[head] + clip_beats;
     if (clip_data !== items[line][127:0] || clip_format !== item_aux(line)[0] || clip_last !== item_aux(line)[1]) begin
       fail($sformatf("cycle %0d: clip beat %0d of triangle item %0d is %h format %b last %b, expected %h format %b last %b",
                      cycle, clip_beats, head, clip_data, clip_format, clip_last,
@@ -373,13 +379,16 @@ module tiler_tb_frontend
 
   // Hold new vertices while a clipped triangle is accepted and not answered: a vertex still
   // waiting when clip_valid rises could not be withdrawn and would block the clipper's vertices.
-  // An early vertex of the head triangle is the exception, and goes out before clip_valid rises.
+  // An early vertex of the head triangle and a vertex held behind it are the exceptions, and go
+  // out before clip_valid rises. A held vertex also waits for its clipped triangle.
   function automatic int vertex_candidate();
     if (clip_queue.size() > 0) begin
       if (clip_beats == 3) return clip_vertex;
-      if (!clip_started && next_vertex >= 0 && early_clip[next_vertex] == clip_queue[0]) return next_vertex;
+      if (!clip_started && next_vertex >= 0 &&
+          (early_clip[next_vertex] == clip_queue[0] || held_of[next_vertex] == clip_queue[0])) return next_vertex;
       return -1;
     end
+    if (next_vertex >= 0 && held_of[next_vertex] >= 0) return -1;
     return next_vertex;
   endfunction
 

@@ -15,6 +15,9 @@ package tiler_tb_pkg;
   // Vertex aux flag: presented while the clipped triangle ahead waits for clip_valid
   localparam int AUX_EARLY = 8;
 
+  // Packet aux flag: a held triangle that goes to the clipper after the answer ahead of it
+  localparam int AUX_HELD_CLIP = 9;
+
   // Name the packet kinds
   localparam int KIND_TRIANGLE  = 0;
   localparam int KIND_LAST      = 2;
@@ -45,6 +48,8 @@ package tiler_tb_pkg;
   int third_wait[$];
   int response_end[$];
   int answer_start[$];
+  int beat_start[$];
+  int held_of[$];
   int early_clip[$];
   int early_vertex[$];
   int idle_items[$];
@@ -221,6 +226,7 @@ package tiler_tb_pkg;
     int last_packet[128];
     int last_state;
     int response_of;
+    int released[$];
     int first_clip;
     int beats_seen;
     bit in_pass;
@@ -248,6 +254,8 @@ package tiler_tb_pkg;
       third_wait.push_back(-1);
       response_end.push_back(-1);
       answer_start.push_back(-1);
+      beat_start.push_back(-1);
+      held_of.push_back(-1);
       early_clip.push_back(-1);
       early_vertex.push_back(-1);
       accepted_at.push_back(-1);
@@ -265,12 +273,19 @@ package tiler_tb_pkg;
         beats_seen++;
         continue;
       end
+      // Give the beats to the triangle ahead, or to the held triangle that the answer ahead releases
       if (t == TYPE_CLIP_BEAT) begin
-        if (i == 0 || item_type(i - 1) != TYPE_PACKET || packet_kind(item_packet(i - 1)) != KIND_TRIANGLE) begin
-          fail($sformatf("stim item %0d: clip beat does not follow a triangle", i));
+        if (i > 0 && item_type(i - 1) == TYPE_PACKET && packet_kind(item_packet(i - 1)) == KIND_TRIANGLE &&
+            !item_aux(i - 1)[AUX_HELD_CLIP])
+          response_of = i - 1;
+        else if (i > 0 && item_type(i - 1) == TYPE_CLIP_PACKET && response_of >= 0 && response_end[response_of] == i - 1 &&
+                 released.size() > 0)
+          response_of = released.pop_front();
+        else begin
+          fail($sformatf("stim item %0d: clip beat does not follow a triangle or the answer that releases one", i));
           return;
         end
-        response_of = i - 1;
+        beat_start[response_of] = i;
         response_end[response_of] = -2;
         if (first_clip < 0) first_clip = response_of;
         beats_seen = 1;
@@ -281,16 +296,25 @@ package tiler_tb_pkg;
         continue;
       end
 
-      // Check the clip response, which triangles held behind the clipped one may precede
+      // Check the clip response, which triangles and vertices of the front end's own held behind the
+      // clipped one may precede
       if (response_of >= 0 && response_end[response_of] == -2) begin
         if (t == TYPE_CLIP_VERTEX || t == TYPE_CLIP_PACKET) begin
           if (answer_start[response_of] < 0) answer_start[response_of] = i;
-        end else if (t != TYPE_PACKET || packet_kind(packet) != KIND_TRIANGLE || answer_start[response_of] >= 0) begin
+        end else if (answer_start[response_of] >= 0 ||
+                     !(t == TYPE_PACKET && packet_kind(packet) == KIND_TRIANGLE ||
+                       t == TYPE_VERTEX && !item_aux(i)[AUX_EARLY])) begin
           fail($sformatf("stim item %0d: triangle %0d has no last piece or marker", i, response_of));
           return;
-        end
+        end else if (t == TYPE_VERTEX)
+          held_of[i] = response_of;
+        else if (item_aux(i)[AUX_HELD_CLIP])
+          released.push_back(i);
       end else if (t == TYPE_CLIP_VERTEX || t == TYPE_CLIP_PACKET) begin
         fail($sformatf("stim item %0d: clip response outside a clipped triangle", i));
+        return;
+      end else if (t == TYPE_PACKET && item_aux(i)[AUX_HELD_CLIP]) begin
+        fail($sformatf("stim item %0d: held clipped triangle outside a clip", i));
         return;
       end
 
@@ -375,7 +399,7 @@ package tiler_tb_pkg;
       endcase
     end
 
-    if (beats_seen < 3 || (response_of >= 0 && response_end[response_of] == -2))
+    if (beats_seen < 3 || (response_of >= 0 && response_end[response_of] == -2) || released.size() > 0)
       fail("stim ends inside a clipped triangle");
   endfunction
 
