@@ -175,21 +175,52 @@ write enables and pointers wait for no consumer signal. In clip mode the same
 head is loaded with pieces from the piece buffer once the clipped triangle
 has left it, and the post-read queue waits.
 
-A piece that arrives with the first read of a slot marks that slot stale in
-every queued packet that names it. Each of those packets was read before the
-piece, so it holds an older vertex of the slot, and it reaches the block
-writer after the piece. Pieces arrive only in clip mode, so a queued packet is
-never taken to the head in a cycle that marks it.
+Every vertex of a queued triangle belongs to a version class, which stands
+for one cache write of its slot. A vertex whose read was not fresh joins the
+open class of its slot, and any other starts a class from a reserve of three
+free ones, so that the arrival needs no search. A fresh read closes every
+class of its slot, because every later read of the slot returns a newer
+vertex. A slot named twice in one packet shares the first vertex's class.
+There are 27 classes: at most eight posts are owed at a time, three vertices
+each, and three classes are kept in reserve. A class is freed, and closed,
+when the last triangle that names it leaves the head.
 
-A piece can also name a vertex that a queued packet read first. The piece
-reaches the block writer ahead of that packet, so it takes over the first
-read, and the packet leaves the queue with its fresh bit clear. Every packet
-queued ahead of that first reader holds an older vertex of the slot, so the
-piece marks it stale as well. To find those packets, a packet that arrives
-with the first read of a slot marks the slot as older in every queued packet
-that names it. The piece that first makes a queued packet's slot stale
-carries a copy bit for that vertex, which tells the block writer to keep the
-slot's record for the held table (see Primitive block writer).
+======================  =====  ==================================================
+Class field             Width  Meaning
+======================  =====  ==================================================
+count                   5      queued and head vertices that name the class
+slot                    7      the slot
+open                    1      no fresh read of the slot since the class began
+stale                   1      a piece has read a newer vertex of the slot
+unrecorded              1      no reader of the vertex has reached the block
+                               writer or been passed on ahead of the class
+present, index          1, 7   the vertex's record in the open block, once stale
+await, tag, vertex      1,4,2  the piece whose report sets present and index
+======================  =====  ==================================================
+
+Pieces arrive only in clip mode, while the queue waits, and they reach the
+block writer ahead of every queued triangle. A piece that reads a newer vertex
+of a class's slot makes the class stale. Its members then neither reuse the
+slot table's record nor change it. If the class's vertex may already have a
+record (its first read was not fresh, a piece took that read over, or a member
+has left the head), the class waits for that piece's report from the block
+writer, which gives what the slot held just before the piece. Pieces are
+numbered as they arrive and as the block writer reports them, so the report
+is found by its number. At most ten pieces lie between the arrival and the
+report, so four bits suffice.
+
+A piece can also read a vertex whose class's first read was fresh and which no
+member has yet passed on. The piece reaches the block writer first, so it
+takes over the first read, and the class's members leave the queue with their
+fresh bits clear.
+
+A triangle with a stale vertex waits at the head until the block writer has
+reported every packet issued ahead of it, at most seven. It then carries its
+class's present bit and record index down the math pipeline, and the block
+writer uses them in place of the slot table's result. The block writer
+reports the stale vertex's record after its commit, and setup keeps it for the
+class while other members remain. A report of a block opening clears every
+class's present bit, as it clears the slot table.
 
 Every triangle and piece at the head is issued into the math pipeline, one
 per clock. A configuration packet is handed to ``tiler_config`` instead (see
@@ -441,8 +472,8 @@ Signal                  Dir   Width  Meaning
 ======================  ====  =====  ==============================================
 ``prim_base``           in    32     ``PRIM_BASE``
 ``pass_active``         in    1      ANDed into the entry's ``bin`` at load
-``pass_start``          in    1      clears the slot and held tables, the block
-                                     and the counts
+``pass_start``          in    1      clears the slot table, the block and the
+                                     counts
 ``close``               in    1      close the open block (pass end)
 ``close_done``          out   1      the open block is closed and drained
 ``overflow``            out   1      a block 2,048 was needed
@@ -459,8 +490,8 @@ Slot table
 
 The slot table holds a valid bit and the 7-bit record index of each of the
 128 slots. A vertex that is not stale is reused when its slot is valid and
-the vertex is not fresh. A stale vertex is looked up in the held table
-instead, and it never changes the slot table.
+the vertex is not fresh. A stale vertex takes the present bit and record index
+that setup carried for it instead, and it never changes the slot table.
 
 The lookup runs as a triangle is loaded. It registers the raw table result
 for each vertex, and which slots of the triangle committing in that cycle it
@@ -474,41 +505,11 @@ and a block that it opened hides every other table entry.
 Records are numbered v0 first from the open block's record count, or 0 to 2
 in a new block. The pointer is ``{block, index v2, index v1, index v0}``.
 
-Held table
-~~~~~~~~~~
-
-The held table keeps the records of the older vertices that a clip's pieces
-overtake, for the triangles held behind the clip. It has 21 entries, each a
-slot, a valid bit and a 7-bit record index. The first piece of each answer
-empties it. A piece appends an entry for each vertex with a copy bit, holding
-what the slot table kept for that slot before the piece. The commit has that
-from its own lookup, so the held table needs no read port on the slot table,
-and a piece that opens a block appends its entries as not valid. Setup
-queues at most seven packets behind a clip and sets a copy bit only when a
-queued vertex is marked stale for the first time, so an answer never needs
-more than 21 entries.
-
-A triangle with a stale vertex is held in the entry register for five
-cycles, with ``setup_ready`` low. In the first, the last commit reaches both
-tables. In the next three, v0, v1 and v2 in turn compare their slot with the
-21 entries into a register, and in the cycle after its compare each stale
-vertex takes the latest matching entry into registers of its own, which the
-commit uses in place of the slot table's result. The stale vertex is then
-found or appended by the rules of the slot table, and its entry is updated in
-the cycle after the commit, as the slot table is for an ordinary vertex.
-Opening a block clears the valid bits of both tables. The held table is read
-only from registers, in cycles of their own, so the lookup path from setup's
-slots to the entry register gains no logic and no bypass. The places of a
-piece's new entries are counted at its commit, so that the write in the next
-cycle only decodes them.
-
-One order is not covered. The front end recycles a slot between the clipped
-triangle's acceptance and ``clip_valid``, so that two held triangles read
-different vertices of it. A piece then names the newer vertex, which takes
-over its first read, and a later piece of the same answer reads a vertex that
-the clipper wrote into the slot. The slot then has two entries, and the older
-held triangle takes the later of them, which holds the newer vertex's record. The
-interface allows this order, and the bench does not produce it.
+Each commit is reported to setup in the next cycle (``held_done``), with its
+piece bit and block opening. For a stale vertex the report gives its record
+after the commit. For any other vertex it gives what the slot table held for
+the slot before the commit, which is the record of the older vertex that a
+piece overtakes.
 
 Record queue
 ~~~~~~~~~~~~

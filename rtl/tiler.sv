@@ -444,7 +444,13 @@ module tiler #(
     logic [2:0]   triangle_fresh;
     logic [2:0]   triangle_stale;
     logic         triangle_piece;
-    logic [2:0]   triangle_copy;
+    logic [2:0]   triangle_held_present;
+    logic [20:0]  triangle_held_index;
+    logic         held_done;
+    logic         held_piece;
+    logic         held_opens;
+    logic [2:0]   held_present;
+    logic [20:0]  held_index;
     logic [20:0]  triangle_slot;
     logic [287:0] triangle_record;
     logic [23:0]  triangle_box;
@@ -502,7 +508,13 @@ module tiler #(
         .triangle_fresh       (triangle_fresh),
         .triangle_stale       (triangle_stale),
         .triangle_piece       (triangle_piece),
-        .triangle_copy        (triangle_copy),
+        .triangle_held_present (triangle_held_present),
+        .triangle_held_index  (triangle_held_index),
+        .held_done            (held_done),
+        .held_piece           (held_piece),
+        .held_opens           (held_opens),
+        .held_present         (held_present),
+        .held_index           (held_index),
         .triangle_slot        (triangle_slot),
         .triangle_record      (triangle_record),
         .triangle_box         (triangle_box),
@@ -539,7 +551,13 @@ module tiler #(
         .setup_fresh       (triangle_fresh),
         .setup_stale       (triangle_stale),
         .setup_piece       (triangle_piece),
-        .setup_copy        (triangle_copy),
+        .setup_held_present (triangle_held_present),
+        .setup_held_index  (triangle_held_index),
+        .held_done         (held_done),
+        .held_piece        (held_piece),
+        .held_opens        (held_opens),
+        .held_present      (held_present),
+        .held_index        (held_index),
         .setup_slot        (triangle_slot),
         .setup_record      (triangle_record),
         .setup_box         (triangle_box),

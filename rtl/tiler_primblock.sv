@@ -12,13 +12,20 @@ module tiler_primblock #(
     input  logic [2:0]                   setup_fresh,
     input  logic [2:0]                   setup_stale,
     input  logic                         setup_piece,
-    input  logic [2:0]                   setup_copy,
+    input  logic [2:0]                   setup_held_present,
+    input  logic [2:0][6:0]              setup_held_index,
     input  logic [2:0][6:0]              setup_slot,
     input  logic [2:0][95:0]             setup_record,
     input  logic [3:0][5:0]              setup_box,
     input  logic [2:0][24:0]             setup_edge_dx,
     input  logic [2:0][24:0]             setup_edge_dy,
     input  logic [2:0][ORIGIN_WIDTH-1:0] setup_edge_origin,
+
+    output logic                         held_done,
+    output logic                         held_piece,
+    output logic                         held_opens,
+    output logic [2:0]                   held_present,
+    output logic [2:0][6:0]              held_index,
 
     output logic                         walk_valid,
     output logic                         walk_notice,
@@ -60,30 +67,10 @@ module tiler_primblock #(
     localparam int ROWS  = 3;
     localparam int DEPTH = 3 * ROWS;
 
-    // Setup queues at most seven packets behind a clip and asks for an entry
-    // only when it first marks one of their vertices stale.
-    localparam int HELD  = 21;
-
     // slot table
     logic [127:0]                 slot_valid;
     logic [6:0]                   slot_index [128];
     logic [127:0]                 touched;
-
-    // held table, for the stale vertices of triangles held behind a clip
-    logic [6:0]                   held_slot [HELD];
-    logic [HELD-1:0]              held_valid;
-    logic [6:0]                   held_index [HELD];
-    logic [4:0]                   held_count;
-    logic [4:0]                   held_base;
-    logic [2:0][4:0]              held_place;
-    logic [6:0]                   held_lookup;
-    logic [HELD-1:0]              held_hits;
-    logic [HELD-1:0]              held_latest;
-    logic                         held_found;
-    logic                         held_pick_valid;
-    logic [6:0]                   held_pick_index;
-    logic [4:0]                   held_pick;
-    logic                         piece_run;
 
     // entry being committed
     logic                         entry_valid;
@@ -91,16 +78,9 @@ module tiler_primblock #(
     logic [2:0]                   entry_fresh;
     logic [2:0]                   entry_stale;
     logic [2:0]                   entry_new;
-    logic [2:0]                   entry_renew;
     logic                         entry_piece;
-    logic [2:0]                   entry_copy;
-    logic [2:0][4:0]              entry_held;
     logic [2:0]                   entry_held_present;
     logic [2:0][6:0]              entry_held_index;
-    logic                         entry_hold;
-    logic [2:0]                   entry_turn;
-    logic [2:0]                   entry_pick;
-    logic                         entry_hold_next;
     logic [2:0][6:0]              entry_slot;
     logic [2:0][95:0]             entry_record;
     logic [3:0][5:0]              entry_box;
@@ -129,12 +109,6 @@ module tiler_primblock #(
     logic                         last_take;
     logic                         last_opens;
     logic [2:0]                   last_stale;
-    logic [2:0]                   last_held;
-    logic [2:0][4:0]              last_entry;
-    logic [2:0][4:0]              last_place;
-    logic [2:0]                   last_copy;
-    logic [2:0]                   last_kept;
-    logic [2:0][6:0]              last_kept_index;
 
     // open block
     logic [10:0]                  block;
@@ -250,29 +224,30 @@ module tiler_primblock #(
     logic                         clock_hold;
 
     // decide the committing entry
-    assign commit = entry_valid && !entry_hold && !spare_valid && (queue_count <= 4'(DEPTH - 3));
+    assign commit = entry_valid && !spare_valid && (queue_count <= 4'(DEPTH - 3));
 
     // resolve the lookup against the last commit
     // The lookup ran while the previous entry committed. A slot of that commit
-    // is kept only when it was binned, unless the commit held a stale vertex
-    // of it, and a block that it opened holds none of the looked-up records.
-    // A matched slot takes the index that the commit carried. A stale vertex
-    // takes the held table's result instead of the slot table's. A new vertex
-    // finds no record, but what the table kept for its slot goes to the held
-    // table when a piece asks for it.
+    // is kept only when it was binned, and a block that it opened holds none
+    // of the looked-up records. A matched slot takes the index that the commit
+    // carried. A stale vertex was read before a piece that overtook its
+    // triangle with a newer vertex of the slot, so it takes the record that
+    // setup carried for its class in place of the slot table's.
     always_comb
         for (int vertex = 0; vertex < 3; vertex++) begin
-            found_index[vertex] = entry_stale[vertex] ? entry_held_index[vertex] : entry_index[vertex];
+            found_index[vertex] = entry_index[vertex];
             for (int other = 0; other < 3; other++)
                 if (entry_match[vertex][other])
                     found_index[vertex] = last_index[other];
 
-            if (entry_matched[vertex])
+            if (entry_stale[vertex])
+                kept[vertex] = entry_held_present[vertex];
+            else if (entry_matched[vertex])
                 kept[vertex] = last_take || (entry_present[vertex] && !entry_cleared[vertex]);
-            else if (entry_stale[vertex])
-                kept[vertex] = entry_held_present[vertex] && !(entry_follows && last_opens);
             else
                 kept[vertex] = entry_present[vertex] && !(entry_follows && last_opens);
+            if (entry_stale[vertex])
+                found_index[vertex] = entry_held_index[vertex];
             found[vertex] = !entry_new[vertex] && kept[vertex];
         end
 
@@ -345,89 +320,33 @@ module tiler_primblock #(
         if (rst)
             setup_ready <= 1'b1;
         else
-            setup_ready <= !entry_valid_next
-                        || (!entry_hold_next && !spare_valid_next && queue_count_next <= 4'(DEPTH - 3));
-
-    // hold an entry with a stale vertex for the held table
-    // The held table has no bypass, so the entry waits a cycle for the last
-    // commit to reach it. v0, v1 and v2 then compare their slots in turn, and
-    // each takes its entry in the cycle after its compare.
-    assign entry_hold_next = load ? |setup_stale : entry_hold && !entry_pick[2];
-
-    always_ff @(posedge clk)
-        if (rst) begin
-            entry_hold <= 1'b0;
-            entry_turn <= '0;
-            entry_pick <= '0;
-        end else begin
-            entry_hold <= entry_hold_next;
-            entry_turn <= (entry_hold && !load) ? {entry_turn[1:0], !(|entry_turn) && !(|entry_pick)} : 3'd0;
-            entry_pick <= (entry_hold && !load) ? entry_turn : 3'd0;
-        end
+            setup_ready <= !entry_valid_next || (!spare_valid_next && queue_count_next <= 4'(DEPTH - 3));
 
     // load the entry
     // Config changes pass_active only while every unit is idle, so its value
-    // at the load holds until the commit. A stale vertex was read before a
-    // piece that overtook its triangle with a newer vertex of the slot, so it
-    // is looked up in the held table and leaves the slot table to the newer
-    // vertex. Its result goes to registers of its own, to keep the slot
-    // table's lookup path to the entry as it was.
+    // at the load holds until the commit.
     always_ff @(posedge clk)
         if (load) begin
-            entry_bin         <= setup_bin && pass_active;
-            entry_fresh       <= setup_fresh & ~setup_stale;
-            entry_stale       <= setup_stale;
-            entry_new         <= setup_fresh | setup_stale;
-            entry_renew       <= setup_fresh & setup_stale;
-            entry_piece       <= setup_piece;
-            entry_copy        <= setup_copy;
-            entry_slot        <= setup_slot;
-            entry_record      <= setup_record;
-            entry_box         <= setup_box;
-            entry_edge_dx     <= setup_edge_dx;
-            entry_edge_dy     <= setup_edge_dy;
-            entry_edge_origin <= setup_edge_origin;
-            entry_present     <= lookup_present;
-            entry_index       <= lookup_index;
-            entry_match       <= lookup_match;
-            entry_matched     <= {|lookup_match[2], |lookup_match[1], |lookup_match[0]};
-            entry_cleared     <= lookup_cleared;
-            entry_follows     <= commit;
-        end else
-            for (int vertex = 0; vertex < 3; vertex++)
-                if (entry_pick[vertex] && entry_stale[vertex]) begin
-                    entry_held_present[vertex] <= held_pick_valid;
-                    entry_held_index[vertex]   <= held_pick_index;
-                    entry_held[vertex]         <= held_found ? held_pick : 5'(HELD);
-                    entry_new[vertex]          <= entry_renew[vertex];
-                    entry_match[vertex]        <= '0;
-                    entry_matched[vertex]      <= 1'b0;
-                end
-
-    // compare the slot in turn with the held entries
-    always_comb begin
-        held_lookup = '0;
-        for (int vertex = 0; vertex < 3; vertex++)
-            held_lookup = held_lookup | (entry_turn[vertex] ? entry_slot[vertex] : 7'd0);
-    end
-
-    always_ff @(posedge clk)
-        for (int held = 0; held < HELD; held++)
-            held_hits[held] <= (5'(held) < held_count) && (held_slot[held] == held_lookup);
-
-    // take the latest entry that matched
-    always_comb begin
-        held_found      = |held_hits;
-        held_pick_valid = 1'b0;
-        held_pick_index = '0;
-        held_pick       = '0;
-        for (int held = 0; held < HELD; held++) begin
-            held_latest[held] = held_hits[held] && !(|(held_hits >> (held + 1)));
-            held_pick_valid   = held_pick_valid | (held_latest[held] && held_valid[held]);
-            held_pick_index   = held_pick_index | (held_latest[held] ? held_index[held] : 7'd0);
-            held_pick         = held_pick | (held_latest[held] ? 5'(held) : 5'd0);
+            entry_bin          <= setup_bin && pass_active;
+            entry_fresh        <= setup_fresh & ~setup_stale;
+            entry_stale        <= setup_stale;
+            entry_new          <= setup_fresh & ~setup_stale;
+            entry_piece        <= setup_piece;
+            entry_held_present <= setup_held_present;
+            entry_held_index   <= setup_held_index;
+            entry_slot         <= setup_slot;
+            entry_record       <= setup_record;
+            entry_box          <= setup_box;
+            entry_edge_dx      <= setup_edge_dx;
+            entry_edge_dy      <= setup_edge_dy;
+            entry_edge_origin  <= setup_edge_origin;
+            entry_present      <= lookup_present;
+            entry_index        <= lookup_index;
+            entry_match        <= lookup_match;
+            entry_matched      <= {|lookup_match[2], |lookup_match[1], |lookup_match[0]};
+            entry_cleared      <= lookup_cleared;
+            entry_follows      <= commit;
         end
-    end
 
     // keep the commit for the table
     always_ff @(posedge clk)
@@ -444,20 +363,29 @@ module tiler_primblock #(
             last_take  <= take;
             last_opens <= opens;
             last_stale <= entry_stale;
-            last_held  <= entry_stale & ({3{take}} | entry_renew);
-            last_entry <= entry_held;
-            last_place <= held_place;
-            last_copy  <= entry_copy;
-            last_kept  <= kept & ~{3{opens}};
-            last_kept_index <= found_index;
         end
 
-    // mark the pieces of one answer
+    // report each commit's records to setup
+    // A stale vertex reports its record after the commit, and any other
+    // vertex what the slot held before it, which is what a class that the
+    // piece overtook keeps.
+    // The report has registers of its own, to keep setup's load off the
+    // table's bypass.
     always_ff @(posedge clk)
         if (rst)
-            piece_run <= 1'b0;
-        else if (commit)
-            piece_run <= entry_piece;
+            held_done <= 1'b0;
+        else
+            held_done <= commit;
+
+    always_ff @(posedge clk)
+        if (commit) begin
+            held_piece <= entry_piece;
+            held_opens <= opens;
+            for (int vertex = 0; vertex < 3; vertex++) begin
+                held_present[vertex] <= entry_stale[vertex] ? take || kept[vertex] : kept[vertex] && !opens;
+                held_index[vertex]   <= entry_stale[vertex] && take ? index[vertex] : found_index[vertex];
+            end
+        end
 
     // update the slot table
     // Every slot of the last commit is written with the index that the commit
@@ -480,54 +408,6 @@ module tiler_primblock #(
                 slot_index[slot] <= ((!last_stale[0] && last_slot[0] == 7'(slot)) ? last_index[0] : 7'd0)
                                   | ((!last_stale[1] && last_slot[1] == 7'(slot)) ? last_index[1] : 7'd0)
                                   | ((!last_stale[2] && last_slot[2] == 7'(slot)) ? last_index[2] : 7'd0);
-
-    // update the held table
-    // The first piece of an answer starts the table afresh. A piece that
-    // makes a slot stale appends what the slot table kept for it before the
-    // piece, and a stale vertex updates its entry as an ordinary vertex
-    // updates the slot table. The places are counted at the commit, from
-    // registers, and written a cycle later with the records.
-    always_comb begin
-        held_base = (entry_piece && !piece_run) ? 5'd0 : held_count;
-        for (int vertex = 0; vertex < 3; vertex++) begin
-            held_place[vertex] = held_base;
-            for (int other = 0; other < vertex; other++)
-                held_place[vertex] = held_place[vertex] + 5'(entry_copy[other]);
-        end
-    end
-
-    always_ff @(posedge clk)
-        if (rst)
-            held_count <= '0;
-        else if (commit)
-            held_count <= held_base + 5'(entry_copy[0]) + 5'(entry_copy[1]) + 5'(entry_copy[2]);
-
-    always_ff @(posedge clk)
-        for (int held = 0; held < HELD; held++)
-            if (rst || pass_start)
-                held_valid[held] <= 1'b0;
-            else if (last_pending) begin
-                if (last_opens)
-                    held_valid[held] <= 1'b0;
-                for (int vertex = 0; vertex < 3; vertex++) begin
-                    if (last_copy[vertex] && last_place[vertex] == 5'(held))
-                        held_valid[held] <= last_kept[vertex];
-                    if (last_held[vertex] && last_entry[vertex] == 5'(held))
-                        held_valid[held] <= last_take;
-                end
-            end
-
-    always_ff @(posedge clk)
-        for (int held = 0; held < HELD; held++)
-            if (last_pending)
-                for (int vertex = 0; vertex < 3; vertex++) begin
-                    if (last_copy[vertex] && last_place[vertex] == 5'(held)) begin
-                        held_slot[held]  <= last_slot[vertex];
-                        held_index[held] <= last_kept_index[vertex];
-                    end
-                    if (last_held[vertex] && last_entry[vertex] == 5'(held))
-                        held_index[held] <= last_index[vertex];
-                end
 
     // advance the open block and the pass counts
     always_ff @(posedge clk)

@@ -63,7 +63,15 @@ module tiler_setup (
     output logic [2:0]   triangle_fresh,
     output logic [2:0]   triangle_stale,
     output logic         triangle_piece,
-    output logic [2:0]   triangle_copy,
+    output logic [2:0]   triangle_held_present,
+    output logic [20:0]  triangle_held_index,
+
+    // records reported by the block writer
+    input  logic         held_done,
+    input  logic         held_piece,
+    input  logic         held_opens,
+    input  logic [2:0]   held_present,
+    input  logic [20:0]  held_index,
     output logic [20:0]  triangle_slot,
     output logic [287:0] triangle_record,
     output logic [23:0]  triangle_box,
@@ -85,6 +93,11 @@ module tiler_setup (
     localparam int AREA_GROUPS    = 7;
     localparam int FLAT_PARTS     = 10;
 
+    // Every vertex of a queued or head triangle names a version class. At
+    // most eight posts are owed at a time, and three free classes are kept in
+    // reserve.
+    localparam int CLASSES        = 27;
+
     // packet as the post-read queue holds it
     typedef struct packed {
         logic [383:0] entry;
@@ -101,7 +114,6 @@ module tiler_setup (
     typedef struct packed {
         logic [287:0] record;
         logic [2:0]   fresh;
-        logic [2:0]   copy;
         logic [20:0]  slot;
         logic         reject;
         logic         clip;
@@ -220,7 +232,8 @@ module tiler_setup (
     logic         arrive_piece;
     logic         arrive_reader;
     logic [2:0]   arrive_taken;
-    logic [2:0]   arrive_copy;
+    logic [2:0]   arrive_repeat;
+    logic [2:0][4:0] arrive_class;
     logic         arrive_reject;
     logic [32:0]  arrive_tiles_x;
     logic [32:0]  arrive_tiles_y;
@@ -237,13 +250,46 @@ module tiler_setup (
     logic         queue_empty;
     logic         queue_take;
     logic         post_pop;
-    logic [2:0]   queue_stale [QUEUE_DEPTH];
-    logic [2:0]   queue_older [QUEUE_DEPTH];
-    logic [2:0]   queue_given [QUEUE_DEPTH];
-    logic         queue_live [QUEUE_DEPTH];
-    logic [2:0]   overtaken [QUEUE_DEPTH];
-    logic [2:0]   superseded [QUEUE_DEPTH];
-    logic [2:0]   handed [QUEUE_DEPTH];
+    logic [2:0][4:0] queue_class [QUEUE_DEPTH];
+
+    // version classes
+    logic [4:0]   class_count [CLASSES];
+    logic [1:0]   class_added [CLASSES];
+    logic [4:0]   class_total [CLASSES];
+    logic [6:0]   class_slot [CLASSES];
+    logic [CLASSES-1:0] class_alive;
+    logic [CLASSES-1:0] class_open;
+    logic [CLASSES-1:0] class_stale;
+    logic [CLASSES-1:0] class_unrecorded;
+    logic [CLASSES-1:0] class_present;
+    logic [6:0]   class_index [CLASSES];
+    logic [CLASSES-1:0] class_await;
+    logic [3:0]   class_tag [CLASSES];
+    logic [1:0]   class_vertex [CLASSES];
+    logic [2:0][CLASSES-1:0] class_hits;
+    logic [CLASSES-1:0] class_free;
+    logic [2:0][CLASSES-1:0] class_pick;
+    logic [2:0][CLASSES-1:0] class_spare;
+    logic [2:0]   class_below [CLASSES];
+    logic [CLASSES-1:0] class_emptied;
+    logic [2:0]   class_taken;
+    logic [2:0]   class_join;
+    logic [2:0][CLASSES-1:0] class_member;
+    logic [CLASSES-1:0] class_new;
+    logic [CLASSES-1:0] class_close;
+    logic [CLASSES-1:0] class_overtaken;
+    logic [CLASSES-1:0] class_handed;
+    logic [CLASSES-1:0] class_awaits;
+    logic [1:0]   class_await_vertex [CLASSES];
+    logic [2:0][CLASSES-1:0] class_leave;
+    logic         class_post;
+    logic [3:0]   arrive_sequence;
+    logic [3:0]   done_sequence;
+    logic [3:0]   in_flight;
+    logic         update_pending;
+    logic [2:0]   update_enable;
+    logic [2:0][4:0] update_class;
+    logic [2:0]   head_shared;
 
     // piece buffer
     piece_t       pieces [PIECE_DEPTH];
@@ -263,7 +309,8 @@ module tiler_setup (
     logic [2:0]   head_stale;
     logic [1:0]   head_kind;
     logic         head_piece;
-    logic [2:0]   head_copy;
+    logic [2:0][4:0] head_class;
+    logic         head_drain;
     logic         head_clip;
     logic         head_marker;
     logic         head_used;
@@ -342,7 +389,8 @@ module tiler_setup (
     logic [2:0]   m0_fresh;
     logic [2:0]   m0_stale;
     logic         m0_piece;
-    logic [2:0]   m0_copy;
+    logic [2:0]   m0_held_present;
+    logic [20:0]  m0_held_index;
     logic [20:0]  m0_slot;
     logic [287:0] m0_record;
     logic [9:0]   m0_low_x;
@@ -359,7 +407,8 @@ module tiler_setup (
     logic [2:0]   m1_fresh;
     logic [2:0]   m1_stale;
     logic         m1_piece;
-    logic [2:0]   m1_copy;
+    logic [2:0]   m1_held_present;
+    logic [20:0]  m1_held_index;
     logic [20:0]  m1_slot;
     logic [287:0] m1_record;
     logic [74:0]  m1_dx;
@@ -383,7 +432,8 @@ module tiler_setup (
     logic [2:0]   m2_fresh;
     logic [2:0]   m2_stale;
     logic         m2_piece;
-    logic [2:0]   m2_copy;
+    logic [2:0]   m2_held_present;
+    logic [20:0]  m2_held_index;
     logic [20:0]  m2_slot;
     logic [287:0] m2_record;
     logic [74:0]  m2_dx;
@@ -405,7 +455,8 @@ module tiler_setup (
     logic [2:0]   m3_fresh;
     logic [2:0]   m3_stale;
     logic         m3_piece;
-    logic [2:0]   m3_copy;
+    logic [2:0]   m3_held_present;
+    logic [20:0]  m3_held_index;
     logic [20:0]  m3_slot;
     logic [287:0] m3_record;
     logic [74:0]  m3_dx;
@@ -601,7 +652,6 @@ module tiler_setup (
     always_comb begin
         arrive_piece_word.record = {read_entry[351:256], read_entry[223:128], read_entry[95:0]};
         arrive_piece_word.fresh  = read_fresh | arrive_taken;
-        arrive_piece_word.copy   = arrive_copy;
         arrive_piece_word.slot   = arrive_payload[20:0];
         arrive_piece_word.reject = arrive_reject;
         arrive_piece_word.clip   = |read_clip;
@@ -619,61 +669,268 @@ module tiler_setup (
             if (arrive_post && queue_write == 3'(i))
                 queue[i] <= arrive_word;
 
-    // mark the queued packets that a piece overtakes with a newer vertex
-    // A piece that reads a slot first was read after every queued packet, so
-    // a queued packet that names the slot holds an older vertex, and the block
-    // writer must neither reuse the slot's record for it nor let it change the
-    // slot table. Pieces arrive only in clip mode, while the queue waits.
-    // A piece that reads a vertex that a queued packet read first reaches the
-    // block writer ahead of that packet, so it takes over the first read, and
-    // the packets queued ahead of the first reader hold an older vertex. The
-    // piece that first makes a slot stale tells the block writer to keep the
-    // slot's record for the held table.
+    // sort the arriving vertices into version classes
+    // A class holds the queued vertices that read one cache write of a slot,
+    // so that a triangle held behind a clip can find the record of the vertex
+    // that it read after the clip's pieces have written newer vertices of the
+    // slot. A vertex joins the open class of its slot when its read was not
+    // fresh, and starts a class otherwise. A slot named twice in one packet
+    // shares the first vertex's class. A fresh read closes the slot's
+    // classes, since every later read returns a newer vertex.
     assign arrive_reader = arrive_piece && arrive_kind != KIND_MARKER;
+    assign class_post    = arrive_post && !arrive_config;
+
+    // The last arrival's members are counted a cycle late, off the arrival's
+    // path, so the total adds them back.
+    always_comb
+        for (int c = 0; c < CLASSES; c++) begin
+            class_total[c] = class_count[c] + 5'(class_added[c]);
+            class_alive[c] = class_count[c] != 5'd0 || class_added[c] != 2'd0;
+        end
 
     always_comb begin
-        arrive_taken = '0;
-        arrive_copy  = '0;
-        for (int i = 0; i < QUEUE_DEPTH; i++)
-            for (int v = 0; v < 3; v++) begin
-                overtaken[i][v]  = 1'b0;
-                superseded[i][v] = 1'b0;
-                handed[i][v]     = 1'b0;
-                for (int p = 0; p < 3; p++)
-                    if (queue[i].slot[7*v +: 7] == arrive_payload[7*p +: 7]) begin
-                        overtaken[i][v]  = overtaken[i][v] || read_fresh[p] || queue_older[i][v];
-                        superseded[i][v] = superseded[i][v] || read_fresh[p];
-                        if (queue_live[i] && !read_fresh[p] && queue[i].fresh[v]
-                                && !(queue_older[i][v] || queue_stale[i][v] || queue_given[i][v])) begin
-                            handed[i][v]    = 1'b1;
-                            arrive_taken[p] = arrive_reader;
-                        end
-                        if (queue_live[i] && !queue_stale[i][v] && (read_fresh[p] || queue_older[i][v]))
-                            arrive_copy[p] = arrive_reader;
-                    end
-            end
+        arrive_repeat[0] = 1'b0;
+        arrive_repeat[1] = arrive_payload[13:7] == arrive_payload[6:0];
+        arrive_repeat[2] = arrive_payload[20:14] == arrive_payload[6:0] || arrive_payload[20:14] == arrive_payload[13:7];
+        for (int p = 0; p < 3; p++)
+            for (int c = 0; c < CLASSES; c++)
+                class_hits[p][c] = class_slot[c] == arrive_payload[7*p +: 7];
+    end
+
+    // keep a free class in reserve for each vertex
+    // Each reserve is refilled from registers with one of the lowest free
+    // classes, so that an arriving triangle takes its new classes without a
+    // search, and a reserve's slot is written whether or not it is taken.
+    assign class_free = ~class_alive & ~class_pick[0] & ~class_pick[1] & ~class_pick[2];
+
+    // count the free classes below each, up to three, as a parallel prefix
+    always_comb begin
+        for (int c = 0; c < CLASSES; c++)
+            class_below[c] = {2'b00, class_free[c]};
+        for (int span = 1; span < CLASSES; span = 2 * span)
+            for (int c = CLASSES - 1; c >= span; c--)
+                class_below[c] = {class_below[c][2] | class_below[c - span][2] | (class_below[c][1] & class_below[c - span][0])
+                                      | (class_below[c][0] & class_below[c - span][1]),
+                                  class_below[c][1] | class_below[c - span][1] | (class_below[c][0] & class_below[c - span][0]),
+                                  class_below[c][0] | class_below[c - span][0]};
+        for (int c = 0; c < CLASSES; c++) begin
+            class_spare[0][c] = class_free[c] && (c == 0 || !class_below[c - 1][0]);
+            class_spare[1][c] = class_free[c] && c > 0 && class_below[c - 1][0] && !class_below[c - 1][1];
+            class_spare[2][c] = class_free[c] && c > 0 && class_below[c - 1][1] && !class_below[c - 1][2];
+        end
     end
 
     always_ff @(posedge clk)
-        for (int i = 0; i < QUEUE_DEPTH; i++)
-            if (arrive_post && queue_write == 3'(i)) begin
-                queue_stale[i] <= '0;
-                queue_older[i] <= '0;
-                queue_given[i] <= '0;
-            end else if (arrive_reader) begin
-                queue_stale[i] <= queue_stale[i] | overtaken[i];
-                queue_given[i] <= queue_given[i] | handed[i];
-            end else if (arrive_post)
-                queue_older[i] <= queue_older[i] | superseded[i];
+        if (rst) begin
+            class_pick[0] <= CLASSES'(1);
+            class_pick[1] <= CLASSES'(2);
+            class_pick[2] <= CLASSES'(4);
+        end else if (class_post) begin
+            if (class_taken[0])
+                class_pick[0] <= class_spare[0];
+            if (class_taken[1])
+                class_pick[1] <= class_spare[class_taken[0] ? 1 : 0];
+            if (class_taken[2])
+                class_pick[2] <= class_spare[2'(class_taken[0]) + 2'(class_taken[1])];
+        end
 
-    // A packet that passes through the queue in the cycle of its arrival
-    // never becomes live there.
+    always_comb begin
+        class_new   = '0;
+        class_close = '0;
+        for (int p = 0; p < 3; p++) begin
+            class_join[p]  = !read_fresh[p] && |(class_hits[p] & class_open);
+            class_taken[p] = !arrive_repeat[p] && !class_join[p];
+        end
+        class_member[0] = class_join[0] ? class_hits[0] & class_open : class_pick[0];
+        if (arrive_repeat[1])
+            class_member[1] = class_member[0];
+        else
+            class_member[1] = class_join[1] ? class_hits[1] & class_open : class_pick[1];
+        if (arrive_repeat[2])
+            class_member[2] = arrive_payload[20:14] == arrive_payload[6:0] ? class_member[0] : class_member[1];
+        else
+            class_member[2] = class_join[2] ? class_hits[2] & class_open : class_pick[2];
+        for (int p = 0; p < 3; p++)
+            if (class_post && !arrive_repeat[p]) begin
+                if (!class_join[p])
+                    class_new = class_new | class_member[p];
+                if (read_fresh[p])
+                    class_close = class_close | class_hits[p];
+            end
+        for (int p = 0; p < 3; p++) begin
+            arrive_class[p] = '0;
+            for (int c = 0; c < CLASSES; c++)
+                if (class_member[p][c])
+                    arrive_class[p] = arrive_class[p] | 5'(c);
+        end
+    end
+
+    // mark the classes that a piece overtakes with a newer vertex
+    // Pieces arrive only in clip mode, while the queue waits, and they reach
+    // the block writer ahead of every queued triangle. A piece that reads a
+    // newer vertex of a class's slot makes the class stale, so its members
+    // may neither reuse the slot's record nor change the slot table. If the
+    // class's vertex may have a record by then, the block writer reports
+    // what the slot held before that piece, and the class keeps it. A piece
+    // that reads a class's vertex before any of the class's members has been
+    // passed on takes over the first read, since it binds first.
+    always_comb begin
+        arrive_taken    = '0;
+        class_overtaken = '0;
+        class_handed    = '0;
+        class_awaits    = '0;
+        for (int c = 0; c < CLASSES; c++)
+            class_await_vertex[c] = 2'd0;
+        for (int p = 2; p >= 0; p--)
+            for (int c = 0; c < CLASSES; c++)
+                if (arrive_reader && class_hits[p][c]) begin
+                    if (class_open[c] && !read_fresh[p]) begin
+                        if (class_unrecorded[c] && !arrive_repeat[p]) begin
+                            class_handed[c] = 1'b1;
+                            arrive_taken[p] = 1'b1;
+                        end
+                    end else if (!class_stale[c]) begin
+                        class_overtaken[c] = 1'b1;
+                        if (!class_unrecorded[c]) begin
+                            class_awaits[c]       = 1'b1;
+                            class_await_vertex[c] = 2'(p);
+                        end
+                    end
+                end
+    end
+
+    // release the classes of a triangle as it leaves the head
+    always_comb
+        for (int v = 0; v < 3; v++)
+            for (int c = 0; c < CLASSES; c++)
+                class_leave[v][c] = issue_triangle && head_class[v] == 5'(c);
+
+    // close a class as its last member leaves, so that a free class is never
+    // open and the arrival needs no live bits
+    always_comb
+        for (int c = 0; c < CLASSES; c++)
+            class_emptied[c] = |{class_leave[2][c], class_leave[1][c], class_leave[0][c]}
+                            && class_total[c] == 5'(class_leave[0][c]) + 5'(class_leave[1][c]) + 5'(class_leave[2][c])
+                            && !(class_post && |{class_member[2][c], class_member[1][c], class_member[0][c]});
+
+    // count the members of each class
+    always_ff @(posedge clk)
+        for (int c = 0; c < CLASSES; c++)
+            if (rst) begin
+                class_count[c] <= 5'd0;
+                class_added[c] <= 2'd0;
+            end else begin
+                class_count[c] <= class_total[c] - 5'(class_leave[0][c]) - 5'(class_leave[1][c]) - 5'(class_leave[2][c]);
+                class_added[c] <= class_post ? 2'(class_member[0][c]) + 2'(class_member[1][c]) + 2'(class_member[2][c]) : 2'd0;
+            end
+
+    // keep each class's state
+    // The block writer reports each commit a cycle later. An opened block
+    // holds none of the kept records. A piece's report goes to the classes
+    // that wait for it, by the order of the pieces, and a stale member's
+    // report to its class while other members remain.
+    always_ff @(posedge clk)
+        for (int c = 0; c < CLASSES; c++) begin
+            if (rst) begin
+                class_open[c]       <= 1'b0;
+                class_stale[c]      <= 1'b0;
+                class_unrecorded[c] <= 1'b0;
+                class_present[c]    <= 1'b0;
+                class_await[c]      <= 1'b0;
+            end else if (class_post && class_new[c]) begin
+                class_open[c]       <= 1'b1;
+                class_stale[c]      <= 1'b0;
+                class_unrecorded[c] <= (class_pick[0][c] && read_fresh[0]) || (class_pick[1][c] && read_fresh[1])
+                                    || (class_pick[2][c] && read_fresh[2]);
+                class_present[c]    <= 1'b0;
+                class_await[c]      <= 1'b0;
+            end else begin
+                if (class_close[c] || class_overtaken[c] || class_emptied[c])
+                    class_open[c] <= 1'b0;
+                if (class_overtaken[c])
+                    class_stale[c] <= 1'b1;
+                if (class_handed[c] || |{class_leave[2][c], class_leave[1][c], class_leave[0][c]})
+                    class_unrecorded[c] <= 1'b0;
+                if (class_awaits[c])
+                    class_await[c] <= 1'b1;
+                else if (held_done && held_piece && class_await[c] && class_tag[c] == done_sequence)
+                    class_await[c] <= 1'b0;
+                if (pass_start || (held_done && held_opens))
+                    class_present[c] <= 1'b0;
+                if (held_done && held_piece && class_await[c] && class_tag[c] == done_sequence)
+                    class_present[c] <= held_present[class_vertex[c]];
+                for (int v = 0; v < 3; v++)
+                    if (held_done && !held_piece && update_pending && update_enable[v] && update_class[v] == 5'(c))
+                        class_present[c] <= held_present[v];
+            end
+        end
+
+    always_ff @(posedge clk)
+        for (int c = 0; c < CLASSES; c++) begin
+            for (int p = 0; p < 3; p++)
+                if (class_post && class_pick[p][c])
+                    class_slot[c] <= arrive_payload[7*p +: 7];
+            if (class_awaits[c]) begin
+                class_tag[c]    <= arrive_sequence;
+                class_vertex[c] <= class_await_vertex[c];
+            end
+            if (held_done && held_piece && class_await[c] && class_tag[c] == done_sequence)
+                class_index[c] <= held_index[7*class_vertex[c] +: 7];
+            for (int v = 0; v < 3; v++)
+                if (held_done && !held_piece && update_pending && update_enable[v] && update_class[v] == 5'(c))
+                    class_index[c] <= held_index[7*v +: 7];
+        end
+
+    // number the pieces as they arrive and as the block writer reports them
+    always_ff @(posedge clk)
+        if (rst) begin
+            arrive_sequence <= 4'd0;
+            done_sequence   <= 4'd0;
+        end else begin
+            if (arrive_reader)
+                arrive_sequence <= arrive_sequence + 4'd1;
+            if (held_done && held_piece)
+                done_sequence <= done_sequence + 4'd1;
+        end
+
+    // count the packets between the head and the block writer's report
+    // A triangle with a stale vertex leaves the head only once every packet
+    // ahead of it has been reported, so that it carries its class's record
+    // as the commits ahead of it left it. In flight are at most the four
+    // stages, the spare, the writer's entry and its report.
+    always_ff @(posedge clk)
+        if (rst)
+            in_flight <= 4'd0;
+        else
+            in_flight <= in_flight + 4'(issue) - 4'(held_done);
+
+    // note where a stale member's report goes
+    // The report is the next one, and is dropped for a class that the member
+    // leaves empty, which a new packet may take before the report.
+    always_comb
+        for (int v = 0; v < 3; v++)
+            head_shared[v] = class_total[head_class[v]] > 5'(1) + 5'(head_class[v] == head_class[(v + 1) % 3])
+                                                              + 5'(head_class[v] == head_class[(v + 2) % 3]);
+
+    always_ff @(posedge clk)
+        if (rst)
+            update_pending <= 1'b0;
+        else if (issue_triangle && head_drain)
+            update_pending <= 1'b1;
+        else if (held_done)
+            update_pending <= 1'b0;
+
+    always_ff @(posedge clk)
+        if (issue_triangle && head_drain) begin
+            update_enable <= head_stale & head_shared;
+            update_class  <= head_class;
+        end
+
+    // append every arriving triangle's classes
     always_ff @(posedge clk)
         for (int i = 0; i < QUEUE_DEPTH; i++)
-            if (rst || (queue_take && queue_read == 3'(i)))
-                queue_live[i] <= 1'b0;
-            else if (arrive_post && queue_write == 3'(i))
-                queue_live[i] <= 1'b1;
+            if (arrive_post && queue_write == 3'(i))
+                queue_class[i] <= arrive_class;
 
     always_ff @(posedge clk)
         if (arrive_piece)
@@ -700,15 +957,20 @@ module tiler_setup (
         if (head_free) begin
             head_piece <= head_side;
             head_kind  <= head_side && !pieces_empty ? piece_first.kind : arrive_kind[1:0];
-            head_copy  <= !head_side ? '0 : !pieces_empty ? piece_first.copy : arrive_copy;
+            head_class <= !queue_empty ? queue_class[queue_read] : arrive_class;
             if (head_side && !pieces_empty)
                 head <= piece_word;
             else if (!head_side && !queue_empty) begin
-                head       <= queue[queue_read];
-                head.fresh <= queue[queue_read].fresh & ~queue_given[queue_read];
+                head <= queue[queue_read];
+                for (int v = 0; v < 3; v++)
+                    head.fresh[v] <= queue[queue_read].fresh[v] && class_unrecorded[queue_class[queue_read][v]];
             end else
                 head <= arrive_word;
-            head_stale <= !head_side && !queue_empty ? queue_stale[queue_read] : '0;
+            for (int v = 0; v < 3; v++)
+                head_stale[v] <= !head_side && !queue_empty && class_stale[queue_class[queue_read][v]];
+            head_drain <= !head_side && !queue_empty && |{class_stale[queue_class[queue_read][2]],
+                                                          class_stale[queue_class[queue_read][1]],
+                                                          class_stale[queue_class[queue_read][0]]};
         end
 
     // widen the oldest piece to the head's layout
@@ -755,7 +1017,7 @@ module tiler_setup (
     assign piece_turn  = clip_mode && head_valid && head_piece;
 
     // pick the next packet
-    assign issue_triangle = post_turn && !head.configuration && advance[0];
+    assign issue_triangle = post_turn && !head.configuration && advance[0] && !(head_drain && in_flight != 4'd0);
     assign issue_piece    = piece_turn && !head_marker && advance[0];
     assign issue          = issue_triangle || issue_piece;
     assign clip_entry     = issue_triangle && head_clip;
@@ -1036,7 +1298,10 @@ module tiler_setup (
             m0_fresh  <= head.fresh;
             m0_stale  <= head_stale;
             m0_piece  <= head_piece;
-            m0_copy   <= head_copy;
+            for (int v = 0; v < 3; v++) begin
+                m0_held_present[v]     <= class_present[head_class[v]];
+                m0_held_index[7*v +: 7] <= class_index[head_class[v]];
+            end
             m0_slot   <= head.slot;
             m0_record <= source_record;
             m0_low_x  <= head.low_x;
@@ -1085,7 +1350,8 @@ module tiler_setup (
             m1_fresh     <= m0_fresh;
             m1_stale     <= m0_stale;
             m1_piece     <= m0_piece;
-            m1_copy      <= m0_copy;
+            m1_held_present <= m0_held_present;
+            m1_held_index   <= m0_held_index;
             m1_slot      <= m0_slot;
             m1_record    <= m0_record;
             m1_dx        <= delta_x;
@@ -1144,7 +1410,8 @@ module tiler_setup (
             m2_fresh  <= m1_fresh;
             m2_stale  <= m1_stale;
             m2_piece  <= m1_piece;
-            m2_copy   <= m1_copy;
+            m2_held_present <= m1_held_present;
+            m2_held_index   <= m1_held_index;
             m2_slot   <= m1_slot;
             m2_record <= m1_record;
             m2_dx     <= m1_dx;
@@ -1201,7 +1468,8 @@ module tiler_setup (
             m3_fresh    <= m2_fresh;
             m3_stale    <= m2_stale;
             m3_piece    <= m2_piece;
-            m3_copy     <= m2_copy;
+            m3_held_present <= m2_held_present;
+            m3_held_index   <= m2_held_index;
             m3_slot     <= m2_slot;
             m3_record   <= m2_record;
             m3_dx       <= m2_dx;
@@ -1303,20 +1571,23 @@ module tiler_setup (
                 triangle_fresh <= m3_fresh;
                 triangle_stale <= m3_stale;
                 triangle_piece <= m3_piece;
-                triangle_copy  <= m3_copy;
+                triangle_held_present <= m3_held_present;
+                triangle_held_index   <= m3_held_index;
                 triangle_slot  <= m3_slot;
             end
         end else if (advance[3]) begin
             triangle_fresh <= m2_fresh;
             triangle_stale <= m2_stale;
             triangle_piece <= m2_piece;
-            triangle_copy  <= m2_copy;
+            triangle_held_present <= m2_held_present;
+            triangle_held_index   <= m2_held_index;
             triangle_slot  <= m2_slot;
         end else begin
             triangle_fresh <= m3_fresh;
             triangle_stale <= m3_stale;
             triangle_piece <= m3_piece;
-            triangle_copy  <= m3_copy;
+            triangle_held_present <= m3_held_present;
+            triangle_held_index   <= m3_held_index;
             triangle_slot  <= m3_slot;
         end
 
