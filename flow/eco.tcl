@@ -55,20 +55,25 @@ proc report_misses {stage} {
 lassign [report_misses eco_routed] setup_slack hold_slack shift_slack slews
 report_branches eco_routed
 
-# Find register clock pins far from the driver of a clock net that also drives clock buffers.
-# The tree builder can leave a register on a branch net among the next level's buffers. In run 14
-# a flop 63 um of wire from its branch's BUFx12 read 67.5 ps of clock pin slew at TT at sign-off,
-# against 60, and a stronger driver alone gave 64.0 ps: the wire sets the slew. Each such register
-# gets a leaf buffer of its own beside it on the same branch, as the macros do in the clock tree
-# stage. Hanging it on the macro's leaf buffer beside it instead raised its estimated slew at SS
-# from 83.9 to 91.3 ps, since that buffer drives the macro's two clock pins. Timing repair below
-# then sees the new latency.
+# Find register clock pins far from the driver of their clock net. The tree builder can leave a
+# register on a branch net among the next level's buffers. In run 14 a flop 63 um of wire from its
+# branch's BUFx12 read 67.5 ps of clock pin slew at TT at sign-off, against 60, and a stronger
+# driver alone gave 64.0 ps: the wire sets the slew. Each such register gets a leaf buffer of its
+# own beside it on the same branch, as the macros do in the clock tree stage. Hanging it on the
+# macro's leaf buffer beside it instead raised its estimated slew at SS from 83.9 to 91.3 ps, since
+# that buffer drives the macro's two clock pins. Timing repair below then sees the new latency.
 set clock_pin_reach 25
+# Leaf nets get a reach of their own. On run 21's routed block 39 of 30,955 register clock pins
+# stood more than 25 um (Manhattan, centre to centre) from their leaf driver and 7 more than 50 um.
+# Those 7 read 48.6 to 84.2 ps at TT after its ECO (one bist_clock synchroniser 96 um from its
+# BUFx12 failed sign-off at 84.2 ps), while none stood between 45 and 63 um and every pin within
+# 45 um read at most 39.0 ps. A leaf reach of 25 um would add 32 buffers for nothing.
+set clock_leaf_reach 50
 proc cell_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-proc far_clock_pins {block reach_um} {
+proc far_clock_pins {block branch_reach_um leaf_reach_um} {
   set dbu [$block getDbUnitsPerMicron]
   set far {}
   foreach net [$block getNets] {
@@ -90,20 +95,22 @@ proc far_clock_pins {block reach_um} {
         lappend registers $iterm
       }
     }
-    if {$driver eq "" || !$buffers} continue
+    if {$driver eq ""} continue
+    set reach [expr {($buffers ? $branch_reach_um : $leaf_reach_um) * $dbu}]
     lassign [cell_centre $driver] driver_x driver_y
     foreach iterm $registers {
       lassign [cell_centre [$iterm getInst]] x y
       set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-      if {$distance > $reach_um * $dbu} {
+      if {$distance > $reach} {
         lappend far [list $iterm [expr {double($distance) / $dbu}]]
       }
     }
   }
   return $far
 }
-set clock_moves [far_clock_pins $block $clock_pin_reach]
-puts "eco: [llength $clock_moves] register clock pins more than $clock_pin_reach um from a branch driver"
+set clock_moves [far_clock_pins $block $clock_pin_reach $clock_leaf_reach]
+puts "eco: [llength $clock_moves] register clock pins more than $clock_pin_reach um from a branch driver\
+  or $clock_leaf_reach um from a leaf driver"
 
 # Pass the routed database on unchanged when nothing fails
 set state_file $report_dir/eco_state.txt
