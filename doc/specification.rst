@@ -306,6 +306,11 @@ ae78a8d  The completion record's link count summed over   Clock tree of 16257c5 
          the records that the clip's pieces overtook,     12efdfa: a triangle held behind a clip
          and a piece takes over the first read of a       listed (2, 9, 1) where V's record 0 was
          vertex that a held triangle read first           still open, (2, 0, 1) expected
+1a5f4cd  Every queued vertex belongs to a version class   Bench ``hazards`` with its cases A and B
+         of its slot, and a stale vertex carries its      on db4ac67: two held readers of one slot
+         class's record from setup, in place of the held  gave (2, 6, 1) for (2, 0, 1), and a
+         table                                            triangle held behind two clips took the
+                                                          older vertex's record
 =======  ===============================================  ==========================================
 
 The outline is fixed at RTL freeze. It was sized from the synthesis of the
