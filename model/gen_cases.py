@@ -966,6 +966,77 @@ def held_behind_two_clips(builder, origin, rewritten):
         require(record_indices(held[0]) == (2, 0, 1), "H reuses A's record")
 
 
+def held_mixture(builder, source, origin):
+    # Hold triangles behind one to three clips, with the front end's
+    # recycles of their slots between them, and answers whose clipper names
+    # and rewrites those slots. Each clipped triangle names two slots of its
+    # own, which nothing rewrites before its beats.
+    x0, y0 = origin
+
+    def place(depth):
+        return builder.point(x0 + source.randrange(160), y0 + source.randrange(160), depth)
+
+    pool = [builder.vertex(*place(0.4)) for number in range(5)]
+    for number in range(source.randrange(3)):
+        builder.triangle(*source.sample(pool, 3))
+    if source.randrange(3) == 0:
+        builder.triangle(pool[0], pool[1], pool[0])
+    clips = source.randrange(1, 4)
+    anchors = [[builder.vertex(*place(0.4)) for corner in range(2)] for number in range(clips)]
+
+    behind = behind_vertex(builder, x0, y0)
+
+    # Delay the clips behind a large triangle and small ones that fill the
+    # math pipeline and the block writer, so that the first clipped
+    # triangle waits at the head of setup until the walk ends
+    delay_clip(builder, x0, y0)
+    fillers = [builder.vertex(*place(0.6)) for number in range(3)]
+    for number in range(8):
+        builder.triangle(*fillers[number % 3:], *fillers[:number % 3])
+    spares = []
+    for number in range(2):
+        spares.append(builder.allocate(exclude=[handle.slot for handle in pool + sum(anchors, [behind])]
+                                       + spares))
+
+    # Recycle a slot that a held triangle has read, where there is one
+    read = set()
+
+    def held_triangle():
+        triple = source.sample(pool, 3)
+        read.update(handle.slot for handle in triple)
+        builder.triangle(*triple)
+
+    def recycle():
+        index = source.choice([index for index, handle in enumerate(pool) if handle.slot in read]
+                              or range(len(pool)))
+        pool[index] = builder.vertex(*place(0.45), slot=pool[index].slot)
+
+    def answer():
+        named = {}
+        pieces = source.randrange(1, 4)
+        for number in range(pieces):
+            for write in range(source.randrange(3)):
+                if source.randrange(2):
+                    index = source.randrange(len(pool))
+                    pool[index] = builder.clip_vertex(place(0.3), pool[index].slot)
+                else:
+                    slot = source.choice(spares)
+                    named[slot] = builder.clip_vertex(place(0.3), slot)
+            builder.piece(*source.sample(pool + list(named.values()), 3), last=number == pieces - 1)
+
+    def clipped(number):
+        return lambda: builder.triangle(*anchors[number], behind, answer=answer)
+
+    # Hold at most five packets behind the first clipped triangle, which
+    # with it fill setup's post-read queue while the fillers wait, and up
+    # to three recycles after the first held triangle
+    steps = [held_triangle] * source.randrange(6 - clips) + [recycle] * source.randrange(4)
+    source.shuffle(steps)
+    held = [clipped(number) for number in range(1, clips)] + [held_triangle] + steps
+    builder.triangle(*anchors[0], behind, held=held, answer=answer)
+    builder.triangle(*source.sample(pool, 3))
+
+
 def held_triangles(builder):
     # Triangles held behind clips in a pass of their own on the 64x64 grid
     builder.start_pass(bases(4, 1), grid=(64, 64))
@@ -990,6 +1061,11 @@ def held_triangles(builder):
     two_held_readers(builder, (900, 600), True)
     held_behind_two_clips(builder, (1300, 600), True)
     held_behind_two_clips(builder, (1700, 600), False)
+
+    # Mix held triangles, recycles and rewrites at random
+    source = random.Random(21)
+    for number in range(16):
+        held_mixture(builder, source, (600 + 260 * (number % 4), 600 + 260 * (number // 4)))
     builder.end_pass()
 
 
@@ -1137,8 +1213,9 @@ def case_hazards(lanes):
         "reads a held triangle's vertex, straight or from setup's piece",
         "buffer, or opens a block with or after the piece that makes the",
         "vertex stale, two held triangles that read different vertices of one",
-        "slot, a triangle held behind two clips, a slot recycled behind the",
-        "readers of an early vertex.",
+        "slot, a triangle held behind two clips, 16 random clips with held",
+        "triangles, recycles and rewrites of their slots, a slot recycled",
+        "behind the readers of an early vertex.",
     ]
 
 
