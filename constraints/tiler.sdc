@@ -112,16 +112,40 @@ set bist_outputs [get_ports {bist_done[*] bist_pass[*]}]
 set_output_delay {*}$bist_clock -max $bist_budget $bist_outputs
 set_output_delay {*}$bist_clock -min 0 $bist_outputs
 
-# Asynchronous inputs
-set asynchronous_inputs [get_ports {rst_n test_rst_n bist_start bist_select[*]}]
-set_input_delay 0 -clock clk [get_ports {rst_n bist_start bist_select[*]}]
-set_input_delay 0 -clock [expr {$tiler_mode eq "shift" ? "clk" : "test_clk"}] [get_ports test_rst_n]
-# These pins change with no relation to clk and enter through two-stage synchronisers (the resets
-# bypass theirs in shift). The zero input delays above only start their paths. Bound each to one
-# clk period so that a change reaches every first stage within a cycle.
+# Asynchronous inputs. bist_start is one in shift only, where test_clk is absent and the test
+# registers run on clk and shift.
+if {$tiler_mode eq "shift"} {
+  set asynchronous_inputs [get_ports {rst_n test_rst_n bist_start bist_select[*]}]
+  set_input_delay 0 -clock clk [get_ports {rst_n bist_start bist_select[*]}]
+  set_input_delay 0 -clock clk [get_ports test_rst_n]
+} else {
+  set asynchronous_inputs [get_ports {rst_n test_rst_n bist_select[*]}]
+  set_input_delay 0 -clock clk [get_ports {rst_n bist_select[*]}]
+  set_input_delay 0 -clock test_clk [get_ports test_rst_n]
+}
+# These pins change with no relation to clk and enter through two-stage synchronisers, except that
+# the resets bypass theirs in shift and bist_start there also reaches the shifting test registers.
+# The zero input delays above only start their paths. Bound each to one clk period so that a change
+# reaches every first stage within a cycle.
 set_max_delay $clk_period -ignore_clock_latency -from $asynchronous_inputs
 # The synchronisers take any early change, so hold is not checked from these inputs.
 set_false_path -hold -from $asynchronous_inputs
+
+# BIST start, half a test_clk period like the results
+if {$tiler_mode ne "shift"} {
+  # The chip drives bist_start from test_clk, and the test registers sample it on test_clk with no
+  # synchroniser, so that its rising edge clears the results at the first edge. Setup and hold
+  # into them are checked against this window.
+  set bist_start_budget [expr {0.5 * $test_clk_period}]
+  set_input_delay {*}$bist_clock -max $bist_start_budget [get_ports bist_start]
+  set_input_delay {*}$bist_clock -min 0 [get_ports bist_start]
+  # bist_start also enters clk through the two stages of u_start_sync. Bound that path to the budget
+  # plus one clk period. The input delay counts from the reference register's test_clk arrival, so
+  # the path from the pin keeps one clk period less that arrival.
+  set_max_delay [expr {$bist_start_budget + $clk_period}] -ignore_clock_latency -from [get_ports bist_start] -to [get_clocks clk]
+  # The synchroniser takes any early change, so hold is not checked into clk.
+  set_false_path -hold -from [get_ports bist_start] -to [get_clocks clk]
+}
 
 # Crossings between clk and test_clk
 if {$tiler_mode ne "shift"} {

@@ -303,20 +303,40 @@ Ports                              Mode and clock         Input max   Output max
 ``bist_done``, ``bist_pass``       func, bist:            --          10 ns       5 fF
                                    ``test_clk``
 ``bist_done``, ``bist_pass``       shift: ``clk``, 5 ns   --          2.5 ns      5 fF
+``bist_start``                     func, bist:            10 ns       --          --
+                                   ``test_clk``
 =================================  =====================  ==========  ==========  ====
 
-``rst_n``, ``test_rst_n``, ``bist_start`` and ``bist_select`` are
-asynchronous. They are bounded to one ``clk`` period from the pin to their
-first synchroniser stage, with no hold check, and need no timing from the
-chip. The test registers also sample ``bist_start`` directly, so that its
-rising edge clears the results at the first ``test_clk`` edge, under the same
-bound. Drive it from a ``test_clk`` register of the test controller and change
-it well away from the ``test_clk`` edge at the pin. A change close to an edge
-can leave the previous results on the pins until the ``clk`` domain has
-cleared them (*Tile binner test*, "Handshake"). Sign-off drove every input,
-clocks and resets included, from a ``BUFx2_ASAP7_75t_R``. When you replace
-``at_mean_arrival`` in the delivered SDC, use the mean register arrival from
-the table under Clocks.
+``rst_n``, ``test_rst_n`` and ``bist_select`` are asynchronous. They are
+bounded to one ``clk`` period from the pin to their first synchroniser stage,
+with no hold check, and need no timing from the chip.
+
+``bist_start`` also enters ``clk`` through a synchroniser (``u_start_sync``),
+but the test registers sample it directly on ``test_clk``, so that its rising
+edge clears the results at the first ``test_clk`` edge. In func and bist it is
+therefore timed against ``test_clk``, with setup and hold checked into those
+registers, and you must drive it from a ``test_clk`` register of the test
+controller. Counted from the mean arrival of ``test_clk`` at the test
+registers, it may change at the earliest at that arrival (input delay 0) and
+must have settled at the latest 10 ns after it, half the ``test_clk`` period
+as for the BIST results. With run 21's latencies under Clocks, a change from
+148.0 ps to 10.089 ns after a rising ``test_clk`` edge at the pin meets every
+corner. The earliest time is the SS latency (110.8 ps at TT, 89.3 ps at FF),
+and the latest is 10 ns plus the FF latency (10.148 ns at SS). On run 21's
+final database the worst hold slack into the test registers, at
+``u_testctl.start_last``, was +31.5 ps at SS and +11.3 ps at FF, in func and
+bist alike.
+
+The path from ``bist_start`` into ``u_start_sync`` is bounded to the 10 ns
+budget plus one ``clk`` period, with no hold check. Because the input delay
+counts from the ``test_clk`` arrival at the reference register, the path from
+the pin keeps one ``clk`` period less that arrival (739.3 ps at SS in run 21).
+In shift, where the test registers run on ``clk``, ``bist_start`` is
+asynchronous like the other three inputs.
+
+Sign-off drove every input, clocks and resets included, from a
+``BUFx2_ASAP7_75t_R``. When you replace ``at_mean_arrival`` in the delivered
+SDC, use the mean register arrival from the table under Clocks.
 
 The two Liberty models were written by ``flow/views.tcl`` with OpenSTA's
 ``write_timing_model`` from the final database and its SPEF, with the clocks
@@ -326,8 +346,10 @@ fast model takes the slow clock-to-output and hides hold misses at the chip's
 top. The session reads ``constraints/func.sdc`` with ``set_driving_cell``
 switched off, so that no driver is counted into the model's arcs and your top
 adds its own. The models therefore describe the functional mode only
-(``scan_en`` and ``test_mode`` at 0). Shift and BIST timing is signed off in
-the block alone, and there is no TT model.
+(``scan_en`` and ``test_mode`` at 0). Their ``bist_start`` pin has setup and
+hold arcs against ``test_clk`` (at SS on run 21's database, with the
+constraints above, 44.7 ps setup and 85.7 ps hold at the pin). Shift and BIST
+timing is signed off in the block alone, and there is no TT model.
 
 Rules that the block relies on
 ------------------------------

@@ -133,9 +133,13 @@ logic, and no input port reaches one:
 ``test_clk`` (50 MHz) clocks the few registers that talk to the chip test
 controller. It is asynchronous to ``clk``. Start and select cross into
 ``clk``, and done and pass cross back, each bit through its own two-flop
-synchroniser (``tiler_sync``). In scan (``test_mode`` high), a clock mux
-(``tiler_clock_mux``) runs the test-domain registers on ``clk`` and the reset
-synchronisers are bypassed.
+synchroniser (``tiler_sync``). The test registers also sample
+``bist_start`` on ``test_clk`` without a synchroniser, so that its rising edge
+clears the results at once. The chip must therefore drive it from
+``test_clk`` within the window that *Tile binner integration*, "Port timing",
+gives, and the constraints time it against ``test_clk``. In scan
+(``test_mode`` high), a clock mux (``tiler_clock_mux``) runs the test-domain
+registers on ``clk`` and the reset synchronisers are bypassed.
 
 Flip-flops use a synchronous reset from the synchronised reset, because the
 kit's scan flip-flops have no asynchronous reset.

@@ -83,7 +83,7 @@ reason = "outside reset pin, sampled into the test clock by the two stages of u_
 scheme = "other"
 from = ["bist_start"]
 to = ["u_testctl.start_last", "u_testctl.clearing", "bist_done_reg*", "bist_pass_reg*"]
-reason = "the tester drives bist_start from test_clk, and these test registers take the pin directly so that its rising edge clears bist_done and bist_pass at the first test_clk edge; the path is bounded to one clk period like the synchroniser inputs, and a change close to the edge only leaves the previous results on the pins until the clk domain clears them"
+reason = "the chip drives bist_start from test_clk, and these test registers take the pin directly so that its rising edge clears bist_done and bist_pass at the first test_clk edge; in func and bist the SDC times the pin against test_clk (input delay 0 to 10 ns from the mean arrival) and sign-off checks setup and hold into these registers"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -147,6 +147,7 @@ load_ff = 5
 [[timing.port]]
 name = "bist_*"
 modes = ["func", "bist"]
+input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
