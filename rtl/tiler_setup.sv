@@ -267,6 +267,9 @@ module tiler_setup (
     logic [3:0]   class_tag [CLASSES];
     logic [1:0]   class_vertex [CLASSES];
     logic [2:0][CLASSES-1:0] class_hits;
+    logic [2:0][CLASSES-1:0] class_hits_early;
+    logic [2:0][CLASSES-1:0] class_written;
+    logic [2:0][2:0] slot_again;
     logic [CLASSES-1:0] class_free;
     logic [2:0][CLASSES-1:0] class_pick;
     logic [2:0][CLASSES-1:0] class_spare;
@@ -310,6 +313,9 @@ module tiler_setup (
     logic [1:0]   head_kind;
     logic         head_piece;
     logic [2:0][4:0] head_class;
+    logic [2:0][4:0] head_class_held;
+    logic [2:0][4:0] arrive_class_last;
+    logic         head_recent;
     logic         head_drain;
     logic         head_clip;
     logic         head_marker;
@@ -688,13 +694,31 @@ module tiler_setup (
             class_alive[c] = class_count[c] != 5'd0 || class_added[c] != 2'd0;
         end
 
+    // compare the slots with the classes a cycle ahead of the arrival
+    // A class whose slot is written in that cycle takes the compare with the
+    // slot written instead.
+    always_ff @(posedge clk) begin
+        for (int p = 0; p < 3; p++) begin
+            for (int c = 0; c < CLASSES; c++)
+                class_hits_early[p][c] <= class_slot[c] == flight_payload[1][7*p +: 7];
+            for (int q = 0; q < 3; q++)
+                slot_again[p][q] <= flight_payload[1][7*p +: 7] == arrive_payload[7*q +: 7];
+        end
+        for (int q = 0; q < 3; q++)
+            class_written[q] <= class_post ? class_pick[q] : '0;
+    end
+
     always_comb begin
         arrive_repeat[0] = 1'b0;
         arrive_repeat[1] = arrive_payload[13:7] == arrive_payload[6:0];
         arrive_repeat[2] = arrive_payload[20:14] == arrive_payload[6:0] || arrive_payload[20:14] == arrive_payload[13:7];
         for (int p = 0; p < 3; p++)
             for (int c = 0; c < CLASSES; c++)
-                class_hits[p][c] = class_slot[c] == arrive_payload[7*p +: 7];
+                if (class_written[0][c] || class_written[1][c] || class_written[2][c])
+                    class_hits[p][c] = (class_written[0][c] && slot_again[p][0]) || (class_written[1][c] && slot_again[p][1])
+                                    || (class_written[2][c] && slot_again[p][2]);
+                else
+                    class_hits[p][c] = class_hits_early[p][c];
     end
 
     // keep a free class in reserve for each vertex
@@ -957,7 +981,9 @@ module tiler_setup (
         if (head_free) begin
             head_piece <= head_side;
             head_kind  <= head_side && !pieces_empty ? piece_first.kind : arrive_kind[1:0];
-            head_class <= !queue_empty ? queue_class[queue_read] : arrive_class;
+            head_recent <= queue_empty;
+            if (!queue_empty)
+                head_class_held <= queue_class[queue_read];
             if (head_side && !pieces_empty)
                 head <= piece_word;
             else if (!head_side && !queue_empty) begin
@@ -971,7 +997,18 @@ module tiler_setup (
             head_drain <= !head_side && !queue_empty && |{class_stale[queue_class[queue_read][2]],
                                                           class_stale[queue_class[queue_read][1]],
                                                           class_stale[queue_class[queue_read][0]]};
+        end else if (head_recent) begin
+            head_class_held <= arrive_class_last;
+            head_recent     <= 1'b0;
         end
+
+    // take a packet's classes a cycle after it went straight to the head
+    // The classes settle late in the arrival cycle, so they reach the head
+    // through a register of their own rather than through its load mux.
+    always_ff @(posedge clk)
+        arrive_class_last <= arrive_class;
+
+    assign head_class = head_recent ? arrive_class_last : head_class_held;
 
     // widen the oldest piece to the head's layout
     always_comb begin
