@@ -48,7 +48,7 @@ set abc_script [file normalize [file join [file dirname [info script]] abc_nf.sc
 # folds their trees into ripple chains. Each pattern names nets inside
 # one adder, whose inputs must come from flops.
 set speed_script $::env(FLOW_HOME)/scripts/abc_area.script
-set speed_nets {u_vertex.u_*.gen_prefix* u_setup.gen_negate*.u_negate_origin.* u_primblock.beat_address* u_tail.drain_block*}
+set speed_nets {u_vertex.u_*.gen_prefix* u_setup.gen_negate*.u_negate_origin.* u_primblock.beat_address* u_tail.drain_block* u_primblock.lookup_index* u_primblock.lookup_present*}
 set abc_driver BUFx2_ASAP7_75t_$vt
 set abc_load_ff 3.898
 set tie_high [list TIEHIx1_ASAP7_75t_$vt H]
