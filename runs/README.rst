@@ -95,6 +95,8 @@ Record                         Design           Reached  WNS (ps)  TNS (ns)  Hol
                                2eac363
 ``held_table.rst``             held table RTL   GDS      +24.8     0         +5.2       0         0    28,533 / 68,874
                                2eac363
+``version_classes.rst``        version classes  groute   -147.3    -10.8     -1.8       0         --   26,911 / 68,874
+                               1a5f4cd          stopped
 =============================  ===============  =======  ========  ========  =========  ========  ===  ================
 
 ============================  ===============  ==================================================
@@ -142,4 +144,5 @@ row sign-off's setup in func at SS, hold in func at FF and the routed cell
 area. Run 20 is sign-off again on run 19's layout, at dbddb6e. Its row gives the
 same figures. Run 21's first row gives the global route's estimate after
 repair, and its second row sign-off's setup in func at SS, hold in func at FF
-and the routed cell area.
+and the routed cell area. Run 22's row gives the global route's estimate after
+repair and the resized cell area; the run stopped there.

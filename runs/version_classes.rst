@@ -1,0 +1,67 @@
+Version classes laid out
+========================
+
+Run 22 builds the RTL with the version classes (1a5f4cd) and the
+constraints that time ``bist_start`` against ``test_clk`` (85d838e), on the
+flow of run 21 with the ECO stage's clock pin rule for leaf nets, from an
+empty build folder at 14 threads with the settings of ``make signoff``
+(``TILER_DROUTE_KEEP_DIRTY=1 make gds THREADS=14``). It was stopped at the
+start of detailed routing, because global route ended far from closure.
+
+Synthesis and placement
+-----------------------
+
+The version classes add about 7,200 cells and 717 flip-flops to run 21's
+synthesis, mostly in setup, while the block writer loses its held table.
+Synthesis gave 178,803 cells and 31,672 flip-flops, 24,107 um2, and the
+floorplan estimate is 60.6% of the fixed core, inside the band of 52% to
+61%. The placed block fills 56.0% (run 21: 55.0%), with no global-route
+overflow::
+
+    place: cells 182970, cell_area_um2 26874, utilization_pct 56.0, setup_wns_ps -368.4, hold_wns_ps -14.6
+    resize: cells 183214, cell_area_um2 26911, utilization_pct 56.1, setup_wns_ps -67.2, hold_wns_ps -14.6
+    cts: SS max worst slack -63.5 ps, total negative slack -4126.9 ps, FF min worst slack 3.6 ps
+
+Global route
+------------
+
+Global routing took the worst slack from -63.5 ps after the tree to
+-367.1 ps. Three setup rounds brought it to -71.4 ps, and hold repair left
+-147.3 ps with 10.8 ns of total negative slack, against -9.0 ps and
+0.025 ns in run 21::
+
+    groute: before repair SS max worst slack -367.1 ps, total negative slack -14009.5 ps
+    groute: setup round 1, worst slack -118.0 ps, total -4560.7 ps, at 3370 s
+    groute: setup round 3, worst slack -71.4 ps, total -5141.5 ps, at 4762 s
+    groute: SS max worst slack -147.3 ps, total negative slack -10847.2 ps, FF min worst slack -1.8 ps
+
+The worst paths run from ``triangle_slot`` to ``u_primblock.entry_index``,
+the slot-table lookup of the block writer, whose RTL did not change. Its
+data path took 965 ps, through eleven gates of the area mapping with seven
+long-wire buffers between them. The same cone in run 21's synthesis mapped
+to seven gates, and OpenSTA on run 21's global-route database gives it
+763.2 ps of data path. After the third setup round the worst path was new
+logic, ``u_setup.arrive_payload`` to ``head_class[13]`` (-71.4 ps): the slot
+compare with the 27 classes, the join, the member pick and the encode, then
+the head's load mux.
+
+Fixes
+-----
+
+======================================  ==============================================
+Commit                                  Change
+======================================  ==============================================
+b5631de                                 The slots are compared with the classes a
+                                        cycle ahead of the arrival, and a triangle
+                                        that goes straight to the head takes its
+                                        classes from a register a cycle later
+f2e0674                                 The lookup cone (``lookup_index``,
+                                        ``lookup_present``) is mapped for speed: its
+                                        worst path before placement goes from 470.9
+                                        to 340.4 ps (ideal clock, no wires, SS)
+======================================  ==============================================
+
+The speed mapping raises the floorplan estimate to 61.0%, at the top of the
+band. Run 23 builds f2e0674 from an empty folder. Run 22 reached no
+detailed route, so it has no sign-off, clock slew or drop figures, and the
+ECO stage's leaf rule was not exercised in it.
