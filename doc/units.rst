@@ -185,6 +185,14 @@ There are 27 classes: at most eight posts are owed at a time, three vertices
 each, and three classes are kept in reserve. A class is freed, and closed,
 when the last triangle that names it leaves the head.
 
+The slots are compared with every class's slot in the cycle before the
+arrival, from the read in flight, and a class that the previous arrival took
+from the reserve is compared with the slot that it was given instead. The
+members of an arrival are counted a cycle later. A triangle that goes
+straight to the head takes its classes from a register of the arrival's
+classes in the next cycle, so the late class pick does not pass through the
+head's load mux.
+
 ======================  =====  ==================================================
 Class field             Width  Meaning
 ======================  =====  ==================================================

@@ -22,10 +22,13 @@ RTL freeze table of the specification):
 
 - a triangle that names a parked vertex's slot could hang the pre-read
   queue. The parked vertex now runs at once on its own copy of the state;
-- a triangle held behind a clip could take the record of the vertex that
-  the clipper wrote into its slot. It now carries a stale bit, and the
-  block writer finds its vertex in a held table of the records that the
-  clip's pieces overtook, so it reuses the record of the vertex it read;
+- a triangle held behind a clip could take the record of a newer vertex of
+  its slot, which a piece had read. Every queued vertex now belongs to a
+  version class, one for each cache write of its slot, and a stale vertex
+  carries its class's record from setup, so a triangle held behind any
+  number of clips reuses the record of the vertex it read, or appends it
+  once (1a5f4cd; the hazards cases of db4ac67 and the 16 random clips of
+  a751a44 failed on the held table before it);
 - ready and valid outputs stayed high in the first cycle of a `rst_n`
   reset. They are now gated by a port branch of the reset synchroniser;
 - fresh tiles binned at 0.42 tiles per clock. Each list bank now keeps up to
@@ -33,40 +36,36 @@ RTL freeze table of the specification):
 - a new BIST start showed the previous result for two `test_clk` edges;
 - BIST never tested the write mask of the write-combining data macros.
 
-The completion record's link count also goes through a register now, since
-it was the worst path of the repaired RTL's clock tree (-93.4 ps). The
-floorplan band moved to 52% to 61% for the larger design, on the same fixed
-outline. The bench, coverage and lane-count figures below come from the RTL
-with the held table (2eac363, cases of b04e14b), and the mutant draw from
-b04e14b.
+`bist_start`, which the test registers sample on `test_clk` without a
+synchroniser, is now timed against `test_clk` in func, bist and the flow
+mode, with hold checked into those registers (85d838e). The window that the
+chip must keep is in `doc/integration.rst` (Port timing), derived there
+from run 21's latencies. The ECO stage's clock pin rule now also moves
+registers more than 50 um from the driver of a leaf net (5fd4ff8), which
+run 21's clock slew miss needed. The rule has not yet run in a layout.
 
-Run 21 laid out the RTL with the held table (2eac363) from an empty build
-folder at 14 threads with the settings of `make signoff`, and ran sign-off
-with `--record` and the own checks on it (`runs/held_table.rst`). The
-bench, coverage, mutants, gate simulation, equivalence, crossings, setup
-+24.8 ps at SS and hold +5.2 ps at FF in every mode, port skew, signal
-slew, IR drop, power, routing, DRC and LVS passed. The verdict is
-`SIGNOFF FAIL tiler (not signed off): 25 passed; failed: clocks; open:
-goals`:
+The current RTL is not laid out and the block is not signed off. Run 22
+built the version classes from an empty folder and was stopped at global
+route, at -147.3 ps of setup and 10.8 ns of total negative slack
+(`runs/version_classes.rst`). Its worst paths were the block writer's
+slot-table lookup, which synthesis had mapped deeper than in run 21, and the
+class arrival into the head's classes. Both were mended (b5631de, f2e0674),
+and run 23 builds f2e0674 from an empty folder. Detailed route, the ECO
+stage, sign-off and the own checks on the current RTL are still to come.
 
-- clocks failed on one register clock pin,
-  `u_testctl.gen_result[0].u_pass_sync.d`, whose slew is 84.2 ps at TT against at most 60 ps in each mode. The
-  register sits 87 um from the driver of its `bist_clock` leaf, and the ECO
-  stage's leaf rule skips leaf nets that drive no buffer, so it did not move
-  it. The miss stands in `signoff/pending`;
-- the large-triangle goal stays open (`signoff/pending`).
-
-The block is not signed off. The own checks passed (`make xreset`,
-`scan-sim`, `check-routed`, `check-scan`, `read-views`). `runs/signoff.csv`
-holds run 21's figures. Run 20 had run sign-off on run 19's layout of the
-RTL before the held table, with `SIGNOFF OPEN` on the goal alone
-(`runs/repaired_rtl.rst`).
-
-The layout rows of the table come from run 21 and its sign-off, at the RTL
-of 2eac363.
+The layout rows of the table below are therefore still those of run 21,
+which laid out the held table (RTL of 2eac363) and ran sign-off with
+`--record`: `SIGNOFF FAIL tiler (not signed off): 25 passed; failed:
+clocks; open: goals` (`runs/held_table.rst`). Its clocks failure was one
+register clock pin, `u_testctl.gen_result[0].u_pass_sync.d`, at 84.2 ps of
+slew at TT against at most 60 ps, which stands in `signoff/pending`.
+`runs/signoff.csv` holds run 21's figures. The bench, lane-count and mutant
+figures come from the current RTL (f2e0674) and cases (db93e97).
 
 Open:
 
+- the layout and sign-off of the current RTL (run 23 onward), and with it
+  the clock pin slew miss of run 21;
 - large triangles over open tiles bin at 3.89 tiles per clock, counted up to
   the list write of the last append, against at least 4.0
   (`signoff/pending`). The banks retire four appends per clock, and the
@@ -75,15 +74,10 @@ Open:
 - large triangles over fresh tiles bin at 0.90 tiles per clock, a miss of
   the requirement of four tiles per clock (`signoff/pending`). The write
   channel and the two tail macros bound this rate at one tile per clock;
-- release 1.0, and one uninterrupted `make signoff` of the final commit
-  (run 21 ran its steps from an empty folder, with sign-off beside the
-  views);
-- one order of a clip answer is not covered by the held table: two held
-  triangles that read different vertices of one slot, a piece that takes
-  over the newer one's first read, and a later piece that reads a vertex
-  that the clipper wrote into that slot. The older held triangle then lists
-  the newer vertex's record. The interface allows the order, and the bench
-  does not produce it (`doc/units.rst`, Held table);
+- release 1.0, and one uninterrupted `make signoff` of the final commit;
+- a held triangle that goes to the clipper after an earlier answer rewrote
+  one of its slots is not in any case, so its clip beats are unchecked for
+  that order;
 - clock gates for the vertex stage and setup;
 - the DRC deck runs on a sample of 146 of the die's 726 windows in each
   draw, and the windows that no draw took are unchecked;
@@ -98,9 +92,9 @@ Open:
 | Large triangles, open tiles, from the first acceptance to the list write of the last append | at least 4.0 tiles per clock | 3.89, not met (5,760 tiles in 1,482 clocks) | bench `workload`, phases 3 and 4 |
 | Large triangles, fresh tiles, over a 64x64 grid from the first list write to the last | at least 4.0 tiles per clock | 0.90, a miss (4,218 writes in 4,695 clocks) | bench `workload`, phases 5 and 6 |
 | Large triangles, 32 tiles filling in step | at least 4.0 tiles per clock | 4.00 | bench `workload`, phases 7 and 8 |
-| BIST, all 18 macros | under 25,000 cycles | 20,597 | bench `bist`, run 21 |
-| Mutants | 85% of 30, 70% of 20 | 96.7%, 90% | sign-off, run 21 |
-| Line and branch coverage | 90% each | 99.56%, 99.12% | sign-off, run 21 |
+| BIST, all 18 macros | under 25,000 cycles | 20,597 | bench `bist`, `make bench` on f2e0674 |
+| Mutants | 85% of 30, 70% of 20 | 90%, 95% (27 of 30, 19 of 20) | `make mutants` on f2e0674 |
+| Line and branch coverage | 90% each | 99.67%, 99.58% | `make bench` on f2e0674 |
 | Cells, buffers and ties aside | planned 144,000 | 156,294 | sign-off, run 21 |
 | Die area | at most 71,210 um2 | 71,207.9 um2 | sign-off, run 21 |
 | Setup at SS, routed | 0 | +24.8 ps | sign-off, run 21 |
@@ -114,7 +108,7 @@ Open:
 | Macro path setup slack | at least 30 ps | +415.4 ps in, +440.6 ps out (estimate) | run 21, `make check-routed` |
 | SLVT share | at most 35% | 0.1% (264 cells) | run 21, `make check-routed` |
 | Power on the workload, TT | no limit | 122.4 mW (estimate) | sign-off, run 21 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (one clock pin's slew), goal `large_tiles_per_clock` open | run 21 |
+| Sign-off | SIGNOFF PASS | not run on the current RTL; run 21 (RTL of 2eac363): SIGNOFF FAIL (one clock pin's slew), goal `large_tiles_per_clock` open | run 21 |
 
 ## Documents
 
