@@ -966,6 +966,74 @@ def held_behind_two_clips(builder, origin, rewritten):
         require(record_indices(held[0]) == (2, 0, 1), "H reuses A's record")
 
 
+def held_chain(builder, origin, count, spread, again):
+    # Hold triangles that setup reads in consecutive cycles. H1 reads A
+    # first as its v0, and each later one names as its v0 a vertex whose
+    # binned reader has left setup, so that it must open a class of its own.
+    # With again, H1' follows H1 and must join A's class. The first spread
+    # triangles name three vertices of their own, and the others the
+    # clipped triangle's two front vertices.
+    x0, y0 = origin
+    builder.idle(400)
+    left, right = [builder.screen_vertex(x0 + dx, y0 + dy, 0.4) for dx, dy in ((10, 70), (90, 60))]
+    triples = []
+    for number in range(count):
+        own = 3 if number < spread else 1
+        corners = [builder.screen_vertex(x0 + 6 * number + dx, y0 + 4 * number + dy, 0.4)
+                   for dx, dy in ((40, 10), (20, 40), (60, 50))[:own]]
+        triples.append(corners + [left, right][:3 - own])
+    for triple in triples[1:]:
+        builder.triangle(*triple)
+    readers = builder.model.log[1 - count:]
+    delay_clip(builder, x0, y0)
+    behind = behind_vertex(builder, x0, y0)
+
+    # Rewrite every v0 slot in the answer, each new vertex read first by a
+    # piece, so that every class of the chain turns stale
+    def answer():
+        corners = ((50, 20), (90, 30), (60, 60))
+        newer = []
+        while len(newer) < count or len(newer) % 3:
+            number = len(newer)
+            dx, dy = corners[number % 3]
+            slot = triples[number][0].slot if number < count else None
+            newer.append(builder.clip_vertex(builder.point(x0 + 4 * number + dx, y0 + 4 * number + dy, 0.3),
+                                             slot))
+        for number in range(0, len(newer), 3):
+            builder.piece(*newer[number:number + 3], last=number + 3 == len(newer))
+
+    held = [tuple(triple) for triple in triples]
+    if again:
+        held.insert(1, (triples[0][0], triples[0][2], triples[0][1]))
+    start = len(builder.model.log)
+    builder.triangle(behind, left, right, held=held, answer=answer)
+    entries = builder.model.log[start:]
+    require([entry[3] for entry in entries[1:]] == ["binned"] * (len(entries) - 1),
+            "held chain binned: %s" % [entry[3] for entry in entries])
+    pieces, chain = entries[1:-len(held)], entries[-len(held):]
+    first = record_index(chain[0], triples[0][0].slot)
+    require(chain[0][2][0] and not any(entry[2][0] for entry in chain[1:])
+            and all(first not in record_indices(piece) for piece in pieces),
+            "H1 reads A first and appends it")
+    if again:
+        require(record_index(chain[1], triples[0][0].slot) == first, "H1' reuses H1's record of A")
+        chain = chain[:1] + chain[2:]
+    require(all(record_indices(entry) == record_indices(reader) for entry, reader in zip(chain[1:], readers)),
+            "each later held triangle keeps its reader's records")
+
+
+def held_chains(builder):
+    # Run the chains in a pass ahead of the rest of the case, while setup
+    # numbers its classes as it did from reset. A wrong class hit that comes
+    # to nothing earlier can leave a class counted forever, and the chains
+    # would then never use it.
+    builder.start_pass(bases(4, 3), grid=(64, 64))
+    for number, (count, spread, again) in enumerate(((6, 0, True), (7, 7, False), (7, 2, False),
+                                                     (7, 4, False), (7, 1, False), (6, 3, True))):
+        held_chain(builder, (300 + 250 * number, 1700), count, spread, again)
+    builder.end_pass()
+
+
 def held_mixture(builder, source, origin):
     # Hold triangles behind one to three clips, with the front end's
     # recycles of their slots between them, and answers whose clipper names
@@ -1073,6 +1141,7 @@ def case_hazards(lanes):
     builder = Builder("hazards", lanes)
     builder.model.log = []
     standard_view(builder)
+    held_chains(builder)
     width = group_shape(lanes)[0]
     builder.start_pass(bases(4), grid=(8 * width, 16), cull=CULL_BACK)
 
@@ -1197,21 +1266,22 @@ def case_hazards(lanes):
     require(len(binned) == 5 and all(len(indices) == 1 for indices in binned)
             and all(a != b for a, b in zip(binned, binned[1:])),
             "recycled slots take new records: %s" % binned)
-    tiles = builder.model.pass_tiles[0]
+    tiles = builder.model.pass_tiles[-1]
     require(tiles[tile_number(partner, 2)][0] == tiles[tile_number(10, 2)][0] + lanes,
             "two tiles of one bank filling back to back")
 
     held_triangles(builder)
     early_readers_then_recycle(builder)
     return builder, [
-        "List writer hazards: appends to one tile 1 to 4 cycles apart, T-U-T and",
-        "T-culled-T in one bank, evict and reopen, double miss, two tiles of one",
-        "bank filling back to back, slots recycled behind a full-grid triangle,",
-        "a second pass with triangles held behind clips whose clipper rewrites",
-        "one of their slots once or twice, or all three in eight answers",
-        "that make more copies than the held table holds, or whose piece",
-        "reads a held triangle's vertex, straight or from setup's piece",
-        "buffer, or opens a block with or after the piece that makes the",
+        "List writer hazards: a pass of chains of held triangles read in",
+        "consecutive cycles, whose classes turn stale, appends to one tile 1 to",
+        "4 cycles apart, T-U-T and T-culled-T in one bank, evict and reopen,",
+        "double miss, two tiles of one bank filling back to back, slots recycled",
+        "behind a full-grid triangle, a pass with triangles held behind clips",
+        "whose clipper rewrites one of their slots once or twice, or all three",
+        "in eight answers that make more copies than the held table holds, or",
+        "whose piece reads a held triangle's vertex, straight or from setup's",
+        "piece buffer, or opens a block with or after the piece that makes the",
         "vertex stale, two held triangles that read different vertices of one",
         "slot, a triangle held behind two clips, 16 random clips with held",
         "triangles, recycles and rewrites of their slots, a slot recycled",
