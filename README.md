@@ -59,8 +59,10 @@ which laid out the held table (RTL of 2eac363) and ran sign-off with
 clocks; open: goals` (`runs/held_table.rst`). Its clocks failure was one
 register clock pin, `u_testctl.gen_result[0].u_pass_sync.d`, at 84.2 ps of
 slew at TT against at most 60 ps, which stands in `signoff/pending`.
-`runs/signoff.csv` holds run 21's figures. The bench, lane-count and mutant
-figures come from the current RTL (f2e0674) and cases (db93e97).
+`runs/signoff.csv` holds run 21's figures. The coverage and mutant figures
+come from the current RTL (f2e0674) with the cases of db93e97. The held
+chains of the hazards case (ce8f057) came after them, to catch one of that
+draw's survivors, and every bench run and lane-count run passes with them.
 
 Open:
 
@@ -83,7 +85,9 @@ Open:
   draw, and the windows that no draw took are unchecked;
 - every macro figure rests on the typical-only SRAM views and is an
   estimate;
-- the surviving mutants (`tb/README.rst`).
+- the surviving mutants (`tb/README.rst`). A wrong class join that changes
+  no record only miscounts the class, which the ports never show, so most
+  single-class variants of the class compare would survive a draw.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
