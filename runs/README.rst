@@ -97,6 +97,8 @@ Record                         Design           Reached  WNS (ps)  TNS (ns)  Hol
                                2eac363
 ``version_classes.rst``        version classes  groute   -147.3    -10.8     -1.8       0         --   26,911 / 68,874
                                1a5f4cd          stopped
+``version_classes.rst``        version classes  groute   -105.2    -6.75     +5.6       0         --   27,208 / 68,874
+                               f2e0674          stopped
 =============================  ===============  =======  ========  ========  =========  ========  ===  ================
 
 ============================  ===============  ==================================================
@@ -144,5 +146,5 @@ row sign-off's setup in func at SS, hold in func at FF and the routed cell
 area. Run 20 is sign-off again on run 19's layout, at dbddb6e. Its row gives the
 same figures. Run 21's first row gives the global route's estimate after
 repair, and its second row sign-off's setup in func at SS, hold in func at FF
-and the routed cell area. Run 22's row gives the global route's estimate after
-repair and the resized cell area; the run stopped there.
+and the routed cell area. Run 22's and run 23's rows give the global route's
+estimate after repair and the resized cell area; both runs stopped there.

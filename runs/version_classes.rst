@@ -6,7 +6,8 @@ constraints that time ``bist_start`` against ``test_clk`` (85d838e), on the
 flow of run 21 with the ECO stage's clock pin rule for leaf nets, from an
 empty build folder at 14 threads with the settings of ``make signoff``
 (``TILER_DROUTE_KEEP_DIRTY=1 make gds THREADS=14``). It was stopped at the
-start of detailed routing, because global route ended far from closure.
+start of detailed routing, because global route ended far from closure, and
+so was run 23 after the first repairs.
 
 Synthesis and placement
 -----------------------
@@ -62,6 +63,33 @@ f2e0674                                 The lookup cone (``lookup_index``,
 ======================================  ==============================================
 
 The speed mapping raises the floorplan estimate to 61.0%, at the top of the
-band. Run 23 builds f2e0674 from an empty folder. Run 22 reached no
-detailed route, so it has no sign-off, clock slew or drop figures, and the
-ECO stage's leaf rule was not exercised in it.
+band. Run 22 reached no detailed route, so it has no sign-off, clock slew
+or drop figures, and the ECO stage's leaf rule was not exercised in it.
+
+Run 23
+------
+
+Run 23 builds f2e0674 the same way. It was also stopped at the start of
+detailed routing::
+
+    place: cells 185346, cell_area_um2 27174, utilization_pct 56.4, setup_wns_ps -465.5, hold_wns_ps -15.1
+    resize: cells 185594, cell_area_um2 27208, utilization_pct 56.5, setup_wns_ps -67.1, hold_wns_ps -15.1
+    cts: SS max worst slack -86.8 ps, total negative slack -2234.6 ps, FF min worst slack 0.1 ps
+    groute: before repair SS max worst slack -112.1 ps, total negative slack -16142.7 ps
+    groute: setup round 1, worst slack -109.5 ps, total -6566.2 ps, at 1844 s
+    groute: setup round 3, worst slack -104.7 ps, total -6026.7 ps, at 3311 s
+    groute: SS max worst slack -105.2 ps, total negative slack -6752.0 ps, FF min worst slack 5.6 ps
+
+The slot-table lookup and the class paths no longer appear among the worst.
+Every failing path at the end of global route now ends at
+``u_setup.m3_origin``, the edge origin of stage 3, from the carry-save
+registers of ``gen_cross``. Its 894 ps of data path is a chain of 24 gates,
+most of them AO21 cells that ripple the carry, and the three setup rounds
+took it only from -112.1 to -104.7 ps. Run 21 had the same path at -59.5 ps after the
+tree and repaired it at global route, while here it starts 27 ps worse after
+the tree and does not move. A trial that mapped the ``m3_origin`` cone for
+speed (144 generic gates) gave -65.3 ps on this path after resize against
+-67.1 ps, so the cone that the speed pass selects does not hold the carry
+chain, and that trial was stopped after resize. The stage-3 adder needs a
+structure that synthesis cannot ripple, or its carry split across stages 2
+and 3, before the next run.
