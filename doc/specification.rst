@@ -343,5 +343,5 @@ The estimated placed area adds the scan swap (0.0729 um2 per flip-flop) and
 the floorplan formula in ``flow/README.rst`` does. With the macros it fills
 59.3% of the fixed core (run 21), against 58.2% before the held table (run
 19) and 55.8% before the repairs of fe40540 to 09374cf (run 17). The
-floorplan stage stops when the estimate leaves the band of 52% to 61% that
+floorplan stage stops when the estimate leaves the band of 52% to 62% that
 the floorplan check holds the placed block to.

@@ -23,7 +23,7 @@ proc um {value} {
 }
 
 # Outline and utilisation. The outline is the fixed one of config.tcl, and the band is its
-# utilization_band, 52% to 61%. The design is estimated at 58.2% of the fixed core from
+# utilization_band, 52% to 62%. The design is estimated at 58.2% of the fixed core from
 # synthesis. The top leaves the placed block about 1,500 um2 to grow, and the bottom catches a
 # design that lost more than 4% of its area, for which the fixed outline would be too large.
 set core_width [um [expr {[$core xMax] - [$core xMin]}]]

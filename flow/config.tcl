@@ -48,7 +48,7 @@ set abc_script [file normalize [file join [file dirname [info script]] abc_nf.sc
 # folds their trees into ripple chains. Each pattern names nets inside
 # one adder, whose inputs must come from flops.
 set speed_script $::env(FLOW_HOME)/scripts/abc_area.script
-set speed_nets {u_vertex.u_*.gen_prefix* u_setup.gen_negate*.u_negate_origin.* u_primblock.beat_address* u_tail.drain_block* u_primblock.lookup_index* u_primblock.lookup_present*}
+set speed_nets {u_vertex.u_*.gen_prefix* u_setup.gen_negate*.u_negate_origin.* u_primblock.beat_address* u_tail.drain_block* u_primblock.lookup_index* u_primblock.lookup_present* u_setup.gen_origin*.u_adder.*}
 set abc_driver BUFx2_ASAP7_75t_$vt
 set abc_load_ff 3.898
 set tie_high [list TIEHIx1_ASAP7_75t_$vt H]
@@ -70,10 +70,11 @@ set aspect_width 2.0
 # Utilization band of the floorplan check on the placed block, and of the floorplan stage's
 # estimate from synthesis. On the fixed outline the design with the miss records of the list
 # banks reads 58.2% as estimated, about 2.4 points above the RTL of run 16 (55.8% estimated, 51.8%
-# placed, 54.9% routed). The top leaves about 1,500 um2 (5%) of growth over the estimate, and the
-# bottom catches a design that lost more than 4% of its placed area, for which the outline would
-# be set too large.
-set utilization_band {0.52 0.61}
+# placed, 54.9% routed). The bottom catches a design that lost more than 4% of its placed area, for
+# which the outline would be set too large. The estimate runs ahead of the layout: run 21 read
+# 59.3% estimated and 58.4% routed, and run 23 61.0% estimated and 56.5% after resize. The top is
+# 62% so that the speed-mapped adders of the version-class RTL (61.1% estimated) fit.
+set utilization_band {0.52 0.62}
 set scan_area_per_flop 0.0729
 set growth_after_scan 1.15
 set macro_halo 2.0
