@@ -90,6 +90,9 @@ tree and repaired it at global route, while here it starts 27 ps worse after
 the tree and does not move. A trial that mapped the ``m3_origin`` cone for
 speed (144 generic gates) gave -65.3 ps on this path after resize against
 -67.1 ps, so the cone that the speed pass selects does not hold the carry
-chain, and that trial was stopped after resize. The stage-3 adder needs a
-structure that synthesis cannot ripple, or its carry split across stages 2
-and 3, before the next run.
+chain, and that trial was stopped after resize. Selecting the adders' own nets
+(``u_setup.gen_origin*.u_adder.*``, 2,142 generic gates) for the speed pass
+instead, as the flow already does for stage 4's negation, takes the worst
+path to ``m3_origin`` before placement from 789.2 to 394.0 ps (ideal clock,
+no wires, SS). The floorplan estimate then reads 61.1%, and the band's top
+was raised to 62% (c7a3ef0). Run 24 builds c7a3ef0.

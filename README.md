@@ -52,10 +52,13 @@ slot-table lookup, which synthesis had mapped deeper than in run 21, and the
 class arrival into the head's classes. Both were mended (b5631de, f2e0674).
 Run 23 built f2e0674 from an empty folder and was stopped at global route
 too, at -105.2 ps and 6.75 ns of total negative slack. Every failing path
-there ends at setup's stage-3 edge origin (`m3_origin`), whose adder
-synthesis maps as a rippling chain of 24 gates, and it must be restructured
-before the next run. Detailed route, the ECO stage, sign-off and the own
-checks on the current RTL are still to come.
+there ends at setup's stage-3 edge origin (`m3_origin`), whose prefix
+adders the area mapping had turned into a rippling chain of 24 gates. They
+are now mapped for speed (c7a3ef0), which takes that path from 789.2 to
+394.0 ps before placement, and the floorplan estimate's band now reaches
+62% for the extra area (61.1%). Run 24 builds c7a3ef0 from an empty
+folder. Detailed route, the ECO stage, sign-off and the own checks on the
+current RTL are still to come.
 
 The layout rows of the table below are therefore still those of run 21,
 which laid out the held table (RTL of 2eac363) and ran sign-off with
@@ -70,8 +73,8 @@ draw's survivors, and every bench run and lane-count run passes with them.
 
 Open:
 
-- the layout and sign-off of the current RTL, after a faster stage-3 edge
-  origin adder in setup, and with it the clock pin slew miss of run 21;
+- the layout and sign-off of the current RTL (run 24 onward), and with it
+  the clock pin slew miss of run 21;
 - large triangles over open tiles bin at 3.89 tiles per clock, counted up to
   the list write of the last append, against at least 4.0
   (`signoff/pending`). The banks retire four appends per clock, and the
