@@ -175,5 +175,5 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME`. The Debian package
 | `make cases`, `make cases-check`, `make model` | Test cases from the reference model; the Murphi protocol models |
 
 `build/` holds every generated file and is not committed. `.ci/run` with an
-empty home passed on a clean clone of c7d192b, whose RTL, tests and flow
-equal this commit's, in 20 minutes at low priority beside a global route.
+empty home passed on a clean clone of c7a3ef0, whose RTL, tests and flow
+equal this commit's, in 19 minutes at low priority beside a placement.
