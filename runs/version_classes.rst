@@ -95,4 +95,21 @@ chain, and that trial was stopped after resize. Selecting the adders' own nets
 instead, as the flow already does for stage 4's negation, takes the worst
 path to ``m3_origin`` before placement from 789.2 to 394.0 ps (ideal clock,
 no wires, SS). The floorplan estimate then reads 61.1%, and the band's top
-was raised to 62% (c7a3ef0). Run 24 builds c7a3ef0.
+was raised to 62% (c7a3ef0).
+
+Run 24
+------
+
+Run 24 builds c7a3ef0 the same way. It was still in global route's repair
+when this record was written, so these are its figures up to there::
+
+    floorplan: fixed core 214.002 x 321.840 um (68874 um2), estimated utilization 61.1% (band 52% to 62%)
+    resize: cells 186247, cell_area_um2 27260, utilization_pct 56.6, setup_wns_ps -23.5, hold_wns_ps -14.4
+    cts: setup round 3, worst slack -34.2 ps, total -893.6 ps, at 834 s
+    cts: SS max worst slack -35.4 ps, total negative slack -1049.3 ps, FF min worst slack -18.0 ps
+    groute: before repair SS max worst slack -65.1 ps, total negative slack -25175.1 ps, FF min worst slack -24.4 ps
+
+After the tree the worst paths are the class arrival, ``u_setup.slot_again``
+to ``queue_class`` (-35.4 ps), and the edge origin no longer leads. Before
+repair at global route the worst slack is 12 ps better than run 21's, but the
+total negative slack is about four times run 21's.

@@ -57,7 +57,10 @@ adders the area mapping had turned into a rippling chain of 24 gates. They
 are now mapped for speed (c7a3ef0), which takes that path from 789.2 to
 394.0 ps before placement, and the floorplan estimate's band now reaches
 62% for the extra area (61.1%). Run 24 builds c7a3ef0 from an empty
-folder. Detailed route, the ECO stage, sign-off and the own checks on the
+folder: after the tree it stood at -35.4 ps (run 21: -59.5 ps), and at
+-65.1 ps before repair at global route (run 21: -77.2 ps) with 25.2 ns of
+total negative slack, where this README was last written. Global route's
+repair, detailed route, the ECO stage, sign-off and the own checks on the
 current RTL are still to come.
 
 The layout rows of the table below are therefore still those of run 21,
