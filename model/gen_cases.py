@@ -966,6 +966,87 @@ def held_behind_two_clips(builder, origin, rewritten):
         require(record_indices(held[0]) == (2, 0, 1), "H reuses A's record")
 
 
+def held_clip_after_rewrite(builder, origin, order):
+    # Hold H, which goes to the clipper itself, and H2 behind T1. Both read A
+    # in slot 52, and T1's clipper then writes W there. H's beats must carry
+    # A, and its first piece names slot 52 again without a write, so it reads
+    # W. H2 is binned after H's answer and must list A. With "read", T0 bins
+    # A first and T1's piece reads W first. With "unread", A has no binned
+    # reader and H's piece reads W first. With "behind", A lies behind the
+    # near plane, so its beat is in clip layout, and there is no H2.
+    x0, y0 = origin
+    slot = 52
+    if order != "behind":
+        fill_block(builder, x0, y0, 0)
+        old = builder.screen_vertex(x0 + 40, y0 + 10, 0.4, slot=slot)
+    else:
+        old = eye_vertex(builder, (x0 + 40 - 1024) / 1024 * 0.3, (1024 - y0 - 10) / 1024 * 0.3, 0.3, slot)
+    stored = [builder.model.cache[slot].entry]
+    left, right = [builder.screen_vertex(x0 + dx, y0 + dy, 0.4, slot=number)
+                   for (dx, dy), number in (((10, 70), 88), ((90, 60), 29))]
+    if order == "read":
+        builder.triangle(old, left, right)
+        first = builder.model.log[-1]
+    delay_clip(builder, x0, y0, (81, 57, 21))
+    behind = behind_vertex(builder, x0, y0, 68)
+    newer = []
+
+    # Write W into A's slot, and read it first in T1's last piece unless
+    # H's piece is to read it first
+    def first_answer():
+        newer.append(builder.clip_vertex(builder.point(x0 + 70, y0 + 40, 0.3), slot))
+        stored.append(builder.model.cache[slot].entry)
+        corners = (((120, 30), 120), ((100, 90), 121), ((140, 70), 124))
+        points = [builder.clip_vertex(builder.point(x0 + dx, y0 + dy, 0.3), number)
+                  for (dx, dy), number in corners[:3 if order == "unread" else 2]]
+        if order == "unread":
+            builder.piece(*points, last=True)
+        else:
+            builder.piece(newer[0], *points, last=True)
+
+    def second_answer():
+        points = [builder.clip_vertex(builder.point(x0 + dx, y0 + dy, 0.3), number)
+                  for (dx, dy), number in (((20, 110), 122), ((80, 120), 123))]
+        builder.piece(newer[0], *points)
+        builder.piece(points[1], points[0], right, last=True)
+
+    def second_clip():
+        if order == "behind":
+            builder.triangle(right, old, left, answer=second_answer)
+        else:
+            builder.triangle(old, right, behind, answer=second_answer)
+
+    held = [second_clip] + ([(right, old, left)] if order != "behind" else [])
+    start = len(builder.items)
+    log_start = len(builder.model.log)
+    builder.triangle(left, right, behind, held=held, answer=first_answer)
+
+    # Check the order, H's beats and the records that H2 lists
+    entries = builder.model.log[log_start:]
+    outcomes = [entry[3] for entry in entries]
+    require(outcomes == ["clipped", "binned", "clipped", "binned", "binned"] + ["binned"] * (order != "behind"),
+            "held clip after a rewrite: %s" % outcomes)
+    beats = [payload for kind, aux, payload in builder.items[start:] if kind == caseio.CLIP_BEAT]
+    formats = [aux & 1 for kind, aux, payload in builder.items[start:] if kind == caseio.CLIP_BEAT]
+    place = 1 if order == "behind" else 0
+    require(len(beats) == 6 and beats[3 + place] == stored[0] != stored[1]
+            and formats[3 + place] == (order == "behind"),
+            "H's beat of slot 52 carries A, not W")
+    piece, own_piece = entries[1], entries[3]
+    require(own_piece[1][0] == slot and own_piece[2][0] == (order == "unread")
+            and (order == "unread" or piece[2][0]),
+            "H's first piece reads W, first with unread")
+    if order == "behind":
+        return
+    second = entries[-1]
+    if order == "read":
+        require(record_indices(first) == (0, 1, 2) and record_indices(second) == (2, 0, 1),
+                "H2 reuses T0's records and lists (2, 0, 1)")
+    else:
+        require(record_index(second, slot) > max(record_indices(own_piece) + record_indices(piece)),
+                "H2 appends A")
+
+
 def held_chain(builder, origin, count, spread, again):
     # Hold triangles that setup reads in consecutive cycles. H1 reads A
     # first as its v0, and each later one names as its v0 a vertex whose
@@ -1134,6 +1215,10 @@ def held_triangles(builder):
     source = random.Random(21)
     for number in range(16):
         held_mixture(builder, source, (600 + 260 * (number % 4), 600 + 260 * (number // 4)))
+
+    # Clip a held triangle after the answer ahead of it rewrote one of its slots
+    for number, order in enumerate(("read", "unread", "behind")):
+        held_clip_after_rewrite(builder, (500 + 400 * number, 1000), order)
     builder.end_pass()
 
 
@@ -1284,8 +1369,9 @@ def case_hazards(lanes):
         "piece buffer, or opens a block with or after the piece that makes the",
         "vertex stale, two held triangles that read different vertices of one",
         "slot, a triangle held behind two clips, 16 random clips with held",
-        "triangles, recycles and rewrites of their slots, a slot recycled",
-        "behind the readers of an early vertex.",
+        "triangles, recycles and rewrites of their slots, held triangles that",
+        "go to the clipper after the answer ahead rewrote one of their slots,",
+        "a slot recycled behind the readers of an early vertex.",
     ]
 
 

@@ -210,6 +210,19 @@ module tiler_tb_frontend
     end
   endfunction
 
+  // Note each vertex written into a slot of a held clipped triangle after its acceptance
+  function automatic void report_rewrites(int head);
+    logic [63:0] packet = item_packet(head);
+    if (!item_aux(head)[AUX_HELD_CLIP]) return;
+    for (int i = head + 1; i < beat_start[head]; i++)
+      if (is_vertex(i) && (item_aux(i)[6:0] == packet[6:0] || item_aux(i)[6:0] == packet[13:7] ||
+                           item_aux(i)[6:0] == packet[20:14]))
+        $display("[%0d] clip_valid for held item %0d (accepted in cycle %0d): slot %0d rewritten by %0s item %0d in cycle %0d, %0d cycles after it",
+                 cycle, head, accepted_at[head], item_aux(i)[6:0],
+                 item_type(i) == TYPE_CLIP_VERTEX ? "clip vertex" : "vertex", i, accepted_at[i],
+                 accepted_at[i] - accepted_at[head]);
+  endfunction
+
   // Time an early vertex's acceptance from the rise of clip_valid
   function automatic void accept_early(int i);
     int head = early_clip[i];
@@ -302,6 +315,7 @@ module tiler_tb_frontend
     if (!clip_started) begin
       check_early(head);
       check_held(head);
+      report_rewrites(head);
       $display("[%0d] clip_valid for item %0d: its last vertex accepted %0d cycles before it, %0d packets accepted behind it, %0s",
                cycle, head, clip_vertex_lead, clip_behind,
                packet_item >= 0 ? "one presented and waiting" : packet_taken ? "one presented and accepted" : "none presented");

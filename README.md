@@ -87,9 +87,6 @@ Open:
   the requirement of four tiles per clock (`signoff/pending`). The write
   channel and the two tail macros bound this rate at one tile per clock;
 - release 1.0, and one uninterrupted `make signoff` of the final commit;
-- a held triangle that goes to the clipper after an earlier answer rewrote
-  one of its slots is not in any case, so its clip beats are unchecked for
-  that order;
 - clock gates for the vertex stage and setup;
 - the DRC deck runs on a sample of 146 of the die's 726 windows in each
   draw, and the windows that no draw took are unchecked;
