@@ -202,20 +202,20 @@ cluster on the west, the L2 on the east). Deliver ``clk`` to the pin of the
 block earlier than to the partners' registers by the latency below.
 
 ==========  ==============================  ==========================================
-Corner      Pin to mean register arrival    Range over the 30,911 registers
+Corner      Pin to mean register arrival    Range over the 31,815 registers
 ==========  ==============================  ==========================================
-SS          518.8 ps                        478.8 to 561.6 ps
-TT          393.9 ps                        360.7 to 428.3 ps
-FF          322.1 ps                        293.2 to 355.4 ps
+SS          512.9 ps                        458.9 to 581.4 ps
+TT          390.0 ps                        349.1 to 439.8 ps
+FF          319.0 ps                        285.4 to 358.6 ps
 ==========  ==============================  ==========================================
 
-The figures are those of ``clock_latency.txt`` among run 21's views, from an
+The figures are those of ``clock_latency.txt`` among run 24's views, from an
 ideal edge at the pin, each register counted midway between its early and
 late arrival. With the ``BUFx2_ASAP7_75t_R`` driver that sign-off puts on the
-pin, the mean at SS was 546.1 ps. ``test_clk`` reaches its 45 registers at a
-mean of 148.0 ps at SS, 110.8 ps at TT and 89.3 ps at FF.
+pin, the mean at SS was 536.0 ps. ``test_clk`` reaches its 45 registers at a
+mean of 218.7 ps at SS, 166.1 ps at TT and 136.2 ps at FF.
 
-The port registers lie within 39.8 ps of the mean at SS in run 21's sign-off,
+The port registers lie within 44.0 ps of the mean at SS in run 24's sign-off,
 against a limit of 5% of the period (46.9 ps). In scan
 shift the same pin carries a 5 ns clock.
 
@@ -319,18 +319,18 @@ registers, and you must drive it from a ``test_clk`` register of the test
 controller. Counted from the mean arrival of ``test_clk`` at the test
 registers, it may change at the earliest at that arrival (input delay 0) and
 must have settled at the latest 10 ns after it, half the ``test_clk`` period
-as for the BIST results. With run 21's latencies under Clocks, a change from
-148.0 ps to 10.089 ns after a rising ``test_clk`` edge at the pin meets every
-corner. The earliest time is the SS latency (110.8 ps at TT, 89.3 ps at FF),
-and the latest is 10 ns plus the FF latency (10.148 ns at SS). On run 21's
-final database the worst hold slack into the test registers, at
-``u_testctl.start_last``, was +31.5 ps at SS and +11.3 ps at FF, in func and
-bist alike.
+as for the BIST results. With run 24's latencies under Clocks, a change from
+218.7 ps to 10.136 ns after a rising ``test_clk`` edge at the pin meets every
+corner. The earliest time is the SS latency (166.1 ps at TT, 136.2 ps at FF),
+and the latest is 10 ns plus the FF latency (10.219 ns at SS). On run 24's
+final database with the finish stage's extraction, OpenSTA gives a worst
+hold slack into the test registers, at ``u_testctl.start_last``, of
++108.1 ps at SS and +70.7 ps at FF in func.
 
 The path from ``bist_start`` into ``u_start_sync`` is bounded to the 10 ns
 budget plus one ``clk`` period, with no hold check. Because the input delay
 counts from the ``test_clk`` arrival at the reference register, the path from
-the pin keeps one ``clk`` period less that arrival (739.3 ps at SS in run 21).
+the pin keeps one ``clk`` period less that arrival (730.1 ps at SS in run 24).
 In shift, where the test registers run on ``clk``, ``bist_start`` is
 asynchronous like the other three inputs.
 
@@ -347,8 +347,8 @@ top. The session reads ``constraints/func.sdc`` with ``set_driving_cell``
 switched off, so that no driver is counted into the model's arcs and your top
 adds its own. The models therefore describe the functional mode only
 (``scan_en`` and ``test_mode`` at 0). Their ``bist_start`` pin has setup and
-hold arcs against ``test_clk`` (at SS on run 21's database, with the
-constraints above, 44.7 ps setup and 85.7 ps hold at the pin). Shift and BIST
+hold arcs against ``test_clk`` (in run 24's SS model, up to 124.4 ps setup
+and 61.6 ps hold at the pin). Shift and BIST
 timing is signed off in the block alone, and there is no TT model.
 
 Rules that the block relies on
@@ -470,7 +470,8 @@ run 16, What was not checked    The flow's stages do not measure clock pin slew 
                                 sign-off does, and the ECO's clock leaf rule acts on distance
                                 from the driver.
 README, open items              The vertex stage and setup have no clock gates yet.
-run 21                          The clock latencies above come from a build whose sign-off
-                                failed on one register clock pin's slew at TT (84.2 ps), on
-                                the ``bist_clock`` leaf of ``u_testctl``.
+run 24                          The clock latencies above come from a build whose sign-off
+                                failed on hold (``scan_in[11]`` into ``bist_done_reg[2]`` in
+                                shift, two ``prim_data`` port registers at SS) and left 13
+                                clock pins over the slew limit at TT (63.8 ps).
 ==============================  ==============================================================

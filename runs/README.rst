@@ -99,6 +99,10 @@ Record                         Design           Reached  WNS (ps)  TNS (ns)  Hol
                                1a5f4cd          stopped
 ``version_classes.rst``        version classes  groute   -105.2    -6.75     +5.6       0         --   27,208 / 68,874
                                f2e0674          stopped
+``version_classes.rst``        version classes  groute   -32.6     -3.03     +5.6       0         --   27,260 / 68,874
+                               c7a3ef0
+``version_classes.rst``        version classes  GDS      +14.2     0         +0.3       0         0    29,730 / 68,874
+                               c7a3ef0
 =============================  ===============  =======  ========  ========  =========  ========  ===  ================
 
 ============================  ===============  ==================================================
@@ -118,7 +122,7 @@ the finish stage's own extraction of the routed block and the detailed
 router's final count, except that the second and third rows (runs 2 and 3)
 give sign-off's own setup and hold in func mode and the routed cell area
 that ``make check-routed`` reports. ``signoff.csv`` holds the figures that
-``signoff run signoff/tiler.toml --record`` wrote in run 21 (runs 20, 16 and 7 before it), for
+``signoff run signoff/tiler.toml --record`` wrote in run 24 (runs 21, 20, 16 and 7 before it), for
 sign-off's record check.
 
 ``power_grid.rst`` records a drop trial on run 3's routed layout, with the
@@ -147,4 +151,6 @@ area. Run 20 is sign-off again on run 19's layout, at dbddb6e. Its row gives the
 same figures. Run 21's first row gives the global route's estimate after
 repair, and its second row sign-off's setup in func at SS, hold in func at FF
 and the routed cell area. Run 22's and run 23's rows give the global route's
-estimate after repair and the resized cell area; both runs stopped there.
+estimate after repair and the resized cell area; both runs stopped there. Run 24's first row gives the global route's estimate after repair and the
+resized cell area, and its second row sign-off's setup in func at SS, hold
+in func at FF and the routed cell area.

@@ -5,13 +5,13 @@ and triangles from the front end, bins every visible triangle into 32x32-pixel
 tiles on a grid of up to 64x64, and writes per-tile lists of primitive
 pointers, the packed vertex data they address, a tail array and a completion
 record to the L2 over one AXI4 write port. It is a flat ASAP7 block for
-1.0667 GHz (0.9375 ns) with about 156,000 cells, 18 SRAM macros, full scan in
+1.0667 GHz (0.9375 ns) with about 166,000 cells, 18 SRAM macros, full scan in
 16 chains and memory BIST, on a fixed 218.322 x 326.160 um die.
 
-![Layout of the GDS of run 21](runs/held_table.png)
+![Layout of the GDS of run 24](runs/classes_routed.png)
 
-The picture is the GDS of run 21 (`runs/held_table.rst`), every layer in
-the kit's colours (`make layout-picture`). The SRAM macros are the pale
+The picture is the GDS of run 24 (`runs/version_classes.rst`), every layer
+in the kit's colours (`make layout-picture`). The SRAM macros are the pale
 blocks along the north edge, on the west side and in the south-east corner.
 
 ## Status
@@ -37,47 +37,45 @@ RTL freeze table of the specification):
 - BIST never tested the write mask of the write-combining data macros.
 
 `bist_start`, which the test registers sample on `test_clk` without a
-synchroniser, is now timed against `test_clk` in func, bist and the flow
-mode, with hold checked into those registers (85d838e). The window that the
-chip must keep is in `doc/integration.rst` (Port timing), derived there
-from run 21's latencies. The ECO stage's clock pin rule now also moves
-registers more than 50 um from the driver of a leaf net (5fd4ff8), which
-run 21's clock slew miss needed. The rule has not yet run in a layout.
+synchroniser, is timed against `test_clk` in func, bist and the flow mode,
+with hold checked into those registers (85d838e). The window that the chip
+must keep is in `doc/integration.rst` (Port timing), from run 24's
+latencies.
 
-The current RTL is not laid out and the block is not signed off. Run 22
-built the version classes from an empty folder and was stopped at global
-route, at -147.3 ps of setup and 10.8 ns of total negative slack
-(`runs/version_classes.rst`). Its worst paths were the block writer's
-slot-table lookup, which synthesis had mapped deeper than in run 21, and the
-class arrival into the head's classes. Both were mended (b5631de, f2e0674).
-Run 23 built f2e0674 from an empty folder and was stopped at global route
-too, at -105.2 ps and 6.75 ns of total negative slack. Every failing path
-there ends at setup's stage-3 edge origin (`m3_origin`), whose prefix
-adders the area mapping had turned into a rippling chain of 24 gates. They
-are now mapped for speed (c7a3ef0), which takes that path from 789.2 to
-394.0 ps before placement, and the floorplan estimate's band now reaches
-62% for the extra area (61.1%). Run 24 builds c7a3ef0 from an empty
-folder: after the tree it stood at -35.4 ps (run 21: -59.5 ps), and at
--65.1 ps before repair at global route (run 21: -77.2 ps) with 25.2 ns of
-total negative slack, where this README was last written. Global route's
-repair, detailed route, the ECO stage, sign-off and the own checks on the
-current RTL are still to come.
+Run 24 laid out this RTL with the flow of c7a3ef0 (RTL of b5631de) from an
+empty folder to GDS, and ran sign-off with `--record` beside the views and
+the own checks: `SIGNOFF FAIL tiler (not signed off): 25 passed; failed: slack; open: clocks, goals` (`runs/version_classes.rst`). The block
+routes with no violation, meets setup in every mode and corner (+14.2 ps
+at SS in func), and passes DRC, LVS, the gate-level simulation and the
+equivalence check. It misses hold on three endpoints, and 13 of 31,860 clock pins exceed the
+clock slew limit at TT by up to 3.8 ps (63.8 ps, `signoff/pending`):
 
-The layout rows of the table below are therefore still those of run 21,
-which laid out the held table (RTL of 2eac363) and ran sign-off with
-`--record`: `SIGNOFF FAIL tiler (not signed off): 25 passed; failed:
-clocks; open: goals` (`runs/held_table.rst`). Its clocks failure was one
-register clock pin, `u_testctl.gen_result[0].u_pass_sync.d`, at 84.2 ps of
-slew at TT against at most 60 ps, which stands in `signoff/pending`.
-`runs/signoff.csv` holds run 21's figures. The coverage and mutant figures
-come from the current RTL (f2e0674) with the cases of db93e97. The held
-chains of the hazards case (ce8f057) came after them, to catch one of that
-draw's survivors, and every bench run and lane-count run passes with them.
+- in shift, `scan_in[11]` into `bist_done_reg[2]/SI`, by 52.6 ps at SS,
+  45.4 ps at TT and 39.9 ps at FF. The ECO stage's clock leaf rule (5fd4ff8),
+  which ran here for the first time, gave that register a clock pin buffer
+  of its own, so its clock arrives 93.5 ps after the port budget's
+  reference register in sign-off's session. The flow's own session took a
+  reference register 43 ps later, so it saw only -9.2 ps;
+- in func and bist at SS, `prim_data[50]` into `queued_state_address[2]`
+  by 2.6 ps, and `prim_data[52]` into `u_setup.packet_payload[36]` by
+  0.3 ps. The flow repairs and reports hold at FF only.
+
+These misses are not yet repaired. The block is therefore not signed
+off, and the RTL and constraints of the repairs above are laid out but not
+signed off. Runs 22 and 23 built earlier states of the version classes and
+were stopped at global route (same record).
+
+`runs/signoff.csv` holds run 24's figures. Every figure in the table below
+is run 24's or the bench's on a89fff7, whose RTL is that of b5631de, and
+the README's text comes from a89fff7 with run 24's results.
 
 Open:
 
-- the layout and sign-off of the current RTL (run 24 onward), and with it
-  the clock pin slew miss of run 21;
+- the three hold misses of run 24 above. A hold ECO on run 24's routed
+  database, with delay cells on those paths, judged against the references
+  that sign-off picks and at SS as well as FF, then sign-off again;
+- the 13 clock pins over the slew limit at TT in run 24 (`signoff/pending`),
+  not yet traced to their nets;
 - large triangles over open tiles bin at 3.89 tiles per clock, counted up to
   the list write of the last append, against at least 4.0
   (`signoff/pending`). The banks retire four appends per clock, and the
@@ -103,23 +101,23 @@ Open:
 | Large triangles, open tiles, from the first acceptance to the list write of the last append | at least 4.0 tiles per clock | 3.89, not met (5,760 tiles in 1,482 clocks) | bench `workload`, phases 3 and 4 |
 | Large triangles, fresh tiles, over a 64x64 grid from the first list write to the last | at least 4.0 tiles per clock | 0.90, a miss (4,218 writes in 4,695 clocks) | bench `workload`, phases 5 and 6 |
 | Large triangles, 32 tiles filling in step | at least 4.0 tiles per clock | 4.00 | bench `workload`, phases 7 and 8 |
-| BIST, all 18 macros | under 25,000 cycles | 20,597 | bench `bist`, `make bench` on f2e0674 |
-| Mutants | 85% of 30, 70% of 20 | 90%, 95% (27 of 30, 19 of 20) | `make mutants` on f2e0674 |
-| Line and branch coverage | 90% each | 99.67%, 99.58% | `make bench` on f2e0674 |
-| Cells, buffers and ties aside | planned 144,000 | 156,294 | sign-off, run 21 |
-| Die area | at most 71,210 um2 | 71,207.9 um2 | sign-off, run 21 |
-| Setup at SS, routed | 0 | +24.8 ps | sign-off, run 21 |
-| Hold, routed | 0 | +5.2 ps in func, shift and bist at FF | sign-off, run 21 |
-| Port registers about the mean arrival | within 46.9 ps | 39.8 ps in func and bist at SS | sign-off, run 21 |
-| Clock pin slew at TT | at most 60 ps | 84.2 ps, not met on one pin | sign-off, run 21 |
-| Signal slew at SS | at most 320 ps | met (electrical, 19 of 19 items) | sign-off, run 21 |
-| Static IR drop | at most 3% per rail | 1.86% on the worse rail | sign-off, run 21 |
-| Scan | 16 chains within 10 flops | 1,934 to 1,935 flops, shift simulation passes | run 21, `make scan-sim` |
-| Detailed route, DRC, LVS | clean | 0 violations, DRC and LVS pass | sign-off, run 21 |
-| Macro path setup slack | at least 30 ps | +415.4 ps in, +440.6 ps out (estimate) | run 21, `make check-routed` |
-| SLVT share | at most 35% | 0.1% (264 cells) | run 21, `make check-routed` |
-| Power on the workload, TT | no limit | 122.4 mW (estimate) | sign-off, run 21 |
-| Sign-off | SIGNOFF PASS | not run on the current RTL; run 21 (RTL of 2eac363): SIGNOFF FAIL (one clock pin's slew), goal `large_tiles_per_clock` open | run 21 |
+| BIST, all 18 macros | under 25,000 cycles | 20,597 | bench `bist`, sign-off, run 24 |
+| Mutants | 85% of 30, 70% of 20 | 93%, 95% (28 of 30, 19 of 20) | sign-off, run 24 (a89fff7) |
+| Line and branch coverage | 90% each | 99.67%, 99.58% | sign-off, run 24 (a89fff7) |
+| Cells, buffers and ties aside | planned 144,000 | 165,915 | sign-off, run 24 |
+| Die area | at most 71,210 um2 | 71,207.9 um2 | sign-off, run 24 |
+| Setup at SS, routed | 0 | +14.2 ps | sign-off, run 24 |
+| Hold, routed | 0 | -52.6 ps in shift at SS (`scan_in[11]`), -2.6 ps in func and bist at SS (`prim_data[50]`), +0.3 ps in func at FF; not met | sign-off, run 24 |
+| Port registers about the mean arrival | within 46.9 ps | 44.0 ps in func and bist at SS | sign-off, run 24 |
+| Clock pin slew at TT | at most 60 ps | 63.8 ps, not met on 13 of 31,860 pins | sign-off, run 24 |
+| Signal slew at SS | at most 320 ps | met (electrical, 19 of 19 items) | sign-off, run 24 |
+| Static IR drop | at most 3% per rail | 1.84% on the worse rail | sign-off, run 24 |
+| Scan | 16 chains within 10 flops | 1,991 to 1,992 flops, shift simulation passes | run 24, `make scan-sim` |
+| Detailed route, DRC, LVS | clean | 0 violations, DRC and LVS pass | sign-off, run 24 |
+| Macro path setup slack | at least 30 ps | +438.2 ps in, +470.6 ps out (estimate) | run 24, `make check-routed` |
+| SLVT share | at most 35% | 0.1% (213 cells) | run 24, `make check-routed` |
+| Power on the workload, TT | no limit | 125.8 mW (estimate) | sign-off, run 24 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (hold), clock slew and goal `large_tiles_per_clock` open | run 24 |
 
 ## Documents
 
@@ -175,5 +173,5 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME`. The Debian package
 | `make cases`, `make cases-check`, `make model` | Test cases from the reference model; the Murphi protocol models |
 
 `build/` holds every generated file and is not committed. `.ci/run` with an
-empty home passed on a clean clone of c7a3ef0, whose RTL, tests and flow
-equal this commit's, in 19 minutes at low priority beside a placement.
+empty home passed on a clean clone of a89fff7, whose RTL, tests and flow
+equal this commit's, in 52 minutes at low priority beside a detailed route.
