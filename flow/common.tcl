@@ -17,12 +17,15 @@ proc read_views {} {
   }
 }
 
-# Read the slow corner first, so that its units (ps, fF) are the session's
-proc read_timing_views {} {
-  global macro_libs platform_dir
+# Read the slow corner first, so that its units (ps, fF) are the session's. The stages up to the
+# detailed route time SS and FF; the ECO and finish stages add TT, which sign-off also checks.
+set timing_corners {SS FF}
+proc read_timing_views {{corners {SS FF}}} {
+  global macro_libs platform_dir timing_corners
   source $platform_dir/liberty_suppressions.tcl
-  define_corners SS FF
-  foreach corner {SS FF} {
+  set timing_corners $corners
+  define_corners {*}$corners
+  foreach corner $corners {
     foreach lib [concat [corner_libs $corner] $macro_libs] {
       read_liberty -corner $corner $lib
     }
@@ -46,7 +49,8 @@ proc read_sdc_strict {file} {
 
 # Read the SLVT views, once the database holds the SLVT cell library
 proc read_slvt_views {} {
-  foreach corner {SS FF} {
+  global timing_corners
+  foreach corner $timing_corners {
     foreach lib [corner_libs $corner SLVT] {
       read_liberty -corner $corner $lib
     }
@@ -69,9 +73,9 @@ proc set_parasitics_model {} {
 }
 
 # Load a stage's database with its views and constraints
-proc load_stage {db_file} {
+proc load_stage {db_file {corners {SS FF}}} {
   global flow_sdc dont_use_cells max_fanout
-  read_timing_views
+  read_timing_views $corners
   read_db $db_file
   if {[has_slvt_library]} {
     read_slvt_views
@@ -110,11 +114,11 @@ proc write_stage {db_file} {
   puts "stage: wrote $db_file"
 }
 
-# Record setup at SS and hold at FF
+# Record setup at SS and hold at every corner of the session
 proc report_timing_summary {stage} {
-  global report_dir
+  global report_dir timing_corners
   set handle [open $report_dir/${stage}_timing.txt w]
-  foreach {corner side} {SS max FF min} {
+  foreach {corner side} [concat {SS max} {*}[lmap corner $timing_corners {list $corner min}]] {
     set scene [sta::find_scene $corner]
     set slack [sta::worst_slack_scene $scene $side]
     set tns [sta::total_negative_slack_scene_cmd $scene $side]
