@@ -107,7 +107,8 @@ droute: groute
 	  --outputs $(BUILD)/9_route.odb -- $(OPENROAD) flow/detail_route.tcl
 
 eco: droute
-	$(STAGE) eco --after droute --inputs flow/eco.tcl flow/eco_calibrate.tcl flow/clock_balance.tcl flow/extract.tcl $(FLOW_COMMON) --timeout 14400 \
+	$(STAGE) eco --after droute --inputs flow/eco.tcl flow/eco_calibrate.tcl flow/eco_modes.tcl flow/mode_check.tcl flow/mode_check.py \
+	  flow/spef_filter.py flow/clock_balance.tcl flow/extract.tcl $(FLOW_COMMON) --timeout 14400 \
 	  --outputs $(BUILD)/10_eco_placed.odb -- $(OPENROAD) flow/eco.tcl
 
 # A route that finds pins without access points (exit code 3) notes their nets, and the second try
@@ -119,7 +120,7 @@ eco-route: eco
 	  --outputs $(BUILD)/10_eco.odb -- bash -c '$(ECO_ROUTE_TRIES)'
 
 finish: eco-route
-	$(STAGE) finish --after eco_route --inputs flow/finish.tcl $(FLOW_COMMON) --timeout 7200 \
+	$(STAGE) finish --after eco_route --inputs flow/finish.tcl flow/mode_check.tcl flow/mode_check.py $(FLOW_COMMON) --timeout 7200 \
 	  --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v -- $(OPENROAD) flow/finish.tcl
 
 # Stream with the kit's layer map and cell layouts, every Vt flavour, and the macros as black boxes
@@ -295,11 +296,26 @@ model:
 	model/murphi/run.sh
 
 # The bench and mutants run beside the flow, which has 8 threads of its own
-ci-verify: bench count-proof lanes vertex-rule
+ci-verify: bench count-proof lanes vertex-rule mode-check-cases
 	$(MAKE) mutants
 
 ci:
 	$(MAKE) -j 3 ci-verify ci-place check-grid THREADS=8
+
+# The flow's mode check merges hand-written session reports as expected, and stops on a report
+# with an unparsed line or a hold endpoint count that its list does not match
+MODE_CHECK_BUILD ?= build/mode_check
+.PHONY: mode-check-cases
+mode-check-cases:
+	rm -rf $(MODE_CHECK_BUILD)
+	TILER_BUILD=$(MODE_CHECK_BUILD) python3 flow/mode_check.py --merge-only tests/cases/mode_check_small --tag small \
+	  --hold-margin 3 --slew-limit 55 > /dev/null
+	grep -v '^#' $(MODE_CHECK_BUILD)/reports/small_modes.txt | diff - tests/cases/mode_check_small/expected.txt
+	for case in unparsed count; do \
+	  if TILER_BUILD=$(MODE_CHECK_BUILD) python3 flow/mode_check.py --merge-only tests/cases/mode_check_$$case --tag $$case; then \
+	    echo "mode-check-cases: mode_check_$$case was not refused"; exit 1; fi; \
+	done
+	@echo "mode-check-cases: passed"
 
 # Placement map of the placed database
 PICTURE ?= $(BUILD)/reports/placed.png

@@ -1,6 +1,7 @@
 # Tiler timing ECO on the routed database
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] eco_modes.tcl]
 
 set stage_start [clock seconds]
 file delete -force $out_dir/10_eco.odb $out_dir/10_eco_placed.odb $report_dir/eco_access_nets.txt $report_dir/eco_state.txt
@@ -15,6 +16,11 @@ if {[info exists ::env(TILER_ECO_SPEF)] && $::env(TILER_ECO_SPEF) ne ""} {
   exec env TILER_EXTRACT_DB=$out_dir/9_route.odb TILER_EXTRACT_SPEF=$spef \
     openroad -no_init -no_splash -exit [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
 }
+# Time the routed database in every sign-off mode and corner meanwhile
+file delete -force $report_dir/eco_routed_modes.status
+exec bash -c "python3 [file join [file dirname [info script]] mode_check.py] --db $out_dir/9_route.odb --spef $spef \
+  --tag eco_routed --jobs 4 --threads 2 --hold-margin $mode_hold_trigger --slew-limit $mode_slew_limit \
+  > $report_dir/eco_routed_modes.log 2>&1; echo \$? > $report_dir/eco_routed_modes.status" &
 set ::clock_tree_built 1
 load_stage $out_dir/9_route.odb
 set block [ord::get_db_block]
@@ -112,9 +118,23 @@ set clock_moves [far_clock_pins $block $clock_pin_reach $clock_leaf_reach]
 puts "eco: [llength $clock_moves] register clock pins more than $clock_pin_reach um from a branch driver\
   or $clock_leaf_reach um from a leaf driver"
 
+# The routed database in every mode and corner
+while {![file exists $report_dir/eco_routed_modes.status]} {
+  after 5000
+}
+set handle [open $report_dir/eco_routed_modes.status]
+set status [string trim [read $handle]]
+close $handle
+if {$status ne "0"} {
+  error "eco: mode check of the routed database failed (exit code $status), see $report_dir/eco_routed_modes.log"
+}
+puts [exec cat $report_dir/eco_routed_modes.txt]
+lassign [read_mode_summary $report_dir/eco_routed_modes.txt] routed_holds routed_slews
+
 # Pass the routed database on unchanged when nothing fails
 set state_file $report_dir/eco_state.txt
-if {$setup_slack >= 0 && $hold_slack >= 0 && $shift_slack >= 0 && $slews == 0 && ![llength $clock_moves]} {
+if {$setup_slack >= 0 && $hold_slack >= 0 && $shift_slack >= 0 && $slews == 0 && ![llength $clock_moves] &&
+    ![dict size $routed_holds] && ![dict size $routed_slews]} {
   puts "eco: nothing to repair"
   exec cp $out_dir/9_route.odb $out_dir/10_eco_placed.odb
   exec echo unchanged > $state_file
@@ -149,8 +169,8 @@ puts "eco: noted [dict size $cells_before] cells and [dict size $pins_before] ne
 # Give each far register clock pin a leaf buffer of its own, placed at the register and
 # legalised with the repair's cells
 set clock_pin_buffers 0
-foreach move $clock_moves {
-  lassign $move iterm distance
+proc give_leaf_buffer {iterm} {
+  global block vt clock_pin_buffers
   set branch [$iterm getNet]
   set register [$iterm getInst]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt] clock_pin_buffer_[incr clock_pin_buffers]]
@@ -163,8 +183,20 @@ foreach move $clock_moves {
   [$buffer findITerm Y] connect $leaf
   $iterm disconnect
   $iterm connect $leaf
-  puts [format "eco: %s/CLK on %s, %.1f um from its driver, given leaf buffer %s" [$register getName] \
-    [$branch getName] $distance [$buffer getName]]
+  return [$buffer getName]
+}
+foreach move $clock_moves {
+  lassign $move iterm distance
+  set branch_name [[$iterm getNet] getName]
+  set buffer [give_leaf_buffer $iterm]
+  puts [format "eco: %s/CLK on %s, %.1f um from its driver, given leaf buffer %s" [[$iterm getInst] getName] \
+    $branch_name $distance $buffer]
+}
+
+# Mend the clock pins that read over the slew limit at TT on the routed database before the setup
+# repair, so that it sees their new latencies
+if {[dict size $routed_slews]} {
+  puts "eco: [dict size $routed_slews] clock pins over the slew limit on the routed database: [mend_clock_slews $routed_slews] changes"
 }
 
 # Scale the placement estimate's wire capacitance to the extraction's on the nets of the paths
@@ -252,6 +284,10 @@ foreach shift {1 0} {
     insert_buffer -load_pins $load -buffer_cell HB1xp67_ASAP7_75t_L
   }
 }
+# Hold and clock pin slew in every sign-off mode and corner
+set_case_analysis 0 [get_ports test_mode]
+set mode_round [repair_modes]
+puts [format "eco: after the mode repair setup %.1f ps at SS (flow constraints, estimates)" [expr {[sta::worst_slack_scene [sta::find_scene SS] max] * 1e12}]]
 set slvt_cells [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] *_ASAP7_75t_SL]]
 puts "eco: repaired at [expr {[clock seconds] - $stage_start}] s, $slvt_cells SLVT cells"
 

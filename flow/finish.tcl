@@ -148,3 +148,8 @@ report_clock_skew -hold -digits 1 >> $report_dir/finish_skew.txt
 report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded -fields {cap slew} -digits 1 > $report_dir/finish_setup.txt
 report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/finish_hold.txt
 puts "finish: [string map {"\n" ", "} [string trim [exec cat $report_dir/finish_timing.txt]]]"
+
+# Hold, setup and clock pin slew in every sign-off mode and corner, a session each, as sign-off
+# times them (reports/finish_modes.txt). A miss is recorded, not stopped on, so that sign-off reads it.
+exec python3 [file join [file dirname [info script]] mode_check.py] --db $out_dir/final.odb --spef $out_dir/final.spef \
+  --tag finish --jobs 5 --threads 2 --hold-margin 0 --slew-limit 60 >@ stdout 2>@ stderr
