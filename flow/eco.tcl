@@ -54,7 +54,7 @@ proc report_misses {stage} {
   puts $handle "setup endpoints [sta::endpoint_violation_count max], hold endpoints [sta::endpoint_violation_count min]"
   close $handle
   report_checks -path_delay max -scenes SS -group_path_count 3 -fields {cap slew} -digits 1 > $report_dir/${stage}_setup.txt
-  report_checks -path_delay min -scenes FF -group_path_count 3 -digits 1 > $report_dir/${stage}_hold.txt
+  report_checks -path_delay min -group_path_count 3 -digits 1 > $report_dir/${stage}_hold.txt
   puts "eco: $stage [string map {"\n" ", "} [string trim [exec cat $report_dir/${stage}_timing.txt]]]"
   return [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] [expr {min($shift_ss, $shift_ff)}] $slews]
 }

@@ -146,7 +146,7 @@ close $handle
 report_clock_skew -setup -digits 1 > $report_dir/finish_skew.txt
 report_clock_skew -hold -digits 1 >> $report_dir/finish_skew.txt
 report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded -fields {cap slew} -digits 1 > $report_dir/finish_setup.txt
-report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/finish_hold.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/finish_hold.txt
 puts "finish: [string map {"\n" ", "} [string trim [exec cat $report_dir/finish_timing.txt]]]"
 
 # Hold, setup and clock pin slew in every sign-off mode and corner, a session each, as sign-off
