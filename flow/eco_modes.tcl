@@ -1,13 +1,11 @@
 # Tiler ECO: hold and register clock pin slew as sign-off times them. The flow's own session holds
-# flow.sdc, whose port budgets count from a reference register picked in func at SS and FF, while
+# flow.sdc at SS and FF, whose port budgets count from a reference register picked in func, while
 # sign-off times each mode at each corner in a session of its own and picks the reference register
-# there. On run 24 the flow saw -9.2 ps of shift hold at scan_in[11] to bist_done_reg[2]/SI where
-# sign-off read -52.6 ps at SS, since in shift the reference register's clock arrives 43 ps earlier,
-# and it read hold at FF only, where two prim_data port registers passed that missed by 0.3 and
-# 2.6 ps at SS. Here flow/mode_check.py times the repaired database in func, shift and bist at SS,
-# TT and FF, a session each (extracted wires, placement estimates for the nets that the ECO
-# rewired), and the ECO mends what it lists, then times it again. Sourced by flow/eco.tcl, whose
-# pins_before, net_pins, spef and block it uses.
+# there: in shift its reference clock arrives earlier, and hold at SS can miss where FF passes.
+# flow/mode_check.py times the repaired database in func, shift and bist at SS, TT and FF, a session
+# each (extracted wires, placement estimates for the nets that the ECO rewired), and the ECO mends
+# what it lists, then times it again. Sourced by flow/eco.tcl, whose pins_before, net_pins, spef,
+# block and give_leaf_buffer it uses.
 
 set flow_dir [file dirname [file normalize [info script]]]
 
