@@ -71,11 +71,12 @@ the README's text comes from a89fff7 with run 24's results.
 
 Open:
 
-- the three hold misses of run 24 above. A hold ECO on run 24's routed
-  database, with delay cells on those paths, judged against the references
-  that sign-off picks and at SS as well as FF, then sign-off again;
-- the 13 clock pins over the slew limit at TT in run 24 (`signoff/pending`),
-  not yet traced to their nets;
+- the three hold misses of run 24 above, and its 13 clock pins over the
+  slew limit at TT (`signoff/pending`). The ECO stage now times hold and
+  clock pin slew in func, shift and bist at SS, TT and FF, a session each
+  as sign-off does, and mends what that lists (`flow/README.rst`, b7d44ba).
+  Run 25 lays out the same RTL and constraints with that flow from an empty
+  folder; its results and sign-off are not yet in;
 - large triangles over open tiles bin at 3.89 tiles per clock, counted up to
   the list write of the last append, against at least 4.0
   (`signoff/pending`). The banks retire four appends per clock, and the
