@@ -96,7 +96,9 @@ proc read_mode_summary {path} {
   return [list $holds $slews]
 }
 
-# Put a delay cell in front of a load pin, at the load's place, on a net of its own
+# Put a delay cell in front of a load pin, at the pin, on a net of its own. A macro's pins lie far
+# from its origin: in run 25 cells put at the origin of the macro of the pin drove up to 529 ps
+# of slew at SS into their pins.
 set hold_delay_cells 0
 proc insert_delay_cell {iterm master_name} {
   global block hold_delay_cells
@@ -108,8 +110,8 @@ proc insert_delay_cell {iterm master_name} {
   set load [$iterm getInst]
   while {[$block findInst mode_hold_[incr hold_delay_cells]] ne "NULL"} {}
   set cell [odb::dbInst_create $block $master mode_hold_$hold_delay_cells]
-  lassign [$load getLocation] x y
-  $cell setLocation $x $y
+  set box [$iterm getBBox]
+  $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $cell setPlacementStatus PLACED
   set delayed [odb::dbNet_create $block mode_hold_${hold_delay_cells}_net]
   [$cell findITerm A] connect $net
