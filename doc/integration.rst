@@ -204,16 +204,16 @@ block earlier than to the partners' registers by the latency below.
 ==========  ==============================  ==========================================
 Corner      Pin to mean register arrival    Range over the 31,815 registers
 ==========  ==============================  ==========================================
-SS          512.9 ps                        458.9 to 581.4 ps
-TT          390.0 ps                        349.1 to 439.8 ps
-FF          319.0 ps                        285.4 to 358.6 ps
+SS          512.9 ps                        458.4 to 589.6 ps
+TT          390.1 ps                        348.8 to 448.5 ps
+FF          319.1 ps                        285.1 to 367.3 ps
 ==========  ==============================  ==========================================
 
-The figures are those of ``clock_latency.txt`` among run 24's views, from an
+The figures are those of ``clock_latency.txt`` among run 25's views, from an
 ideal edge at the pin, each register counted midway between its early and
 late arrival. With the ``BUFx2_ASAP7_75t_R`` driver that sign-off puts on the
 pin, the mean at SS was 536.0 ps. ``test_clk`` reaches its 45 registers at a
-mean of 218.7 ps at SS, 166.1 ps at TT and 136.2 ps at FF.
+mean of 231.4 ps at SS, 176.1 ps at TT and 144.3 ps at FF.
 
 The port registers lie within 44.0 ps of the mean at SS in run 24's sign-off,
 against a limit of 5% of the period (46.9 ps). In scan
@@ -319,18 +319,21 @@ registers, and you must drive it from a ``test_clk`` register of the test
 controller. Counted from the mean arrival of ``test_clk`` at the test
 registers, it may change at the earliest at that arrival (input delay 0) and
 must have settled at the latest 10 ns after it, half the ``test_clk`` period
-as for the BIST results. With run 24's latencies under Clocks, a change from
-218.7 ps to 10.136 ns after a rising ``test_clk`` edge at the pin meets every
-corner. The earliest time is the SS latency (166.1 ps at TT, 136.2 ps at FF),
-and the latest is 10 ns plus the FF latency (10.219 ns at SS). On run 24's
-final database with the finish stage's extraction, OpenSTA gives a worst
-hold slack into the test registers, at ``u_testctl.start_last``, of
-+108.1 ps at SS and +70.7 ps at FF in func.
+as for the BIST results. With run 25's latencies under Clocks, a change from
+231.4 ps to 10.144 ns after a rising ``test_clk`` edge at the pin meets every
+corner. The earliest time is the SS latency (176.1 ps at TT, 144.3 ps at FF),
+and the latest is 10 ns plus the FF latency (10.231 ns at SS). On run 25's
+final database with the finish stage's extraction, OpenSTA in func, one
+corner a session, gives a worst hold slack into the test registers of
++113.9 ps at SS (``u_testctl.start_last``) and +67.9 ps at FF
+(``u_testctl.clearing``).
 
 The path from ``bist_start`` into ``u_start_sync`` is bounded to the 10 ns
 budget plus one ``clk`` period, with no hold check. Because the input delay
 counts from the ``test_clk`` arrival at the reference register, the path from
-the pin keeps one ``clk`` period less that arrival (730.1 ps at SS in run 24).
+the pin keeps one ``clk`` period less that arrival (689.1 ps at SS in run 25,
+with the reference register's ``test_clk`` arrival at 248.4 ps behind the
+``BUFx2_ASAP7_75t_R`` driver).
 In shift, where the test registers run on ``clk``, ``bist_start`` is
 asynchronous like the other three inputs.
 
@@ -347,8 +350,8 @@ top. The session reads ``constraints/func.sdc`` with ``set_driving_cell``
 switched off, so that no driver is counted into the model's arcs and your top
 adds its own. The models therefore describe the functional mode only
 (``scan_en`` and ``test_mode`` at 0). Their ``bist_start`` pin has setup and
-hold arcs against ``test_clk`` (in run 24's SS model, up to 124.4 ps setup
-and 61.6 ps hold at the pin). Shift and BIST
+hold arcs against ``test_clk`` (in run 25's SS model, up to 124.8 ps setup
+and 62.5 ps hold at the pin). Shift and BIST
 timing is signed off in the block alone, and there is no TT model.
 
 Rules that the block relies on

@@ -97,8 +97,7 @@ proc read_mode_summary {path} {
 }
 
 # Put a delay cell in front of a load pin, at the pin, on a net of its own. A macro's pins lie far
-# from its origin: in run 25 cells put at the origin of the macro of the pin drove up to 529 ps
-# of slew at SS into their pins.
+# from its origin, and a cell put there drives a long wire into the pin.
 set hold_delay_cells 0
 proc insert_delay_cell {iterm master_name} {
   global block hold_delay_cells
