@@ -215,8 +215,8 @@ late arrival. With the ``BUFx2_ASAP7_75t_R`` driver that sign-off puts on the
 pin, the mean at SS was 536.0 ps. ``test_clk`` reaches its 45 registers at a
 mean of 231.4 ps at SS, 176.1 ps at TT and 144.3 ps at FF.
 
-The port registers lie within 44.0 ps of the mean at SS in run 24's sign-off,
-against a limit of 5% of the period (46.9 ps). In scan
+The port registers lie within 5% of the period (46.9 ps) of the mean at every
+corner in run 25's sign-off. In scan
 shift the same pin carries a 5 ns clock.
 
 ``test_clk`` (20 ns, asynchronous to ``clk``) clocks only the 44 test
@@ -469,12 +469,15 @@ README, open items              Each DRC run checks a sample of 146 of the die's
 README, open items              Macro timing rests on the typical-only views.
 README, open items              The block does not check the park-register rule of the vertex
                                 port, and the testbench's front end never breaks it.
-run 16, What was not checked    The flow's stages do not measure clock pin slew at TT. Only
-                                sign-off does, and the ECO's clock leaf rule acts on distance
-                                from the driver.
+run 25                          The ECO and finish stages time hold and clock pin slew in
+                                every mode and corner as sign-off does, but the ECO judges its
+                                repair on placement estimates for the nets that it rewires,
+                                and run 25's route then took hold at FF 14 ps below the last
+                                estimate at a register behind a new clock leaf buffer.
 README, open items              The vertex stage and setup have no clock gates yet.
-run 24                          The clock latencies above come from a build whose sign-off
-                                failed on hold (``scan_in[11]`` into ``bist_done_reg[2]`` in
-                                shift, two ``prim_data`` port registers at SS) and left 13
-                                clock pins over the slew limit at TT (63.8 ps).
+run 25                          The clock latencies above come from a build whose sign-off
+                                failed on hold (a lane's ``skid_valid`` behind a clock leaf
+                                buffer, -10.9 ps at FF; ``prim_data[50]`` into
+                                ``queued_state_address[2]``, -1.0 ps at SS) and on slew and
+                                capacitance at three delay cells before tail macro pins.
 ==============================  ==============================================================

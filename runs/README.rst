@@ -103,6 +103,12 @@ Record                         Design           Reached  WNS (ps)  TNS (ns)  Hol
                                c7a3ef0
 ``version_classes.rst``        version classes  GDS      +14.2     0         +0.3       0         0    29,730 / 68,874
                                c7a3ef0
+``mode_hold.rst``              version classes  groute   -32.6     -3.03     +5.6       0         --   27,260 / 68,874
+                               c7a3ef0, flow
+                               b7d44ba
+``mode_hold.rst``              version classes  GDS      +5.5      0         -10.9      0         0    29,739 / 68,874
+                               c7a3ef0, flow
+                               b7d44ba
 =============================  ===============  =======  ========  ========  =========  ========  ===  ================
 
 ============================  ===============  ==================================================
@@ -122,7 +128,7 @@ the finish stage's own extraction of the routed block and the detailed
 router's final count, except that the second and third rows (runs 2 and 3)
 give sign-off's own setup and hold in func mode and the routed cell area
 that ``make check-routed`` reports. ``signoff.csv`` holds the figures that
-``signoff run signoff/tiler.toml --record`` wrote in run 24 (runs 21, 20, 16 and 7 before it), for
+``signoff run signoff/tiler.toml --record`` wrote in run 25 (runs 24, 21, 20, 16 and 7 before it), for
 sign-off's record check.
 
 ``power_grid.rst`` records a drop trial on run 3's routed layout, with the
@@ -153,4 +159,8 @@ repair, and its second row sign-off's setup in func at SS, hold in func at FF
 and the routed cell area. Run 22's and run 23's rows give the global route's
 estimate after repair and the resized cell area; both runs stopped there. Run 24's first row gives the global route's estimate after repair and the
 resized cell area, and its second row sign-off's setup in func at SS, hold
-in func at FF and the routed cell area.
+in func at FF and the routed cell area. Run 25 repeats run 24's stages up to
+the detailed route with the same figures. Its first row gives the global
+route's estimate after repair and the resized cell area, and its second row
+sign-off's setup in func at SS, hold in func at FF and the routed cell area
+from ``make check-routed``.

@@ -8,9 +8,9 @@ record to the L2 over one AXI4 write port. It is a flat ASAP7 block for
 1.0667 GHz (0.9375 ns) with about 166,000 cells, 18 SRAM macros, full scan in
 16 chains and memory BIST, on a fixed 218.322 x 326.160 um die.
 
-![Layout of the GDS of run 24](runs/classes_routed.png)
+![Layout of the GDS of run 25](runs/mode_hold.png)
 
-The picture is the GDS of run 24 (`runs/version_classes.rst`), every layer
+The picture is the GDS of run 25 (`runs/mode_hold.rst`), every layer
 in the kit's colours (`make layout-picture`). The SRAM macros are the pale
 blocks along the north edge, on the west side and in the south-east corner.
 
@@ -39,44 +39,55 @@ RTL freeze table of the specification):
 `bist_start`, which the test registers sample on `test_clk` without a
 synchroniser, is timed against `test_clk` in func, bist and the flow mode,
 with hold checked into those registers (85d838e). The window that the chip
-must keep is in `doc/integration.rst` (Port timing), from run 24's
+must keep is in `doc/integration.rst` (Port timing), from run 25's
 latencies.
 
-Run 24 laid out this RTL with the flow of c7a3ef0 (RTL of b5631de) from an
+Run 25 laid out this RTL (that of c7a3ef0) with the flow of b7d44ba from an
 empty folder to GDS, and ran sign-off with `--record` beside the views and
-the own checks: `SIGNOFF FAIL tiler (not signed off): 25 passed; failed: slack; open: clocks, goals` (`runs/version_classes.rst`). The block
-routes with no violation, meets setup in every mode and corner (+14.2 ps
-at SS in func), and passes DRC, LVS, the gate-level simulation and the
-equivalence check. It misses hold on three endpoints, and 13 of 31,860 clock pins exceed the
-clock slew limit at TT by up to 3.8 ps (63.8 ps, `signoff/pending`):
+the own checks: sign-off fails on slack, electrical and clocks, whose one
+failing item asks to remove the pending row of run 24's clock pins
+(`runs/mode_hold.rst`). Its ECO stage times
+hold and clock pin slew in func, shift and bist at SS, TT and FF, one
+session each as sign-off does, and mends what that lists before the ECO
+route (`flow/README.rst`). The block routes with no violation, meets setup in
+every mode and corner (+5.5 ps at SS in func), and every register clock pin
+reads at most 54.7 ps at TT. In shift `scan_in[11]` into
+`bist_done_reg[2]/SI` now meets hold at every corner, and in func and bist
+`prim_data[52]` into `u_setup.packet_payload[36]` meets it at SS. The block
+is still not signed off:
 
-- in shift, `scan_in[11]` into `bist_done_reg[2]/SI`, by 52.6 ps at SS,
-  45.4 ps at TT and 39.9 ps at FF. The ECO stage's clock leaf rule (5fd4ff8),
-  which ran here for the first time, gave that register a clock pin buffer
-  of its own, so its clock arrives 93.5 ps after the port budget's
-  reference register in sign-off's session. The flow's own session took a
-  reference register 43 ps later, so it saw only -9.2 ps;
-- in func and bist at SS, `prim_data[50]` into `queued_state_address[2]`
-  by 2.6 ps, and `prim_data[52]` into `u_setup.packet_payload[36]` by
-  0.3 ps. The flow repairs and reports hold at FF only.
+- hold in func and bist at FF into registers whose clock the ECO delayed:
+  a lane's `skid_valid/D` by 10.9 ps (9 endpoints, 27.8 ps in all), behind a
+  clock leaf buffer 93 um from its branch driver; at SS `prim_data[50]`
+  into `queued_state_address[2]` by 1.0 ps (2 endpoints). In shift the same
+  endpoints miss by 10.9 ps at FF (10 endpoints) and 0.5 ps at SS;
+- slew and capacitance at three delay cells before write data pins of the
+  tail macro `u_tail.u_ram0`, which the ECO put at the macro's origin: up
+  to 528.7 ps against 320 ps at SS (4 pins), and 31.7 fF against 23.04 fF
+  (2 pins) at every corner.
 
-These misses are not yet repaired. The block is therefore not signed
-off, and the RTL and constraints of the repairs above are laid out but not
-signed off. Runs 22 and 23 built earlier states of the version classes and
-were stopped at global route (same record).
+These misses come from the ECO's own repair (`runs/mode_hold.rst`). The leaf
+buffers that it gives far or slow clock pins delay those registers' clocks
+more after the route than its estimate held, and its delay cells before
+macro pins stood at the macros' origins. 18d4574 puts a delay cell at its
+pin; no layout has run that commit yet. Run 24's layout (9eb2f27,
+`runs/version_classes.rst`) missed hold in shift by 52.6 ps and had 13 clock
+pins over the slew limit.
 
-`runs/signoff.csv` holds run 24's figures. Every figure in the table below
-is run 24's or the bench's on a89fff7, whose RTL is that of b5631de, and
-the README's text comes from a89fff7 with run 24's results.
+Every figure in the table below is run 25's or the bench's on a89fff7,
+whose RTL is that of b5631de; `runs/signoff.csv` holds the figures that
+sign-off records.
 
 Open:
 
-- the three hold misses of run 24 above, and its 13 clock pins over the
-  slew limit at TT (`signoff/pending`). The ECO stage now times hold and
-  clock pin slew in func, shift and bist at SS, TT and FF, a session each
-  as sign-off does, and mends what that lists (`flow/README.rst`, b7d44ba).
-  Run 25 lays out the same RTL and constraints with that flow from an empty
-  folder; its results and sign-off are not yet in;
+- the misses of run 25 above. A hold and slew ECO on run 25's routed
+  database with the delay cells at their pins, delays ahead of the
+  registers behind new clock leaf buffers, and margin for the route, then
+  sign-off again. The ECO's round check estimates every rewired net from
+  placement: a long net to a delay cell at its load loses its extracted
+  wire, and the check then reads too little delay (it read -41.3 ps at a
+  port register that routes with hold met). It also puts a chain at the
+  endpoint, which lengthens the endpoint's setup paths too;
 - large triangles over open tiles bin at 3.89 tiles per clock, counted up to
   the list write of the last append, against at least 4.0
   (`signoff/pending`). The banks retire four appends per clock, and the
@@ -102,23 +113,23 @@ Open:
 | Large triangles, open tiles, from the first acceptance to the list write of the last append | at least 4.0 tiles per clock | 3.89, not met (5,760 tiles in 1,482 clocks) | bench `workload`, phases 3 and 4 |
 | Large triangles, fresh tiles, over a 64x64 grid from the first list write to the last | at least 4.0 tiles per clock | 0.90, a miss (4,218 writes in 4,695 clocks) | bench `workload`, phases 5 and 6 |
 | Large triangles, 32 tiles filling in step | at least 4.0 tiles per clock | 4.00 | bench `workload`, phases 7 and 8 |
-| BIST, all 18 macros | under 25,000 cycles | 20,597 | bench `bist`, sign-off, run 24 |
-| Mutants | 85% of 30, 70% of 20 | 93%, 95% (28 of 30, 19 of 20) | sign-off, run 24 (a89fff7) |
-| Line and branch coverage | 90% each | 99.67%, 99.58% | sign-off, run 24 (a89fff7) |
-| Cells, buffers and ties aside | planned 144,000 | 165,915 | sign-off, run 24 |
-| Die area | at most 71,210 um2 | 71,207.9 um2 | sign-off, run 24 |
-| Setup at SS, routed | 0 | +14.2 ps | sign-off, run 24 |
-| Hold, routed | 0 | -52.6 ps in shift at SS (`scan_in[11]`), -2.6 ps in func and bist at SS (`prim_data[50]`), +0.3 ps in func at FF; not met | sign-off, run 24 |
-| Port registers about the mean arrival | within 46.9 ps | 44.0 ps in func and bist at SS | sign-off, run 24 |
-| Clock pin slew at TT | at most 60 ps | 63.8 ps, not met on 13 of 31,860 pins | sign-off, run 24 |
-| Signal slew at SS | at most 320 ps | met (electrical, 19 of 19 items) | sign-off, run 24 |
-| Static IR drop | at most 3% per rail | 1.84% on the worse rail | sign-off, run 24 |
-| Scan | 16 chains within 10 flops | 1,991 to 1,992 flops, shift simulation passes | run 24, `make scan-sim` |
-| Detailed route, DRC, LVS | clean | 0 violations, DRC and LVS pass | sign-off, run 24 |
-| Macro path setup slack | at least 30 ps | +438.2 ps in, +470.6 ps out (estimate) | run 24, `make check-routed` |
-| SLVT share | at most 35% | 0.1% (213 cells) | run 24, `make check-routed` |
-| Power on the workload, TT | no limit | 125.8 mW (estimate) | sign-off, run 24 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (hold), clock slew and goal `large_tiles_per_clock` open | run 24 |
+| BIST, all 18 macros | under 25,000 cycles | 20,597 | bench `bist`, sign-off, run 25 |
+| Mutants | 85% of 30, 70% of 20 | 93%, 95% (28 of 30, 19 of 20) | sign-off, run 24 (a89fff7); run 25's sign-off passed both items with the same three survivors named |
+| Line and branch coverage | 90% each | 99.67%, 99.58% | sign-off, run 24 (a89fff7); run 25's sign-off passed the item |
+| Cells, buffers and ties aside | planned 144,000 | size item passed; count not read at this commit (run 24: 165,915) | sign-off, run 25 |
+| Die area | at most 71,210 um2 | 71,207.9 um2 | sign-off, run 25 |
+| Setup at SS, routed | 0 | +5.5 ps | sign-off, run 25 |
+| Hold, routed | 0 | -10.9 ps in func, bist and shift at FF (`skid_valid`), -1.0 ps in func and bist at SS (`queued_state_address[2]`); not met | sign-off, run 25 |
+| Port registers about the mean arrival | within 46.9 ps | met (clocks, 21 of 22 items; the 22nd asks to remove the pending slew row) | sign-off, run 25 |
+| Clock pin slew at TT | at most 60 ps | met; 54.7 ps in the flow's finish check | sign-off, run 25; `reports/finish_modes.txt` |
+| Signal slew and capacitance | at most 320 ps at SS, Liberty's capacitance | 528.7 ps on 4 pins, 31.7 fF on 2 pins, at three delay cells; not met (electrical, 4 of 19 items) | sign-off, run 25 |
+| Static IR drop | at most 3% per rail | 1.84% on the worse rail | sign-off, run 25 |
+| Scan | 16 chains within 10 flops | 1,991 to 1,992 flops, shift simulation passes | run 25, `make scan-sim` |
+| Detailed route, DRC, LVS | clean | 0 violations, DRC and LVS pass | sign-off, run 25 |
+| Macro path setup slack | at least 30 ps | +263.3 ps in, +470.5 ps out (estimate) | run 25, `make check-routed` |
+| SLVT share | at most 35% | 0.1% (216 cells) | run 25, `make check-routed` |
+| Power on the workload, TT | no limit | power item passed; figure not read at this commit (run 24: 125.8 mW, estimate) | sign-off, run 25 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (hold, signal slew and capacitance), goal `large_tiles_per_clock` open | run 25 |
 
 ## Documents
 
@@ -163,7 +174,7 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME`. The Debian package
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench with coverage, the count proof, the lane-count runs, the vertex port rule and then the mutants, beside the flow through placement with the floorplan check and `signoff run --early`, and the power-grid check |
+| `make ci` | The test command: the bench with coverage, the count proof, the lane-count runs, the vertex port rule, the flow's mode check on hand-written reports (`make mode-check-cases`) and then the mutants, beside the flow through placement with the floorplan check and `signoff run --early`, and the power-grid check |
 | `make signoff` | Clean build to GDS and views at 14 threads, `signoff run signoff/tiler.toml`, then the own checks (`xreset`, `scan-sim`, `check-routed`, `check-scan`, `read-views`) |
 | `make bench`, `make mutants` | `signoff run --only lock,design,bench,coverage`, and `--only mutants` |
 | `make lanes`, `make count-proof`, `make vertex-rule` | The bench at two and eight lanes; the proof of the split status count; the bench with the vertex port rule bound |
@@ -174,5 +185,6 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME`. The Debian package
 | `make cases`, `make cases-check`, `make model` | Test cases from the reference model; the Murphi protocol models |
 
 `build/` holds every generated file and is not committed. `.ci/run` with an
-empty home passed on a clean clone of a89fff7, whose RTL, tests and flow
-equal this commit's, in 52 minutes at low priority beside a detailed route.
+empty home passed on a clean clone of 18d4574, whose RTL, tests and flow
+equal this commit's, in 25 minutes at low priority beside run 25's
+sign-off.
