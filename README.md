@@ -59,7 +59,7 @@ is still not signed off:
 - hold in func and bist at FF into registers whose clock the ECO delayed:
   a lane's `skid_valid/D` by 10.9 ps (9 endpoints, 27.8 ps in all), behind a
   clock leaf buffer 93 um from its branch driver; at SS `prim_data[50]`
-  into `queued_state_address[2]` by 1.0 ps (2 endpoints). In shift the same
+  into `queued_state_address[2]` by 1.0 ps (2 endpoints; 2.6 ps in run 24). In shift the same
   endpoints miss by 10.9 ps at FF (10 endpoints) and 0.5 ps at SS;
 - slew and capacitance at three delay cells before write data pins of the
   tail macro `u_tail.u_ram0`, which the ECO put at the macro's origin: up
@@ -74,9 +74,9 @@ pin; no layout has run that commit yet. Run 24's layout (9eb2f27,
 `runs/version_classes.rst`) missed hold in shift by 52.6 ps and had 13 clock
 pins over the slew limit.
 
-Every figure in the table below is run 25's or the bench's on a89fff7,
-whose RTL is that of b5631de; `runs/signoff.csv` holds the figures that
-sign-off records.
+Every figure in the table below is run 25's, except where a row names run
+24's sign-off on a89fff7, whose RTL is that of b5631de; `runs/signoff.csv`
+holds the figures that sign-off records.
 
 Open:
 
