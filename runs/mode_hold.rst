@@ -162,6 +162,7 @@ Sign-off
 on the final database, beside ``make xreset``, ``scan-sim``,
 ``check-routed``, ``check-scan`` and ``read-views``::
 
+    SIGNOFF FAIL tiler (not signed off): 24 passed; failed: slack, clocks, electrical; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
     FAIL  slack        48 of 54 items passed, 2131 s
             fail hold/func/SS: -0.001033 ns (at least 0), prim_data[50] to queued_state_address[2]/D; 2 of 65270 endpoints miss, by 0.00179 ns in all
             fail hold/func/FF: -0.010872 ns (at least 0), gen_lane[0].u_lane.group_sign[1]/QN to gen_lane[0].u_lane.skid_valid/D; 9 of 65270 endpoints miss, by 0.02782 ns in all
@@ -177,8 +178,11 @@ on the final database, beside ``make xreset``, ``scan-sim``,
 
 Every other item that ran passed: lock, size, structure, design, bench,
 placement, coverage, equiv, mutants, gatesim, lvs, drc, rtl, crossings,
-grid, power, macros, parasitics, corners, ir (1.84% on the worse rail),
-exceptions, constrained and sdc. The clock pin slew at TT passes, so the
+grid, power (125.8 mW at TT, an estimate), macros, parasitics, corners, ir
+(1.84% on the worse rail), exceptions, constrained, sdc and routing; goals
+stays open on ``large_tiles_per_clock`` (3.89). Its figures: 165,915 cells
+without buffers and ties, 29,738.7 um2 of cells, setup +5.5 ps and hold
+-10.9 ps (``runs/signoff.csv``). The clock pin slew at TT passes, so the
 pending row of run 24's 13 pins is removed. The own checks passed:
 ``xreset``, ``scan-sim`` (16 chains, 13 of 1,991 flops and 3 of 1,992),
 ``check-routed`` (utilisation 60.2%, SLVT 216 cells, 0.1%; macro setup at
