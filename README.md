@@ -88,6 +88,12 @@ Open:
   wire, and the check then reads too little delay (it read -41.3 ps at a
   port register that routes with hold met). It also puts a chain at the
   endpoint, which lengthens the endpoint's setup paths too;
+- the flow's own hold check agrees with sign-off in func and bist on run 25
+  (the same worst endpoints and counts), but not in shift: +8.2 ps at SS and
+  -2.5 ps at FF against sign-off's -0.5 and -10.9 ps. Not yet traced;
+  sign-off reads the clock gates' views without the `when` condition of
+  their clock arcs, the flow reads the kit's. The finish stage reports slew
+  but not capacitance;
 - large triangles over open tiles bin at 3.89 tiles per clock, counted up to
   the list write of the last append, against at least 4.0
   (`signoff/pending`). The banks retire four appends per clock, and the
