@@ -120,7 +120,7 @@ eco-route: eco
 	  --outputs $(BUILD)/10_eco.odb -- bash -c '$(ECO_ROUTE_TRIES)'
 
 finish: eco-route
-	$(STAGE) finish --after eco_route --inputs flow/finish.tcl flow/mode_check.tcl flow/mode_check.py $(FLOW_COMMON) --timeout 7200 \
+	$(STAGE) finish --after eco_route --inputs flow/finish.tcl flow/hold_swap.tcl flow/eco_modes.tcl flow/mode_check.tcl flow/mode_check.py $(FLOW_COMMON) --timeout 7200 \
 	  --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v -- $(OPENROAD) flow/finish.tcl
 
 # Stream with the kit's layer map and cell layouts, every Vt flavour, and the macros as black boxes

@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_stage $out_dir/10_eco.odb
+load_stage $out_dir/10_eco.odb {SS TT FF}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -64,7 +64,7 @@ if {![has_slvt_library]} {
   read_lef -library $slvt_lef
   read_slvt_views
 }
-foreach corner {SS FF} {
+foreach corner $timing_corners {
   read_spef -corner $corner $swap_spef
 }
 set swap_report [open $report_dir/finish_swaps.txt w]
@@ -114,6 +114,10 @@ puts $swap_report "slew violations after the swaps: $slews"
 close $swap_report
 puts "finish: $total_swaps drivers swapped for SLVT twins, $slews slew violations left"
 
+# Mend hold in every mode and corner by threshold swaps, which keep the wires (flow/hold_swap.tcl)
+source [file join [file dirname [info script]] hold_swap.tcl]
+repair_hold_by_swaps $swap_spef
+
 # Write the database and the DEF for streaming before extraction, which drops the router's patches
 write_db $out_dir/final.odb
 write_def $out_dir/final.def
@@ -124,7 +128,7 @@ puts "finish: wrote $out_dir/final.odb, final.def and final.v"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/final.spef
-foreach corner {SS FF} {
+foreach corner $timing_corners {
   read_spef -corner $corner $out_dir/final.spef
 }
 report_timing_summary finish

@@ -22,6 +22,40 @@ foreach file [list $db_file $spef_file constraints/$mode.sdc] {
   }
 }
 
+# Read the clock gates without the condition on their falling clock arc. With it, OpenSTA passes no
+# rising edge through a gate that case analysis holds open (SE at 1 in shift), so the registers
+# behind the gate go untimed, while sign-off times them ('signoff help closing'). The sessions read
+# run-time copies of the kit's sequential views so mended, in the build folder.
+set mended_lib_dir $out_dir/liberty_mended
+file mkdir $mended_lib_dir
+rename corner_libs corner_libs_kit
+proc corner_libs {corner {flavors {LVT RVT}}} {
+  global mended_lib_dir
+  set libs {}
+  foreach lib [corner_libs_kit $corner $flavors] {
+    if {![string match *_SEQ_* [file tail $lib]]} {
+      lappend libs $lib
+      continue
+    }
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+    if {$count == 0} {
+      error "mode_check: no clock gate arc condition found in $lib"
+    }
+    # Sessions of one corner run side by side: each writes its own file and renames it into place
+    set copy $mended_lib_dir/[file tail $lib]
+    set handle [open $copy.[pid] w]
+    puts -nonewline $handle $text
+    close $handle
+    file rename -force $copy.[pid] $copy
+    puts "mode_check: [file tail $lib] read with $count clock gate arc conditions removed"
+    lappend libs $copy
+  }
+  return $libs
+}
+
 read_timing_views [list $corner]
 read_db $db_file
 if {[has_slvt_library]} {
