@@ -27,34 +27,36 @@ proc swap_endpoint_slack {pin corner} {
 }
 
 # The cells of the worst hold path to an endpoint at one corner, from the endpoint back to the
-# launching register: the capturing cell, clock pins and the clock tree behind them are left out
+# launching register, as {full_name cell} pairs: the capturing cell, clock pins and the clock tree
+# behind them are left out. Cells are handled as the timer's objects, since their names hold
+# escaped brackets.
 proc swap_path_cells {pin corner} {
   set path_end [find_timing_paths -path_delay min -to $pin -scenes [sta::find_scene $corner]]
   if {[llength $path_end] != 1} {
     return {}
   }
-  set cells {}
+  set cells [dict create]
   set first 1
   foreach path_pin [[$path_end path] pins] {
-    set iterm [sta::sta_to_db_pin $path_pin]
     set endpoint $first
     set first 0
-    if {$iterm eq "NULL"} continue
-    set inst [$iterm getInst]
-    if {!$endpoint && [lsearch -exact $cells $inst] < 0} {
-      lappend cells $inst
+    # A port has no cell
+    if {[sta::sta_to_db_pin $path_pin] eq "NULL"} continue
+    set cell [get_cells -of_objects $path_pin]
+    if {!$endpoint && ![dict exists $cells [get_full_name $cell]]} {
+      dict set cells [get_full_name $cell] $cell
     }
     # ASAP7's registers, latches and clock gates take their clock on CLK, the macros on clk
-    if {[[$iterm getMTerm] getName] in {CLK clk}} break
+    if {[regexp {/(CLK|clk)$} [get_full_name $path_pin]]} break
   }
   return $cells
 }
 
-# Worst setup (max) or hold (min) slack over a cell's signal pins in the flow's constraints, in ps,
-# or "" when none is timed
-proc swap_pin_slack {inst side} {
+# Worst setup (max) or hold (min) slack over a cell's pins in the flow's constraints, in ps, or ""
+# when none is timed
+proc swap_pin_slack {cell side} {
   set worst ""
-  foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]]] {
+  foreach pin [get_pins -quiet -of_objects $cell] {
     set slack [get_property $pin slack_$side]
     if {![string is double -strict $slack] || $slack > 1e20} continue
     if {$worst eq "" || $slack < $worst} {
@@ -68,11 +70,12 @@ proc swap_pin_slack {inst side} {
 # swap changes no wire, and the kit gives the LVT and RVT twins the same capacitance limits, so the
 # check here is on the slew of the weaker twin; capacitance is left to sign-off.
 set swap_slew_limit 320.0
-proc swap_output_slew {inst} {
+proc swap_output_slew {cell} {
   set worst 0.0
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    foreach pin [get_pins -quiet -of_objects [get_nets [[$iterm getNet] getName]]] {
+  foreach out [get_pins -quiet -of_objects $cell -filter "direction==output"] {
+    set net [get_nets -quiet -of_objects $out]
+    if {$net eq ""} continue
+    foreach pin [get_pins -quiet -of_objects $net] {
       set slew [get_property $pin slew_max]
       if {[string is double -strict $slew] && $slew > $worst} {
         set worst $slew
@@ -85,15 +88,20 @@ proc swap_output_slew {inst} {
 # Swap cells on one endpoint's worst paths until its need at each corner ({corner ps ...}) is met.
 # Returns the swaps made.
 proc swap_endpoint {name needs report} {
-  global swap_setup_floor swap_hold_margin swap_tries swap_slew_limit timing_corners
+  global swap_setup_floor swap_hold_margin swap_tries swap_slew_limit
   if {[string first / $name] < 0} {
     set pin [get_ports $name]
   } else {
     set pin [mode_pin $name]
   }
   set start [dict create]
-  foreach corner $timing_corners {
-    dict set start $corner [swap_endpoint_slack $pin $corner]
+  foreach corner [dict keys $needs] {
+    set slack [swap_endpoint_slack $pin $corner]
+    if {$slack eq ""} {
+      puts $report "$name: no hold path at $corner in this session's constraints, left"
+      return {}
+    }
+    dict set start $corner $slack
   }
   set tried {}
   set swaps {}
@@ -110,11 +118,11 @@ proc swap_endpoint {name needs report} {
     }
     if {$short_corner eq ""} break
     set candidate ""
-    foreach inst [swap_path_cells $pin $short_corner] {
-      if {[lsearch -exact $tried $inst] >= 0} continue
-      lappend tried $inst
-      if {[regexp {^(.*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base]} {
-        set candidate $inst
+    dict for {cell_name cell} [swap_path_cells $pin $short_corner] {
+      if {[lsearch -exact $tried $cell_name] >= 0} continue
+      lappend tried $cell_name
+      if {[regexp {^(.*)_ASAP7_75t_L$} [get_property $cell ref_name] -> base]} {
+        set candidate $cell
         break
       }
     }
@@ -122,13 +130,12 @@ proc swap_endpoint {name needs report} {
       puts $report [format "%s: %.1f ps short at %s, no LVT cell left on its worst path" $name $shortfall $short_corner]
       return $swaps
     }
-    set cell [get_cells [$candidate getName]]
     set before_slack [swap_endpoint_slack $pin $short_corner]
     set before_slew [swap_output_slew $candidate]
     set before_hold [swap_pin_slack $candidate min]
-    set old [[$candidate getMaster] getName]
-    if {![replace_cell $cell ${base}_ASAP7_75t_R]} {
-      puts $report "$name: [$candidate getName] $old has no RVT twin"
+    set old [get_property $candidate ref_name]
+    if {![replace_cell $candidate ${base}_ASAP7_75t_R]} {
+      puts $report "$name: $cell_name $old has no RVT twin"
       continue
     }
     set setup [swap_pin_slack $candidate max]
@@ -146,12 +153,12 @@ proc swap_endpoint {name needs report} {
       set reason [format "gain %.1f ps at %s" $gain $short_corner]
     }
     if {$reason ne ""} {
-      replace_cell $cell $old
-      puts $report "$name: [$candidate getName] $old kept, $reason"
+      replace_cell $candidate $old
+      puts $report "$name: $cell_name $old kept, $reason"
       continue
     }
-    lappend swaps [$candidate getName]
-    puts $report [format "%s: %s %s to RVT, %.1f ps at %s, setup %s ps" $name [$candidate getName] $old $gain \
+    lappend swaps $cell_name
+    puts $report [format "%s: %s %s to RVT, %.1f ps at %s, setup %s ps" $name $cell_name $old $gain \
       $short_corner [expr {$setup eq "" ? "untimed" : [format %.1f $setup]}]]
   }
   set gains [lmap corner [dict keys $needs] {
@@ -181,7 +188,13 @@ proc repair_hold_by_swaps {spef} {
       dict for {corner slack} $by_corner {
         dict set needs $corner [expr {$swap_hold_margin - $slack}]
       }
-      incr swaps [llength [swap_endpoint $name $needs $report]]
+      # An endpoint that cannot be handled is reported and left to the final check
+      if {[catch {swap_endpoint $name $needs $report} made]} {
+        puts $report "$name: WARNING left, $made"
+        puts "finish: WARNING hold swaps at $name stopped: $made"
+        continue
+      }
+      incr swaps [llength $made]
     }
     puts $report "round $round: $swaps swaps"
     flush $report
