@@ -99,7 +99,7 @@ cts: resize
 	  --outputs $(BUILD)/7_cts.odb -- $(OPENROAD) flow/cts.tcl
 
 groute: cts
-	$(STAGE) groute --after cts --inputs flow/global_route.tcl flow/clock_balance.tcl $(FLOW_COMMON) --timeout 7200 \
+	$(STAGE) groute --after cts --inputs flow/global_route.tcl flow/clock_balance.tcl $(FLOW_COMMON) --timeout 14400 \
 	  --outputs $(BUILD)/8_groute.odb -- $(OPENROAD) flow/global_route.tcl
 
 droute: groute

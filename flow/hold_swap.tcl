@@ -16,6 +16,8 @@ set swap_hold_margin 4.0
 set swap_setup_floor 10.0
 set swap_rounds 3
 set swap_tries 12
+# Mode check sessions at a time, two threads each
+set swap_jobs 5
 
 # Worst hold slack at an endpoint at one corner in this session, in ps
 proc swap_endpoint_slack {pin corner} {
@@ -171,14 +173,14 @@ proc swap_endpoint {name needs report} {
 # Time the block in every mode and corner, swap for the endpoints under the margin, and again.
 # Returns the number of swaps.
 proc repair_hold_by_swaps {spef} {
-  global out_dir report_dir flow_dir swap_hold_margin swap_rounds
+  global out_dir report_dir flow_dir swap_hold_margin swap_rounds swap_jobs
   set report [open $report_dir/finish_hold_swaps.txt w]
   set total 0
   for {set round 1} {$round <= $swap_rounds + 1} {incr round} {
     set db_file $out_dir/finish_modes.odb
     write_db $db_file
     exec python3 $flow_dir/mode_check.py --db $db_file --spef $spef --tag finish_swap$round \
-      --jobs 5 --threads 2 --hold-margin $swap_hold_margin --slew-limit 60 >@ stdout 2>@ stderr
+      --jobs $swap_jobs --threads 2 --hold-margin $swap_hold_margin --slew-limit 60 >@ stdout 2>@ stderr
     lassign [read_mode_summary $report_dir/finish_swap${round}_modes.txt] holds slews
     puts $report "round $round: [dict size $holds] hold endpoints under $swap_hold_margin ps"
     if {![dict size $holds] || $round > $swap_rounds} break
