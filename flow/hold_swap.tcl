@@ -2,16 +2,20 @@
 # The ECO mends hold before its route, on estimates for the nets that it rewires, and the route
 # then moves hold by several ps either way. On the routed block a cell on a short path swaps from
 # LVT to its RVT twin, which shares every pin and obstruction, so the wires stay as routed and the
-# extraction stays valid, and the cell gets slower at every corner. flow/mode_check.py times the
-# block as sign-off does; each endpoint that it lists under the margin gets swaps along its worst
-# path until the gain, measured at each corner in this session, covers its need, and the check runs
-# again. Sourced by flow/finish.tcl, in a session that holds SS, TT and FF and the extraction.
+# extraction stays valid, and the cell gets slower at every corner; a register's own clock leaf
+# buffer swaps to its SLVT twin, which brings that register's clock earlier. flow/mode_check.py
+# times the block as sign-off does; each endpoint that it lists under the margin gets swaps, its
+# leaf buffer first and then along its worst path, until the gain, measured at each corner in this
+# session, covers its need, and the check runs again, since a gain here can differ from the
+# check's where the worst path changes. Sourced by flow/finish.tcl, in a session that holds SS, TT
+# and FF and the extraction.
 
 source [file join [file dirname [info script]] eco_modes.tcl]
 
-# Each listed endpoint is brought to the margin. A swap stands only where every pin of the cell
-# keeps the setup floor at every corner in the flow's constraints, and where the slew on its output
-# nets stays within the limit.
+# Each listed endpoint is brought to the margin. A swap stands only where every pin of the cell (of
+# the register, for its leaf buffer) keeps the setup floor at every corner in the flow's
+# constraints and its hold slack or the margin, and where the slew on the cell's output nets stays
+# within the limit.
 set swap_hold_margin 4.0
 set swap_setup_floor 10.0
 set swap_rounds 3
@@ -87,6 +91,42 @@ proc swap_output_slew {cell} {
   return $worst
 }
 
+# The LVT buffer that drives the endpoint register's clock pin and nothing else, as {full_name cell},
+# or {}. The ECO gives a register far from its clock driver a leaf buffer of its own, and such a
+# buffer at the end of a long wire delays the register's clock, and so its hold, more after the
+# route than the ECO's estimate held. Its SLVT twin, the same cell but faster, brings the clock
+# earlier, for this register alone.
+proc swap_capture_buffer {pin} {
+  if {[sta::sta_to_db_pin $pin] eq "NULL"} {
+    return {}
+  }
+  set register [get_cells -of_objects $pin]
+  foreach clock_pin [get_pins -quiet -of_objects $register] {
+    if {![regexp {/CLK$} [get_full_name $clock_pin]]} continue
+    set net [get_nets -quiet -of_objects $clock_pin]
+    if {$net eq ""} {
+      return {}
+    }
+    set drivers {}
+    set loads 0
+    foreach net_pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $net_pin direction] eq "output"} {
+        lappend drivers $net_pin
+      } else {
+        incr loads
+      }
+    }
+    if {[llength $drivers] != 1 || $loads != 1} {
+      return {}
+    }
+    set buffer [get_cells -of_objects [lindex $drivers 0]]
+    if {[regexp {^BUF.*_ASAP7_75t_L$} [get_property $buffer ref_name]]} {
+      return [list [get_full_name $buffer] $buffer]
+    }
+  }
+  return {}
+}
+
 # Swap cells on one endpoint's worst paths until its need at each corner ({corner ps ...}) is met.
 # Returns the swaps made.
 proc swap_endpoint {name needs report} {
@@ -105,6 +145,7 @@ proc swap_endpoint {name needs report} {
     }
     dict set start $corner $slack
   }
+  set capture [swap_capture_buffer $pin]
   set tried {}
   set swaps {}
   for {set try 0} {$try < $swap_tries} {incr try} {
@@ -119,13 +160,24 @@ proc swap_endpoint {name needs report} {
       }
     }
     if {$short_corner eq ""} break
+    # The capturing register's own clock leaf buffer first, then the path's cells
     set candidate ""
-    dict for {cell_name cell} [swap_path_cells $pin $short_corner] {
-      if {[lsearch -exact $tried $cell_name] >= 0} continue
+    if {[llength $capture] && [lsearch -exact $tried [lindex $capture 0]] < 0} {
+      lassign $capture cell_name candidate
       lappend tried $cell_name
-      if {[regexp {^(.*)_ASAP7_75t_L$} [get_property $cell ref_name] -> base]} {
-        set candidate $cell
-        break
+      regexp {^(.*)_ASAP7_75t_L$} [get_property $candidate ref_name] -> base
+      set twin ${base}_ASAP7_75t_SL
+      set guarded [get_cells -of_objects $pin]
+    } else {
+      dict for {cell_name cell} [swap_path_cells $pin $short_corner] {
+        if {[lsearch -exact $tried $cell_name] >= 0} continue
+        lappend tried $cell_name
+        if {[regexp {^(.*)_ASAP7_75t_L$} [get_property $cell ref_name] -> base]} {
+          set candidate $cell
+          set twin ${base}_ASAP7_75t_R
+          set guarded $cell
+          break
+        }
       }
     }
     if {$candidate eq ""} {
@@ -134,20 +186,21 @@ proc swap_endpoint {name needs report} {
     }
     set before_slack [swap_endpoint_slack $pin $short_corner]
     set before_slew [swap_output_slew $candidate]
-    set before_hold [swap_pin_slack $candidate min]
+    set before_hold [swap_pin_slack $guarded min]
     set old [get_property $candidate ref_name]
-    if {![replace_cell $candidate ${base}_ASAP7_75t_R]} {
-      puts $report "$name: $cell_name $old has no RVT twin"
+    if {![replace_cell $candidate $twin]} {
+      puts $report "$name: $cell_name $old has no twin $twin"
       continue
     }
-    set setup [swap_pin_slack $candidate max]
-    set hold [swap_pin_slack $candidate min]
+    set setup [swap_pin_slack $guarded max]
+    set hold [swap_pin_slack $guarded min]
     set gain [expr {[swap_endpoint_slack $pin $short_corner] - $before_slack}]
     set reason ""
     if {$setup ne "" && $setup < $swap_setup_floor} {
       set reason [format "setup %.1f ps" $setup]
     } elseif {$hold ne "" && $before_hold ne "" && $hold < min($before_hold, $swap_hold_margin)} {
-      # A register's own hold time changes with its threshold
+      # A register's own hold time changes with its threshold, and an earlier clock moves hold
+      # from it
       set reason [format "hold at its pins %.1f ps from %.1f" $hold $before_hold]
     } elseif {[set slew [swap_output_slew $candidate]] > max($before_slew, $swap_slew_limit)} {
       set reason [format "slew %.1f ps" $slew]
@@ -160,7 +213,7 @@ proc swap_endpoint {name needs report} {
       continue
     }
     lappend swaps $cell_name
-    puts $report [format "%s: %s %s to RVT, %.1f ps at %s, setup %s ps" $name $cell_name $old $gain \
+    puts $report [format "%s: %s %s to %s, %.1f ps at %s, setup %s ps" $name $cell_name $old $twin $gain \
       $short_corner [expr {$setup eq "" ? "untimed" : [format %.1f $setup]}]]
   }
   set gains [lmap corner [dict keys $needs] {
