@@ -109,6 +109,9 @@ Record                         Design           Reached  WNS (ps)  TNS (ns)  Hol
 ``mode_hold.rst``              version classes  GDS      +5.5      0         -10.9      0         0    29,739 / 68,874
                                c7a3ef0, flow
                                b7d44ba
+``hold_swaps.rst``             version classes  groute   -28.6     -2.34     --         0         --   --
+                               c7a3ef0, flow    stopped
+                               e8d5139
 =============================  ===============  =======  ========  ========  =========  ========  ===  ================
 
 ============================  ===============  ==================================================

@@ -42,58 +42,55 @@ with hold checked into those registers (85d838e). The window that the chip
 must keep is in `doc/integration.rst` (Port timing), from run 25's
 latencies.
 
-Run 25 laid out this RTL (that of c7a3ef0) with the flow of b7d44ba from an
-empty folder to GDS, and ran sign-off with `--record` beside the views and
-the own checks: `SIGNOFF FAIL tiler (not signed off): 24 passed; failed:
-slack, clocks, electrical; open: goals` (`runs/mode_hold.rst`). The one
-failing clocks item asks to remove the pending row of run 24's clock pins,
-which is now removed. Its ECO stage times
-hold and clock pin slew in func, shift and bist at SS, TT and FF, one
-session each as sign-off does, and mends what that lists before the ECO
-route (`flow/README.rst`). The block routes with no violation, meets setup in
-every mode and corner (+5.5 ps at SS in func), and every register clock pin
-reads at most 54.7 ps at TT. In shift `scan_in[11]` into
-`bist_done_reg[2]/SI` now meets hold at every corner, and in func and bist
-`prim_data[52]` into `u_setup.packet_payload[36]` meets it at SS. The block
-is still not signed off:
+Run 25 is the last layout of this RTL (that of c7a3ef0) that reached
+sign-off, with the flow of b7d44ba: `SIGNOFF FAIL tiler (not signed off): 24
+passed; failed: slack, clocks, electrical; open: goals`
+(`runs/mode_hold.rst`). The clocks failure was a stale pending row, since
+removed. The block routes with no violation, meets setup in every mode and
+corner (+5.5 ps at SS in func), and every register clock pin reads at most
+54.7 ps at TT. It misses:
 
-- hold in func and bist at FF into registers whose clock the ECO delayed:
-  a lane's `skid_valid/D` by 10.9 ps (9 endpoints, 27.8 ps in all), behind a
-  clock leaf buffer 93 um from its branch driver; at SS `prim_data[50]`
-  into `queued_state_address[2]` by 1.0 ps (2 endpoints; 2.6 ps in run 24). In shift the same
-  endpoints miss by 10.9 ps at FF (10 endpoints) and 0.5 ps at SS;
+- hold at FF in func, bist and shift into registers behind the clock leaf
+  buffers that the ECO adds: a lane's `skid_valid/D` by 10.9 ps (9 endpoints
+  in func, 10 in shift); and at SS `prim_data[50]` into
+  `queued_state_address[2]` by 1.0 ps in func and bist and 0.5 ps in shift;
 - slew and capacitance at three delay cells before write data pins of the
-  tail macro `u_tail.u_ram0`, which the ECO put at the macro's origin: up
-  to 528.7 ps against 320 ps at SS (4 pins), and 31.7 fF against 23.04 fF
-  (2 pins) at every corner.
+  tail macro `u_tail.u_ram0`, placed at the macro's origin: up to 528.7 ps
+  against 320 ps at SS (4 pins), and 31.7 fF against 23.04 fF (2 pins).
 
-These misses come from the ECO's own repair (`runs/mode_hold.rst`). The leaf
-buffers that it gives far or slow clock pins delay those registers' clocks
-more after the route than its estimate held, and its delay cells before
-macro pins stood at the macros' origins. 18d4574 puts a delay cell at its
-pin; no layout has run that commit yet. Run 24's layout (9eb2f27,
-`runs/version_classes.rst`) missed hold in shift by 52.6 ps and had 13 clock
-pins over the slew limit.
+The flow of this commit differs from run 25's after the detailed route, and
+no layout has run it to the end (`runs/hold_swaps.rst`):
+
+- the ECO puts a delay cell at its load pin, not at the instance origin;
+- the flow's mode check reads the clock gates' views as sign-off does,
+  without the condition on their falling clock arc. With the kit's views the
+  registers behind a gate held open went untimed in the flow's shift
+  sessions (on the placed database, 27,900 shift endpoints under 3 ps at FF
+  against 46,648 with the mended views);
+- the finish stage mends hold in every mode and corner on the extraction by
+  threshold swaps, which keep the route: a register's own clock leaf buffer
+  to SLVT, and cells of the endpoint's worst hold path to RVT, to a 4 ps
+  margin (`flow/README.rst`). In scratch trials on the tree's database a
+  launching register's swap gained up to 11.8 ps at FF and a gate's at most
+  2.0 ps, so an endpoint that needs much more than 10 ps at FF can be left
+  short.
+
+Run 26 lays out this flow from an empty folder; its groute stage was stopped
+by the stage's old 7,200 s limit after its third setup round (run 25's
+figures up to there), and was started again under a 14,400 s limit.
 
 `runs/signoff.csv` holds run 25's figures. Every figure in the table below
 is run 25's, on the RTL of b5631de.
 
 Open:
 
-- the misses of run 25 above. A hold and slew ECO on run 25's routed
-  database with the delay cells at their pins, delays ahead of the
-  registers behind new clock leaf buffers, and margin for the route, then
-  sign-off again. The ECO's round check estimates every rewired net from
+- the misses of run 25 above, and a layout of this commit's flow through
+  sign-off (run 26). The ECO's round check estimates every rewired net from
   placement: a long net to a delay cell at its load loses its extracted
   wire, and the check then reads too little delay (it read -41.3 ps at a
   port register that routes with hold met). It also puts a chain at the
-  endpoint, which lengthens the endpoint's setup paths too;
-- the flow's own hold check agrees with sign-off in func and bist on run 25
-  (the same worst endpoints and counts), but not in shift: +8.2 ps at SS and
-  -2.5 ps at FF against sign-off's -0.5 and -10.9 ps. Not yet traced;
-  sign-off reads the clock gates' views without the `when` condition of
-  their clock arcs, the flow reads the kit's. The finish stage reports slew
-  but not capacitance;
+  endpoint, which lengthens the endpoint's setup paths too. The finish
+  stage reports slew but not capacitance;
 - large triangles over open tiles bin at 3.89 tiles per clock, counted up to
   the list write of the last append, against at least 4.0
   (`signoff/pending`). The banks retire four appends per clock, and the
