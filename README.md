@@ -188,6 +188,6 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME`. The Debian package
 | `make cases`, `make cases-check`, `make model` | Test cases from the reference model; the Murphi protocol models |
 
 `build/` holds every generated file and is not committed. `.ci/run` with an
-empty home passed on a clean clone of 18d4574, whose RTL, tests and flow
-equal this commit's, in 25 minutes at low priority beside run 25's
-sign-off.
+empty home passed on a clean clone of 3847ed9, whose RTL, tests and flow
+equal this commit's, in 24 minutes at low priority beside run 26's global
+route.
