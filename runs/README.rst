@@ -112,6 +112,9 @@ Record                         Design           Reached  WNS (ps)  TNS (ns)  Hol
 ``hold_swaps.rst``             version classes  groute   -28.6     -2.34     --         0         --   --
                                c7a3ef0, flow    stopped
                                e8d5139
+``hold_swaps.rst``             version classes  groute   -32.6     -3.03     +5.6       0         --   --
+                               c7a3ef0, flow
+                               b88189f
 =============================  ===============  =======  ========  ========  =========  ========  ===  ================
 
 ============================  ===============  ==================================================

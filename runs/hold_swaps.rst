@@ -90,13 +90,22 @@ Up to the groute stage's third setup round every figure is run 25's::
 
 That round ended at 6,083 s where run 25's whole stage took 5,792 s, and the
 stage's 7,200 s limit stopped it during its hold repair. The limit is now
-14,400 s, and the stage was started again from the tree's database.
+14,400 s, and the stage was started again from the tree's database. It ended
+with run 25's figures, in 7,470 s (``.ci/run`` ran beside it at low
+priority for 24 minutes)::
+
+    groute: setup round 3, worst slack -28.6 ps, total -2344.3 ps, at 6228 s
+    groute: SS max worst slack -32.6 ps, total negative slack -3027.4 ps, SS min worst slack 19.3 ps, total negative slack 0.0 ps, FF min worst slack 5.6 ps, total negative slack 0.0 ps
+    stage groute: done in 7470 s
+
+The detailed route had started and not ended when this record was
+written; nothing after it has run.
 
 What is open
 ------------
 
-- run 26 itself: the ECO, its route and the finish stage's swaps on a
-  routed database, and sign-off;
+- run 26 itself: the detailed route, the ECO, its route and the finish
+  stage's swaps on a routed database, and sign-off;
 - swaps gain little at FF outside the launching register, so an endpoint
   that needs more than about 10 ps at FF may be left short; a scan input fed
   straight from the previous register's output has only that register to

@@ -75,9 +75,11 @@ no layout has run it to the end (`runs/hold_swaps.rst`):
   2.0 ps, so an endpoint that needs much more than 10 ps at FF can be left
   short.
 
-Run 26 lays out this flow from an empty folder; its groute stage was stopped
-by the stage's old 7,200 s limit after its third setup round (run 25's
-figures up to there), and was started again under a 14,400 s limit.
+Run 26 lays out this flow from an empty folder. Its groute stage was stopped
+by the stage's old 7,200 s limit after its third setup round, and under the
+14,400 s limit it ended in 7,470 s with run 25's figures (setup -32.6 ps,
+hold +5.6 ps at FF on the router's estimate). Its detailed route had started
+and nothing after it had run at this commit.
 
 `runs/signoff.csv` holds run 25's figures. Every figure in the table below
 is run 25's, on the RTL of b5631de.
