@@ -204,19 +204,19 @@ block earlier than to the partners' registers by the latency below.
 ==========  ==============================  ==========================================
 Corner      Pin to mean register arrival    Range over the 31,815 registers
 ==========  ==============================  ==========================================
-SS          512.9 ps                        458.4 to 589.6 ps
-TT          390.1 ps                        348.8 to 448.5 ps
-FF          319.1 ps                        285.1 to 367.3 ps
+SS          512.8 ps                        458.4 to 576.4 ps
+TT          390.0 ps                        348.9 to 436.6 ps
+FF          319.0 ps                        285.3 to 356.6 ps
 ==========  ==============================  ==========================================
 
-The figures are those of ``clock_latency.txt`` among run 25's views, from an
+The figures are those of ``clock_latency.txt`` among run 26's views, from an
 ideal edge at the pin, each register counted midway between its early and
 late arrival. With the ``BUFx2_ASAP7_75t_R`` driver that sign-off puts on the
-pin, the mean at SS was 536.0 ps. ``test_clk`` reaches its 45 registers at a
-mean of 231.4 ps at SS, 176.1 ps at TT and 144.3 ps at FF.
+pin, the mean at SS was 535.9 ps. ``test_clk`` reaches its 45 registers at a
+mean of 230.2 ps at SS, 175.3 ps at TT and 143.7 ps at FF.
 
 The port registers lie within 5% of the period (46.9 ps) of the mean at every
-corner in run 25's sign-off. In scan
+corner in run 26's sign-off. In scan
 shift the same pin carries a 5 ns clock.
 
 ``test_clk`` (20 ns, asynchronous to ``clk``) clocks only the 44 test
@@ -319,20 +319,20 @@ registers, and you must drive it from a ``test_clk`` register of the test
 controller. Counted from the mean arrival of ``test_clk`` at the test
 registers, it may change at the earliest at that arrival (input delay 0) and
 must have settled at the latest 10 ns after it, half the ``test_clk`` period
-as for the BIST results. With run 25's latencies under Clocks, a change from
-231.4 ps to 10.144 ns after a rising ``test_clk`` edge at the pin meets every
-corner. The earliest time is the SS latency (176.1 ps at TT, 144.3 ps at FF),
-and the latest is 10 ns plus the FF latency (10.231 ns at SS). On run 25's
+as for the BIST results. With run 26's latencies under Clocks, a change from
+230.2 ps to 10.144 ns after a rising ``test_clk`` edge at the pin meets every
+corner. The earliest time is the SS latency (175.3 ps at TT, 143.7 ps at FF),
+and the latest is 10 ns plus the FF latency (10.230 ns at SS). On run 25's
 final database with the finish stage's extraction, OpenSTA in func, one
-corner a session, gives a worst hold slack into the test registers of
+corner a session, gave a worst hold slack into the test registers of
 +113.9 ps at SS (``u_testctl.start_last``) and +67.9 ps at FF
-(``u_testctl.clearing``).
+(``u_testctl.clearing``); this was not measured again on run 26.
 
 The path from ``bist_start`` into ``u_start_sync`` is bounded to the 10 ns
 budget plus one ``clk`` period, with no hold check. Because the input delay
 counts from the ``test_clk`` arrival at the reference register, the path from
-the pin keeps one ``clk`` period less that arrival (689.1 ps at SS in run 25,
-with the reference register's ``test_clk`` arrival at 248.4 ps behind the
+the pin keeps one ``clk`` period less that arrival (684.2 ps at SS in run 26,
+with the reference register's ``test_clk`` arrival at 253.3 ps behind the
 ``BUFx2_ASAP7_75t_R`` driver).
 In shift, where the test registers run on ``clk``, ``bist_start`` is
 asynchronous like the other three inputs.
@@ -350,8 +350,8 @@ top. The session reads ``constraints/func.sdc`` with ``set_driving_cell``
 switched off, so that no driver is counted into the model's arcs and your top
 adds its own. The models therefore describe the functional mode only
 (``scan_en`` and ``test_mode`` at 0). Their ``bist_start`` pin has setup and
-hold arcs against ``test_clk`` (in run 25's SS model, up to 124.8 ps setup
-and 62.5 ps hold at the pin). Shift and BIST
+hold arcs against ``test_clk`` (in run 26's SS model, up to 125.6 ps setup
+and 67.0 ps hold at the pin). Shift and BIST
 timing is signed off in the block alone, and there is no TT model.
 
 Rules that the block relies on
@@ -439,17 +439,18 @@ specification*, "Memories"). That margin is checked by ``make check-routed``
 ==============================================  ==============  ===========================
 Figure                                          Measured        Source
 ==============================================  ==============  ===========================
-Macro path setup slack (at least 30 ps)         +415.1 ps in,   run 16, ``make check-routed``
-                                                +445.9 ps out
-Setup at SS                                     +2.4 ps         run 16
-Hold, func at FF                                +6.3 ps         run 16
-Hold, ``bist_pass`` outputs in shift at FF      +4.7 ps         run 16
-Clock pin slew at TT (at most 60 ps)            55.6 ps         run 16
+Macro path setup slack (at least 30 ps)         +437.6 ps in,   run 26, ``make check-routed``
+                                                +472.2 ps out
+Setup at SS, func                               +8.7 ps         run 26, sign-off
+Hold, func at FF                                +4.1 ps         run 26, sign-off
+Hold, shift at FF                               +4.0 ps         run 26, sign-off
+Clock pin slew at TT (at most 60 ps)            54.7 ps         run 26, finish stage
 ==============================================  ==============  ===========================
 
-The setup and hold margins are thin. The last route of every net moved setup
-by -27.9 ps from the ECO's estimate in run 16, so a rebuild of the same
-commit can land on either side of zero.
+The setup and hold margins are thin. The finish stage brings hold to a 4 ps
+margin by threshold swaps on the routed block, and the ECO's route of every
+net moved the ECO's estimates by several ps either way, so a rebuild can land
+on either side of zero.
 
 What was not checked
 --------------------
@@ -469,15 +470,14 @@ README, open items              Each DRC run checks a sample of 146 of the die's
 README, open items              Macro timing rests on the typical-only views.
 README, open items              The block does not check the park-register rule of the vertex
                                 port, and the testbench's front end never breaks it.
-run 25                          The ECO and finish stages time hold and clock pin slew in
+run 26                          The ECO and finish stages time hold and clock pin slew in
                                 every mode and corner as sign-off does, but the ECO judges its
                                 repair on placement estimates for the nets that it rewires,
-                                and run 25's route then took hold at FF 14 ps below the last
-                                estimate at a register behind a new clock leaf buffer.
+                                and the finish stage mends the rest by threshold swaps only,
+                                to a 4 ps margin; it inserts no routed delay cell.
 README, open items              The vertex stage and setup have no clock gates yet.
-run 25                          The clock latencies above come from a build whose sign-off
-                                failed on hold (a lane's ``skid_valid`` behind a clock leaf
-                                buffer, -10.9 ps at FF; ``prim_data[50]`` into
-                                ``queued_state_address[2]``, -1.0 ps at SS) and on slew and
-                                capacitance at three delay cells before tail macro pins.
+run 26                          The Liberty models and latencies above come from run 26,
+                                whose sign-off is in the README. The views read the kit's
+                                clock gate views, and no check compares the models' timed
+                                endpoints with sign-off's.
 ==============================  ==============================================================

@@ -115,6 +115,9 @@ Record                         Design           Reached  WNS (ps)  TNS (ns)  Hol
 ``hold_swaps.rst``             version classes  groute   -32.6     -3.03     +5.6       0         --   --
                                c7a3ef0, flow
                                b88189f
+``hold_swaps.rst``             version classes  GDS      +8.7      0         +4.1       0         0    29,744 / 68,874
+                               c7a3ef0, flow
+                               1547610
 =============================  ===============  =======  ========  ========  =========  ========  ===  ================
 
 ============================  ===============  ==================================================
@@ -134,7 +137,7 @@ the finish stage's own extraction of the routed block and the detailed
 router's final count, except that the second and third rows (runs 2 and 3)
 give sign-off's own setup and hold in func mode and the routed cell area
 that ``make check-routed`` reports. ``signoff.csv`` holds the figures that
-``signoff run signoff/tiler.toml --record`` wrote in run 25 (runs 24, 21, 20, 16 and 7 before it), for
+``signoff run signoff/tiler.toml --record`` wrote in run 26 (runs 25, 24, 21, 20, 16 and 7 before it), for
 sign-off's record check.
 
 ``power_grid.rst`` records a drop trial on run 3's routed layout, with the
@@ -169,4 +172,8 @@ in func at FF and the routed cell area. Run 25 repeats run 24's stages up to
 the detailed route with the same figures. Its first row gives the global
 route's estimate after repair and the resized cell area, and its second row
 sign-off's setup in func at SS, hold in func at FF and the routed cell area
-from ``make check-routed``.
+from ``make check-routed``. Run 26 stopped once at the groute stage's old
+time limit (first ``hold_swaps.rst`` row, the estimate at its third setup
+round), and its second and third rows give the global route's estimate after
+repair, and sign-off's setup in func at SS, hold in func at FF and the
+routed cell area from ``make check-routed``.

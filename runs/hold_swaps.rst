@@ -98,16 +98,103 @@ priority for 24 minutes)::
     groute: SS max worst slack -32.6 ps, total negative slack -3027.4 ps, SS min worst slack 19.3 ps, total negative slack 0.0 ps, FF min worst slack 5.6 ps, total negative slack 0.0 ps
     stage groute: done in 7470 s
 
-The detailed route had started and not ended when this record was
-written; nothing after it has run.
+The detailed route ended with no violation in 5,090 s. The ECO stage
+(3,746 s) read the routed database in every mode as sign-off does, from its
+own extraction in ``reports/eco_routed_modes.txt``::
+
+    func  SS setup    -34.5 ps TNS   -1320.4 ps, hold     -0.4 ps TNS      -0.4 ps, 1 hold endpoints under 3 ps
+    func  FF setup    193.6 ps TNS       0.0 ps, hold     -6.6 ps TNS     -41.0 ps, 60 hold endpoints under 3 ps
+    shift SS setup   2146.6 ps TNS       0.0 ps, hold    -43.0 ps TNS     -43.5 ps, 2 hold endpoints under 3 ps
+    shift FF setup   2265.1 ps TNS       0.0 ps, hold    -30.6 ps TNS     -71.6 ps, 60 hold endpoints under 3 ps
+
+With the mended clock gate views the shift sessions now time the registers
+behind the held-open gates, and list the misses there that run 25's
+sessions did not see. The ECO repaired setup, mended 15 clock pins over the
+slew limit and gave the hold endpoints delay cells over five mode check
+rounds, the last clean on placement estimates (setup +25.1 ps at SS). Its
+route ran every net again from the stored global routes and ended with no
+violation in 3,371 s.
+
+The finish stage took 1,768 s. Its first mode check, on the extraction of
+the routed ECO (``reports/finish_swap1_modes.txt``), read hold at FF of
+-7.5 ps in func, bist and shift (15 endpoints under the 4 ps margin), and
++1.5 ps at SS in func (one endpoint). One round of swaps
+(``reports/finish_hold_swaps.txt``) made 34: 16 capturing registers' own
+leaf buffers to SLVT (1.9 to 2.8 ps each at FF), 3 launching scan
+registers to RVT (9.8 to 10.4 ps) and 15 gates and hold buffers to RVT (1.5
+to 2.7 ps). One endpoint, ``u_testctl.gen_result[2].u_pass_sync.q/D``, ran
+out of LVT cells on its worst path 1.1 ps short in the session, and the
+second mode check listed no endpoint under 4 ps::
+
+    func  SS setup      8.7 ps TNS       0.0 ps, hold      4.9 ps TNS       0.0 ps, 0 hold endpoints under 4 ps
+    func  TT setup    131.4 ps TNS       0.0 ps, hold     13.3 ps TNS       0.0 ps, 0 hold endpoints under 4 ps
+    func  FF setup    192.0 ps TNS       0.0 ps, hold      4.1 ps TNS       0.0 ps, 0 hold endpoints under 4 ps
+    shift SS setup   2146.9 ps TNS       0.0 ps, hold      6.0 ps TNS       0.0 ps, 0 hold endpoints under 4 ps
+    shift FF setup   2264.1 ps TNS       0.0 ps, hold      4.0 ps TNS       0.0 ps, 0 hold endpoints under 4 ps
+    func  TT clock pins 31878, 0 over 60 ps, worst 54.7 ps
+
+Sign-off's slack, electrical and clocks checks on this database
+(``signoff run signoff/tiler.toml --only slack,electrical,clocks``, 9
+cores, beside ``make gds views``) gave::
+
+    PASS  electrical   19 of 19 items passed, 1299 s
+    PASS  slack        54 of 54 items passed, 1302 s
+
+with the worst slack of its reports, in ps:
+
+=====  ========  ========  ========  =======  =======  =======
+Mode   Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
+=====  ========  ========  ========  =======  =======  =======
+func   +8.7      +131.4    +192.0    +4.9     +13.4    +4.1
+bist   +8.7      +131.4    +192.0    +4.9     +13.4    +4.1
+shift  +2146.9   +2220.8   +2264.1   +6.0     +13.3    +4.0
+=====  ========  ========  ========  =======  =======  =======
+
+These equal the finish stage's last mode check to 0.1 ps in every mode and
+corner. The worst hold paths are ``prim_data[55]`` into
+``u_setup.packet_payload[39]`` at SS, a lane's ``group_sign[1]`` into its
+``skid_valid`` at FF in func, and ``scan_in[1]`` into
+``u_vertex.u_divide.sum[8]`` at FF in shift. The endpoints that missed hold in
+sign-off on a clean build of d9e1598 and in run 25
+(``queued_state_address[2]``, ``gen_bank[1].u_bank.append_valid/SI``, the
+lanes' ``skid_valid``) meet it here.
+
+The whole sign-off of run 26 (``signoff run signoff/tiler.toml -j 14
+--record``, 4,252 s, begun 14 minutes before the partial run ended and
+beside the own checks) gave the same slack, electrical and clocks figures::
+
+    PASS  slack        54 of 54 items passed, 1852 s
+    PASS  clocks       21 of 21 items passed, 3326 s
+    PASS  routing      6 of 6 items passed, 4252 s
+    OPEN  goals        4 of 5 items passed, 0 s
+    SIGNOFF OPEN tiler (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The open goal is the large-triangle rate of ``signoff/pending`` (3.89 tiles
+per clock). DRC, LVS, IR drop (1.84% on VSS), power (125.8 mW at TT,
+estimate) and the function checks pass. ``--record`` wrote this run's
+figures to ``runs/signoff.csv``: setup +8.7 ps, hold +4.0 ps, cell area
+29,744 um2 against run 25's 29,739.
+
+The own checks on this layout: ``make check-routed`` passes (utilisation
+60.2%, SLVT 194 of 209,457 cells, macro setup at SS at least +437.6 ps in
+and +472.2 ps out), ``make check-scan`` traces 16 chains of 1,991 to 1,992
+flops, ``make scan-sim`` shifts a pattern through all 16 with their recorded
+length and inversion, and ``make read-views`` reads every hand-off view. The
+views' latencies are those of ``doc/integration.rst``; the layout picture is
+``hold_swaps.png`` (``make layout-picture``).
 
 What is open
 ------------
 
-- run 26 itself: the detailed route, the ECO, its route and the finish
-  stage's swaps on a routed database, and sign-off;
-- swaps gain little at FF outside the launching register, so an endpoint
-  that needs more than about 10 ps at FF may be left short; a scan input fed
-  straight from the previous register's output has only that register to
-  swap;
-- the finish stage still reports slew but not capacitance.
+- the swaps leave little margin: +4.0 ps at FF in shift and +4.1 ps in
+  func, the margin itself, so a later change after the route can miss again;
+- one endpoint (``u_testctl.gen_result[2].u_pass_sync.q/D``) had no LVT cell
+  left on its worst path, and met the margin only on the next check; an
+  endpoint that needs more than the swaps give would need a routed delay
+  cell, which the finish stage does not insert;
+- the finish stage still reports slew but not capacitance;
+- the hand-off views (``flow/views.tcl``) still read the kit's clock gate
+  views, so the shift view may leave registers behind held-open gates
+  untimed (the Liberty models describe func only);
+- ``make xreset`` was not run on this layout; it reads the RTL, which is
+  run 25's.

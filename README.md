@@ -8,9 +8,9 @@ record to the L2 over one AXI4 write port. It is a flat ASAP7 block for
 1.0667 GHz (0.9375 ns) with about 166,000 cells, 18 SRAM macros, full scan in
 16 chains and memory BIST, on a fixed 218.322 x 326.160 um die.
 
-![Layout of the GDS of run 25](runs/mode_hold.png)
+![Layout of the GDS of run 26](runs/hold_swaps.png)
 
-The picture is the GDS of run 25 (`runs/mode_hold.rst`), every layer
+The picture is the GDS of run 26 (`runs/hold_swaps.rst`), every layer
 in the kit's colours (`make layout-picture`). The SRAM macros are the pale
 blocks along the north edge, on the west side and in the south-east corner.
 
@@ -39,60 +39,41 @@ RTL freeze table of the specification):
 `bist_start`, which the test registers sample on `test_clk` without a
 synchroniser, is timed against `test_clk` in func, bist and the flow mode,
 with hold checked into those registers (85d838e). The window that the chip
-must keep is in `doc/integration.rst` (Port timing), from run 25's
+must keep is in `doc/integration.rst` (Port timing), from run 26's
 latencies.
 
-Run 25 is the last layout of this RTL (that of c7a3ef0) that reached
-sign-off, with the flow of b7d44ba: `SIGNOFF FAIL tiler (not signed off): 24
-passed; failed: slack, clocks, electrical; open: goals`
-(`runs/mode_hold.rst`). The clocks failure was a stale pending row, since
-removed. The block routes with no violation, meets setup in every mode and
-corner (+5.5 ps at SS in func), and every register clock pin reads at most
-54.7 ps at TT. It misses:
+Run 26 is the last layout of this RTL (that of c7a3ef0), laid out from an
+empty folder with the flow of 1547610 (`runs/hold_swaps.rst`): `SIGNOFF OPEN tiler (not signed off): 27 passed; open: goals`.
+The block routes with no violation and meets setup and hold in every mode
+and corner in sign-off: setup +8.7 ps at SS in func and bist, hold +4.9 ps
+at SS, +4.1 ps at FF in func and bist and +4.0 ps at FF in shift. Signal
+slew and capacitance meet their limits, and every register clock pin reads
+at most 54.7 ps at TT in the flow's finish check. The finish stage's mode
+check, which reads the clock gates' views as sign-off does, gave the same
+setup and hold to 0.1 ps in every mode and corner. Before its threshold
+swaps it read hold at FF of -7.5 ps on 15 endpoints; one round of 34 swaps
+(capturing registers' own clock leaf buffers to SLVT, cells of the worst hold
+paths to RVT) brought every endpoint to its 4 ps margin.
 
-- hold at FF in func, bist and shift into registers behind the clock leaf
-  buffers that the ECO adds: a lane's `skid_valid/D` by 10.9 ps (9 endpoints
-  in func, 10 in shift); and at SS `prim_data[50]` into
-  `queued_state_address[2]` by 1.0 ps in func and bist and 0.5 ps in shift;
-- slew and capacitance at three delay cells before write data pins of the
-  tail macro `u_tail.u_ram0`, placed at the macro's origin: up to 528.7 ps
-  against 320 ps at SS (4 pins), and 31.7 fF against 23.04 fF (2 pins).
-
-The flow of this commit differs from run 25's after the detailed route, and
-no layout has run it to the end (`runs/hold_swaps.rst`):
-
-- the ECO puts a delay cell at its load pin, not at the instance origin;
-- the flow's mode check reads the clock gates' views as sign-off does,
-  without the condition on their falling clock arc. With the kit's views the
-  registers behind a gate held open went untimed in the flow's shift
-  sessions (on the placed database, 27,900 shift endpoints under 3 ps at FF
-  against 46,648 with the mended views);
-- the finish stage mends hold in every mode and corner on the extraction by
-  threshold swaps, which keep the route: a register's own clock leaf buffer
-  to SLVT, and cells of the endpoint's worst hold path to RVT, to a 4 ps
-  margin (`flow/README.rst`). In scratch trials on the tree's database a
-  launching register's swap gained up to 11.8 ps at FF and a gate's at most
-  2.0 ps, so an endpoint that needs much more than 10 ps at FF can be left
-  short.
-
-Run 26 lays out this flow from an empty folder. Its groute stage was stopped
-by the stage's old 7,200 s limit after its third setup round, and under the
-14,400 s limit it ended in 7,470 s with run 25's figures (setup -32.6 ps,
-hold +5.6 ps at FF on the router's estimate). Its detailed route had started
-and nothing after it had run at this commit.
-
-`runs/signoff.csv` holds run 25's figures. Every figure in the table below
-is run 25's, on the RTL of b5631de.
+`runs/signoff.csv` holds run 26's figures. Every figure in the table below
+is run 26's, on the RTL of b5631de.
 
 Open:
 
-- the misses of run 25 above, and a layout of this commit's flow through
-  sign-off (run 26). The ECO's round check estimates every rewired net from
+- hold is met with little margin (+4.0 ps at FF in shift), the finish
+  stage's swap margin. An endpoint that needs more than the threshold swaps
+  give (about 10 ps at FF from a launching register, 2 to 3 ps from a gate
+  or a leaf buffer) would be left short, since the finish stage inserts no
+  routed delay cell. The ECO's round check estimates every rewired net from
   placement: a long net to a delay cell at its load loses its extracted
-  wire, and the check then reads too little delay (it read -41.3 ps at a
-  port register that routes with hold met). It also puts a chain at the
-  endpoint, which lengthens the endpoint's setup paths too. The finish
+  wire, and the check then reads too little delay. It also puts a chain at
+  the endpoint, which lengthens the endpoint's setup paths too. The finish
   stage reports slew but not capacitance;
+- the hand-off views (`flow/views.tcl`) read the kit's clock gate views,
+  whose falling clock arc passes no rising edge through a gate held open.
+  The Liberty models describe func mode only, and their SS session read
+  sign-off's worst setup slack (+8.7 ps); no check compares the views'
+  timed endpoints with sign-off's;
 - large triangles over open tiles bin at 3.89 tiles per clock, counted up to
   the list write of the last append, against at least 4.0
   (`signoff/pending`). The banks retire four appends per clock, and the
@@ -118,23 +99,23 @@ Open:
 | Large triangles, open tiles, from the first acceptance to the list write of the last append | at least 4.0 tiles per clock | 3.89, not met (5,760 tiles in 1,482 clocks) | bench `workload`, phases 3 and 4 |
 | Large triangles, fresh tiles, over a 64x64 grid from the first list write to the last | at least 4.0 tiles per clock | 0.90, a miss (4,218 writes in 4,695 clocks) | bench `workload`, phases 5 and 6 |
 | Large triangles, 32 tiles filling in step | at least 4.0 tiles per clock | 4.00 | bench `workload`, phases 7 and 8 |
-| BIST, all 18 macros | under 25,000 cycles | 20,597 | bench `bist`, sign-off, run 25 |
-| Mutants | 85% of 30, 70% of 20 | 93%, 95% (28 of 30, 19 of 20) | sign-off, run 25 |
-| Line and branch coverage | 90% each | 99.67%, 99.58% | sign-off, run 25 |
-| Cells, buffers and ties aside | planned 144,000 | 165,915 | sign-off, run 25 |
-| Die area | at most 71,210 um2 | 71,207.9 um2 | sign-off, run 25 |
-| Setup at SS, routed | 0 | +5.5 ps | sign-off, run 25 |
-| Hold, routed | 0 | -10.9 ps in func, bist and shift at FF (`skid_valid`), -1.0 ps in func and bist at SS (`queued_state_address[2]`); not met | sign-off, run 25 |
-| Port registers about the mean arrival | within 46.9 ps | met (clocks, 21 of 22 items; the 22nd asks to remove the pending slew row) | sign-off, run 25 |
-| Clock pin slew at TT | at most 60 ps | met; 54.7 ps in the flow's finish check | sign-off, run 25; `reports/finish_modes.txt` |
-| Signal slew and capacitance | at most 320 ps at SS, Liberty's capacitance | 528.7 ps on 4 pins, 31.7 fF on 2 pins, at three delay cells; not met (electrical, 4 of 19 items) | sign-off, run 25 |
-| Static IR drop | at most 3% per rail | 1.84% on the worse rail | sign-off, run 25 |
-| Scan | 16 chains within 10 flops | 1,991 to 1,992 flops, shift simulation passes | run 25, `make scan-sim` |
-| Detailed route, DRC, LVS | clean | 0 violations, DRC and LVS pass | sign-off, run 25 |
-| Macro path setup slack | at least 30 ps | +263.3 ps in, +470.5 ps out (estimate) | run 25, `make check-routed` |
-| SLVT share | at most 35% | 0.1% (216 cells) | run 25, `make check-routed` |
-| Power on the workload, TT | no limit | 125.8 mW (estimate) | sign-off, run 25 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (hold, signal slew and capacitance), goal `large_tiles_per_clock` open | run 25 |
+| BIST, all 18 macros | under 25,000 cycles | 20,597 | bench `bist`, sign-off, run 26 |
+| Mutants | 85% of 30, 70% of 20 | 93%, 95% (28 of 30, 19 of 20) | sign-off, run 26 |
+| Line and branch coverage | 90% each | 99.67%, 99.58% | sign-off, run 26 |
+| Cells, buffers and ties aside | planned 144,000 | 165,915 | sign-off, run 26 |
+| Die area | at most 71,210 um2 | 71,207.9 um2 | sign-off, run 26 |
+| Setup at SS, routed | 0 | +8.7 ps | sign-off, run 26 |
+| Hold, routed | 0 | +4.0 ps (shift at FF), +4.1 ps in func at FF, +4.9 ps at SS | sign-off, run 26 |
+| Port registers about the mean arrival | within 46.9 ps | met (clocks, 21 of 21 items) | sign-off, run 26 |
+| Clock pin slew at TT | at most 60 ps | met; 54.7 ps in the flow's finish check | sign-off, run 26; `reports/finish_modes.txt` |
+| Signal slew and capacitance | at most 320 ps at SS, Liberty's capacitance | met (electrical, 19 of 19 items) | sign-off, run 26 |
+| Static IR drop | at most 3% per rail | 1.84% on the worse rail (VSS) | sign-off, run 26 |
+| Scan | 16 chains within 10 flops | 1,991 to 1,992 flops, shift simulation passes | run 26, `make check-scan`, `make scan-sim` |
+| Detailed route, DRC, LVS | clean | 0 violations, DRC and LVS pass | sign-off, run 26 |
+| Macro path setup slack | at least 30 ps | +437.6 ps in, +472.2 ps out (estimate) | run 26, `make check-routed` |
+| SLVT share | at most 35% | 0.1% (194 cells) | run 26, `make check-routed` |
+| Power on the workload, TT | no limit | 125.8 mW (estimate) | sign-off, run 26 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, goal `large_tiles_per_clock` open (27 passed) | run 26 |
 
 ## Documents
 
@@ -190,6 +171,5 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME`. The Debian package
 | `make cases`, `make cases-check`, `make model` | Test cases from the reference model; the Murphi protocol models |
 
 `build/` holds every generated file and is not committed. `.ci/run` with an
-empty home passed on a clean clone of 3847ed9, whose RTL, tests and flow
-equal this commit's, in 24 minutes at low priority beside run 26's global
-route.
+empty home passed on a clean checkout of 1547610, whose RTL, tests and flow
+equal this commit's, in 1,507 s.
